@@ -1,0 +1,622 @@
+// Damped Gauss-Newton step: solves (A + lambda I) x = g by LDL^T on one multiplier.
+// The 27 accumulators are loaded raw and scaled by the block exponent of the largest diagonal
+// term as they are first read. Column j forms the pivot D_j, the forward-substitution term y_j and
+// the unscaled column U_ij = L_ij * D_j, then scales U and y by the reciprocal of D_j. Back
+// substitution and the conversion to pose units follow, always in SOLVE_CYCLES cycles.
+module olv_solver (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        soft_clear,
+  input  logic        load_valid,
+  input  logic [4:0]  load_index,
+  input  logic [39:0] load_data,
+  input  logic        start,
+  input  logic [15:0] damping,
+  input  logic [15:0] threshold,
+  output logic        busy,
+  output logic        done,
+  output logic [23:0] delta [6],
+  output logic        singular
+);
+
+  import olv_pkg::*;
+
+  localparam int SOLVE_CYCLES = 306;
+  localparam int DRAIN_CYCLES = 5;
+  localparam int MATRIX_POINT = 29;
+  localparam logic [23:0] YAW_SCALE = 24'd2670177;
+  localparam logic [23:0] UNIT_SCALE = 24'd65536;
+
+  localparam logic [1:0] INIT_ZERO = 2'd0;
+  localparam logic [1:0] INIT_SCALED = 2'd1;
+  localparam logic [1:0] INIT_DAMPED = 2'd2;
+  localparam logic [1:0] INIT_WORD = 2'd3;
+
+  localparam logic [1:0] DEST_WORD = 2'd0;
+  localparam logic [1:0] DEST_LOWER = 2'd1;
+  localparam logic [1:0] DEST_DELTA = 2'd2;
+
+  localparam logic [1:0] FACTOR_LOWER = 2'd0;
+  localparam logic [1:0] FACTOR_QUOTIENT = 2'd1;
+  localparam logic [1:0] FACTOR_SCALE = 2'd2;
+
+  function automatic logic [4:0] matrix_index(input int row, input int column);
+    int low;
+    int high;
+    low = row < column ? row : column;
+    high = row < column ? column : row;
+    return 5'(low * 6 - (low * (low - 1)) / 2 + (high - low));
+  endfunction
+
+  function automatic logic [3:0] lower_index(input int row, input int column);
+    return 4'((row * (row - 1)) / 2 + column);
+  endfunction
+
+  function automatic logic [4:0] gradient_index(input int row);
+    return 5'(21 + row);
+  endfunction
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       last;
+    logic       product;
+    logic       subtract;
+    logic       pivot;
+    logic [1:0] init_kind;
+    logic [1:0] dest_kind;
+    logic [4:0] dest_index;
+    logic [5:0] shift;
+  } slot_t;
+
+  // sequencer
+  typedef enum logic [2:0] {
+    IDLE,
+    COLUMN_SUMS,
+    RECIPROCAL_WAIT,
+    COLUMN_SCALE,
+    COLUMN_DRAIN,
+    BACK_SUMS,
+    BACK_DRAIN,
+    OUTPUT
+  } state_t;
+
+  state_t     state;
+  logic [2:0] column;
+  logic [2:0] row;
+  logic [2:0] term;
+  logic [2:0] wait_count;
+  logic       reciprocal_done;
+  logic [2:0] term_count;
+
+  assign term_count = state == BACK_SUMS ? 3'd4 - row : (column == 3'd0 ? 3'd0 : column - 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      column <= '0;
+      row <= '0;
+      term <= '0;
+      wait_count <= '0;
+      done <= 1'b0;
+    end else if (soft_clear) begin
+      state <= IDLE;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= COLUMN_SUMS;
+            column <= '0;
+            row <= '0;
+            term <= '0;
+          end
+        end
+
+        COLUMN_SUMS: begin
+          if (term != term_count) begin
+            term <= term + 1'b1;
+          end else begin
+            term <= '0;
+            if (row == 3'd6) begin
+              state <= RECIPROCAL_WAIT;
+            end else begin
+              row <= row + 1'b1;
+            end
+          end
+        end
+
+        RECIPROCAL_WAIT: begin
+          if (reciprocal_done) begin
+            state <= COLUMN_SCALE;
+            row <= column + 1'b1;
+          end
+        end
+
+        COLUMN_SCALE: begin
+          if (row == 3'd6) begin
+            state <= COLUMN_DRAIN;
+            wait_count <= '0;
+          end else begin
+            row <= row + 1'b1;
+          end
+        end
+
+        COLUMN_DRAIN: begin
+          if (wait_count != 3'(DRAIN_CYCLES - 1)) begin
+            wait_count <= wait_count + 1'b1;
+          end else if (column == 3'd5) begin
+            state <= BACK_SUMS;
+            row <= 3'd4;
+            term <= '0;
+          end else begin
+            state <= COLUMN_SUMS;
+            column <= column + 1'b1;
+            row <= column + 1'b1;
+            term <= '0;
+          end
+        end
+
+        BACK_SUMS: begin
+          if (term != term_count) begin
+            term <= term + 1'b1;
+          end else begin
+            state <= BACK_DRAIN;
+            wait_count <= '0;
+          end
+        end
+
+        BACK_DRAIN: begin
+          if (wait_count != 3'(DRAIN_CYCLES - 1)) begin
+            wait_count <= wait_count + 1'b1;
+          end else if (row == 3'd0) begin
+            state <= OUTPUT;
+            term <= '0;
+          end else begin
+            state <= BACK_SUMS;
+            row <= row - 1'b1;
+            term <= '0;
+          end
+        end
+
+        OUTPUT: begin
+          if (term == 3'd6) begin
+            if (wait_count != 3'(DRAIN_CYCLES)) begin
+              wait_count <= wait_count + 1'b1;
+            end else begin
+              state <= IDLE;
+              done <= 1'b1;
+            end
+          end else begin
+            term <= term + 1'b1;
+            wait_count <= '0;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = state != IDLE;
+
+  // slot fields
+  slot_t      slot;
+  logic [4:0] slot_operand;
+  logic [1:0] slot_factor_kind;
+  logic [3:0] slot_factor_index;
+  logic [2:0] back_term;
+
+  logic signed [5:0] exponent;
+
+  assign back_term = row + 3'd1 + term;
+
+  always_comb begin
+    slot = '0;
+    slot_operand = '0;
+    slot_factor_kind = FACTOR_LOWER;
+    slot_factor_index = '0;
+    case (state)
+      COLUMN_SUMS: begin
+        slot.valid = 1'b1;
+        slot.first = term == '0;
+        slot.last = term == term_count;
+        slot.product = column != '0;
+        slot.subtract = 1'b1;
+        slot.shift = 6'd16;
+        if (row == 3'd6) begin
+          slot.init_kind = INIT_SCALED;
+          slot.dest_index = gradient_index(column);
+          slot_operand = gradient_index(term);
+          slot_factor_index = lower_index(column, term);
+        end else begin
+          slot.pivot = row == column;
+          slot.init_kind = row == column ? INIT_DAMPED : INIT_SCALED;
+          slot.dest_index = matrix_index(column, row);
+          slot_operand = matrix_index(term, column);
+          slot_factor_index = lower_index(row, term);
+        end
+      end
+
+      COLUMN_SCALE: begin
+        slot.valid = 1'b1;
+        slot.first = 1'b1;
+        slot.last = 1'b1;
+        slot.product = 1'b1;
+        slot_factor_kind = FACTOR_QUOTIENT;
+        if (row == 3'd6) begin
+          slot.shift = 6'(exponent + 6'sd25);
+          slot.dest_index = matrix_index(column, column);
+          slot_operand = gradient_index(column);
+        end else begin
+          slot.shift = 6'(exponent + 6'sd29);
+          slot.dest_kind = DEST_LOWER;
+          slot.dest_index = 5'(lower_index(row, column));
+          slot_operand = matrix_index(column, row);
+        end
+      end
+
+      BACK_SUMS: begin
+        slot.valid = 1'b1;
+        slot.first = term == '0;
+        slot.last = term == term_count;
+        slot.product = 1'b1;
+        slot.subtract = 1'b1;
+        slot.shift = 6'd16;
+        slot.init_kind = INIT_WORD;
+        slot.dest_index = matrix_index(row, row);
+        slot_operand = matrix_index(back_term, back_term);
+        slot_factor_index = lower_index(back_term, row);
+      end
+
+      OUTPUT: begin
+        if (term != 3'd6) begin
+          slot.valid = 1'b1;
+          slot.first = 1'b1;
+          slot.last = 1'b1;
+          slot.product = 1'b1;
+          slot.shift = 6'd24;
+          slot.dest_kind = DEST_DELTA;
+          slot_operand = matrix_index(term, term);
+          slot_factor_kind = FACTOR_SCALE;
+          slot_factor_index = 4'(term);
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // issue
+  slot_t      issue;
+  logic [4:0] issue_operand;
+  logic [1:0] issue_factor_kind;
+  logic [3:0] issue_factor_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue <= '0;
+    end else if (soft_clear) begin
+      issue <= '0;
+    end else begin
+      issue <= slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_operand <= slot_operand;
+    issue_factor_kind <= slot_factor_kind;
+    issue_factor_index <= slot_factor_index;
+  end
+
+  // storage
+  logic [39:0] word [TERMS];
+  logic [23:0] lower [15];
+  logic [22:0] quotient;
+  logic        write_word;
+  logic        write_lower;
+  logic [39:0] write_value;
+  logic [23:0] write_short;
+  slot_t       control_5;
+  logic        load_accept;
+
+  assign load_accept = load_valid && state == IDLE;
+
+  for (genvar w = 0; w < TERMS; w++) begin : gen_word
+    logic word_clock;
+    logic load_hit;
+    logic write_hit;
+
+    assign load_hit = load_accept && load_index == 5'(w);
+    assign write_hit = write_word && control_5.dest_index == 5'(w);
+
+    olv_clock_gate word_gate (
+      .clk_i(clk),
+      .enable_i(load_hit || write_hit),
+      .test_enable_i(test_enable),
+      .gclk_o(word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word[w] <= load_hit ? load_data : write_value;
+    end
+  end
+
+  for (genvar l = 0; l < 15; l++) begin : gen_lower
+    logic lower_clock;
+
+    olv_clock_gate lower_gate (
+      .clk_i(clk),
+      .enable_i(write_lower && control_5.dest_index == 5'(l)),
+      .test_enable_i(test_enable),
+      .gclk_o(lower_clock)
+    );
+
+    always_ff @(posedge lower_clock) begin
+      lower[l] <= write_short;
+    end
+  end
+
+  // block exponent
+  logic [39:0] diagonal_union;
+  logic [5:0]  union_leading;
+  logic [5:0]  position;
+
+  always_comb begin
+    diagonal_union = '0;
+    for (int i = 0; i < PARAMS; i++) begin
+      if (!word[matrix_index(i, i)][39]) begin
+        diagonal_union = diagonal_union | word[matrix_index(i, i)];
+      end
+    end
+  end
+
+  always_comb begin
+    union_leading = '0;
+    for (int i = 0; i < 39; i++) begin
+      if (diagonal_union[i]) begin
+        union_leading = 6'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      position <= union_leading;
+    end
+  end
+
+  // operand read
+  logic [39:0] operand_a;
+  logic [23:0] operand_b;
+  slot_t       control_1;
+
+  always_ff @(posedge clk) begin
+    operand_a <= word[issue_operand];
+    case (issue_factor_kind)
+      FACTOR_QUOTIENT: operand_b <= {1'b0, quotient};
+      FACTOR_SCALE: operand_b <= issue_factor_index == 4'(P_YAW) ? YAW_SCALE : UNIT_SCALE;
+      default: operand_b <= lower[issue_factor_index];
+    endcase
+  end
+
+  // multiplier, two 40 x 12 halves
+  logic signed [51:0] partial_high;
+  logic signed [52:0] partial_low;
+  slot_t              control_2;
+
+  always_ff @(posedge clk) begin
+    partial_high <= $signed(operand_a) * $signed(operand_b[23:12]);
+    partial_low <= $signed(operand_a) * $signed({1'b0, operand_b[11:0]});
+  end
+
+  logic signed [63:0] product;
+  slot_t              control_3;
+
+  always_ff @(posedge clk) begin
+    product <= (64'(partial_high) <<< 12) + 64'(partial_low);
+  end
+
+  // init value
+  logic signed [68:0] init_shifted;
+  logic signed [41:0] init_scaled;
+  logic signed [39:0] init_value;
+  logic               init_damped;
+
+  always_comb begin
+    if (control_2.init_kind == INIT_WORD) begin
+      init_shifted = $signed({word[control_2.dest_index], 29'b0}) >>> MATRIX_POINT;
+    end else begin
+      init_shifted = $signed({word[control_2.dest_index], 29'b0}) >>> position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_2.init_kind == INIT_ZERO) begin
+      init_scaled <= '0;
+    end else if (init_shifted > 69'sh1FF_FFFF_FFFF) begin
+      init_scaled <= 42'sh1FF_FFFF_FFFF;
+    end else if (init_shifted < -69'sh200_0000_0000) begin
+      init_scaled <= -42'sh200_0000_0000;
+    end else begin
+      init_scaled <= 42'(init_shifted);
+    end
+    init_damped <= control_2.init_kind == INIT_DAMPED;
+  end
+
+  logic signed [42:0] init_sum;
+
+  assign init_sum = 43'(init_scaled) + (init_damped ? 43'({damping, 8'b0}) : 43'sd0);
+
+  always_ff @(posedge clk) begin
+    if (init_sum > 43'sh7F_FFFF_FFFF) begin
+      init_value <= 40'sh7F_FFFF_FFFF;
+    end else if (init_sum < -43'sh80_0000_0000) begin
+      init_value <= -40'sh80_0000_0000;
+    end else begin
+      init_value <= 40'(init_sum);
+    end
+  end
+
+  // product term
+  logic signed [63:0] shifted;
+  logic signed [47:0] product_term;
+  slot_t              control_4;
+
+  assign shifted = product >>> control_3.shift;
+
+  always_ff @(posedge clk) begin
+    if (!control_3.product) begin
+      product_term <= '0;
+    end else if (shifted > 64'sh7FFF_FFFF_FFFF) begin
+      product_term <= 48'sh7FFF_FFFF_FFFF;
+    end else if (shifted < -64'sh8000_0000_0000) begin
+      product_term <= -48'sh8000_0000_0000;
+    end else begin
+      product_term <= 48'(shifted);
+    end
+  end
+
+  // accumulate
+  logic signed [51:0] accumulator;
+  logic signed [51:0] base;
+
+  assign base = control_4.first ? 52'(init_value) : accumulator;
+
+  always_ff @(posedge clk) begin
+    if (control_4.subtract) begin
+      accumulator <= base - 52'(product_term);
+    end else begin
+      accumulator <= base + 52'(product_term);
+    end
+  end
+
+  // control pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_1 <= '0;
+      control_2 <= '0;
+      control_3 <= '0;
+      control_4 <= '0;
+      control_5 <= '0;
+    end else if (soft_clear) begin
+      control_1 <= '0;
+      control_2 <= '0;
+      control_3 <= '0;
+      control_4 <= '0;
+      control_5 <= '0;
+    end else begin
+      control_1 <= issue;
+      control_2 <= control_1;
+      control_3 <= control_2;
+      control_4 <= control_3;
+      control_5 <= control_4;
+    end
+  end
+
+  // write back
+  logic write_delta;
+
+  assign write_word = control_5.valid && control_5.last && control_5.dest_kind == DEST_WORD;
+  assign write_lower = control_5.valid && control_5.last && control_5.dest_kind == DEST_LOWER;
+  assign write_delta = control_5.valid && control_5.last && control_5.dest_kind == DEST_DELTA;
+
+  always_comb begin
+    if (accumulator > 52'sh7F_FFFF_FFFF) begin
+      write_value = 40'sh7F_FFFF_FFFF;
+    end else if (accumulator < -52'sh80_0000_0000) begin
+      write_value = 40'sh80_0000_0000;
+    end else begin
+      write_value = 40'(accumulator);
+    end
+  end
+
+  always_comb begin
+    if (accumulator > 52'sh7F_FFFF) begin
+      write_short = 24'h7F_FFFF;
+    end else if (accumulator < -52'sh80_0000) begin
+      write_short = 24'h80_0000;
+    end else begin
+      write_short = 24'(accumulator);
+    end
+  end
+
+  // pivot check and reciprocal
+  logic        pivot_ready;
+  logic        pivot_failed;
+  logic [39:0] pivot_word;
+
+  assign pivot_word = word[matrix_index(column, column)];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_ready <= 1'b0;
+      pivot_failed <= 1'b0;
+    end else if (soft_clear) begin
+      pivot_ready <= 1'b0;
+      pivot_failed <= 1'b0;
+    end else begin
+      pivot_ready <= write_word && control_5.pivot;
+      if (state == IDLE && start) begin
+        pivot_failed <= 1'b0;
+      end else if (pivot_ready && $signed(pivot_word) <= $signed({16'b0, threshold, 8'b0})) begin
+        pivot_failed <= 1'b1;
+      end
+    end
+  end
+
+  olv_reciprocal reciprocal (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .soft_clear(soft_clear),
+    .start(pivot_ready),
+    .pivot(pivot_word),
+    .done(reciprocal_done),
+    .quotient(quotient),
+    .exponent(exponent)
+  );
+
+  // results
+  logic delta_clock;
+
+  olv_clock_gate delta_gate (
+    .clk_i(clk),
+    .enable_i(write_delta || soft_clear),
+    .test_enable_i(test_enable),
+    .gclk_o(delta_clock)
+  );
+
+  always_ff @(posedge delta_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < PARAMS; i++) begin
+        delta[i] <= '0;
+      end
+    end else if (soft_clear) begin
+      for (int i = 0; i < PARAMS; i++) begin
+        delta[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < PARAMS - 1; i++) begin
+        delta[i] <= delta[i + 1];
+      end
+      delta[PARAMS - 1] <= pivot_failed ? 24'd0 : write_short;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      singular <= 1'b0;
+    end else if (soft_clear) begin
+      singular <= 1'b0;
+    end else if (state == OUTPUT && term == 3'd6 && wait_count == 3'(DRAIN_CYCLES)) begin
+      singular <= pivot_failed;
+    end
+  end
+
+endmodule
