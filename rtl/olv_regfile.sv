@@ -17,6 +17,7 @@ module olv_regfile
   output logic        fit_reset,
   output logic        timer_enable,
   output logic [15:0] frame_period,
+  output logic [7:0]  status,
 
   input  logic        rx_error_set,
   input  logic        rx_overrun_set,
@@ -435,8 +436,8 @@ module olv_regfile
   logic [31:0] status_word;
   logic [31:0] slot_word;
 
-  assign status_word = {16'd0, frame_number, mem_error, bist_failed, bist_finished, bist_busy, mem_busy, !engine_idle,
-                        rx_overrun, rx_error};
+  assign status = {mem_error, bist_failed, bist_finished, bist_busy, mem_busy, !engine_idle, rx_overrun, rx_error};
+  assign status_word = {16'd0, frame_number, status};
 
   always_comb begin
     case (slot_field)

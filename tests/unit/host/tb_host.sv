@@ -41,6 +41,7 @@ module tb_host;
   logic        fit_reset;
   logic        timer_enable;
   logic [15:0] frame_period;
+  logic [7:0]  status;
   logic        rx_error_set = 1'b0;
   logic        rx_overrun_set = 1'b0;
   logic [7:0]  frame_number = 8'd0;
@@ -95,6 +96,7 @@ module tb_host;
     .fit_reset(fit_reset),
     .timer_enable(timer_enable),
     .frame_period(frame_period),
+    .status(status),
     .rx_error_set(rx_error_set),
     .rx_overrun_set(rx_overrun_set),
     .frame_number(frame_number),
@@ -472,7 +474,7 @@ module tb_host;
   #1;
   frame_start = 1'b0;
   for (int slot = 0; slot < SLOTS; slot++) begin
-    spi_write(7'h10 + 7'(8 * slot), 32'h0);
+    spi_write(7'h10 + 7'(8 * slot), 32'h0001_0000);
   end
   @(posedge clk);
   #1;
