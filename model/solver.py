@@ -9,10 +9,11 @@ ACC_BITS = 40
 WORD_BITS = 40
 L_BITS = 24
 L_FRACTION = 16
-TERM_BITS = 48
+TERM_BITS = 42
 DELTA_BITS = 24
 
 MATRIX_POINT = 29
+RAW_POINT = 22
 DAMPING_POINT = 21
 DAMPING_SHIFT = 8
 RECIPROCAL_BITS = 23
@@ -86,29 +87,30 @@ def reciprocal(pivot):
 
 
 def block_exponent(acc27):
-    """Leading-one position of the largest non-negative diagonal term."""
+    """Leading-one position of the largest non-negative diagonal term, at least 7."""
     merged = 0
     for i in range(PARAMS):
         value = wrap(acc27[matrix_index(i, i)], ACC_BITS)
         if value > 0:
             merged |= value
-    if merged == 0:
-        return 0
-    return leading_one(merged)
+    return max(leading_one(merged) if merged else 0, MATRIX_POINT - RAW_POINT)
+
+
+def scaled(word, position):
+    """A raw accumulator in internal units: the largest diagonal term lands in [2^29, 2^30)."""
+    return _term(wrap(word, ACC_BITS), 1 << RAW_POINT, position + RAW_POINT - MATRIX_POINT)
 
 
 def scaled_inputs(acc27, damping):
-    """Damped matrix and gradient in the solver's internal units."""
+    """Damped matrix and gradient in the solver's internal units, before the final saturation."""
     position = block_exponent(acc27)
     matrix = {}
     for i in range(PARAMS):
         for j in range(i, PARAMS):
-            value = asr(wrap(acc27[matrix_index(i, j)], ACC_BITS) << MATRIX_POINT, position)
+            matrix[i, j] = scaled(acc27[matrix_index(i, j)], position)
             if i == j:
-                value += (damping & 0xFFFF) << DAMPING_SHIFT
-            matrix[i, j] = sat(value, WORD_BITS)
-    gradient = [sat(asr(wrap(acc27[gradient_index(i)], ACC_BITS) << MATRIX_POINT, position), WORD_BITS)
-                for i in range(PARAMS)]
+                matrix[i, j] += (damping & 0xFFFF) << DAMPING_SHIFT
+    gradient = [scaled(acc27[gradient_index(i)], position) for i in range(PARAMS)]
     return matrix, gradient, position
 
 
@@ -150,7 +152,7 @@ def solve(acc27, damping, threshold, trace=None):
 
     # back substitution
     for i in range(PARAMS - 2, -1, -1):
-        total = solution[i]
+        total = _term(solution[i], 1 << RAW_POINT, RAW_POINT)
         for k in range(i + 1, PARAMS):
             total -= _term(solution[k], lower[k, i], L_FRACTION)
         solution[i] = sat(total, WORD_BITS)

@@ -55,7 +55,7 @@ module olv_mac_array #(
 
   // row capture
   logic        row_clock;
-  logic [15:0] row_factor [PARAMS + 1];
+  logic [PARAMS:0][15:0] row_factor;
 
   olv_clock_gate row_gate (
     .clk_i(clk),
@@ -106,9 +106,9 @@ module olv_mac_array #(
   assign busy = select_valid || operand_valid || product_valid;
 
   // columns
-  logic [39:0] accumulator [TERMS];
-  logic [31:0] product [MAC_COLUMNS];
-  logic [39:0] column_sum [MAC_COLUMNS];
+  logic [TERMS-1:0][39:0]       accumulator;
+  logic [MAC_COLUMNS-1:0][31:0] product;
+  logic [MAC_COLUMNS-1:0][39:0] column_sum;
 
   for (genvar c = 0; c < MAC_COLUMNS; c++) begin : gen_column
     logic [15:0] left_select;

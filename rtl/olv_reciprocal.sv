@@ -1,7 +1,7 @@
 // Reciprocal of a pivot as a 23-bit quotient and a binary exponent.
-// At start the pivot is normalized to a mantissa m in [2^22, 2^23) with pivot ~ m * 2^exponent,
-// and a restoring division then gives quotient = floor((2^45 - 1) / m), one bit per cycle.
-// A pivot at or below zero is replaced by m = 2^22 and exponent 0.
+// The pivot is captured at start, its leading one is found in the next cycle, and it is then
+// normalized to a mantissa m in [2^22, 2^23) with pivot ~ m * 2^exponent. A restoring division
+// gives quotient = floor((2^45 - 1) / m), one bit per cycle, and done pulses when it is complete.
 module olv_reciprocal (
   input  logic              clk,
   input  logic              rst_n,
@@ -14,34 +14,11 @@ module olv_reciprocal (
   output logic signed [5:0] exponent
 );
 
-  localparam int STEPS = 23;
+  localparam int STEPS = 25;
+  localparam logic [4:0] MEASURE = 5'd0;
+  localparam logic [4:0] NORMALIZE = 5'd1;
 
-  // normalization
-  logic [5:0]  leading;
-  logic [22:0] normalized;
-
-  always_comb begin
-    leading = '0;
-    for (int i = 0; i < 39; i++) begin
-      if (pivot[i]) begin
-        leading = 6'(i);
-      end
-    end
-  end
-
-  always_comb begin
-    if (leading >= 6'd22) begin
-      normalized = 23'(pivot >> (leading - 6'd22));
-    end else begin
-      normalized = 23'(pivot << (6'd22 - leading));
-    end
-  end
-
-  logic positive;
-
-  assign positive = !pivot[39] && pivot != '0;
-
-  // division steps
+  // step counter
   logic       running;
   logic [4:0] step;
 
@@ -67,10 +44,7 @@ module olv_reciprocal (
     end
   end
 
-  logic        divider_clock;
-  logic [22:0] mantissa;
-  logic [22:0] remainder;
-  logic [23:0] trial;
+  logic divider_clock;
 
   olv_clock_gate divider_gate (
     .clk_i(clk),
@@ -79,18 +53,57 @@ module olv_reciprocal (
     .gclk_o(divider_clock)
   );
 
-  assign trial = {remainder, 1'b1};
+  // leading one
+  logic [39:0] captured;
+  logic [5:0]  leading;
+  logic [5:0]  leading_next;
+  logic        positive;
+
+  always_comb begin
+    leading_next = '0;
+    for (int i = 0; i < 39; i++) begin
+      if (captured[i]) begin
+        leading_next = 6'(i);
+      end
+    end
+  end
 
   always_ff @(posedge divider_clock) begin
     if (start) begin
+      captured <= pivot;
+    end
+    if (running && step == MEASURE) begin
+      leading <= leading_next;
+      positive <= !captured[39] && captured != '0;
+    end
+  end
+
+  // normalization and division
+  logic [22:0] normalized;
+  logic [22:0] mantissa;
+  logic [22:0] remainder;
+  logic [23:0] trial;
+
+  always_comb begin
+    if (leading >= 6'd22) begin
+      normalized = 23'(captured >> (leading - 6'd22));
+    end else begin
+      normalized = 23'(captured << (6'd22 - leading));
+    end
+  end
+
+  assign trial = {remainder, 1'b1};
+
+  always_ff @(posedge divider_clock) begin
+    if (running && step == NORMALIZE) begin
       mantissa <= positive ? normalized : 23'h40_0000;
       exponent <= positive ? 6'(leading) - 6'sd22 : 6'sd0;
       remainder <= 23'h3F_FFFF;
       quotient <= '0;
-    end else if (trial >= {1'b0, mantissa}) begin
+    end else if (running && step != MEASURE && trial >= {1'b0, mantissa}) begin
       remainder <= 23'(trial - {1'b0, mantissa});
       quotient <= {quotient[21:0], 1'b1};
-    end else begin
+    end else if (running && step != MEASURE) begin
       remainder <= trial[22:0];
       quotient <= {quotient[21:0], 1'b0};
     end

@@ -1,8 +1,8 @@
 // Damped Gauss-Newton step: solves (A + lambda I) x = g by LDL^T on one multiplier.
-// The 27 accumulators are loaded raw and scaled by the block exponent of the largest diagonal
-// term as they are first read. Column j forms the pivot D_j, the forward-substitution term y_j and
-// the unscaled column U_ij = L_ij * D_j, then scales U and y by the reciprocal of D_j. Back
-// substitution and the conversion to pose units follow, always in SOLVE_CYCLES cycles.
+// The 27 accumulators are loaded raw, and the first slot of every sum passes its raw word through
+// the multiplier to scale it by the block exponent of the largest diagonal term. Column j forms the
+// pivot D_j, the forward-substitution term y_j and the unscaled column U_ij = L_ij * D_j, then scales
+// U and y by the reciprocal of D_j. Back substitution and the conversion to pose units follow.
 module olv_solver (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,16 +22,11 @@ module olv_solver (
 
   import olv_pkg::*;
 
-  localparam int SOLVE_CYCLES = 306;
+  localparam int SOLVE_CYCLES = 328;
   localparam int DRAIN_CYCLES = 5;
-  localparam int MATRIX_POINT = 29;
   localparam logic [23:0] YAW_SCALE = 24'd2670177;
   localparam logic [23:0] UNIT_SCALE = 24'd65536;
-
-  localparam logic [1:0] INIT_ZERO = 2'd0;
-  localparam logic [1:0] INIT_SCALED = 2'd1;
-  localparam logic [1:0] INIT_DAMPED = 2'd2;
-  localparam logic [1:0] INIT_WORD = 2'd3;
+  localparam logic [23:0] RAW_SCALE = 24'h40_0000;
 
   localparam logic [1:0] DEST_WORD = 2'd0;
   localparam logic [1:0] DEST_LOWER = 2'd1;
@@ -40,6 +35,7 @@ module olv_solver (
   localparam logic [1:0] FACTOR_LOWER = 2'd0;
   localparam logic [1:0] FACTOR_QUOTIENT = 2'd1;
   localparam logic [1:0] FACTOR_SCALE = 2'd2;
+  localparam logic [1:0] FACTOR_RAW = 2'd3;
 
   function automatic logic [4:0] matrix_index(input int row, input int column);
     int low;
@@ -64,7 +60,7 @@ module olv_solver (
     logic       product;
     logic       subtract;
     logic       pivot;
-    logic [1:0] init_kind;
+    logic       damped;
     logic [1:0] dest_kind;
     logic [4:0] dest_index;
     logic [5:0] shift;
@@ -90,7 +86,7 @@ module olv_solver (
   logic       reciprocal_done;
   logic [2:0] term_count;
 
-  assign term_count = state == BACK_SUMS ? 3'd4 - row : (column == 3'd0 ? 3'd0 : column - 1'b1);
+  assign term_count = state == BACK_SUMS ? 3'd5 - row : column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,11 +205,14 @@ module olv_solver (
   logic [4:0] slot_operand;
   logic [1:0] slot_factor_kind;
   logic [3:0] slot_factor_index;
+  logic [2:0] factor_term;
   logic [2:0] back_term;
+  logic [4:0] raw_shift;
 
   logic signed [5:0] exponent;
 
-  assign back_term = row + 3'd1 + term;
+  assign factor_term = term - 1'b1;
+  assign back_term = row + term;
 
   always_comb begin
     slot = '0;
@@ -225,20 +224,22 @@ module olv_solver (
         slot.valid = 1'b1;
         slot.first = term == '0;
         slot.last = term == term_count;
-        slot.product = column != '0;
-        slot.subtract = 1'b1;
-        slot.shift = 6'd16;
+        slot.product = 1'b1;
+        slot.subtract = term != '0;
+        slot.shift = term == '0 ? 6'(raw_shift) : 6'd16;
+        slot.pivot = row == column;
+        slot.damped = row == column;
         if (row == 3'd6) begin
-          slot.init_kind = INIT_SCALED;
           slot.dest_index = gradient_index(column);
-          slot_operand = gradient_index(term);
-          slot_factor_index = lower_index(column, term);
+          slot_operand = term == '0 ? gradient_index(column) : gradient_index(factor_term);
+          slot_factor_index = lower_index(column, factor_term);
         end else begin
-          slot.pivot = row == column;
-          slot.init_kind = row == column ? INIT_DAMPED : INIT_SCALED;
           slot.dest_index = matrix_index(column, row);
-          slot_operand = matrix_index(term, column);
-          slot_factor_index = lower_index(row, term);
+          slot_operand = term == '0 ? matrix_index(column, row) : matrix_index(factor_term, column);
+          slot_factor_index = lower_index(row, factor_term);
+        end
+        if (term == '0) begin
+          slot_factor_kind = FACTOR_RAW;
         end
       end
 
@@ -265,12 +266,16 @@ module olv_solver (
         slot.first = term == '0;
         slot.last = term == term_count;
         slot.product = 1'b1;
-        slot.subtract = 1'b1;
-        slot.shift = 6'd16;
-        slot.init_kind = INIT_WORD;
+        slot.subtract = term != '0;
+        slot.shift = 6'd22;
         slot.dest_index = matrix_index(row, row);
         slot_operand = matrix_index(back_term, back_term);
-        slot_factor_index = lower_index(back_term, row);
+        if (term == '0) begin
+          slot_factor_kind = FACTOR_RAW;
+        end else begin
+          slot.shift = 6'd16;
+          slot_factor_index = lower_index(back_term, row);
+        end
       end
 
       OUTPUT: begin
@@ -315,8 +320,8 @@ module olv_solver (
   end
 
   // storage
-  logic [39:0] word [TERMS];
-  logic [23:0] lower [15];
+  logic [TERMS-1:0][39:0] word;
+  logic [14:0][23:0]      lower;
   logic [22:0] quotient;
   logic        write_word;
   logic        write_lower;
@@ -363,16 +368,18 @@ module olv_solver (
   end
 
   // block exponent
-  logic [39:0] diagonal_union;
-  logic [5:0]  union_leading;
-  logic [5:0]  position;
+  logic [PARAMS-1:0][39:0] diagonal;
+  logic [39:0]             diagonal_union;
+  logic [5:0]              union_leading;
+
+  for (genvar i = 0; i < PARAMS; i++) begin : gen_diagonal
+    assign diagonal[i] = word[matrix_index(i, i)][39] ? 40'd0 : word[matrix_index(i, i)];
+  end
 
   always_comb begin
     diagonal_union = '0;
     for (int i = 0; i < PARAMS; i++) begin
-      if (!word[matrix_index(i, i)][39]) begin
-        diagonal_union = diagonal_union | word[matrix_index(i, i)];
-      end
+      diagonal_union = diagonal_union | diagonal[i];
     end
   end
 
@@ -385,9 +392,11 @@ module olv_solver (
     end
   end
 
+  // A raw word is scaled as word * 2^22 >> raw_shift, so the largest diagonal term lands in
+  // [2^29, 2^30). Matrices whose diagonal stays below 2^7 are scaled by 2^22 only.
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
-      position <= union_leading;
+      raw_shift <= union_leading > 6'd7 ? 5'(union_leading - 6'd7) : 5'd0;
     end
   end
 
@@ -401,6 +410,7 @@ module olv_solver (
     case (issue_factor_kind)
       FACTOR_QUOTIENT: operand_b <= {1'b0, quotient};
       FACTOR_SCALE: operand_b <= issue_factor_index == 4'(P_YAW) ? YAW_SCALE : UNIT_SCALE;
+      FACTOR_RAW: operand_b <= RAW_SCALE;
       default: operand_b <= lower[issue_factor_index];
     endcase
   end
@@ -422,50 +432,9 @@ module olv_solver (
     product <= (64'(partial_high) <<< 12) + 64'(partial_low);
   end
 
-  // init value
-  logic signed [68:0] init_shifted;
-  logic signed [41:0] init_scaled;
-  logic signed [39:0] init_value;
-  logic               init_damped;
-
-  always_comb begin
-    if (control_2.init_kind == INIT_WORD) begin
-      init_shifted = $signed({word[control_2.dest_index], 29'b0}) >>> MATRIX_POINT;
-    end else begin
-      init_shifted = $signed({word[control_2.dest_index], 29'b0}) >>> position;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (control_2.init_kind == INIT_ZERO) begin
-      init_scaled <= '0;
-    end else if (init_shifted > 69'sh1FF_FFFF_FFFF) begin
-      init_scaled <= 42'sh1FF_FFFF_FFFF;
-    end else if (init_shifted < -69'sh200_0000_0000) begin
-      init_scaled <= -42'sh200_0000_0000;
-    end else begin
-      init_scaled <= 42'(init_shifted);
-    end
-    init_damped <= control_2.init_kind == INIT_DAMPED;
-  end
-
-  logic signed [42:0] init_sum;
-
-  assign init_sum = 43'(init_scaled) + (init_damped ? 43'({damping, 8'b0}) : 43'sd0);
-
-  always_ff @(posedge clk) begin
-    if (init_sum > 43'sh7F_FFFF_FFFF) begin
-      init_value <= 40'sh7F_FFFF_FFFF;
-    end else if (init_sum < -43'sh80_0000_0000) begin
-      init_value <= -40'sh80_0000_0000;
-    end else begin
-      init_value <= 40'(init_sum);
-    end
-  end
-
   // product term
   logic signed [63:0] shifted;
-  logic signed [47:0] product_term;
+  logic signed [41:0] product_term;
   slot_t              control_4;
 
   assign shifted = product >>> control_3.shift;
@@ -473,26 +442,34 @@ module olv_solver (
   always_ff @(posedge clk) begin
     if (!control_3.product) begin
       product_term <= '0;
-    end else if (shifted > 64'sh7FFF_FFFF_FFFF) begin
-      product_term <= 48'sh7FFF_FFFF_FFFF;
-    end else if (shifted < -64'sh8000_0000_0000) begin
-      product_term <= -48'sh8000_0000_0000;
+    end else if (shifted > 64'sh1FF_FFFF_FFFF) begin
+      product_term <= 42'sh1FF_FFFF_FFFF;
+    end else if (shifted < -64'sh200_0000_0000) begin
+      product_term <= 42'sh200_0000_0000;
     end else begin
-      product_term <= 48'(shifted);
+      product_term <= 42'(shifted);
     end
   end
 
   // accumulate
-  logic signed [51:0] accumulator;
-  logic signed [51:0] base;
+  logic signed [45:0] accumulator;
+  logic signed [45:0] base;
 
-  assign base = control_4.first ? 52'(init_value) : accumulator;
+  always_comb begin
+    if (!control_4.first) begin
+      base = accumulator;
+    end else if (control_4.damped) begin
+      base = 46'({damping, 8'b0});
+    end else begin
+      base = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (control_4.subtract) begin
-      accumulator <= base - 52'(product_term);
+      accumulator <= base - 46'(product_term);
     end else begin
-      accumulator <= base + 52'(product_term);
+      accumulator <= base + 46'(product_term);
     end
   end
 
@@ -527,9 +504,9 @@ module olv_solver (
   assign write_delta = control_5.valid && control_5.last && control_5.dest_kind == DEST_DELTA;
 
   always_comb begin
-    if (accumulator > 52'sh7F_FFFF_FFFF) begin
+    if (accumulator > 46'sh7F_FFFF_FFFF) begin
       write_value = 40'sh7F_FFFF_FFFF;
-    end else if (accumulator < -52'sh80_0000_0000) begin
+    end else if (accumulator < -46'sh80_0000_0000) begin
       write_value = 40'sh80_0000_0000;
     end else begin
       write_value = 40'(accumulator);
@@ -537,9 +514,9 @@ module olv_solver (
   end
 
   always_comb begin
-    if (accumulator > 52'sh7F_FFFF) begin
+    if (accumulator > 46'sh7F_FFFF) begin
       write_short = 24'h7F_FFFF;
-    end else if (accumulator < -52'sh80_0000) begin
+    end else if (accumulator < -46'sh80_0000) begin
       write_short = 24'h80_0000;
     end else begin
       write_short = 24'(accumulator);

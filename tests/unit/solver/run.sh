@@ -5,7 +5,6 @@
 set -e
 
 build=${BUILD_DIR:-build/unit/solver}
-models=${MODEL_DIR:-tests/models}
 rtl=${RTL_DIR:-rtl}
 mkdir -p "$build"
 
@@ -21,7 +20,7 @@ for columns in 5 6 7 8 9; do
     -P tb_mac_array.MAC_COLUMNS=$columns -P tb_mac_array.PASSES="$passes" \
     -P tb_mac_array.VECTORS="\"$build\"" \
     "$rtl"/olv_pkg.sv "$rtl"/olv_clock_gate.sv "$rtl"/olv_mac_array.sv \
-    "$models"/sg13g2_slgcp_1.v tests/unit/solver/tb_mac_array.sv
+    -f tests/models/kit_cells.f tests/unit/solver/tb_mac_array.sv
   vvp -n "$build/mac$columns.vvp" | tee "$build/mac$columns.run.log"
   grep -q "^PASS tb_mac_array" "$build/mac$columns.run.log" || status=1
 done
@@ -29,7 +28,7 @@ done
 iverilog -g2012 -o "$build/solver.vvp" \
   -P tb_solver.CASES="$cases" -P tb_solver.VECTORS="\"$build\"" \
   "$rtl"/olv_pkg.sv "$rtl"/olv_clock_gate.sv "$rtl"/olv_reciprocal.sv "$rtl"/olv_solver.sv \
-  "$models"/sg13g2_slgcp_1.v tests/unit/solver/tb_solver.sv
+  -f tests/models/kit_cells.f tests/unit/solver/tb_solver.sv
 vvp -n "$build/solver.vvp" | tee "$build/solver.run.log"
 grep -q "^PASS tb_solver" "$build/solver.run.log" || status=1
 
