@@ -132,6 +132,11 @@ def solver_cases(generator):
         cases.append((jacobian_system(generator, 3000, 300), damping, 0))
         cases.append((conditioned_system(generator, 100), damping, 0xFFFF))
 
+    # large updates near the ends of the delta range, where the yaw conversion shows every bit
+    for _ in range(8):
+        cases.append((diagonal_system([1 << 30] * 6, [generator.randint(1 << 33, 3 << 34) * generator.choice([-1, 1])
+                                                      for _ in range(6)]), 0, 0x10))
+
     # saturation and arbitrary words
     cases.append(([(1 << 39) - 1] * solver.TERMS, 0x100, 0x10))
     cases.append(([-(1 << 39)] * solver.TERMS, 0x100, 0x10))

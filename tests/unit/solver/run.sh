@@ -15,6 +15,9 @@ passes=$(sed -n 's/^\([0-9]*\) MAC passes.*/\1/p' "$build/vectors.log")
 
 status=0
 
+MODEL_ROOT=${MODEL_ROOT:-.} python3 tests/unit/solver/check_accuracy.py | tee "$build/accuracy.log"
+grep -q "^PASS check_accuracy" "$build/accuracy.log" || status=1
+
 for columns in 5 6 7 8 9; do
   iverilog -g2012 -o "$build/mac$columns.vvp" \
     -P tb_mac_array.MAC_COLUMNS=$columns -P tb_mac_array.PASSES="$passes" \

@@ -48,6 +48,7 @@ module tb_solver;
   logic [147:0] expect_result [CASES];
   logic [23:0]  held [6];
   logic         held_singular;
+  logic [47:0]  settings;
   int errors = 0;
   int singular_cases = 0;
 
@@ -73,7 +74,6 @@ module tb_solver;
 
     for (int c = 0; c < CASES; c++) begin
       int cycles;
-      logic [47:0] settings;
 
       // hand-off
       for (int k = 0; k < TERMS; k++) begin
@@ -132,6 +132,57 @@ module tb_solver;
         errors++;
       end
       repeat (c % 3) @(posedge clk);
+    end
+
+    // soft clear in mid-solve, then a load while busy that must be ignored
+    start <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+    repeat (100) @(posedge clk);
+    soft_clear <= 1'b1;
+    @(posedge clk);
+    soft_clear <= 1'b0;
+    #1;
+    if (busy || done || singular) begin
+      $display("ERROR soft clear: busy %b done %b singular %b", busy, done, singular);
+      errors++;
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (delta[i] !== 24'd0) begin
+        $display("ERROR soft clear: delta %0d not cleared", i);
+        errors++;
+      end
+    end
+    for (int k = 0; k < TERMS; k++) begin
+      load_valid <= 1'b1;
+      load_index <= loads[k][44:40];
+      load_data <= loads[k][39:0];
+      @(posedge clk);
+    end
+    load_valid <= 1'b0;
+    settings = loads[TERMS];
+    damping <= settings[31:16];
+    threshold <= settings[15:0];
+    start <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+    repeat (20) @(posedge clk);
+    load_valid <= 1'b1;
+    load_index <= 5'd0;
+    load_data <= 40'h55_5555_5555;
+    @(posedge clk);
+    load_valid <= 1'b0;
+    repeat (SOLVE_CYCLES - 22) @(posedge clk);
+    #1;
+    if (!done) begin
+      $display("ERROR after soft clear: no done");
+      errors++;
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (delta[i] !== expect_result[0][147 - 24 * i -: 24]) begin
+        $display("ERROR after soft clear: delta %0d got %h", i, delta[i]);
+        errors++;
+      end
     end
 
     if (errors == 0) begin
