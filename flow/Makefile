@@ -1,0 +1,74 @@
+# Olivinex-PE physical flow: ORFS synthesis, then our own openroad stages
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+BUILD_DIR ?= $(PROJECT_ROOT)/build/olivinex_pe
+NUM_CORES ?= 4
+PAD_ORDER ?= $(FLOW_DIR)/pad_order.tcl
+VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+export PROJECT_ROOT FLOW_DIR BUILD_DIR NUM_CORES PAD_ORDER
+
+ORFS_WORK = $(BUILD_DIR)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/olivinex_pe/base
+OPENROAD = openroad -no_init -exit
+CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
+SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
+
+.PHONY: all synth floorplan pads grid global_place place repair ci check-design check-floorplan early clean
+.DELETE_ON_ERROR:
+
+all: repair
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pads: $(BUILD_DIR)/3_pads.odb
+grid: $(BUILD_DIR)/4_grid.odb
+global_place: $(BUILD_DIR)/5_global_place.odb
+place: $(BUILD_DIR)/6_place.odb
+repair: $(BUILD_DIR)/7_repair.odb
+
+# Synthesis
+# ORFS runs in a clean environment, so our own exports don't leak into its variables.
+$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(FLOW_DIR)/config.mk
+	mkdir -p $(BUILD_DIR)
+	env -i PATH="$(PATH)" HOME="$(HOME)" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) \
+	  PROJECT_ROOT=$(PROJECT_ROOT) VERILOG_FILES="$(VERILOG_FILES)" NUM_CORES=$(NUM_CORES) \
+	  $(ORFS_RESULTS)/1_2_yosys.v > $(BUILD_DIR)/1_synth.log 2>&1
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Our own stages, each from the database of the one before
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log $(FLOW_DIR)/floorplan.tcl
+
+$(BUILD_DIR)/3_pads.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/pads.tcl $(PAD_ORDER) $(COMMON)
+	$(OPENROAD) -log $(BUILD_DIR)/3_pads.log $(FLOW_DIR)/pads.tcl
+
+$(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/3_pads.odb $(FLOW_DIR)/grid.tcl $(COMMON)
+	$(OPENROAD) -log $(BUILD_DIR)/4_grid.log $(FLOW_DIR)/grid.tcl
+
+$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_grid.odb $(FLOW_DIR)/global_place.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/5_global_place.log $(FLOW_DIR)/global_place.tcl
+
+$(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb $(FLOW_DIR)/place.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/6_place.log $(FLOW_DIR)/place.tcl
+
+$(BUILD_DIR)/7_repair.odb: $(BUILD_DIR)/6_place.odb $(FLOW_DIR)/repair.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/7_repair.log $(FLOW_DIR)/repair.tcl
+
+# Checks run by CI on the globally placed design
+ci: check-design check-floorplan early
+
+check-design: $(BUILD_DIR)/5_global_place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/check_design.log $(FLOW_DIR)/check_design.tcl
+
+check-floorplan: $(BUILD_DIR)/5_global_place.odb
+	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan.py $(BUILD_DIR)/5_global_place.odb
+
+early: $(BUILD_DIR)/5_global_place.odb
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,59 @@
+# CI checks of one mode: complete constraints, names that match, connected supplies
+
+source $::env(FLOW_DIR)/views.tcl
+
+set mode $::env(MODE)
+read_db $::env(CHECK_DB)
+read_libraries
+read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+
+set failures 0
+
+# Constraints
+# A forwarded clock's own port can take no output delay against the clock defined on it,
+# so check_setup's items on such a port are left out.
+set forwarded {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+      lappend forwarded [get_full_name $source]
+    }
+  }
+}
+foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set items {}
+  foreach item [lrange $problem 1 end] {
+    if {$item ni $forwarded} {
+      lappend items $item
+    }
+  }
+  if {[llength $items] > 0} {
+    puts "check_setup ($mode): [lindex $problem 0]"
+    foreach item $items {
+      puts "  $item"
+    }
+    incr failures
+  }
+}
+
+# Supplies
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -dont_require_terminals} message]} {
+    puts "supply $net: $message"
+    incr failures
+  }
+}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      incr failures
+    }
+  }
+}
+
+if {$failures > 0} {
+  error "$failures problems in mode $mode"
+}
+puts "mode $mode: constraints complete, supplies connected"

@@ -1,0 +1,25 @@
+# Global placement
+
+source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/settings.tcl
+
+read_db $::env(BUILD_DIR)/4_grid.odb
+read_libraries
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+repair_tie_fanout -separation 5.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5.0 sg13g2_tiehi/L_HI
+
+global_placement -timing_driven -density $place_density
+
+# The timing-driven pass leaves its buffers where their drivers sit, some of them on the
+# keep-out edge, and the rail check needs cells on rows, so the stage ends legalized.
+detailed_placement
+
+# New buffers and ties join the supply nets
+global_connect
+
+write_db $::env(BUILD_DIR)/5_global_place.odb

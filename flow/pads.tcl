@@ -1,0 +1,70 @@
+# Pad ring: pads in table order, corners, I/O fill and bond pads
+
+source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(PAD_ORDER)
+
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Pad names as written in the table, without the netlist's escapes
+set pad_by_name {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isPad]} {
+    dict set pad_by_name [string map {\\ {}} [$inst getName]] [$inst getName]
+  }
+}
+
+make_fake_io_site -name IOLibSite -width 1 -height $pad_length
+make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+  -offset [expr {$bondpad_size + $sealring_offset}]
+
+# Signal and supply pads
+# North and south run west to east, east and west run south to north.
+set placed {}
+foreach {side row} {north IO_NORTH east IO_EAST south IO_SOUTH west IO_WEST} {
+  set names {}
+  foreach name $pads($side) {
+    if {![dict exists $pad_by_name $name]} {
+      error "pad $name of the $side side is not in the netlist"
+    }
+    lappend names [dict get $pad_by_name $name]
+    lappend placed $name
+  }
+  place_pads -row $row {*}$names
+}
+foreach name [dict keys $pad_by_name] {
+  if {$name ni $placed} {
+    error "pad $name is in no side of the pad order"
+  }
+}
+
+place_corners sg13g2_Corner
+
+# I/O fill
+# Every gap gets filler, so no supply pad abuts another pad.
+set fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$fillers
+}
+connect_by_abutment
+
+# Bond pads
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] [dict values $pad_by_name]
+
+remove_io_rows
+
+# Top-level ports sit on the pads' own pad pins
+set pad_pins {}
+foreach bterm [$block getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+      lappend pad_pins [$inst getName]/pad
+    }
+  }
+}
+place_io_terminals -allow_non_top_layer $pad_pins
+
+write_db $::env(BUILD_DIR)/3_pads.odb

@@ -1,0 +1,28 @@
+# Electrical repair and detailed placement
+
+source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/settings.tcl
+
+read_db $::env(BUILD_DIR)/5_global_place.odb
+read_libraries
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_design_area
+report_worst_slack -max
+report_tns
+
+# New buffers and ties join the supply nets
+global_connect
+
+write_db $::env(BUILD_DIR)/6_place.odb

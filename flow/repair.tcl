@@ -1,0 +1,30 @@
+# Timing repair at the slow and fast corners
+
+source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/settings.tcl
+
+read_db $::env(BUILD_DIR)/6_place.odb
+read_libraries
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.03
+
+detailed_placement
+check_placement -verbose
+
+foreach corner {slow fast} {
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+}
+report_tns
+report_design_area
+
+# New buffers and ties join the supply nets
+global_connect
+
+write_db $::env(BUILD_DIR)/7_repair.odb
