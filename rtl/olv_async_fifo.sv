@@ -35,7 +35,7 @@ module olv_async_fifo #(
   logic [ADDRESS_BITS:0] rd_gray_synced;
   logic                  write;
   logic                  read;
-  logic [WIDTH-1:0]      rows [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] rows;
 
   // write side
   assign write = wr_en & ~wr_full;
@@ -64,11 +64,13 @@ module olv_async_fifo #(
 
   // storage rows
   for (genvar row = 0; row < DEPTH; row++) begin : gen_row
+    // Icarus misreads the inline genvar in these expressions, so the row number goes through a localparam.
+    localparam int INDEX = row;
     logic row_clk;
 
     olv_clock_gate row_gate (
       .clk_i(wr_clk),
-      .enable_i(write && wr_binary[ADDRESS_BITS-1:0] == row),
+      .enable_i(write && wr_binary[ADDRESS_BITS-1:0] == INDEX),
       .test_enable_i(test_enable),
       .gclk_o(row_clk)
     );
@@ -79,7 +81,7 @@ module olv_async_fifo #(
       row_data <= wr_data;
     end
 
-    assign rows[row] = row_data;
+    assign rows[INDEX] = row_data;
   end
 
   // read side

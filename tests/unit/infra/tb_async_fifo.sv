@@ -7,8 +7,8 @@ module tb_async_fifo;
 
   logic             wr_clk = 1'b0;
   logic             rd_clk = 1'b0;
-  logic             wr_rst_n = 1'b0;
-  logic             rd_rst_n = 1'b0;
+  logic             wr_rst_n;
+  logic             rd_rst_n;
   logic             wr_en = 1'b0;
   logic [WIDTH-1:0] wr_data = '0;
   logic             wr_full;
@@ -48,6 +48,13 @@ module tb_async_fifo;
   always #(wr_half) wr_clk = ~wr_clk;
   always #(rd_half) rd_clk = ~rd_clk;
 
+  // reset asserted as an edge, so that every flop sees it
+  initial begin
+    #1;
+    wr_rst_n = 1'b0;
+    rd_rst_n = 1'b0;
+  end
+
   // writer
   always @(posedge wr_clk) begin
     if (wr_rst_n) begin
@@ -80,8 +87,12 @@ module tb_async_fifo;
   end
 
   // Gray pointers move by one bit at a time
+  function automatic bit more_than_one_bit(input logic [3:0] change);
+    return (change & (change - 4'd1)) != 4'd0;
+  endfunction
+
   always @(posedge wr_clk) begin
-    if ($countones(dut.wr_gray ^ wr_gray_last) > 1) begin
+    if (more_than_one_bit(dut.wr_gray ^ wr_gray_last)) begin
       errors++;
       $display("ERROR gray: write pointer %b after %b", dut.wr_gray, wr_gray_last);
     end
@@ -89,7 +100,7 @@ module tb_async_fifo;
   end
 
   always @(posedge rd_clk) begin
-    if ($countones(dut.rd_gray ^ rd_gray_last) > 1) begin
+    if (more_than_one_bit(dut.rd_gray ^ rd_gray_last)) begin
       errors++;
       $display("ERROR gray: read pointer %b after %b", dut.rd_gray, rd_gray_last);
     end
@@ -121,9 +132,11 @@ module tb_async_fifo;
     run_phase(3.571, 10.0);
     run_phase(5.0, 5.0);
     if (bad == "gray") begin
-      @(posedge wr_clk);
-      force dut.wr_gray = dut.wr_gray ^ 4'b0011;
-      @(posedge wr_clk);
+      logic [3:0] jump;
+      @(negedge wr_clk);
+      jump = dut.wr_gray ^ 4'b0011;
+      force dut.wr_gray = jump;
+      @(negedge wr_clk);
       release dut.wr_gray;
     end
     for (int ratio = 0; ratio < 4; ratio++) begin

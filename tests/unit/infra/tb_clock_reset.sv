@@ -8,7 +8,7 @@ module tb_clock_reset;
   logic clk_i = 1'b0;
   logic sensor_clk_i = 1'b0;
   logic spi_sck_i = 1'b0;
-  logic rst_n_i = 1'b0;
+  logic rst_n_i;
   logic spi_cs_n_i = 1'b1;
   logic test_mode_i = 1'b0;
   logic sensor_clk;
@@ -36,6 +36,12 @@ module tb_clock_reset;
 
   always #(CORE_PERIOD / 2.0) clk_i = ~clk_i;
   always #(SENSOR_PERIOD / 2.0) sensor_clk_i = ~sensor_clk_i;
+
+  // reset asserted as an edge, so that every flop sees it
+  initial begin
+    #1;
+    rst_n_i = 1'b0;
+  end
 
   task automatic fail(input string message);
     errors++;

@@ -7,7 +7,7 @@ module tb_mem_system;
   localparam int SAMPLES = 24;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
   logic        fb_active = 1'b0;
   logic        engine_idle = 1'b1;
   logic        swap_busy = 1'b0;
@@ -80,6 +80,12 @@ module tb_mem_system;
   );
 
   always #(CORE_PERIOD / 2.0) clk = ~clk;
+
+  // reset asserted as an edge, so that every flop sees it
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
 
   task automatic fail(input string message);
     errors++;

@@ -11,8 +11,8 @@ module tb_receiver;
 
   logic        clk = 1'b0;
   logic        sensor_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        sensor_rst_n = 1'b0;
+  logic        rst_n;
+  logic        sensor_rst_n;
   logic        sensor_strobe = 1'b0;
   logic [3:0]  sensor_data = '0;
   logic        sensor_conv;
@@ -66,6 +66,13 @@ module tb_receiver;
 
   always #(CORE_PERIOD / 2.0) clk = ~clk;
   always #(SENSOR_PERIOD / 2.0) sensor_clk = ~sensor_clk;
+
+  // reset asserted as an edge, so that every flop sees it
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    sensor_rst_n = 1'b0;
+  end
 
   task automatic fail(input string message);
     errors++;
