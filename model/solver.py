@@ -2,7 +2,10 @@
 
 import math
 
+from model.fixed import sat, wrap, asr
+
 PARAMS = 6
+NORMAL_TERMS = 21
 TERMS = 27
 ACC_BITS = 40
 
@@ -18,19 +21,18 @@ DAMPING_POINT = 21
 DAMPING_SHIFT = 8
 RECIPROCAL_BITS = 23
 RECIPROCAL_DIVIDEND = (1 << 45) - 1
+LOWER_SHIFT = 29
+SOLUTION_SHIFT = 25
 OUTPUT_SHIFT = 24
 YAW = 3
 OUTPUT_SCALE = [1 << 16, 1 << 16, 1 << 16, round((1 << 24) / (2 * math.pi)), 1 << 16, 1 << 16]
 
 
-from model.fixed import sat, wrap, asr
-
-
 # product order shared by the MAC array and the solver
 def product_factors(k):
     """Return the factor indices of product k; index 6 is the residual r."""
-    if k >= 21:
-        return k - 21, 6
+    if k >= NORMAL_TERMS:
+        return k - NORMAL_TERMS, PARAMS
     for i in range(PARAMS):
         row = PARAMS - i
         if k < row:
@@ -47,7 +49,7 @@ def matrix_index(i, j):
 
 
 def gradient_index(i):
-    return 21 + i
+    return NORMAL_TERMS + i
 
 
 def mac(rows, columns):
@@ -114,7 +116,7 @@ def scaled_inputs(acc27, damping):
     return matrix, gradient, position
 
 
-def solve(acc27, damping, threshold, trace=None):
+def solve(acc27, damping, threshold):
     """Return (delta[6], singular) exactly as olv_solver does."""
     matrix, gradient, position = scaled_inputs(acc27, damping)
     limit = (threshold & 0xFFFF) << DAMPING_SHIFT
@@ -147,8 +149,8 @@ def solve(acc27, damping, threshold, trace=None):
 
         quotient, exponent = reciprocal(pivots[j])
         for i in range(j + 1, PARAMS):
-            lower[i, j] = sat(_term(unscaled[i, j], quotient, 29 + exponent), L_BITS)
-        solution[j] = sat(_term(forward[j], quotient, 25 + exponent), WORD_BITS)
+            lower[i, j] = sat(_term(unscaled[i, j], quotient, LOWER_SHIFT + exponent), L_BITS)
+        solution[j] = sat(_term(forward[j], quotient, SOLUTION_SHIFT + exponent), WORD_BITS)
 
     # back substitution
     for i in range(PARAMS - 2, -1, -1):
@@ -162,8 +164,6 @@ def solve(acc27, damping, threshold, trace=None):
         value = sat(_term(solution[i], OUTPUT_SCALE[i], OUTPUT_SHIFT), DELTA_BITS)
         delta.append(0 if singular else value)
 
-    if trace is not None:
-        trace.update(position=position, pivots=pivots, lower=lower, forward=forward, solution=solution)
     return delta, singular
 
 
@@ -183,12 +183,3 @@ def reference_solve(acc27, damping):
     scale[YAW] = 2.0 ** 20 / (2 * math.pi)
     return raw * scale
 
-
-if __name__ == "__main__":
-    import random
-    generator = random.Random(1)
-    rows = [([generator.randint(-3000, 3000) for _ in range(PARAMS)], generator.randint(-200, 200))
-            for _ in range(108)]
-    acc = mac(rows, 6)
-    print(solve(acc, 0x100, 0x10))
-    print([round(v) for v in reference_solve(acc, 0x100)])

@@ -1,8 +1,8 @@
-// Damped Gauss-Newton step: solves (A + lambda I) x = g by LDL^T on one multiplier.
-// The 27 accumulators are loaded raw, and the first slot of every sum passes its raw word through
-// the multiplier to scale it by the block exponent of the largest diagonal term. Column j forms the
-// pivot D_j, the forward-substitution term y_j and the unscaled column U_ij = L_ij * D_j, then scales
-// U and y by the reciprocal of D_j. Back substitution and the conversion to pose units follow.
+// Solves the damped normal equations (A + lambda I) x = g of one pass by LDL^T on one multiplier.
+// Every result is a sum that starts from one word and adds a few products, and the first slot of a
+// sum scales its raw accumulator by the block exponent of the largest diagonal term. Column j forms
+// the pivot D_j, the unscaled column U_ij = L_ij * D_j and the forward term y_j, then scales U and y
+// by 1 / D_j. Back substitution and the conversion to pose units follow, in a fixed cycle count.
 module olv_solver (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,10 +23,19 @@ module olv_solver (
   import olv_pkg::*;
 
   localparam int SOLVE_CYCLES = 328;
+
+  // A slot reads the word store six cycles after the last slot of the sum it depends on.
   localparam int DRAIN_CYCLES = 5;
   localparam logic [23:0] YAW_SCALE = 24'd2670177;
   localparam logic [23:0] UNIT_SCALE = 24'd65536;
   localparam logic [23:0] RAW_SCALE = 24'h40_0000;
+
+  // product shifts
+  localparam logic [5:0] LOWER_FRACTION = 6'd16;
+  localparam logic [5:0] WORD_SHIFT = 6'd22;
+  localparam logic [5:0] OUTPUT_SHIFT = 6'd24;
+  localparam logic signed [5:0] LOWER_SHIFT = 6'sd29;
+  localparam logic signed [5:0] SOLUTION_SHIFT = 6'sd25;
 
   localparam logic [1:0] DEST_WORD = 2'd0;
   localparam logic [1:0] DEST_LOWER = 2'd1;
@@ -42,7 +51,7 @@ module olv_solver (
     int high;
     low = row < column ? row : column;
     high = row < column ? column : row;
-    return 5'(low * 6 - (low * (low - 1)) / 2 + (high - low));
+    return 5'(low * PARAMS - (low * (low - 1)) / 2 + (high - low));
   endfunction
 
   function automatic logic [3:0] lower_index(input int row, input int column);
@@ -50,7 +59,7 @@ module olv_solver (
   endfunction
 
   function automatic logic [4:0] gradient_index(input int row);
-    return 5'(21 + row);
+    return 5'(NORMAL_TERMS + row);
   endfunction
 
   typedef struct packed {
@@ -226,7 +235,7 @@ module olv_solver (
         slot.last = term == term_count;
         slot.product = 1'b1;
         slot.subtract = term != '0;
-        slot.shift = term == '0 ? 6'(raw_shift) : 6'd16;
+        slot.shift = term == '0 ? 6'(raw_shift) : LOWER_FRACTION;
         slot.pivot = row == column;
         slot.damped = row == column;
         if (row == 3'd6) begin
@@ -250,11 +259,11 @@ module olv_solver (
         slot.product = 1'b1;
         slot_factor_kind = FACTOR_QUOTIENT;
         if (row == 3'd6) begin
-          slot.shift = 6'(exponent + 6'sd25);
+          slot.shift = 6'(exponent + SOLUTION_SHIFT);
           slot.dest_index = matrix_index(column, column);
           slot_operand = gradient_index(column);
         end else begin
-          slot.shift = 6'(exponent + 6'sd29);
+          slot.shift = 6'(exponent + LOWER_SHIFT);
           slot.dest_kind = DEST_LOWER;
           slot.dest_index = 5'(lower_index(row, column));
           slot_operand = matrix_index(column, row);
@@ -267,13 +276,13 @@ module olv_solver (
         slot.last = term == term_count;
         slot.product = 1'b1;
         slot.subtract = term != '0;
-        slot.shift = 6'd22;
+        slot.shift = WORD_SHIFT;
         slot.dest_index = matrix_index(row, row);
         slot_operand = matrix_index(back_term, back_term);
         if (term == '0) begin
           slot_factor_kind = FACTOR_RAW;
         end else begin
-          slot.shift = 6'd16;
+          slot.shift = LOWER_FRACTION;
           slot_factor_index = lower_index(back_term, row);
         end
       end
@@ -284,7 +293,7 @@ module olv_solver (
           slot.first = 1'b1;
           slot.last = 1'b1;
           slot.product = 1'b1;
-          slot.shift = 6'd24;
+          slot.shift = OUTPUT_SHIFT;
           slot.dest_kind = DEST_DELTA;
           slot_operand = matrix_index(term, term);
           slot_factor_kind = FACTOR_SCALE;
