@@ -1,0 +1,56 @@
+# Olivinex-PE top-level targets
+
+PYTHON ?= /usr/bin/python3
+NUM_CORES ?= 4
+CONFIG = signoff/olivinex_pe.toml
+SIGNOFF_OUT = build/signoff
+UNIT_BENCHES = $(sort $(wildcard tests/unit/*/run.sh))
+
+export PYTHON NUM_CORES
+
+.PHONY: ci cases check-cases unit bench mutants flow placed early check-floorplan signoff clean
+
+# What CI runs on every landing
+ci: check-cases unit bench placed early check-floorplan
+
+# Generated test inputs
+cases:
+	$(PYTHON) tests/gen_cases.py tests/cases
+
+check-cases:
+	rm -rf build/cases
+	mkdir -p build/cases
+	$(PYTHON) tests/gen_cases.py build/cases
+	diff -r -q tests/cases build/cases
+
+# Unit benches, one folder each
+unit:
+	@failed=0; for bench in $(UNIT_BENCHES); do \
+	  echo "== $$bench"; bash $$bench || { echo "UNIT FAIL $$bench"; failed=$$((failed + 1)); }; \
+	done; test $$failed -eq 0
+
+# Sign-off groups that need only the sources
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(NUM_CORES)
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(NUM_CORES)
+
+# Physical flow
+flow:
+	$(MAKE) -f flow/Makefile
+
+placed:
+	$(MAKE) -f flow/Makefile check-design
+
+early: placed
+	$(MAKE) -f flow/Makefile early
+
+check-floorplan: placed
+	$(MAKE) -f flow/Makefile check-floorplan
+
+signoff: flow
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/olivinex_pe -j $(NUM_CORES)
+
+clean:
+	rm -rf build/olivinex_pe build/signoff build/cases
