@@ -147,6 +147,7 @@ module olv_mac_array #(
   end
 
   // accumulator banks, one per row cycle
+  // clear opens every bank and wins over a product, so a row still in flight at clear is lost.
   for (genvar t = 0; t < ROW_CYCLES; t++) begin : gen_bank
     logic bank_clock;
 

@@ -77,7 +77,7 @@ module tb_mac_array;
         repeat (ROW_CYCLES - 1 + int'(line[119:112])) @(posedge clk);
       end
 
-      // the last row went in ROW_CYCLES + gap cycles ago; read from row_valid + MAC_LATENCY on
+      // read out from MAC_LATENCY cycles after the last row_valid
       repeat (MAC_LATENCY - ROW_CYCLES - int'(rows[p * ROWS + ROWS - 1][119:112])) @(posedge clk);
       #1;
       if (busy) begin
