@@ -107,19 +107,29 @@ module olv_field_layer #(
         .value(chain[0])
       );
     end else begin : g_multiply
-      logic signed [PRODUCT_W-1:0] product;
-      logic signed [PRODUCT_W-1:0] shifted;
-      logic                        high;
-      logic                        low;
+      // Two half products in the first stage, their sum in the second with
+      // the shift and saturation, so no stage holds a full multiplier.
+      localparam int LOW_W = B_W / 2;
+      localparam int HIGH_W = B_W - LOW_W;
+
+      logic signed [A_W+LOW_W:0]     low_product;
+      logic signed [A_W+HIGH_W-1:0]  high_product;
+      logic signed [PRODUCT_W-1:0]   product;
+      logic signed [PRODUCT_W-1:0]   shifted;
+      logic                          high;
+      logic                          low;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          product <= '0;
+          low_product <= '0;
+          high_product <= '0;
         end else begin
-          product <= hold_a * hold_b;
+          low_product <= hold_a * $signed({1'b0, hold_b[LOW_W-1:0]});
+          high_product <= hold_a * $signed(hold_b[B_W-1:LOW_W]);
         end
       end
 
+      assign product = (PRODUCT_W'(high_product) <<< LOW_W) + PRODUCT_W'(low_product);
       assign shifted = product >>> SHIFT;
       assign high = !shifted[PRODUCT_W-1] && shifted[PRODUCT_W-2:OUT_W-1] != '0;
       assign low = shifted[PRODUCT_W-1] && shifted[PRODUCT_W-2:OUT_W-1] != '1;

@@ -486,6 +486,7 @@ module olv_field_model #(
   logic               zero_frame;
   logic               other_valid_frame;
   logic        [1:0]  other_slot_frame;
+  logic signed [23:0] z_other_frame;
   logic        [15:0] frequency_frame;
   logic signed [15:0] amplitude_frame [2][3];
   logic        [15:0] phase_u_frame;
@@ -511,6 +512,7 @@ module olv_field_model #(
       zero_frame <= 1'b0;
       other_valid_frame <= 1'b0;
       other_slot_frame <= '0;
+      z_other_frame <= '0;
       frequency_frame <= '0;
       amplitude_frame <= '{default: '{default: '0}};
       phase_u_frame <= '0;
@@ -526,6 +528,7 @@ module olv_field_model #(
       zero_frame <= zero_input;
       other_valid_frame <= other_valid_input;
       other_slot_frame <= other_slot_input;
+      z_other_frame <= z_slot[other_slot_input];
       frequency_frame <= frequency_arrival;
       amplitude_frame <= amplitude_arrival;
       phase_u_frame <= phase_u_arrival;
@@ -582,34 +585,9 @@ module olv_field_model #(
   // height below the magnets, Q.18 pitch, clamped onto the table
   logic signed [27:0] height_primary;
   logic signed [27:0] height_other;
-  logic        [6:0]  index_primary;
-  logic        [5:0]  frac_primary;
-  logic        [6:0]  index_other;
-  logic        [5:0]  frac_other;
 
   assign height_primary = $signed({z_primary, 2'b00}) - phase_result[0] + phase_result[1];
-  assign height_other = $signed({z_slot[other_slot_frame], 2'b00}) - phase_result[4] + phase_result[5];
-
-  always_comb begin
-    index_primary = height_primary[18:12];
-    frac_primary = height_primary[11:6];
-    if (height_primary < 0) begin
-      index_primary = '0;
-      frac_primary = '0;
-    end else if (height_primary >= 28'sd524288) begin
-      index_primary = '1;
-      frac_primary = '1;
-    end
-    index_other = height_other[18:12];
-    frac_other = height_other[11:6];
-    if (height_other < 0) begin
-      index_other = '0;
-      frac_other = '0;
-    end else if (height_other >= 28'sd524288) begin
-      index_other = '1;
-      frac_other = '1;
-    end
-  end
+  assign height_other = $signed({z_other_frame, 2'b00}) - phase_result[4] + phase_result[5];
 
   // sum and difference phases of the first harmonic, 2^18 a turn
   logic [17:0] sum_primary;
@@ -626,10 +604,8 @@ module olv_field_model #(
   assign difference_other = phase_result[6][17:0] - phase_result[7][17:0]
                           + {phase_u_frame - phase_v_frame, 2'b00};
 
-  logic        [6:0]  index_primary_phase;
-  logic        [5:0]  frac_primary_phase;
-  logic        [6:0]  index_other_phase;
-  logic        [5:0]  frac_other_phase;
+  logic signed [27:0] height_primary_phase;
+  logic signed [27:0] height_other_phase;
   logic        [17:0] sum_primary_phase;
   logic        [17:0] difference_primary_phase;
   logic        [17:0] sum_other_phase;
@@ -654,10 +630,8 @@ module olv_field_model #(
 
   always_ff @(posedge phase_clock or negedge rst_n) begin
     if (!rst_n) begin
-      index_primary_phase <= '0;
-      frac_primary_phase <= '0;
-      index_other_phase <= '0;
-      frac_other_phase <= '0;
+      height_primary_phase <= '0;
+      height_other_phase <= '0;
       sum_primary_phase <= '0;
       difference_primary_phase <= '0;
       sum_other_phase <= '0;
@@ -672,10 +646,8 @@ module olv_field_model #(
       other_slot_phase <= '0;
       amplitude_phase <= '{default: '{default: '0}};
     end else begin
-      index_primary_phase <= index_primary;
-      frac_primary_phase <= frac_primary;
-      index_other_phase <= index_other;
-      frac_other_phase <= frac_other;
+      height_primary_phase <= height_primary;
+      height_other_phase <= height_other;
       sum_primary_phase <= sum_primary;
       difference_primary_phase <= difference_primary;
       sum_other_phase <= sum_other;
@@ -797,6 +769,33 @@ module olv_field_model #(
         sin_slot[i] <= setup_sine[2*i+2];
         cos_slot[i] <= setup_sine[2*i+3];
       end
+    end
+  end
+
+  // heights clamped onto the table, index and fraction
+  logic [6:0] index_primary_phase;
+  logic [5:0] frac_primary_phase;
+  logic [6:0] index_other_phase;
+  logic [5:0] frac_other_phase;
+
+  always_comb begin
+    index_primary_phase = height_primary_phase[18:12];
+    frac_primary_phase = height_primary_phase[11:6];
+    if (height_primary_phase < 0) begin
+      index_primary_phase = '0;
+      frac_primary_phase = '0;
+    end else if (height_primary_phase >= 28'sd524288) begin
+      index_primary_phase = '1;
+      frac_primary_phase = '1;
+    end
+    index_other_phase = height_other_phase[18:12];
+    frac_other_phase = height_other_phase[11:6];
+    if (height_other_phase < 0) begin
+      index_other_phase = '0;
+      frac_other_phase = '0;
+    end else if (height_other_phase >= 28'sd524288) begin
+      index_other_phase = '1;
+      frac_other_phase = '1;
     end
   end
 
@@ -1226,7 +1225,6 @@ module olv_field_model #(
   logic signed [19:0] field_primary [3];
   logic signed [19:0] field_other [3];
   logic signed [19:0] column_w [3];
-  logic signed [15:0] residual [3];
 
   assign field_primary[0] = sat20(slope_result[6] - slope_result[7]);
   assign field_primary[1] = sat20(slope_result[8] + slope_result[9]);
@@ -1238,18 +1236,14 @@ module olv_field_model #(
   assign column_w[1] = sat20(slope_result[16] + slope_result[17]);
   assign column_w[2] = height_primary_term[2];
 
-  for (genvar axis = 0; axis < 3; axis++) begin : g_residual
-    logic signed [20:0] total;
-    assign total = other_valid_term ? field_primary[axis] + field_other[axis] : 21'(field_primary[axis]);
-    assign residual[axis] = sat16(meas_term[axis] - ((total + 21'sd4) >>> 3));
-  end
-
   logic signed [19:0] slope_u_slope [3];
   logic signed [19:0] slope_v_slope [3];
   logic signed [19:0] height_slope [3];
   logic signed [19:0] column_w_slope [3];
   logic signed [15:0] jacobian_z_slope [3];
-  logic signed [15:0] residual_slope [3];
+  logic signed [19:0] field_other_slope [3];
+  logic signed [15:0] meas_slope [3];
+  logic signed [19:0] field_z_slope;
   logic signed [19:0] field_x_slope;
   logic signed [19:0] field_y_slope;
   logic signed [17:0] u_slope;
@@ -1273,7 +1267,9 @@ module olv_field_model #(
       height_slope <= '{default: '0};
       column_w_slope <= '{default: '0};
       jacobian_z_slope <= '{default: '0};
-      residual_slope <= '{default: '0};
+      field_other_slope <= '{default: '0};
+      meas_slope <= '{default: '0};
+      field_z_slope <= '0;
       field_x_slope <= '0;
       field_y_slope <= '0;
       u_slope <= '0;
@@ -1289,7 +1285,11 @@ module olv_field_model #(
       end
       height_slope <= height_primary_term;
       column_w_slope <= column_w;
-      residual_slope <= residual;
+      for (int axis = 0; axis < 3; axis++) begin
+        field_other_slope[axis] <= other_valid_term ? field_other[axis] : 20'sd0;
+      end
+      meas_slope <= meas_term;
+      field_z_slope <= field_primary[2];
       field_x_slope <= field_primary[0];
       field_y_slope <= field_primary[1];
       u_slope <= u_term;
@@ -1361,12 +1361,22 @@ module olv_field_model #(
   logic signed [15:0] jacobian_pitch_tilt [3];
   logic signed [15:0] jacobian_z_tilt [3];
   logic signed [15:0] residual_tilt [3];
+  logic signed [15:0] residual [3];
   logic signed [19:0] field_x_tilt;
   logic signed [19:0] field_y_tilt;
   logic signed [15:0] dx_tilt;
   logic signed [15:0] dy_tilt;
   logic               zero_tilt;
   logic               tilt_clock;
+
+  // meas - floor((B + B_other + 4) / 8) taken as one sum over eight times meas
+  logic signed [19:0] field_slope [3];
+
+  assign field_slope = '{field_x_slope, field_y_slope, field_z_slope};
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_residual
+    assign residual[axis] = sat16(((26'(meas_slope[axis]) <<< 3) - field_slope[axis] - field_other_slope[axis] + 26'sd3) >>> 3);
+  end
 
   olv_clock_gate u_tilt_gate (
     .clk_i(clk),
@@ -1396,7 +1406,7 @@ module olv_field_model #(
         jacobian_pitch_tilt[axis] <= sat16(tilt_result[9+axis] >>> 4);
       end
       jacobian_z_tilt <= jacobian_z_slope;
-      residual_tilt <= residual_slope;
+      residual_tilt <= residual;
       field_x_tilt <= field_x_slope;
       field_y_tilt <= field_y_slope;
       dx_tilt <= dx_slope;
@@ -1598,10 +1608,12 @@ module olv_field_model #(
       dy_gradient <= '0;
       zero_gradient <= 1'b0;
     end else begin
-      for (int axis = 0; axis < 3; axis++) begin
-        jacobian_x_gradient[axis] <= sat16((-21'(gradient_x[axis])) >>> 4);
-        jacobian_y_gradient[axis] <= sat16((-21'(gradient_y[axis])) >>> 4);
-      end
+      jacobian_x_gradient[0] <= sat16((gradient_result[1] - gradient_result[0]) >>> 4);
+      jacobian_x_gradient[1] <= sat16((-gradient_result[2] - gradient_result[3]) >>> 4);
+      jacobian_x_gradient[2] <= sat16((-21'(half_x[2])) >>> 4);
+      jacobian_y_gradient[0] <= sat16((gradient_result[5] - gradient_result[4]) >>> 4);
+      jacobian_y_gradient[1] <= sat16((-gradient_result[6] - gradient_result[7]) >>> 4);
+      jacobian_y_gradient[2] <= sat16((-21'(half_y[2])) >>> 4);
       gradient_x_gradient <= gradient_x;
       gradient_y_gradient <= gradient_y;
       jacobian_roll_gradient <= jacobian_roll_half;

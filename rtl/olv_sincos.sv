@@ -104,20 +104,23 @@ module olv_sincos (
     end
   end
 
-  // stage 4: slope times fraction
-  logic signed [28:0] rise_4;
+  // stage 4: slope times both halves of the fraction
+  logic signed [23:0] rise_high_4;
+  logic signed [23:0] rise_low_4;
   logic signed [19:0] c0_4;
   logic               special_4;
   logic               negative_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rise_4 <= '0;
+      rise_high_4 <= '0;
+      rise_low_4 <= '0;
       c0_4 <= '0;
       special_4 <= 1'b0;
       negative_4 <= 1'b0;
     end else begin
-      rise_4 <= slope_3 * $signed({1'b0, frac_3});
+      rise_high_4 <= slope_3 * $signed({1'b0, frac_3[9:5]});
+      rise_low_4 <= slope_3 * $signed({1'b0, frac_3[4:0]});
       c0_4 <= c0_3;
       special_4 <= special_3;
       negative_4 <= negative_3;
@@ -125,11 +128,11 @@ module olv_sincos (
   end
 
   // stage 5: sum, scale and sign
-  logic signed [20:0] sum_5;
+  logic signed [30:0] sum_5;
   logic signed [15:0] magnitude;
 
-  assign sum_5 = c0_4 + (rise_4 >>> 10);
-  assign magnitude = 16'(sum_5 >>> 4);
+  assign sum_5 = (31'(c0_4) <<< 10) + (31'(rise_high_4) <<< 5) + 31'(rise_low_4);
+  assign magnitude = 16'(sum_5 >>> 14);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
