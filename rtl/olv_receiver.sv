@@ -255,9 +255,12 @@ module olv_receiver (
   fifo_never_full: assert property (@(posedge sensor_clk) disable iff (!rx_sensor_rst_n) !(fifo_write && fifo_full));
 
   // crossing
+  // Four entries are enough because the sensor side writes at most three
+  // entries in a row (a word, a start, an error) and then at least nine clocks
+  // pass before the next word, while the core side reads one entry a cycle.
   olv_async_fifo #(
     .WIDTH(51),
-    .ADDRESS_BITS(3)
+    .ADDRESS_BITS(2)
   ) word_fifo (
     .test_enable(test_enable),
     .wr_clk(sensor_clk),

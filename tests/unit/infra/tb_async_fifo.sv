@@ -3,6 +3,7 @@
 module tb_async_fifo;
 
   localparam int WIDTH = 16;
+  localparam int ADDRESS_BITS = 2;
   localparam int WORDS_PER_PHASE = 3000;
 
   logic             wr_clk = 1'b0;
@@ -24,12 +25,12 @@ module tb_async_fifo;
   int checked = 0;
   int unsigned seed = 1;
   logic [WIDTH-1:0] expected [$];
-  logic [3:0] wr_gray_last = '0;
-  logic [3:0] rd_gray_last = '0;
+  logic [ADDRESS_BITS:0] wr_gray_last = '0;
+  logic [ADDRESS_BITS:0] rd_gray_last = '0;
 
   olv_async_fifo #(
     .WIDTH(WIDTH),
-    .ADDRESS_BITS(3)
+    .ADDRESS_BITS(ADDRESS_BITS)
   ) dut (
     .test_enable(1'b0),
     .wr_clk(wr_clk),
@@ -87,8 +88,8 @@ module tb_async_fifo;
   end
 
   // Gray pointers move by one bit at a time
-  function automatic bit more_than_one_bit(input logic [3:0] change);
-    return (change & (change - 4'd1)) != 4'd0;
+  function automatic bit more_than_one_bit(input logic [ADDRESS_BITS:0] change);
+    return (change & (change - 1'b1)) != '0;
   endfunction
 
   always @(posedge wr_clk) begin
@@ -132,9 +133,9 @@ module tb_async_fifo;
     run_phase(3.571, 10.0);
     run_phase(5.0, 5.0);
     if (bad == "gray") begin
-      logic [3:0] jump;
+      logic [ADDRESS_BITS:0] jump;
       @(negedge wr_clk);
-      jump = dut.wr_gray ^ 4'b0011;
+      jump = ~dut.wr_gray;
       force dut.wr_gray = jump;
       @(negedge wr_clk);
       release dut.wr_gray;
