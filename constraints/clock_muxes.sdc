@@ -19,6 +19,8 @@ proc clock_source_port {pin} {
   }
 }
 
+# Test mode is held low, so the clk_i leg of each domain's clock mux carries nothing. The
+# timer would still count core_clk at that domain's registers, so that arc is disabled.
 foreach mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*"] {
   set sources {}
   foreach leg {A0 A1} {
@@ -32,8 +34,6 @@ foreach mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*"] {
   }
   dict for {leg port} $sources {
     if {$port eq "clk_i"} {
-      # Test mode is held low, so the clk_i leg of a domain's clock mux carries nothing.
-      # The timer would still count core_clk at that domain's registers unless the arc is cut.
       set_disable_timing -from $leg -to X $mux
     }
   }

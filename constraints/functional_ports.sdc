@@ -39,14 +39,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n_i]
 # Its release is resynchronized in every domain, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n_i]
 
-# Scan pins
-set_input_delay -clock core_clk 0.0 [get_ports {scan_in_i[*]}]
-set_output_delay -clock core_clk 0.0 [get_ports {scan_out_o[*]}]
-# The tester drives and strobes the scan pins only in test mode, where shift.sdc times them.
-set_false_path -from [get_ports {scan_in_i[*]}]
-# Same for the chain outputs, which carry the last flop of each chain in operation.
-set_false_path -to [get_ports {scan_out_o[*]}]
-
 # Sensor and core crossings
 # Gray pointers and synchronized handshakes cross here, so the data only needs a
 # bound of one core period, and the synchronizers make hold meaningless.

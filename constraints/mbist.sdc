@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] functional_clocks.sdc]
 set_case_analysis 0 [get_ports test_mode_i]
 # The scan enable is low too.
 set_case_analysis 0 [get_ports scan_en_i]
+# The chain inputs are held low as well, and the chain outputs are gated by the scan
+# enable, so the scan pins carry nothing to time here.
+set_case_analysis 0 [get_ports {scan_in_i[*]}]
 
 # BIST enable register
 # We follow each macro's A_BIST_EN back through buffers and inverters to one register.

@@ -61,8 +61,14 @@ $(BUILD_DIR)/7_repair.odb: $(BUILD_DIR)/6_place.odb $(FLOW_DIR)/repair.tcl $(COM
 # Checks run by CI on the globally placed design
 ci: check-design check-floorplan early
 
+# STA only warns about a name that matches nothing, so its messages are failures here.
+UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0441
+
 check-design: $(BUILD_DIR)/5_global_place.odb
-	$(OPENROAD) -log $(BUILD_DIR)/check_design.log $(FLOW_DIR)/check_design.tcl
+	for mode in func shift mbist; do \
+	  MODE=$$mode CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/check_$$mode.log $(FLOW_DIR)/check_design.tcl || exit 1; \
+	  if grep -E "$(UNMATCHED)" $(BUILD_DIR)/check_$$mode.log; then echo "mode $$mode: a constraint matches nothing"; exit 1; fi; \
+	done
 
 check-floorplan: $(BUILD_DIR)/5_global_place.odb
 	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan.py $(BUILD_DIR)/5_global_place.odb
