@@ -10,6 +10,7 @@ module olv_reciprocal (
   input  logic              start,
   input  logic [39:0]       pivot,
   output logic              done,
+  output logic [39:0]       pivot_held,
   output logic [22:0]       quotient,
   output logic signed [5:0] exponent
 );
@@ -54,7 +55,6 @@ module olv_reciprocal (
   );
 
   // leading one
-  logic [39:0] captured;
   logic [5:0]  leading;
   logic [5:0]  leading_next;
   logic        positive;
@@ -62,7 +62,7 @@ module olv_reciprocal (
   always_comb begin
     leading_next = '0;
     for (int i = 0; i < 39; i++) begin
-      if (captured[i]) begin
+      if (pivot_held[i]) begin
         leading_next = 6'(i);
       end
     end
@@ -70,11 +70,11 @@ module olv_reciprocal (
 
   always_ff @(posedge divider_clock) begin
     if (start) begin
-      captured <= pivot;
+      pivot_held <= pivot;
     end
     if (running && step == MEASURE) begin
       leading <= leading_next;
-      positive <= !captured[39] && captured != '0;
+      positive <= !pivot_held[39] && pivot_held != '0;
     end
   end
 
@@ -86,9 +86,9 @@ module olv_reciprocal (
 
   always_comb begin
     if (leading >= 6'd22) begin
-      normalized = 23'(captured >> (leading - 6'd22));
+      normalized = 23'(pivot_held >> (leading - 6'd22));
     end else begin
-      normalized = 23'(captured << (6'd22 - leading));
+      normalized = 23'(pivot_held << (6'd22 - leading));
     end
   end
 

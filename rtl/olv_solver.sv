@@ -22,10 +22,10 @@ module olv_solver (
 
   import olv_pkg::*;
 
-  localparam int SOLVE_CYCLES = 328;
+  localparam int SOLVE_CYCLES = 340;
 
-  // A slot reads the word store six cycles after the last slot of the sum it depends on.
-  localparam int DRAIN_CYCLES = 5;
+  // A slot reads the word store seven cycles after the last slot of the sum it depends on.
+  localparam int DRAIN_CYCLES = 6;
   localparam logic [23:0] YAW_SCALE = 24'd2670177;
   localparam logic [23:0] UNIT_SCALE = 24'd65536;
   localparam logic [23:0] RAW_SCALE = 24'h40_0000;
@@ -336,7 +336,7 @@ module olv_solver (
   logic        write_lower;
   logic [39:0] write_value;
   logic [23:0] write_short;
-  slot_t       control_5;
+  slot_t       control_6;
   logic        load_accept;
 
   assign load_accept = load_valid && state == IDLE;
@@ -347,7 +347,7 @@ module olv_solver (
     logic write_hit;
 
     assign load_hit = load_accept && load_index == 5'(w);
-    assign write_hit = write_word && control_5.dest_index == 5'(w);
+    assign write_hit = write_word && control_6.dest_index == 5'(w);
 
     olv_clock_gate word_gate (
       .clk_i(clk),
@@ -366,7 +366,7 @@ module olv_solver (
 
     olv_clock_gate lower_gate (
       .clk_i(clk),
-      .enable_i(write_lower && control_5.dest_index == 5'(l)),
+      .enable_i(write_lower && control_6.dest_index == 5'(l)),
       .test_enable_i(test_enable),
       .gclk_o(lower_clock)
     );
@@ -424,32 +424,45 @@ module olv_solver (
     endcase
   end
 
-  // multiplier, two 40 x 12 halves
-  logic signed [51:0] partial_high;
-  logic signed [52:0] partial_low;
+  // multiplier, four 20 x 12 partial products summed over two stages
+  logic signed [31:0] partial_high_high;
+  logic signed [32:0] partial_high_low;
+  logic signed [32:0] partial_low_high;
+  logic signed [33:0] partial_low_low;
   slot_t              control_2;
 
   always_ff @(posedge clk) begin
-    partial_high <= $signed(operand_a) * $signed(operand_b[23:12]);
-    partial_low <= $signed(operand_a) * $signed({1'b0, operand_b[11:0]});
+    partial_high_high <= $signed(operand_a[39:20]) * $signed(operand_b[23:12]);
+    partial_high_low <= $signed(operand_a[39:20]) * $signed({1'b0, operand_b[11:0]});
+    partial_low_high <= $signed({1'b0, operand_a[19:0]}) * $signed(operand_b[23:12]);
+    partial_low_low <= $signed({1'b0, operand_a[19:0]}) * $signed({1'b0, operand_b[11:0]});
   end
 
-  logic signed [63:0] product;
+  logic signed [44:0] upper_sum;
+  logic signed [45:0] lower_sum;
   slot_t              control_3;
 
   always_ff @(posedge clk) begin
-    product <= (64'(partial_high) <<< 12) + 64'(partial_low);
+    upper_sum <= (45'(partial_high_high) <<< 12) + 45'(partial_high_low);
+    lower_sum <= (46'(partial_low_high) <<< 12) + 46'(partial_low_low);
+  end
+
+  logic signed [63:0] product;
+  slot_t              control_4;
+
+  always_ff @(posedge clk) begin
+    product <= (64'(upper_sum) <<< 20) + 64'(lower_sum);
   end
 
   // product term
   logic signed [63:0] shifted;
   logic signed [41:0] product_term;
-  slot_t              control_4;
+  slot_t              control_5;
 
-  assign shifted = product >>> control_3.shift;
+  assign shifted = product >>> control_4.shift;
 
   always_ff @(posedge clk) begin
-    if (!control_3.product) begin
+    if (!control_4.product) begin
       product_term <= '0;
     end else if (shifted > 64'sh1FF_FFFF_FFFF) begin
       product_term <= 42'sh1FF_FFFF_FFFF;
@@ -465,9 +478,9 @@ module olv_solver (
   logic signed [45:0] base;
 
   always_comb begin
-    if (!control_4.first) begin
+    if (!control_5.first) begin
       base = accumulator;
-    end else if (control_4.damped) begin
+    end else if (control_5.damped) begin
       base = 46'({damping, 8'b0});
     end else begin
       base = '0;
@@ -475,7 +488,7 @@ module olv_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (control_4.subtract) begin
+    if (control_5.subtract) begin
       accumulator <= base - 46'(product_term);
     end else begin
       accumulator <= base + 46'(product_term);
@@ -490,27 +503,30 @@ module olv_solver (
       control_3 <= '0;
       control_4 <= '0;
       control_5 <= '0;
+      control_6 <= '0;
     end else if (soft_clear) begin
       control_1 <= '0;
       control_2 <= '0;
       control_3 <= '0;
       control_4 <= '0;
       control_5 <= '0;
+      control_6 <= '0;
     end else begin
       control_1 <= issue;
       control_2 <= control_1;
       control_3 <= control_2;
       control_4 <= control_3;
       control_5 <= control_4;
+      control_6 <= control_5;
     end
   end
 
   // write back
   logic write_delta;
 
-  assign write_word = control_5.valid && control_5.last && control_5.dest_kind == DEST_WORD;
-  assign write_lower = control_5.valid && control_5.last && control_5.dest_kind == DEST_LOWER;
-  assign write_delta = control_5.valid && control_5.last && control_5.dest_kind == DEST_DELTA;
+  assign write_word = control_6.valid && control_6.last && control_6.dest_kind == DEST_WORD;
+  assign write_lower = control_6.valid && control_6.last && control_6.dest_kind == DEST_LOWER;
+  assign write_delta = control_6.valid && control_6.last && control_6.dest_kind == DEST_DELTA;
 
   always_comb begin
     if (accumulator > 46'sh7F_FFFF_FFFF) begin
@@ -533,24 +549,25 @@ module olv_solver (
   end
 
   // pivot check and reciprocal
-  logic        pivot_ready;
+  logic        pivot_write;
+  logic        pivot_check;
   logic        pivot_failed;
-  logic [39:0] pivot_word;
+  logic [39:0] pivot_held;
 
-  assign pivot_word = word[matrix_index(column, column)];
+  assign pivot_write = write_word && control_6.pivot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pivot_ready <= 1'b0;
+      pivot_check <= 1'b0;
       pivot_failed <= 1'b0;
     end else if (soft_clear) begin
-      pivot_ready <= 1'b0;
+      pivot_check <= 1'b0;
       pivot_failed <= 1'b0;
     end else begin
-      pivot_ready <= write_word && control_5.pivot;
+      pivot_check <= pivot_write;
       if (state == IDLE && start) begin
         pivot_failed <= 1'b0;
-      end else if (pivot_ready && $signed(pivot_word) <= $signed({16'b0, threshold, 8'b0})) begin
+      end else if (pivot_check && $signed(pivot_held) <= $signed({16'b0, threshold, 8'b0})) begin
         pivot_failed <= 1'b1;
       end
     end
@@ -561,9 +578,10 @@ module olv_solver (
     .rst_n(rst_n),
     .test_enable(test_enable),
     .soft_clear(soft_clear),
-    .start(pivot_ready),
-    .pivot(pivot_word),
+    .start(pivot_write),
+    .pivot(write_value),
     .done(reciprocal_done),
+    .pivot_held(pivot_held),
     .quotient(quotient),
     .exponent(exponent)
   );

@@ -8,7 +8,7 @@ module tb_solver;
   parameter int CASES = 1;
   parameter string VECTORS = "build/unit/solver";
 
-  localparam int SOLVE_CYCLES = 328;
+  localparam int SOLVE_CYCLES = 340;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
