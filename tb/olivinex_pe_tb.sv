@@ -1,0 +1,1553 @@
+// Top-level testbench of olivinex_pe, written from the interface document
+`timescale 1ns / 1ps
+
+module olivinex_pe_tb;
+
+  // register map
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CTRL = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h02;
+  localparam logic [6:0] REG_IRQ_STATUS = 7'h03;
+  localparam logic [6:0] REG_FRAME_PERIOD = 7'h04;
+  localparam logic [6:0] REG_FIT_REACH = 7'h05;
+  localparam logic [6:0] REG_FIT_DAMPING = 7'h06;
+  localparam logic [6:0] REG_FIT_THRESHOLD = 7'h07;
+  localparam logic [6:0] REG_MEM_ADDR = 7'h08;
+  localparam logic [6:0] REG_MEM_WDATA_LO = 7'h09;
+  localparam logic [6:0] REG_MEM_WDATA_HI = 7'h0A;
+  localparam logic [6:0] REG_MEM_RDATA_LO = 7'h0B;
+  localparam logic [6:0] REG_MEM_RDATA_HI = 7'h0C;
+  localparam logic [6:0] REG_MEM_CMD = 7'h0D;
+  localparam logic [6:0] REG_BIST_CTRL = 7'h0E;
+  localparam logic [6:0] REG_BIST_RESULT = 7'h0F;
+  localparam logic [6:0] REG_SLOT_CTRL = 7'h10;
+  localparam logic [6:0] REG_SLOT_STATUS = 7'h17;
+
+  localparam logic [31:0] ID_VALUE = 32'h4F50_0001;
+  localparam logic [31:0] CTRL_RX_RESET = 32'h1;
+  localparam logic [31:0] CTRL_FIT_RESET = 32'h2;
+  localparam logic [31:0] CTRL_TIMER_EN = 32'h4;
+  localparam logic [31:0] CTRL_IRQ_EN = 32'h8;
+  localparam logic [31:0] MEM_AUTO = 32'h1_0000;
+  localparam logic [31:0] SLOT_LOAD = 32'h1_0000;
+
+  // sticky STATUS bits, the ones the bench predicts
+  localparam logic [7:0] STATUS_STICKY = 8'hE3;
+  localparam logic [7:0] RX_ERROR = 8'h01;
+  localparam logic [7:0] RX_OVERRUN = 8'h02;
+  localparam logic [7:0] FIT_BUSY = 8'h04;
+  localparam logic [7:0] MEM_BUSY = 8'h08;
+  localparam logic [7:0] BIST_BUSY = 8'h10;
+  localparam logic [7:0] BIST_DONE = 8'h20;
+  localparam logic [7:0] BIST_FAIL = 8'h40;
+  localparam logic [7:0] MEM_ERROR = 8'h80;
+
+  // The first accepted frame after rst_n_i carries frame number 1.
+  localparam int FIRST_FRAME_NUMBER = 1;
+
+  localparam real SPI_HALF = 50.0;
+  localparam real CS_GAP = 100.0;
+  localparam real BOARD_DELAY = 3.0;
+  localparam int MIN_FRAME_PERIOD = 2000;
+
+  // pins
+  logic clk_i = 1'b0;
+  logic rst_n_i = 1'b0;
+  logic spi_sck_i = 1'b0;
+  logic spi_cs_n_i = 1'b1;
+  logic spi_mosi_i = 1'b0;
+  logic spi_miso_o;
+  logic sensor_clk_i = 1'b0;
+  logic sensor_strobe_i = 1'b0;
+  logic [3:0] sensor_data_i = 4'h0;
+  logic sensor_conv_o;
+  logic pose_clk_o;
+  logic [7:0] pose_data_o;
+  logic pose_valid_o;
+  logic pose_irq_o;
+  logic test_mode_i = 1'b0;
+  logic scan_en_i = 1'b0;
+  logic [3:0] scan_in_i = 4'h0;
+  logic [3:0] scan_out_o;
+
+  olivinex_pe dut (
+    .clk_i(clk_i),
+    .rst_n_i(rst_n_i),
+    .spi_sck_i(spi_sck_i),
+    .spi_cs_n_i(spi_cs_n_i),
+    .spi_mosi_i(spi_mosi_i),
+    .spi_miso_o(spi_miso_o),
+    .sensor_clk_i(sensor_clk_i),
+    .sensor_strobe_i(sensor_strobe_i),
+    .sensor_data_i(sensor_data_i),
+    .sensor_conv_o(sensor_conv_o),
+    .pose_clk_o(pose_clk_o),
+    .pose_data_o(pose_data_o),
+    .pose_valid_o(pose_valid_o),
+    .pose_irq_o(pose_irq_o),
+    .test_mode_i(test_mode_i),
+    .scan_en_i(scan_en_i),
+    .scan_in_i(scan_in_i),
+    .scan_out_o(scan_out_o)
+  );
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 7.142857;
+  real sensor_period = 20.0;
+  real sensor_phase = 3.3;
+  real watchdog_us = 4000.0;
+
+  // error reporting
+  int error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  bit verbose = 1'b0;
+
+  function automatic void note(input string message);
+    if (verbose) begin
+      $display("%0.3f us: %s", $realtime / 1000.0, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // clocks
+  longint core_cycle = 0;
+  longint sensor_cycle = 0;
+
+  // Edges are placed from absolute times, so the mean period is exact at 1 ps resolution.
+  task automatic run_core_clock();
+    longint half = 0;
+    forever begin
+      half++;
+      #(half * core_period / 2.0 - $realtime);
+      clk_i = ~clk_i;
+    end
+  endtask
+
+  task automatic run_sensor_clock();
+    longint half = 0;
+    #(sensor_phase);
+    forever begin
+      half++;
+      #(sensor_phase + half * sensor_period / 2.0 - $realtime);
+      sensor_clk_i = ~sensor_clk_i;
+    end
+  endtask
+
+  always @(posedge clk_i) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // SPI master, mode 0
+  realtime spi_last_edge = 0.0;
+  longint spi_last_edge_sensor = 0;
+  longint spi_last_edge_core = 0;
+  bit spi_busy = 1'b0;
+  bit spi_fixed_gap = 1'b0;
+
+  task automatic spi_transfer(input bit write, input logic [6:0] address, input logic [31:0] data_in,
+                              output logic [31:0] data_out, input int bits = 48);
+    logic [47:0] shift;
+    shift = {write, address, 8'h00, data_in};
+    data_out = '0;
+    while (spi_busy) begin
+      #(10.0);
+    end
+    spi_busy = 1'b1;
+    note($sformatf("SPI %s 0x%02h 0x%08h", write ? "write" : "read", address, data_in));
+    if (!spi_fixed_gap) begin
+      #($urandom_range(0, 99_999) / 1000.0);
+    end
+    spi_mosi_i = shift[47];
+    spi_cs_n_i = 1'b0;
+    for (int position = 47; position >= 48 - bits; position--) begin
+      spi_mosi_i = shift[position];
+      #(SPI_HALF);
+      if (!write && position < 32) begin
+        data_out[position] = spi_miso_o;
+      end else if (spi_miso_o !== 1'b0 && rst_n_i === 1'b1) begin
+        fail($sformatf("MISO is %b outside the data bits of a read (address 0x%02h, bit %0d)",
+                       spi_miso_o, address, position));
+      end
+      spi_sck_i = 1'b1;
+      spi_last_edge = $realtime;
+      spi_last_edge_sensor = sensor_cycle;
+      spi_last_edge_core = core_cycle;
+      #(SPI_HALF);
+      spi_sck_i = 1'b0;
+    end
+    #(SPI_HALF);
+    spi_cs_n_i = 1'b1;
+    spi_mosi_i = 1'b0;
+    #(CS_GAP);
+    spi_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    spi_transfer(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(input logic [6:0] address, output logic [31:0] data);
+    spi_transfer(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input logic [6:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     what, address, value, expected, mask));
+    end
+  endtask
+
+  // predicted chip state
+  logic [31:0] ctrl_value = 32'h0;
+  logic [7:0] status_sticky = 8'h0;
+  int frame_number = 0;
+  bit irq_status = 1'b0;
+  int irq_state = 0;
+  bit irq_rise_next = 1'b0;
+
+  // The interrupt pin may move while IRQ_EN changes, so it is not judged until the write has settled.
+  task automatic ctrl_write(input logic [31:0] value);
+    bit settle;
+    settle = irq_status && (value[3] != ctrl_value[3]);
+    if (settle) begin
+      irq_state = 2;
+    end
+    ctrl_value = value;
+    reg_write(REG_CTRL, value);
+    if (settle) begin
+      repeat (4) @(posedge pose_clk_o);
+      irq_state = (irq_status && ctrl_value[3]) ? 1 : 0;
+    end
+  endtask
+
+  // case data from tests/cases
+  logic [39:0] table_writes [0:8191];
+  logic [39:0] step_writes [0:2047];
+  logic [47:0] case_frames [0:144 * 32 - 1];
+  logic [11:0] expect_tokens [0:8191];
+  int step_write_start [0:63];
+  int step_expect_start [0:63];
+  int case_steps = 0;
+  string case_name = "";
+
+  task automatic load_case(input string name, input string tables);
+    int step;
+    case_name = name;
+    for (int index = 0; index < 8192; index++) begin
+      table_writes[index] = 40'hFD_0000_0000;
+      expect_tokens[index] = 12'hFFD;
+    end
+    for (int index = 0; index < 2048; index++) begin
+      step_writes[index] = 40'hFD_0000_0000;
+    end
+    $readmemh({"tests/cases/", tables, "_tables.hex"}, table_writes);
+    $readmemh({"tests/cases/", name, "_writes.hex"}, step_writes);
+    $readmemh({"tests/cases/", name, "_frames.hex"}, case_frames);
+    $readmemh({"tests/cases/", name, "_expect.hex"}, expect_tokens);
+    if (table_writes[0][39:32] == 8'hFD || step_writes[0][39:32] == 8'hFD || expect_tokens[0] == 12'hFFD) begin
+      fail($sformatf("case %s (tables %s) is missing from tests/cases", name, tables));
+      finish_run();
+    end
+
+    // step index
+    step = 0;
+    step_write_start[0] = 0;
+    for (int index = 0; index < 2048 && step_writes[index][39:32] != 8'hFF; index++) begin
+      if (step_writes[index][39:32] == 8'hFE) begin
+        step++;
+        step_write_start[step] = index + 1;
+      end
+    end
+    step = 0;
+    step_expect_start[0] = 0;
+    for (int index = 0; index < 8192 && expect_tokens[index][11:8] != 4'h3; index++) begin
+      if (expect_tokens[index][11:8] == 4'h2) begin
+        step++;
+        step_expect_start[step] = index + 1;
+      end
+    end
+    case_steps = step;
+    $display("case %s: %0d steps", name, case_steps);
+  endtask
+
+  task automatic apply_tables();
+    int count = 0;
+    for (int index = 0; table_writes[index][39:32] != 8'hFF; index++) begin
+      reg_write(table_writes[index][38:32], table_writes[index][31:0]);
+      count++;
+    end
+    $display("tables %0d SPI writes, done at %0.1f us", count, $realtime / 1000.0);
+  endtask
+
+  task automatic apply_step_writes(input int step);
+    for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
+      reg_write(step_writes[index][38:32], step_writes[index][31:0]);
+    end
+  endtask
+
+  // record status byte that the model gives a slot in a step, -1 if the slot has no record
+  function automatic int expected_slot_status(input int step, input int slot);
+    for (int index = step_expect_start[step]; expect_tokens[index][11:8] == 4'h1; index += 20) begin
+      if (expect_tokens[index][7:0] == 8'h80 + slot[7:0]) begin
+        return int'(expect_tokens[index + 1][7:0]);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [3:0] expected_slot_mask(input int step);
+    int index = step_expect_start[step];
+    while (expect_tokens[index][11:8] == 4'h1) begin
+      index++;
+    end
+    return expect_tokens[index][3:0];
+  endfunction
+
+
+  // pose port monitor
+  logic [7:0] expected_bytes [$];
+  longint pending_sample_cycle [$];
+  int pending_number [$];
+  longint end_record_cycle [$];
+  int frames_completed = 0;
+  int max_latency = 0;
+  int record_position = 0;
+  int record_length = 0;
+  int frame_byte = 0;
+  int pose_bytes_seen = 0;
+  bit pose_quiet = 1'b0;
+  longint pose_edges = 0;
+  longint first_byte_cycle = 0;
+
+  task automatic push_expected(input int step, input longint sample_cycle, input logic [7:0] status);
+    int index = step_expect_start[step];
+    while (expect_tokens[index][11:8] == 4'h1) begin
+      expected_bytes.push_back(expect_tokens[index][7:0]);
+      index++;
+    end
+    frame_number++;
+    expected_bytes.push_back(8'hE0);
+    expected_bytes.push_back(8'(frame_number));
+    expected_bytes.push_back(status);
+    expected_bytes.push_back({4'h0, expect_tokens[index][3:0]});
+    pending_sample_cycle.push_back(sample_cycle);
+    pending_number.push_back(frame_number);
+  endtask
+
+  // end record of a frame with no active slot
+  task automatic push_empty_frame(input longint sample_cycle, input logic [7:0] status);
+    frame_number++;
+    expected_bytes.push_back(8'hE0);
+    expected_bytes.push_back(8'(frame_number));
+    expected_bytes.push_back(status);
+    expected_bytes.push_back(8'h00);
+    pending_sample_cycle.push_back(sample_cycle);
+    pending_number.push_back(frame_number);
+  endtask
+
+  task automatic flush_pose_expectations();
+    expected_bytes.delete();
+    pending_sample_cycle.delete();
+    pending_number.delete();
+    record_position = 0;
+    frame_byte = 0;
+  endtask
+
+  task automatic end_record_done();
+    longint latency;
+    if (pending_sample_cycle.size() == 0) begin
+      return;
+    end
+    latency = core_cycle - pending_sample_cycle.pop_front();
+    void'(pending_number.pop_front());
+    if (latency > max_latency) begin
+      max_latency = int'(latency);
+    end
+    end_record_cycle.push_back(core_cycle);
+    frames_completed++;
+    frame_byte = 0;
+    irq_status = 1'b1;
+    if (ctrl_value[3]) begin
+      irq_rise_next = 1'b1;
+    end
+    $display("frame %0d out at %0.1f us, latency %0d cycles", frames_completed, $realtime / 1000.0, latency);
+  endtask
+
+  always @(posedge pose_clk_o) begin
+    pose_edges++;
+    if (rst_n_i === 1'b1) begin
+
+      // interrupt pin
+      if (irq_rise_next) begin
+        irq_state = 1;
+        irq_rise_next = 1'b0;
+      end
+      if (irq_state == 0 && pose_irq_o !== 1'b0) begin
+        fail("pose_irq_o is high without a pending frame-done interrupt");
+      end
+      if (irq_state == 1 && pose_irq_o !== 1'b1) begin
+        fail("pose_irq_o is low while IRQ_STATUS and IRQ_EN are set");
+      end
+
+      // record bytes
+      if (pose_valid_o === 1'b1) begin
+        pose_bytes_seen++;
+        if (pose_quiet) begin
+          fail($sformatf("pose byte 0x%02h while the fit engine is held in reset", pose_data_o));
+        end
+        if (record_position == 0) begin
+          if (pose_data_o[7:2] == 6'b100000) begin
+            record_length = 20;
+          end else if (pose_data_o == 8'hE0) begin
+            record_length = 4;
+          end else begin
+            fail($sformatf("pose byte 0x%02h does not start a record", pose_data_o));
+            record_length = 1;
+          end
+        end
+        if (frame_byte == 0) begin
+          first_byte_cycle = core_cycle;
+        end
+        if (expected_bytes.size() == 0) begin
+          fail($sformatf("unexpected pose byte 0x%02h", pose_data_o));
+        end else begin
+          logic [7:0] expected;
+          expected = expected_bytes.pop_front();
+          if (pose_data_o !== expected) begin
+            fail($sformatf("frame %0d, byte %0d of its records: 0x%02h, expected 0x%02h",
+                           frames_completed + 1, frame_byte, pose_data_o, expected));
+          end
+        end
+        frame_byte++;
+        record_position++;
+        if (record_position == record_length) begin
+          record_position = 0;
+          if (record_length == 4) begin
+            end_record_done();
+          end
+        end
+      end else if (pose_valid_o !== 1'b0) begin
+        fail("pose_valid_o is unknown");
+      end
+    end
+  end
+
+  // Pose outputs are launched one core cycle after the rise of pose_clk_o.
+  realtime pose_clk_rise = 0.0;
+  realtime pose_clk_fall = 0.0;
+  bit pose_timing_armed = 1'b0;
+
+  always @(posedge pose_clk_o) begin
+    if (pose_timing_armed && pose_clk_rise > 0.0) begin
+      if ($realtime - pose_clk_rise < 4.0 * core_period - 0.1 || $realtime - pose_clk_rise > 4.0 * core_period + 0.1) begin
+        fail($sformatf("pose_clk_o period %0.3f ns", $realtime - pose_clk_rise));
+      end
+      if (pose_clk_fall - pose_clk_rise < 2.0 * core_period - 0.1 || pose_clk_fall - pose_clk_rise > 2.0 * core_period + 0.1) begin
+        fail($sformatf("pose_clk_o high for %0.3f ns", pose_clk_fall - pose_clk_rise));
+      end
+    end
+    pose_clk_rise = $realtime;
+  end
+
+  always @(negedge pose_clk_o) begin
+    pose_clk_fall = $realtime;
+  end
+
+  always @(negedge rst_n_i) begin
+    pose_clk_rise = 0.0;
+  end
+
+  always @(pose_data_o or pose_valid_o or pose_irq_o) begin
+    if (pose_timing_armed && rst_n_i === 1'b1) begin
+      if ($realtime - pose_clk_rise < core_period - 0.5 || $realtime - pose_clk_rise > core_period + 0.5) begin
+        fail($sformatf("pose outputs changed %0.3f ns after the rise of pose_clk_o", $realtime - pose_clk_rise));
+      end
+    end
+  end
+
+  // conversion start
+  longint conv_rise_cycle = 0;
+  int conv_rises = 0;
+  int conv_high = 0;
+  logic conv_last = 1'b0;
+  int timer_period = 0;
+  bit timer_steady = 1'b0;
+  longint timer_start_cycle = -1;
+  bit idle_conv_allowed = 1'b0;
+
+  always @(posedge sensor_clk_i) begin
+    sensor_cycle++;
+    if (sensor_conv_o === 1'b1 && conv_last !== 1'b1) begin
+      if (timer_start_cycle >= 0) begin
+        if (sensor_cycle - timer_start_cycle < timer_period || sensor_cycle - timer_start_cycle > timer_period + 8) begin
+          fail($sformatf("first conversion start %0d sensor clocks after the timer started, period %0d",
+                         sensor_cycle - timer_start_cycle, timer_period));
+        end
+        timer_start_cycle = -1;
+      end else if (timer_steady && conv_rises > 0 && sensor_cycle - conv_rise_cycle != timer_period) begin
+        fail($sformatf("conversion starts %0d sensor clocks apart, FRAME_PERIOD %0d",
+                       sensor_cycle - conv_rise_cycle, timer_period));
+      end
+      conv_rise_cycle = sensor_cycle;
+      conv_rises++;
+      note($sformatf("conversion start %0d", conv_rises));
+      conv_high = 1;
+    end else if (sensor_conv_o === 1'b1) begin
+      conv_high++;
+    end else if (conv_last === 1'b1 && rst_n_i === 1'b1 && conv_high != 4) begin
+      fail($sformatf("sensor_conv_o high for %0d sensor clocks", conv_high));
+    end
+    if (sensor_conv_o !== 1'b0 && sensor_conv_o !== 1'b1 && rst_n_i === 1'b1) begin
+      fail("sensor_conv_o is unknown");
+    end
+    conv_last = sensor_conv_o;
+  end
+
+  // sensor board
+  typedef struct {
+    int source;
+    int words;
+    int gap;
+    int gap_last;
+    int start_delay;
+    int false_strobe_word;
+    bit lone_strobe;
+    int expect_step;
+    bit expect_empty;
+    bit error_at_conv;
+  } frame_job_t;
+
+  frame_job_t job_queue [$];
+  bit board_active = 1'b0;
+  int board_words = 0;
+  int board_jobs_done = 0;
+  bit board_mark = 1'b0;
+  longint board_mark_cycle = 0;
+  logic [7:0] board_mark_status = 8'h0;
+  realtime board_end_estimate = 0.0;
+
+  function automatic frame_job_t good_frame(input int step);
+    frame_job_t job;
+    job.source = step;
+    job.words = 144;
+    job.gap = 0;
+    job.gap_last = 0;
+    job.start_delay = 0;
+    job.false_strobe_word = -1;
+    job.lone_strobe = 1'b0;
+    job.expect_step = step;
+    job.expect_empty = 1'b0;
+    job.error_at_conv = 1'b0;
+    return job;
+  endfunction
+
+  function automatic frame_job_t random_frame(input bit accepted);
+    frame_job_t job;
+    job = good_frame(-1);
+    job.expect_step = -1;
+    job.expect_empty = accepted;
+    return job;
+  endfunction
+
+  task automatic board_clock(input logic strobe, input logic [3:0] data);
+    @(posedge sensor_clk_i);
+    if (board_mark) begin
+      board_mark = 1'b0;
+      board_mark_cycle = core_cycle;
+      board_mark_status = status_sticky;
+    end
+    #(BOARD_DELAY);
+    sensor_strobe_i = strobe;
+    sensor_data_i = data;
+  endtask
+
+  task automatic send_frame(input frame_job_t job);
+    logic [47:0] word;
+    board_active = 1'b1;
+    board_words = 0;
+    note($sformatf("frame from source %0d, %0d words", job.source, job.words));
+    board_end_estimate = $realtime + sensor_period * (job.start_delay + job.words * (12 + job.gap) + 1);
+    if (job.error_at_conv) begin
+      status_sticky |= RX_ERROR;
+    end
+    repeat (job.start_delay) begin
+      board_clock(1'b0, 4'($urandom));
+    end
+    for (int index = 0; index < job.words; index++) begin
+      if (job.source >= 0 && index < 144) begin
+        word = case_frames[job.source * 144 + index];
+      end else begin
+        word = {16'($urandom), 32'($urandom)};
+      end
+      if (index == 144) begin
+        repeat (job.gap_last) begin
+          board_clock(1'b0, 4'($urandom));
+        end
+        status_sticky |= RX_ERROR;
+      end else if (index > 0) begin
+        repeat (job.gap) begin
+          board_clock(1'b0, 4'($urandom));
+        end
+      end
+      for (int nibble = 11; nibble >= 0; nibble--) begin
+        board_clock(nibble == 11 || (index == job.false_strobe_word && nibble == 5), word[nibble * 4 +: 4]);
+      end
+      if (index == job.false_strobe_word) begin
+        status_sticky |= RX_ERROR;
+      end
+      if (index == 143) begin
+        board_mark = 1'b1;
+      end
+      board_words = index + 1;
+    end
+    if (job.lone_strobe) begin
+      board_clock(1'b1, 4'($urandom));
+      status_sticky |= RX_ERROR;
+    end
+    board_clock(1'b0, 4'($urandom));
+    board_clock(1'b0, 4'($urandom));
+    if (job.expect_step >= 0) begin
+      push_expected(job.expect_step, board_mark_cycle, board_mark_status);
+    end else if (job.expect_empty) begin
+      push_empty_frame(board_mark_cycle, board_mark_status);
+    end
+    board_active = 1'b0;
+    board_jobs_done++;
+  endtask
+
+  task automatic run_board();
+    int handled = 0;
+    forever begin
+      @(posedge sensor_clk_i);
+      if (conv_rises == handled) begin
+        continue;
+      end
+      handled = conv_rises;
+      if (job_queue.size() > 0) begin
+        send_frame(job_queue.pop_front());
+      end else if (!idle_conv_allowed) begin
+        fail("conversion start with no frame planned by the test");
+      end
+    end
+  endtask
+
+  // waiting helpers
+  task automatic wait_frames(input int count, input real timeout_us);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (frames_completed < count && $realtime < limit) begin
+      #(100.0);
+    end
+    if (frames_completed < count) begin
+      fail($sformatf("%0d frames out after %0.0f us, expected %0d", frames_completed, timeout_us, count));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  task automatic wait_board_done(input int count);
+    wait (board_jobs_done >= count);
+  endtask
+
+  task automatic wait_status_clear(input logic [7:0] bits, input real timeout_us);
+    logic [31:0] value;
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    reg_read(REG_STATUS, value);
+    while ((value[7:0] & bits) != 8'h0 && $realtime < limit) begin
+      reg_read(REG_STATUS, value);
+    end
+    if ((value[7:0] & bits) != 8'h0) begin
+      fail($sformatf("STATUS 0x%08h still has bits 0x%02h after %0.0f us", value, bits, timeout_us));
+    end
+  endtask
+
+  // Sticky bits, frame number and the read-only busy bits of a quiet chip.
+  task automatic check_status(input string what);
+    reg_expect(REG_STATUS, {16'h0, 8'(frame_number), status_sticky}, 32'h0000_FFFF, what);
+  endtask
+
+  task automatic clear_status(input logic [7:0] bits);
+    status_sticky &= ~bits;
+    reg_write(REG_STATUS, {24'h0, bits});
+  endtask
+
+  task automatic clear_irq();
+    irq_state = 2;
+    irq_status = 1'b0;
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    repeat (4) @(posedge pose_clk_o);
+    irq_state = 0;
+  endtask
+
+  task automatic start_timer(input int period);
+    timer_period = period;
+    timer_steady = 1'b0;
+    reg_write(REG_FRAME_PERIOD, period);
+    ctrl_write(ctrl_value | CTRL_TIMER_EN);
+    timer_start_cycle = spi_last_edge_sensor;
+    timer_steady = 1'b1;
+  endtask
+
+  task automatic stop_timer();
+    ctrl_write(ctrl_value & ~CTRL_TIMER_EN);
+    timer_steady = 1'b0;
+  endtask
+
+  task automatic forget_chip_state();
+    status_sticky = 8'h0;
+    frame_number = 0;
+    irq_status = 1'b0;
+    irq_state = 0;
+    irq_rise_next = 1'b0;
+    ctrl_value = 32'h0;
+    timer_steady = 1'b0;
+    timer_start_cycle = -1;
+    flush_pose_expectations();
+  endtask
+
+  // memory access over SPI
+  task automatic mem_write(input logic [2:0] memory, input logic [7:0] address, input logic [63:0] data);
+    reg_write(REG_MEM_ADDR, {21'h0, memory, address});
+    reg_write(REG_MEM_WDATA_HI, data[63:32]);
+    reg_write(REG_MEM_WDATA_LO, data[31:0]);
+    reg_write(REG_MEM_CMD, 32'h2);
+  endtask
+
+  task automatic mem_read(input logic [2:0] memory, input logic [7:0] address, output logic [63:0] data);
+    reg_write(REG_MEM_ADDR, {21'h0, memory, address});
+    reg_write(REG_MEM_CMD, 32'h1);
+    wait_status_clear(MEM_BUSY, 100.0);
+    reg_read(REG_MEM_RDATA_LO, data[31:0]);
+    reg_read(REG_MEM_RDATA_HI, data[63:32]);
+  endtask
+
+  task automatic check_frame_buffer(input int source, input int word_index);
+    logic [63:0] value;
+    mem_read(3'd0, 8'(word_index), value);
+    if (value[47:0] !== case_frames[source * 144 + word_index] || value[63:48] !== 16'h0) begin
+      fail($sformatf("frame buffer word %0d reads 0x%012h, expected 0x%012h from the last accepted frame",
+                     word_index, value, case_frames[source * 144 + word_index]));
+    end
+  endtask
+
+  // SLOT_STATUS against the record of the step
+  task automatic check_slot_status(input int step);
+    int expected;
+    for (int slot = 0; slot < 4; slot++) begin
+      expected = expected_slot_status(step, slot);
+      if (expected >= 0) begin
+        reg_expect(REG_SLOT_STATUS + 7'(8 * slot), {8'h0, 8'(frame_number), 8'h0, 8'(expected)}, 32'h00FF_00FF,
+                   $sformatf("SLOT_STATUS of slot %0d after step %0d", slot, step));
+      end
+    end
+  endtask
+
+  // start-up
+  task automatic power_up();
+    rst_n_i = 1'b0;
+    #(300.0 + $urandom_range(0, 20_000) / 1000.0);
+    rst_n_i = 1'b1;
+    pose_timing_armed = 1'b1;
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-up");
+  endtask
+
+  task automatic print_figures();
+    real mean;
+    if (frames_completed > 0) begin
+      $display("FIGURE latency_cycles %0d", max_latency);
+    end
+    if (test_name == "workload" && end_record_cycle.size() > 1) begin
+      mean = real'(end_record_cycle[end_record_cycle.size() - 1] - end_record_cycle[0]) /
+             real'(end_record_cycle.size() - 1);
+      $display("FIGURE frame_cycles %0d", int'(mean + 0.5));
+    end
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+  // runs
+  //----------------------------------------------------------------------------------------------
+
+  // memory accesses and LOAD writes among the writes of a step
+  function automatic int step_memory_writes(input int step);
+    int count = 0;
+    bit auto_increment = 1'b0;
+    for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
+      if (step_writes[index][38:32] == REG_MEM_ADDR) begin
+        auto_increment = step_writes[index][16];
+      end
+      if (step_writes[index][38:32] == REG_MEM_CMD && step_writes[index][1:0] != 2'b00) begin
+        count++;
+      end
+      if (step_writes[index][38:32] == REG_MEM_WDATA_LO && auto_increment) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [3:0] step_loads(input int step);
+    logic [3:0] loads = 4'h0;
+    for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (step_writes[index][38:32] == REG_SLOT_CTRL + 7'(8 * slot) && step_writes[index][16]) begin
+          loads[slot] = 1'b1;
+        end
+      end
+    end
+    return loads;
+  endfunction
+
+  task automatic check_loads(input logic [3:0] loads, input logic pending, input string what);
+    logic [31:0] value;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (loads[slot]) begin
+        reg_read(REG_SLOT_CTRL + 7'(8 * slot), value);
+        if (value[16] !== pending) begin
+          fail($sformatf("SLOT_CTRL.LOAD of slot %0d reads %b %s", slot, value[16], what));
+        end
+      end
+    end
+  endtask
+
+  // Frames are pushed first; the timer stops once the last one has started.
+  task automatic run_timer_frames(input int period);
+    start_timer(period);
+    while (job_queue.size() != 0) begin
+      #(20.0);
+    end
+    stop_timer();
+  endtask
+
+  // Back-to-back frames of four movers with the frame timer at FRAME_PERIOD = 5000.
+  task automatic test_workload();
+    load_case("quad", "full");
+    power_up();
+    reg_expect(REG_FRAME_PERIOD, 32'd5000, 32'hFFFF_FFFF, "FRAME_PERIOD reset value");
+    apply_tables();
+    apply_step_writes(0);
+    ctrl_write(CTRL_IRQ_EN);
+    for (int step = 0; step < case_steps; step++) begin
+      job_queue.push_back(good_frame(step));
+    end
+    start_timer(5000);
+    for (int step = 0; step < case_steps; step++) begin
+      wait_frames(step + 1, 300.0);
+      clear_irq();
+      if (step == case_steps - 2) begin
+        while (job_queue.size() != 0) begin
+          #(20.0);
+        end
+        stop_timer();
+      end
+    end
+    check_status("STATUS after the workload");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing");
+    check_slot_status(case_steps - 1);
+  endtask
+
+  // One, two and four movers, edge, corner, spacing and tie; then an overrun.
+  task automatic test_movers();
+    frame_job_t job;
+    int done;
+    load_case("movers", "full");
+    power_up();
+    apply_tables();
+    ctrl_write(CTRL_IRQ_EN);
+    for (int step = 0; step < case_steps - 2; step++) begin
+      apply_step_writes(step);
+      check_loads(step_loads(step), 1'b1, "before the swap");
+      job_queue.push_back(good_frame(step));
+      run_timer_frames(MIN_FRAME_PERIOD);
+      wait_frames(step + 1, 200.0);
+      check_loads(step_loads(step), 1'b0, "after the swap");
+      check_slot_status(step);
+      clear_irq();
+    end
+
+    // The second frame completes about 1,770 sensor clocks after the first, during a four-slot fit.
+    apply_step_writes(case_steps - 2);
+    job = good_frame(case_steps - 2);
+    job.gap = 1;
+    job.start_delay = 100;
+    job_queue.push_back(job);
+    job_queue.push_back(random_frame(1'b0));
+    done = board_jobs_done;
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_board_done(done + 2);
+    status_sticky |= RX_OVERRUN;
+    wait_frames(case_steps - 1, 200.0);
+    check_status("STATUS after an overrun");
+    clear_irq();
+
+    // the next frame fits on the first one's poses
+    apply_step_writes(case_steps - 1);
+    job_queue.push_back(good_frame(case_steps - 1));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(case_steps, 200.0);
+    clear_status(RX_OVERRUN);
+    check_status("STATUS after clearing RX_OVERRUN");
+  endtask
+
+  // Frame alignment: receiver resets, short and long frames, stray strobes.
+  task automatic test_frames();
+    frame_job_t job;
+    load_case("single", "single");
+    power_up();
+    apply_tables();
+    apply_step_writes(0);
+    ctrl_write(CTRL_IRQ_EN);
+
+    // Receiver reset at word 60 of the second frame, while the first is fitted.
+    job_queue.push_back(good_frame(0));
+    job_queue.push_back(random_frame(1'b0));
+    start_timer(MIN_FRAME_PERIOD);
+    wait_board_done(1);
+    wait (board_active && board_words >= 40);
+    ctrl_write(ctrl_value | CTRL_RX_RESET);
+    if (board_words < 50 || board_words > 75) begin
+      fail($sformatf("bench timing: receiver reset landed at word %0d", board_words));
+    end
+    status_sticky |= RX_ERROR;
+    ctrl_write(ctrl_value & ~CTRL_RX_RESET);
+    timer_start_cycle = spi_last_edge_sensor;
+    job_queue.push_back(good_frame(1));
+
+    // a receiver reset during the next frame's fit
+    wait_board_done(3);
+    ctrl_write(ctrl_value | CTRL_RX_RESET);
+    ctrl_write(ctrl_value & ~CTRL_RX_RESET);
+    stop_timer();
+    wait_frames(2, 200.0);
+    check_frame_buffer(1, 0);
+    check_frame_buffer(1, 143);
+    check_status("STATUS after receiver resets");
+    clear_status(RX_ERROR);
+    clear_irq();
+
+    // 143 words, then a good frame
+    job = random_frame(1'b0);
+    job.words = 143;
+    job_queue.push_back(job);
+    job = good_frame(2);
+    job.error_at_conv = 1'b1;
+    job_queue.push_back(job);
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(3, 200.0);
+    check_frame_buffer(2, 0);
+    check_frame_buffer(2, 143);
+    check_status("STATUS after a 143-word frame");
+    clear_status(RX_ERROR);
+    clear_irq();
+
+    // 145 words without a gap, then a good frame
+    job = random_frame(1'b0);
+    job.words = 145;
+    job_queue.push_back(job);
+    job_queue.push_back(good_frame(3));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(4, 200.0);
+    check_frame_buffer(3, 0);
+    check_frame_buffer(3, 143);
+    check_status("STATUS after a 145-word frame");
+    clear_status(RX_ERROR);
+    clear_irq();
+
+    // 145 words with a gap: the first 144 stand
+    job = good_frame(4);
+    job.words = 145;
+    job.gap_last = 3;
+    job_queue.push_back(job);
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(5, 200.0);
+    check_status("STATUS after a word past an accepted frame");
+    clear_status(RX_ERROR);
+    clear_irq();
+
+    // a strobe directly after word 143, then a good frame
+    job = random_frame(1'b0);
+    job.lone_strobe = 1'b1;
+    job_queue.push_back(job);
+    job_queue.push_back(good_frame(5));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(6, 200.0);
+    check_status("STATUS after a strobe past word 143");
+    clear_status(RX_ERROR);
+    clear_irq();
+
+    // a strobe inside a word is ignored, with gaps between words
+    job = good_frame(6);
+    job.false_strobe_word = 30;
+    job.gap = 1;
+    job_queue.push_back(job);
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(7, 200.0);
+    check_status("STATUS after a strobe inside a word");
+    clear_status(RX_ERROR);
+  endtask
+
+  // Table and mover-table writes during fits take effect at the next frame.
+  task automatic test_shadow();
+    logic [31:0] value;
+    load_case("shadow", "full");
+    power_up();
+    apply_tables();
+    apply_step_writes(0);
+    ctrl_write(CTRL_IRQ_EN);
+    for (int step = 0; step < case_steps; step++) begin
+      job_queue.push_back(good_frame(step));
+    end
+    start_timer(6000);
+    for (int step = 1; step < case_steps; step++) begin
+      wait_board_done(step);
+      reg_read(REG_STATUS, value);
+      if (value[2] !== 1'b1) begin
+        fail("STATUS.FIT_BUSY is 0 during a four-slot fit");
+      end
+      apply_step_writes(step);
+      reg_read(REG_STATUS, value);
+      if (step_memory_writes(step) > 0 && value[3] !== 1'b1) begin
+        fail("STATUS.MEM_BUSY is 0 with a memory access waiting for the fit");
+      end
+      if (step_memory_writes(step) > 1) begin
+        status_sticky |= MEM_ERROR;
+        if (value[7] !== 1'b1) begin
+          fail("STATUS.MEM_ERROR is 0 after a table write while MEM_BUSY");
+        end
+      end
+      check_loads(step_loads(step), 1'b1, "before the swap");
+      if (board_jobs_done > step) begin
+        fail("bench timing: the writes of a step ended after the next swap");
+      end
+      if (step == case_steps - 1) begin
+        while (job_queue.size() != 0) begin
+          #(20.0);
+        end
+        stop_timer();
+      end
+      wait_frames(step, 300.0);
+      check_loads(step_loads(step - 1), 1'b0, "after the swap");
+      clear_irq();
+    end
+    wait_frames(case_steps, 300.0);
+    check_status("STATUS after writes during fits");
+    clear_status(MEM_ERROR);
+  endtask
+
+  // BIST started while a frame comes in, then tables reloaded and a clean frame.
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [31:0] previous_rdata;
+    logic [63:0] word;
+    load_case("reload", "single");
+    power_up();
+    apply_tables();
+    apply_step_writes(0);
+    ctrl_write(CTRL_IRQ_EN);
+    job_queue.push_back(good_frame(0));
+    job_queue.push_back(random_frame(1'b0));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(1, 200.0);
+    clear_irq();
+
+    // a read before the test leaves its data in MEM_RDATA
+    mem_read(3'd3, 8'd66, word);
+    previous_rdata = word[31:0];
+    reg_write(REG_MEM_ADDR, 32'h0000_0381);
+    wait (board_active && board_words >= 40);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_write(REG_MEM_CMD, 32'h1);
+    reg_read(REG_STATUS, value);
+    if (value[4] !== 1'b1) begin
+      fail("bench timing: BIST over before MEM_CMD could be tried");
+    end
+    if (value[3] !== 1'b0) begin
+      fail("STATUS.MEM_BUSY set by MEM_CMD during BIST");
+    end
+    wait_status_clear(BIST_BUSY, 400.0);
+    status_sticky |= BIST_DONE;
+    reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT");
+    reg_expect(REG_MEM_RDATA_LO, previous_rdata, 32'hFFFF_FFFF, "MEM_RDATA_LO after a MEM_CMD during BIST");
+    if (board_active) begin
+      wait (!board_active);
+    end
+
+    // The dropped frame may have set RX_ERROR, so it is cleared before the check.
+    clear_status(RX_ERROR);
+    check_status("STATUS after BIST");
+    clear_status(BIST_DONE);
+
+    // reload and fit a clean frame
+    apply_tables();
+    apply_step_writes(1);
+    job_queue.push_back(good_frame(1));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(2, 200.0);
+    check_status("STATUS after the clean frame");
+  endtask
+
+  // Each reset alone in traffic, and an access in the first cycle after it.
+  task automatic test_resets();
+    logic [31:0] value;
+    longint record_delay;
+    longint mark;
+    realtime target;
+    load_case("reload", "single");
+    power_up();
+    apply_tables();
+    apply_step_writes(0);
+    ctrl_write(CTRL_IRQ_EN);
+
+    // The first frame shows where the records of a one-slot frame start.
+    job_queue.push_back(good_frame(0));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(1, 200.0);
+    record_delay = first_byte_cycle - board_mark_cycle;
+    clear_irq();
+
+    // fit reset eight bytes into the record of the second frame
+    apply_step_writes(1);
+    job_queue.push_back(good_frame(1));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_board_done(2);
+    mark = board_mark_cycle;
+    target = $realtime + (mark + record_delay + 32 - core_cycle) * core_period - 47.0 * 2.0 * SPI_HALF - SPI_HALF;
+    wait_until(target);
+    spi_fixed_gap = 1'b1;
+    ctrl_write(ctrl_value | CTRL_FIT_RESET);
+    spi_fixed_gap = 1'b0;
+    wait_until(spi_last_edge + 16.0 * core_period);
+    @(posedge pose_clk_o);
+    pose_quiet = 1'b1;
+    if (frame_byte < 2 || frame_byte > 18) begin
+      fail($sformatf("bench timing: fit reset after %0d bytes of the record", frame_byte));
+    end
+    flush_pose_expectations();
+    reg_read(REG_STATUS, value);
+    if (value[2] !== 1'b0) begin
+      fail("STATUS.FIT_BUSY set while the fit engine is in reset");
+    end
+
+    // Release the fit reset just before the next swap.
+    apply_step_writes(2);
+    job_queue.push_back(good_frame(2));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait (board_active);
+    wait_until(board_end_estimate - 60.0 - 47.0 * 2.0 * SPI_HALF - SPI_HALF);
+    spi_fixed_gap = 1'b1;
+    fork
+      ctrl_write(ctrl_value & ~CTRL_FIT_RESET);
+      begin
+        #(47.0 * 2.0 * SPI_HALF + SPI_HALF);
+        pose_quiet = 1'b0;
+      end
+    join
+    spi_fixed_gap = 1'b0;
+    if (board_mark_cycle <= mark) begin
+      fail("bench timing: the fit reset ended after the swap");
+    end
+    wait_frames(2, 200.0);
+    clear_irq();
+
+    // chip reset in a record, in a frame and in a transfer
+    apply_step_writes(3);
+    job_queue.push_back(good_frame(3));
+    job_queue.push_back(random_frame(1'b0));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    mark = board_mark_cycle;
+    wait (board_mark_cycle != mark);
+    target = $realtime + (board_mark_cycle + record_delay + 32 - core_cycle) * core_period;
+    wait_until(target - 2000.0);
+    fork
+      reg_write(REG_FIT_REACH, 32'h0000_1234);
+      begin
+        wait_until(target);
+        rst_n_i = 1'b0;
+        #(1.0);
+        if (sensor_conv_o !== 1'b0 || pose_valid_o !== 1'b0 || pose_irq_o !== 1'b0 || spi_miso_o !== 1'b0) begin
+          fail("outputs not cleared at once by rst_n_i");
+        end
+        if (!board_active || frame_byte == 0) begin
+          fail("bench timing: chip reset outside the frame or the record");
+        end
+        forget_chip_state();
+      end
+    join
+
+    // the first access after the release is accepted
+    spi_fixed_gap = 1'b1;
+    fork
+      begin
+        rst_n_i = 1'b1;
+      end
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read started as rst_n_i rises");
+    join
+    spi_fixed_gap = 1'b0;
+    check_reset_values();
+    if (board_active) begin
+      wait (!board_active);
+    end
+
+    // chip select cut short at several bits
+    cut_transfers();
+
+    // tables survive; the slot is loaded again
+    apply_step_writes(4);
+    ctrl_write(CTRL_IRQ_EN);
+    job_queue.push_back(good_frame(4));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(3, 200.0);
+    check_status("STATUS after the resets");
+  endtask
+
+  task automatic cut_transfers();
+    logic [31:0] ignored;
+    int cuts [4] = '{1, 8, 30, 47};
+    reg_write(REG_FIT_REACH, 32'h0000_2222);
+    foreach (cuts[index]) begin
+      spi_transfer(1'b1, REG_FIT_REACH, 32'h0000_0F0F, ignored, cuts[index]);
+      reg_expect(REG_FIT_REACH, 32'h0000_2222, 32'hFFFF_FFFF,
+                 $sformatf("FIT_REACH after a write cut at bit %0d", cuts[index]));
+    end
+    spi_fixed_gap = 1'b1;
+    spi_transfer(1'b1, REG_FIT_REACH, 32'h0000_0F0F, ignored, 40);
+    reg_write(REG_FIT_REACH, 32'h0000_3000);
+    spi_fixed_gap = 1'b0;
+    reg_expect(REG_FIT_REACH, 32'h0000_3000, 32'hFFFF_FFFF, "FIT_REACH written 100 ns after a cut transfer");
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset value");
+    reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset value");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+    reg_expect(REG_FRAME_PERIOD, 32'd5000, 32'hFFFF_FFFF, "FRAME_PERIOD reset value");
+    reg_expect(REG_FIT_REACH, 32'h0000_3000, 32'hFFFF_FFFF, "FIT_REACH reset value");
+    reg_expect(REG_FIT_DAMPING, 32'h0000_0100, 32'hFFFF_FFFF, "FIT_DAMPING reset value");
+    reg_expect(REG_FIT_THRESHOLD, 32'h0000_0010, 32'hFFFF_FFFF, "FIT_THRESHOLD reset value");
+    reg_expect(REG_MEM_ADDR, 32'h0, 32'hFFFF_FFFF, "MEM_ADDR reset value");
+    reg_expect(REG_MEM_WDATA_LO, 32'h0, 32'hFFFF_FFFF, "MEM_WDATA_LO reset value");
+    reg_expect(REG_MEM_WDATA_HI, 32'h0, 32'hFFFF_FFFF, "MEM_WDATA_HI reset value");
+    reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT reset value");
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        reg_expect(REG_SLOT_CTRL + 7'(8 * slot + offset), 32'h0, 32'hFFFF_FFFF,
+                   $sformatf("slot %0d register %0d reset value", slot, offset));
+      end
+    end
+  endtask
+
+  task automatic random_register_state();
+    reg_write(REG_FIT_DAMPING, 32'($urandom));
+    reg_write(REG_SLOT_CTRL + 7'd1, 32'($urandom));
+    reg_write(REG_MEM_ADDR, 32'($urandom) & 32'h0001_07FF);
+    ctrl_write($urandom_range(0, 1) ? CTRL_IRQ_EN : 32'h0);
+  endtask
+
+  // Resets at their minimum length, alone and together, swept across clock crossings.
+  task automatic test_reset_sweep();
+    frame_job_t job;
+    power_up();
+
+    // chip reset swept over four core cycles around the crossing of an SPI write
+    for (int step = 0; step < 8; step++) begin
+      random_register_state();
+      fork
+        reg_write(REG_FIT_REACH, 32'(16'($urandom)));
+        begin
+          wait (spi_sck_i === 1'b1 && spi_cs_n_i === 1'b0);
+          #((47.0 * 2.0 * SPI_HALF) + (step * 0.55 - 1.0) * core_period);
+          rst_n_i = 1'b0;
+          forget_chip_state();
+          #(200.0);
+        end
+      join
+      #($urandom_range(0, 7000) / 1000.0);
+      spi_fixed_gap = 1'b1;
+      fork
+        begin
+          rst_n_i = 1'b1;
+        end
+        reg_expect(REG_FIT_REACH, 32'h0000_3000, 32'hFFFF_FFFF,
+                   $sformatf("FIT_REACH after a chip reset at sweep point %0d", step));
+      join
+      spi_fixed_gap = 1'b0;
+      reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a chip reset");
+      reg_expect(REG_SLOT_CTRL + 7'd1, 32'h0, 32'hFFFF_FFFF, "SLOT_X of slot 0 after a chip reset");
+      reg_expect(REG_MEM_ADDR, 32'h0, 32'hFFFF_FFFF, "MEM_ADDR after a chip reset");
+    end
+
+    // chip reset released across the sensor clock, then a frame
+    for (int step = 0; step < 4; step++) begin
+      @(posedge sensor_clk_i);
+      rst_n_i = 1'b0;
+      forget_chip_state();
+      #(200.0);
+      @(posedge sensor_clk_i);
+      #(step * sensor_period / 4.0);
+      rst_n_i = 1'b1;
+      ctrl_write(CTRL_IRQ_EN);
+      job_queue.push_back(random_frame(1'b1));
+      run_timer_frames(MIN_FRAME_PERIOD);
+      wait_frames(frames_completed + 1, 200.0);
+      check_status("STATUS after a frame following a chip reset");
+      clear_irq();
+    end
+
+    // receiver and fit reset together, one write long, in a frame
+    job = random_frame(1'b0);
+    job_queue.push_back(job);
+    start_timer(MIN_FRAME_PERIOD);
+    wait (board_active && board_words >= 30);
+    ctrl_write(ctrl_value | CTRL_RX_RESET | CTRL_FIT_RESET);
+    status_sticky |= RX_ERROR;
+    ctrl_write(ctrl_value & ~(CTRL_RX_RESET | CTRL_FIT_RESET));
+    stop_timer();
+    wait (!board_active);
+
+    // receiver reset released across the sensor clock, with the timer running
+    for (int step = 0; step < 3; step++) begin
+      job_queue.push_back(random_frame(1'b1));
+      start_timer(MIN_FRAME_PERIOD);
+      ctrl_write(ctrl_value | CTRL_RX_RESET);
+      @(posedge sensor_clk_i);
+      #(step * 6.7);
+      spi_fixed_gap = 1'b1;
+      ctrl_write(ctrl_value & ~CTRL_RX_RESET);
+      spi_fixed_gap = 1'b0;
+      timer_start_cycle = spi_last_edge_sensor;
+      while (job_queue.size() != 0) begin
+        #(20.0);
+      end
+      stop_timer();
+      wait_frames(frames_completed + 1, 200.0);
+      clear_irq();
+    end
+    check_status("STATUS after receiver resets");
+    clear_status(RX_ERROR);
+
+    // chip reset inside a transfer that chip select then cuts
+    spi_fixed_gap = 1'b1;
+    fork
+      begin
+        logic [31:0] ignored;
+        spi_transfer(1'b1, REG_FIT_DAMPING, 32'h0000_0777, ignored, 20);
+      end
+      begin
+        wait (spi_cs_n_i === 1'b0);
+        #(1000.0);
+        rst_n_i = 1'b0;
+        forget_chip_state();
+        #(200.0);
+        rst_n_i = 1'b1;
+      end
+    join
+    reg_expect(REG_FIT_DAMPING, 32'h0000_0100, 32'hFFFF_FFFF, "FIT_DAMPING after a chip reset in a transfer");
+    spi_fixed_gap = 1'b0;
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID at the end");
+  endtask
+
+  // Register access and indirect memory access over SPI.
+  task automatic test_spi();
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [63:0] word;
+    logic [63:0] words [4];
+    int widths [6] = '{48, 48, 48, 32, 64, 32};
+    frame_job_t job;
+    power_up();
+    check_reset_values();
+
+    // read-write registers and their masks
+    written = $urandom;
+    reg_write(REG_FRAME_PERIOD, written | 32'h0000_0800);
+    reg_expect(REG_FRAME_PERIOD, written | 32'h0000_0800, 32'hFFFF_FFFF & 32'h0000_FFFF, "FRAME_PERIOD");
+    reg_expect(REG_FRAME_PERIOD, 32'h0, 32'hFFFF_0000, "FRAME_PERIOD unused bits");
+    for (int address = REG_FIT_REACH; address <= REG_FIT_THRESHOLD; address++) begin
+      written = $urandom;
+      reg_write(7'(address), written);
+      reg_expect(7'(address), written & 32'h0000_FFFF, 32'hFFFF_FFFF, "fit setting");
+    end
+    written = $urandom;
+    reg_write(REG_MEM_ADDR, written);
+    reg_expect(REG_MEM_ADDR, written & 32'h0001_07FF, 32'hFFFF_FFFF, "MEM_ADDR");
+    written = $urandom;
+    reg_write(REG_MEM_WDATA_LO, written);
+    reg_expect(REG_MEM_WDATA_LO, written, 32'hFFFF_FFFF, "MEM_WDATA_LO");
+    written = $urandom;
+    reg_write(REG_MEM_WDATA_HI, written);
+    reg_expect(REG_MEM_WDATA_HI, written, 32'hFFFF_FFFF, "MEM_WDATA_HI");
+    reg_write(REG_CTRL, CTRL_IRQ_EN);
+    reg_expect(REG_CTRL, CTRL_IRQ_EN, 32'hFFFF_FFFF, "CTRL");
+    reg_write(REG_CTRL, 32'h0);
+    for (int slot = 0; slot < 4; slot++) begin
+      written = $urandom;
+      reg_write(REG_SLOT_CTRL + 7'(8 * slot), written & 32'hFFFE_FFFF);
+      reg_expect(REG_SLOT_CTRL + 7'(8 * slot), written & 32'h0000_3F01, 32'hFFFF_FFFF, "SLOT_CTRL");
+      for (int offset = 1; offset < 7; offset++) begin
+        written = $urandom;
+        reg_write(REG_SLOT_CTRL + 7'(8 * slot + offset), written);
+        reg_expect(REG_SLOT_CTRL + 7'(8 * slot + offset), written & 32'h00FF_FFFF, 32'hFFFF_FFFF, "slot pose");
+      end
+    end
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    reg_write(REG_SLOT_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_SLOT_STATUS, 32'h0, 32'hFFFF_FFFF, "SLOT_STATUS after a write");
+    reg_write(REG_BIST_RESULT, 32'hFFFF_FFFF);
+    reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after a write");
+    reg_expect(REG_MEM_CMD, 32'h0, 32'hFFFF_FFFF, "MEM_CMD reads 0");
+    reg_expect(7'h7F, 32'h0, 32'hFFFF_FFFF, "unused address");
+
+    // each table: two words written with MEM_CMD and read back
+    for (int memory = 1; memory <= 5; memory++) begin
+      for (int index = 0; index < 2; index++) begin
+        words[index] = {$urandom, $urandom};
+        if (widths[memory] < 64) begin
+          words[index] &= (64'h1 << widths[memory]) - 1;
+        end
+        mem_write(3'(memory), 8'(index * 37 + memory), words[index]);
+        wait_status_clear(MEM_BUSY, 50.0);
+      end
+      for (int index = 0; index < 2; index++) begin
+        mem_read(3'(memory), 8'(index * 37 + memory), word);
+        if (word !== words[index]) begin
+          fail($sformatf("memory %0d word %0d reads 0x%016h, written 0x%016h", memory, index * 37 + memory,
+                         word, words[index]));
+        end
+      end
+    end
+
+    // AUTO: one write a word, the address wrapping from 255 to 0
+    reg_write(REG_MEM_ADDR, MEM_AUTO | 32'h0000_03FE);
+    reg_write(REG_MEM_WDATA_HI, 32'h0);
+    for (int index = 0; index < 4; index++) begin
+      words[index] = {32'h0, $urandom};
+      reg_write(REG_MEM_WDATA_LO, words[index][31:0]);
+    end
+    reg_expect(REG_MEM_ADDR, MEM_AUTO | 32'h0000_0302, 32'hFFFF_FFFF, "MEM_ADDR after four AUTO writes");
+    reg_write(REG_MEM_ADDR, MEM_AUTO | 32'h0000_03FE);
+    for (int index = 0; index < 4; index++) begin
+      reg_write(REG_MEM_CMD, 32'h1);
+      wait_status_clear(MEM_BUSY, 50.0);
+      reg_read(REG_MEM_RDATA_LO, value);
+      if (value !== words[index][31:0]) begin
+        fail($sformatf("trim word %0d read with AUTO: 0x%08h, written 0x%08h", (254 + index) % 256, value,
+                       words[index][31:0]));
+      end
+    end
+    reg_expect(REG_MEM_ADDR, MEM_AUTO | 32'h0000_0302, 32'hFFFF_FFFF, "MEM_ADDR after four AUTO reads");
+    reg_write(REG_MEM_ADDR, 32'h0);
+
+    // A frame with no slot gives an end record, and the frame buffer holds the frame.
+    ctrl_write(CTRL_IRQ_EN);
+    for (int index = 0; index < 144; index++) begin
+      case_frames[index] = {16'($urandom), 32'($urandom)};
+    end
+    job = good_frame(0);
+    job.expect_step = -1;
+    job.expect_empty = 1'b1;
+    job.gap = $urandom_range(0, 3);
+    job_queue.push_back(job);
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(1, 100.0);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after a frame");
+    check_status("STATUS after a frame");
+    check_frame_buffer(0, 0);
+    check_frame_buffer(0, 77);
+    check_frame_buffer(0, 143);
+
+    // frame-buffer writes are ignored
+    mem_write(3'd0, 8'd77, 64'h0000_1111_2222_3333);
+    wait_status_clear(MEM_BUSY, 50.0);
+    check_frame_buffer(0, 77);
+    clear_irq();
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing");
+
+    // write-one-to-clear with nothing set
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    check_status("STATUS after clearing with nothing set");
+  endtask
+
+  //----------------------------------------------------------------------------------------------
+
+  initial begin
+    int sensor_ppm;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+
+    // The sensor clock runs slightly fast in the workload so that its timer meets the frame rate.
+    sensor_ppm = (test_name == "workload") ? 150 : $urandom_range(0, 600) - 300;
+    sensor_period = 20.0 * (1.0 - sensor_ppm * 1.0e-6);
+    sensor_phase = 1.0 + $urandom_range(0, 17_000) / 1000.0;
+    $display("test %s seed %0d core %0.6f ns sensor %0.6f ns phase %0.3f ns", test_name, seed, core_period,
+             sensor_period, sensor_phase);
+
+    fork
+      run_core_clock();
+      run_sensor_clock();
+      run_board();
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog");
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "movers": test_movers();
+      "frames": test_frames();
+      "shadow": test_shadow();
+      "bist": test_bist();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "spi": test_spi();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // nothing may be left over
+    #(2000.0);
+    if (expected_bytes.size() != 0) begin
+      fail($sformatf("%0d expected pose bytes never came out", expected_bytes.size()));
+    end
+    if (job_queue.size() != 0) begin
+      fail($sformatf("%0d planned frames never started", job_queue.size()));
+    end
+    print_figures();
+    finish_run();
+  end
+
+endmodule
