@@ -30,7 +30,7 @@ OUTPUT_SCALE = [1 << 16, 1 << 16, 1 << 16, round((1 << 24) / (2 * math.pi)), 1 <
 
 # product order shared by the MAC array and the solver
 def product_factors(k):
-    """Return the factor indices of product k; index 6 is the residual r."""
+    """Factor indices of product k, where index 6 is the residual r."""
     if k >= NORMAL_TERMS:
         return k - NORMAL_TERMS, PARAMS
     for i in range(PARAMS):
@@ -53,7 +53,7 @@ def gradient_index(i):
 
 
 def mac(rows, columns):
-    """Accumulate Jacobian rows as olv_mac_array does; rows are (J[6], r) tuples.
+    """Accumulate Jacobian rows, given as (J[6], r) tuples, as olv_mac_array does.
 
     The column count only changes the schedule, so the sums do not depend on it.
     """
