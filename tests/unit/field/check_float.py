@@ -12,7 +12,8 @@ import sys
 from model import field as fm
 from model.gen_decay_table import table as decay_table
 
-LIMITS = dict(field=0.01, jacobian=0.03)
+# z, roll and pitch go through the decay slope, which is flat over each table step
+LIMITS = dict(field=0.002, x=0.005, y=0.005, z=0.025, yaw=0.005, roll=0.025, pitch=0.025)
 STEPS = (1e-4, 1e-4, 1e-4, 1e-4, 1e-4, 1e-4)
 
 
@@ -88,7 +89,7 @@ def main():
     for name, (error, scale) in zip(names, jacobian_error):
         relative = error / scale
         print(f"J {name:5s}: max error {error:.1f} LSB per unit, full scale {scale:.0f}, relative {relative:.2e}")
-        failed |= relative > LIMITS["jacobian"]
+        failed |= relative > LIMITS[name]
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 

@@ -6,7 +6,7 @@ set -e
 build=${BUILD_DIR:-build/unit/field}
 rtl=${RTL_DIR:-rtl}
 mkdir -p "$build"
-columns=${*:-"5 6 7 9"}
+columns=${*:-"5 6 7 8 9"}
 status=0
 
 for count in $columns; do
