@@ -1,0 +1,500 @@
+// Window gatherer: walks the 6 x 6 sensor positions nearest a slot's predicted position, one sensor every
+// SENSOR_PERIOD cycles, and hands each one to the field model corrected and placed. Off-tile positions are not
+// read and go out as zero sensors. For every sensor one squarer runs through the four slots to find the nearest
+// other mover in reach, while one multiplier applies the three gains.
+module olv_window_gather
+  import olv_pkg::*;
+#(
+  parameter int MAC_COLUMNS = 6
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               soft_clear,
+  input  logic               test_enable,
+
+  input  logic               pass_start,
+  input  logic        [1:0]  pass_slot,
+  input  logic        [15:0] reach,
+  input  logic        [3:0]  slot_enable,
+  input  logic        [23:0] slot_pose [SLOTS][PARAMS],
+
+  output logic               fb_rd_en,
+  output logic        [7:0]  fb_rd_addr,
+  input  logic        [47:0] fb_rd_data,
+  output logic               offset_rd_en,
+  output logic        [7:0]  offset_rd_addr,
+  input  logic        [47:0] offset_rd_data,
+  output logic               gain_rd_en,
+  output logic        [7:0]  gain_rd_addr,
+  input  logic        [47:0] gain_rd_data,
+  output logic               trim_rd_en,
+  output logic        [7:0]  trim_rd_addr,
+  input  logic        [31:0] trim_rd_data,
+
+  output logic               sensor_valid,
+  output logic signed [15:0] dx,
+  output logic signed [15:0] dy,
+  output logic signed [15:0] meas [3],
+  output logic               zero,
+  output logic               other_valid,
+  output logic        [1:0]  other_slot,
+  output logic signed [15:0] other_dx,
+  output logic signed [15:0] other_dy,
+  output logic               spacing,
+  output logic               tie
+);
+
+  localparam int SENSOR_PERIOD = 3 * rows_cycles(MAC_COLUMNS);
+  localparam int PHASE_W = $clog2(SENSOR_PERIOD);
+  localparam int DEPTH = 14;
+
+  // The squarer serves eight operations per sensor and every stage register is reused one sensor later,
+  // so the sensor period must be at least nine cycles.
+  initial begin
+    assert (SENSOR_PERIOD >= 9);
+  end
+
+  function automatic logic signed [15:0] sat16(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (value < -22'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // pass setup
+  logic        [1:0] primary;
+  logic signed [9:0] first_column;
+  logic signed [9:0] first_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      primary <= '0;
+      first_column <= '0;
+      first_row <= '0;
+    end else if (pass_start) begin
+      primary <= pass_slot;
+      first_column <= 10'($signed(slot_pose[pass_slot][P_X][23:16])) - 10'sd2;
+      first_row <= 10'($signed(slot_pose[pass_slot][P_Y][23:16])) - 10'sd2;
+    end
+  end
+
+  // window walk
+  logic               walking;
+  logic [PHASE_W-1:0] phase;
+  logic [2:0]         window_row;
+  logic [2:0]         window_column;
+  logic               address_step;
+
+  assign address_step = walking && phase == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walking <= 1'b0;
+      phase <= '0;
+      window_row <= '0;
+      window_column <= '0;
+    end else if (soft_clear) begin
+      walking <= 1'b0;
+    end else if (pass_start) begin
+      walking <= 1'b1;
+      phase <= '0;
+      window_row <= '0;
+      window_column <= '0;
+    end else if (walking) begin
+      if (phase == PHASE_W'(SENSOR_PERIOD - 1)) begin
+        phase <= '0;
+      end else begin
+        phase <= phase + 1'b1;
+      end
+      if (address_step) begin
+        if (window_column == 3'd5) begin
+          window_column <= '0;
+          window_row <= window_row + 1'b1;
+          if (window_row == 3'd5) begin
+            walking <= 1'b0;
+          end
+        end else begin
+          window_column <= window_column + 1'b1;
+        end
+      end
+    end
+  end
+
+  // sensor address
+  logic signed [9:0] row_position;
+  logic signed [9:0] column_position;
+  logic              on_tile;
+  logic        [7:0] read_index;
+  logic              read_on_tile;
+  logic        [3:0] sensor_row;
+  logic        [3:0] sensor_column;
+
+  assign row_position = first_row + 10'(window_row);
+  assign column_position = first_column + 10'(window_column);
+  assign on_tile = row_position >= 0 && row_position < 10'sd12 && column_position >= 0 && column_position < 10'sd12;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      read_on_tile <= 1'b0;
+      sensor_row <= '0;
+      sensor_column <= '0;
+    end else if (address_step) begin
+      read_index <= 8'(row_position * 12 + column_position);
+      read_on_tile <= on_tile;
+      sensor_row <= row_position[3:0];
+      sensor_column <= column_position[3:0];
+    end
+  end
+
+  // sensor pipeline tracking
+  logic [DEPTH-1:0] stage;
+  logic [DEPTH-1:0] stage_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+      stage_zero <= '0;
+    end else if (soft_clear) begin
+      stage <= '0;
+      stage_zero <= '0;
+    end else begin
+      stage <= {stage[DEPTH-2:0], address_step};
+      stage_zero <= {stage_zero[DEPTH-2:0], address_step && !on_tile};
+    end
+  end
+
+  // table reads
+  logic read_enable;
+
+  assign read_enable = stage[0] && read_on_tile;
+  assign fb_rd_en = read_enable;
+  assign fb_rd_addr = read_index;
+  assign offset_rd_en = read_enable;
+  assign offset_rd_addr = read_index;
+  assign gain_rd_en = read_enable;
+  assign gain_rd_addr = read_index;
+  assign trim_rd_en = read_enable;
+  assign trim_rd_addr = read_index;
+
+  // Read data goes straight into these registers, because the macro output leaves little of the cycle.
+  logic        capture_clock;
+  logic [47:0] raw_word;
+  logic [47:0] offset_word;
+  logic [47:0] gain_word;
+  logic [31:0] trim_word;
+
+  olv_clock_gate u_capture_gate (
+    .clk_i(clk),
+    .enable_i(stage[1] && !stage_zero[1]),
+    .test_enable_i(test_enable),
+    .gclk_o(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    raw_word <= fb_rd_data;
+    offset_word <= offset_rd_data;
+    gain_word <= gain_rd_data;
+    trim_word <= trim_rd_data;
+  end
+
+  // calibration, one axis a cycle
+  logic        [1:0]  axis;
+  logic signed [16:0] difference;
+  logic signed [15:0] gain_operand;
+  logic signed [32:0] product;
+  logic signed [18:0] scaled;
+  logic               meas_clock;
+  logic signed [15:0] meas_pipe [3];
+
+  always_comb begin
+    axis = 2'd0;
+    if (stage[3]) begin
+      axis = 2'd1;
+    end
+    if (stage[4]) begin
+      axis = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    difference <= 17'($signed(raw_word[47 - 16 * axis -: 16])) - 17'($signed(offset_word[47 - 16 * axis -: 16]));
+    gain_operand <= gain_word[47 - 16 * axis -: 16];
+    product <= difference * gain_operand;
+  end
+
+  assign scaled = 19'(product >>> 14);
+
+  olv_clock_gate u_meas_gate (
+    .clk_i(clk),
+    .enable_i(stage[4] || stage[5] || stage[6]),
+    .test_enable_i(test_enable),
+    .gclk_o(meas_clock)
+  );
+
+  always_ff @(posedge meas_clock) begin
+    meas_pipe[2] <= sat16(22'(scaled));
+    meas_pipe[1] <= meas_pipe[2];
+    meas_pipe[0] <= meas_pipe[1];
+  end
+
+  // sensor position, Q.12 pitch
+  logic               position_clock;
+  logic signed [17:0] position [2];
+
+  olv_clock_gate u_position_gate (
+    .clk_i(clk),
+    .enable_i(stage[2]),
+    .test_enable_i(test_enable),
+    .gclk_o(position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
+    position[0] <= $signed({2'b00, sensor_column, 12'd0}) + 18'($signed(trim_word[31:16]));
+    position[1] <= $signed({2'b00, sensor_row, 12'd0}) + 18'($signed(trim_word[15:0]));
+  end
+
+  // relative to the primary
+  logic               primary_clock;
+  logic signed [15:0] primary_dx;
+  logic signed [15:0] primary_dy;
+
+  olv_clock_gate u_primary_gate (
+    .clk_i(clk),
+    .enable_i(stage[11]),
+    .test_enable_i(test_enable),
+    .gclk_o(primary_clock)
+  );
+
+  always_ff @(posedge primary_clock) begin
+    primary_dx <= sat16(22'(position[0]) - 22'($signed(slot_pose[primary][P_X][23:4])));
+    primary_dy <= sat16(22'(position[1]) - 22'($signed(slot_pose[primary][P_Y][23:4])));
+  end
+
+  // distance operations: slot k/2, axis k%2, at stages 3 to 10
+  logic               operation_valid;
+  logic [2:0]         operation;
+  logic signed [21:0] separation;
+  logic [21:0]        separation_magnitude;
+
+  always_comb begin
+    operation_valid = 1'b0;
+    operation = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (stage[3 + k]) begin
+        operation_valid = 1'b1;
+        operation = 3'(k);
+      end
+    end
+  end
+
+  assign separation = 22'(position[operation[0]]) - 22'($signed(slot_pose[operation[2:1]][{2'b00, operation[0]}][23:4]));
+  assign separation_magnitude = separation < 0 ? 22'(-separation) : 22'(separation);
+
+  // stage A: magnitude, clamped to 16 bits since anything larger is out of reach
+  logic [15:0]        magnitude;
+  logic signed [15:0] separation_a;
+  logic               valid_a;
+  logic [2:0]         operation_a;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      magnitude <= reach;
+    end else if (separation_magnitude > 22'd65535) begin
+      magnitude <= 16'hffff;
+    end else begin
+      magnitude <= separation_magnitude[15:0];
+    end
+    separation_a <= sat16(separation);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_a <= 1'b0;
+      operation_a <= '0;
+    end else begin
+      valid_a <= operation_valid;
+      operation_a <= operation;
+    end
+  end
+
+  // stage B: square
+  logic [31:0]        square;
+  logic signed [15:0] separation_b;
+  logic               valid_b;
+  logic [2:0]         operation_b;
+  logic               reach_a;
+  logic               reach_b;
+
+  always_ff @(posedge clk) begin
+    square <= magnitude * magnitude;
+    separation_b <= separation_a;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_b <= 1'b0;
+      operation_b <= '0;
+      reach_a <= 1'b0;
+      reach_b <= 1'b0;
+    end else begin
+      valid_b <= valid_a;
+      operation_b <= operation_a;
+      reach_a <= pass_start;
+      reach_b <= reach_a;
+    end
+  end
+
+  logic        reach_clock;
+  logic [31:0] reach_square;
+
+  olv_clock_gate u_reach_gate (
+    .clk_i(clk),
+    .enable_i(reach_b),
+    .test_enable_i(test_enable),
+    .gclk_o(reach_clock)
+  );
+
+  always_ff @(posedge reach_clock) begin
+    reach_square <= square;
+  end
+
+  // stage C: x term kept, then distance and the nearest two
+  logic               x_clock;
+  logic [31:0]        square_x;
+  logic signed [15:0] separation_x;
+
+  olv_clock_gate u_x_gate (
+    .clk_i(clk),
+    .enable_i(valid_b && !operation_b[0]),
+    .test_enable_i(test_enable),
+    .gclk_o(x_clock)
+  );
+
+  always_ff @(posedge x_clock) begin
+    square_x <= square;
+    separation_x <= separation_b;
+  end
+
+  logic [32:0] distance;
+  logic [1:0]  candidate_slot;
+  logic        candidate;
+  logic        first_slot;
+  logic        had_best;
+  logic        had_second;
+  logic        best_clock;
+  logic        have_best;
+  logic        have_second;
+  logic [32:0] best_distance;
+  logic [32:0] second_distance;
+  logic [1:0]  best_slot;
+  logic signed [15:0] best_dx;
+  logic signed [15:0] best_dy;
+  logic        take_best;
+  logic        take_second;
+
+  assign distance = 33'(square_x) + 33'(square);
+  assign candidate_slot = operation_b[2:1];
+  assign candidate = slot_enable[candidate_slot] && candidate_slot != primary && distance < 33'(reach_square);
+  assign first_slot = candidate_slot == 2'd0;
+  assign had_best = have_best && !first_slot;
+  assign had_second = have_second && !first_slot;
+  assign take_best = candidate && (!had_best || distance < best_distance);
+  assign take_second = candidate && !take_best && (!had_second || distance < second_distance);
+
+  olv_clock_gate u_best_gate (
+    .clk_i(clk),
+    .enable_i(valid_b && operation_b[0]),
+    .test_enable_i(test_enable),
+    .gclk_o(best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
+    if (take_best) begin
+      have_best <= 1'b1;
+      best_distance <= distance;
+      best_slot <= candidate_slot;
+      best_dx <= separation_x;
+      best_dy <= separation_b;
+      have_second <= had_best;
+      second_distance <= best_distance;
+    end else if (take_second) begin
+      have_best <= had_best;
+      have_second <= 1'b1;
+      second_distance <= distance;
+    end else begin
+      have_best <= had_best;
+      have_second <= had_second;
+    end
+  end
+
+  // sensor out
+  logic output_clock;
+  logic emit;
+
+  assign emit = stage[DEPTH-1];
+
+  olv_clock_gate u_output_gate (
+    .clk_i(clk),
+    .enable_i(emit),
+    .test_enable_i(test_enable),
+    .gclk_o(output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dx <= '0;
+      dy <= '0;
+      meas[0] <= '0;
+      meas[1] <= '0;
+      meas[2] <= '0;
+      zero <= 1'b0;
+      other_valid <= 1'b0;
+      other_slot <= '0;
+      other_dx <= '0;
+      other_dy <= '0;
+      spacing <= 1'b0;
+      tie <= 1'b0;
+    end else if (stage_zero[DEPTH-1]) begin
+      dx <= '0;
+      dy <= '0;
+      meas[0] <= '0;
+      meas[1] <= '0;
+      meas[2] <= '0;
+      zero <= 1'b1;
+      other_valid <= 1'b0;
+      other_slot <= '0;
+      other_dx <= '0;
+      other_dy <= '0;
+      spacing <= 1'b0;
+      tie <= 1'b0;
+    end else begin
+      dx <= primary_dx;
+      dy <= primary_dy;
+      meas[0] <= meas_pipe[0];
+      meas[1] <= meas_pipe[1];
+      meas[2] <= meas_pipe[2];
+      zero <= 1'b0;
+      other_valid <= have_best;
+      other_slot <= have_best ? best_slot : 2'd0;
+      other_dx <= have_best ? best_dx : 16'sd0;
+      other_dy <= have_best ? best_dy : 16'sd0;
+      spacing <= have_second;
+      tie <= have_second && second_distance == best_distance;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sensor_valid <= 1'b0;
+    end else if (soft_clear) begin
+      sensor_valid <= 1'b0;
+    end else begin
+      sensor_valid <= emit;
+    end
+  end
+
+endmodule
