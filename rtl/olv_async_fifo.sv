@@ -70,7 +70,7 @@ module olv_async_fifo #(
 
     olv_clock_gate row_gate (
       .clk_i(wr_clk),
-      .enable_i(write && wr_binary[ADDRESS_BITS-1:0] == INDEX),
+      .enable_i(write && wr_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(INDEX)),
       .test_enable_i(test_enable),
       .gclk_o(row_clk)
     );

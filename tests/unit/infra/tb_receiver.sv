@@ -19,6 +19,8 @@ module tb_receiver;
   logic        timer_enable = 1'b0;
   logic [15:0] frame_period = 16'(PERIOD);
   logic        rx_soft_reset = 1'b0;
+  logic        bist_busy = 1'b0;
+  bit          reset_by_bist = 1'b0;
   logic        rx_error_set;
   logic        rx_overrun_set;
   logic        engine_idle = 1'b1;
@@ -48,7 +50,7 @@ module tb_receiver;
     .timer_enable(timer_enable),
     .frame_period(frame_period),
     .rx_soft_reset(rx_soft_reset),
-    .bist_busy(1'b0),
+    .bist_busy(bist_busy),
     .status(8'h5A),
     .rx_error_set(rx_error_set),
     .rx_overrun_set(rx_overrun_set),
@@ -206,10 +208,16 @@ module tb_receiver;
         fork
           begin
             @(negedge clk);
-            rx_soft_reset = 1'b1;
-            #2000;
-            @(negedge clk);
-            rx_soft_reset = 1'b0;
+            if (reset_by_bist) begin
+              bist_busy = 1'b1;
+              repeat (3077) @(negedge clk);
+              bist_busy = 1'b0;
+            end else begin
+              rx_soft_reset = 1'b1;
+              #2000;
+              @(negedge clk);
+              rx_soft_reset = 1'b0;
+            end
           end
         join_none
       end
@@ -298,6 +306,10 @@ module tb_receiver;
     frame("engine busy", 0, 0, 1, WORDS, 0, -1, -1, -1);
     engine_blocked = 1'b0;
     frame("stray strobe in word 10", 1, 1, 0, WORDS, 0, 10, -1, -1);
+    reset_by_bist = 1'b1;
+    frame("BIST from word 90", 0, 1, 0, WORDS, 0, -1, -1, 90);
+    period_known = 1'b0;
+    frame("good after the BIST", 1, 0, 0, WORDS, 1, -1, -1, -1);
     frame("", 0, 0, 0, 0, 0, -1, -1, -1);
 
     $display("latency from the last sample to frame_start: %0.2f to %0.2f core cycles", latency_low, latency_high);
