@@ -1,4 +1,4 @@
-// One layer of the field model: OPS independent operations spread over a few
+// One layer of the field model spreads OPS independent operations over a few
 // pipelined units, one operation per unit and cycle, in slot order from start.
 // A unit is a multiplier whose product is shifted right and saturated, or a
 // sine unit. Results shift down a short chain behind each unit, so in the

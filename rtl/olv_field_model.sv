@@ -1,6 +1,6 @@
-// Field model evaluator: the modelled field of the primary mover at one sensor,
-// its Jacobian over the six pose components and the residual, with a second
-// mover's field subtracted when one is in reach. The work is cut into ten layers
+// The field model evaluator computes the modelled field of the primary mover at
+// one sensor, its Jacobian over the six pose components and the residual, with
+// a second mover's field subtracted when one is in reach. The work is cut into ten layers
 // of independent multiplies (one of them sines), each spread over as many
 // multipliers as one sensor period needs and started when the previous layer
 // has captured its results, so every sensor takes the same FM_LATENCY cycles.
@@ -87,7 +87,7 @@ module olv_field_model #(
   localparam int YAW_CAPTURE = GRADIENT_CAPTURE + 1 + used(YAW_OPS) + 2;
   localparam int FM_LATENCY = YAW_CAPTURE + 2;
 
-  // pass setup: ten sines of yaw on the sine layer
+  // pass setup runs ten sines of yaw on the sine layer
   localparam int SETUP_OPS = 10;
   localparam int SINE_UNITS = units(SINE_OPS, SINE_SLOTS);
   localparam int SETUP_USED = (SETUP_OPS + SINE_UNITS - 1) / SINE_UNITS;
@@ -193,7 +193,7 @@ module olv_field_model #(
     end
   end
 
-  // coefficient reads: three for the pass, three for every sensor's other mover
+  // coefficient reads for the pass and for every sensor's other mover
   logic [3:0]  setup_read;
   logic [3:0]  sensor_read;
   logic [63:0] coef_word;
@@ -1078,7 +1078,7 @@ module olv_field_model #(
     .capture(term_capture)
   );
 
-  // harmonic sums; the third harmonic's slope is three times steeper
+  // harmonic sums, third harmonic slopes weighted by 3
   logic signed [19:0] field_term [3];
   logic signed [19:0] other_term [3];
   logic signed [19:0] slope_term [6];
@@ -1369,7 +1369,8 @@ module olv_field_model #(
   logic               zero_tilt;
   logic               tilt_clock;
 
-  // meas - floor((B + B_other + 4) / 8) taken as one sum over eight times meas
+  // The residual is one sum over eight times meas, which equals
+  // meas - floor((B + B_other + 4) / 8) with one adder less on the path.
   logic signed [19:0] field_slope [3];
 
   assign field_slope = '{field_x_slope, field_y_slope, field_z_slope};
@@ -1674,7 +1675,7 @@ module olv_field_model #(
     .capture(yaw_capture)
   );
 
-  // the field itself turns with the mover: (-By, Bx, 0) joins the yaw column
+  // The field turns with the mover, so (-By, Bx, 0) joins the yaw column.
   logic signed [20:0] turn [3];
   logic signed [15:0] jacobian_yaw [3];
 

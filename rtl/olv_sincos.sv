@@ -29,7 +29,7 @@ module olv_sincos (
     .c2(table_c2)
   );
 
-  // stage 1: coefficients
+  // coefficient lookup
   logic signed [19:0] c0_1;
   logic signed [16:0] c1_1;
   logic signed [11:0] c2_1;
@@ -55,7 +55,7 @@ module olv_sincos (
     end
   end
 
-  // stage 2: curvature times fraction
+  // curvature times fraction
   logic signed [22:0] bend_2;
   logic signed [19:0] c0_2;
   logic signed [16:0] c1_2;
@@ -81,7 +81,7 @@ module olv_sincos (
     end
   end
 
-  // stage 3: local slope
+  // local slope
   logic signed [17:0] slope_3;
   logic signed [19:0] c0_3;
   logic        [9:0]  frac_3;
@@ -104,7 +104,7 @@ module olv_sincos (
     end
   end
 
-  // stage 4: slope times both halves of the fraction
+  // slope times both halves of the fraction
   logic signed [23:0] rise_high_4;
   logic signed [23:0] rise_low_4;
   logic signed [19:0] c0_4;
@@ -127,7 +127,7 @@ module olv_sincos (
     end
   end
 
-  // stage 5: sum, scale and sign
+  // sum, scale and sign
   logic signed [30:0] sum_5;
   logic signed [15:0] magnitude;
 

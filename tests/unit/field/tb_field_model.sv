@@ -1,4 +1,4 @@
-// Unit testbench of olv_field_model: replays a vector file and checks every row.
+// Unit testbench of olv_field_model, replaying a vector file and checking every row
 `timescale 1ns/1ps
 
 module tb_field_model;
