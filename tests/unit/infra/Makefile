@@ -52,7 +52,7 @@ tb_clock_reset: $(BUILD)/tb_clock_reset/Vtb_clock_reset
 # Every run below must fail: each one feeds a check the wrong input.
 BAD_RUNS := tb_async_fifo:data tb_async_fifo:gray \
   tb_receiver:content tb_receiver:short tb_receiver:cutoff tb_receiver:period tb_receiver:conv \
-  tb_receiver:latency tb_receiver:reset \
+  tb_receiver:latency tb_receiver:reset tb_receiver:burst \
   tb_mem_system:engine tb_mem_system:gating tb_mem_system:stuck tb_mem_system:r2 tb_mem_system:fbwrite \
   tb_clock_reset:release tb_clock_reset:bypass
 

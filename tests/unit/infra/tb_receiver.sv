@@ -239,6 +239,26 @@ module tb_receiver;
     idle(4);
   endtask
 
+  // The longest FIFO burst: a word that ends in the clock of a conversion start,
+  // the strobe of a new word in the next clock and a stray strobe right after it.
+  int burst = 0;
+  int longest_burst = 0;
+
+  always @(posedge sensor_clk) begin
+    burst = dut.fifo_write ? burst + 1 : 0;
+    longest_burst = burst > longest_burst ? burst : longest_burst;
+  end
+
+  task automatic burst_at_next_start();
+    realtime target;
+    target = conv_rise + (PERIOD - (bad == "burst" ? 14 : 15)) * SENSOR_PERIOD - 1.0;
+    #(target - $realtime);
+    send_word({$urandom, 16'($urandom)}, -1);
+    drive(1'b1, 4'($urandom));
+    drive(1'b1, 4'($urandom));
+    idle(10);
+  endtask
+
   // one frame: wait for its conversion start, check the frame before, then send
   string previous_name = "";
   int previous_swaps;
@@ -310,7 +330,16 @@ module tb_receiver;
     frame("BIST from word 90", 0, 1, 0, WORDS, 0, -1, -1, 90);
     period_known = 1'b0;
     frame("good after the BIST", 1, 0, 0, WORDS, 1, -1, -1, -1);
+    frame("no words, then a burst", 0, 1, 0, 0, 0, -1, -1, -1);
+    fork
+      burst_at_next_start();
+    join_none
+    frame("one extra word at the start", 0, 1, 0, WORDS, 0, -1, -1, -1);
+    frame("good after the burst", 1, 0, 0, WORDS, 0, -1, -1, -1);
     frame("", 0, 0, 0, 0, 0, -1, -1, -1);
+    if (longest_burst != 3) begin
+      fail($sformatf("burst: longest run of FIFO writes is %0d clocks, expected 3", longest_burst));
+    end
 
     $display("latency from the last sample to frame_start: %0.2f to %0.2f core cycles", latency_low, latency_high);
     if (errors == 0) begin
