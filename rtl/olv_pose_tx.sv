@@ -97,10 +97,10 @@ module olv_pose_tx (
     end
   end
 
-  // R8: the pose port registers change only in the load phase
+  // R8: the pose port registers change only one core cycle after the pose clock rises
   property port_load_phase;
     @(posedge clk) disable iff (!rst_n)
-      !$past(load_phase) |-> $stable({pose_data, pose_valid, pose_irq, irq_set});
+      !($past(pose_clk) && !$past(pose_clk, 2)) |-> $stable({pose_data, pose_valid, pose_irq, irq_set});
   endproperty
 
   assert property (port_load_phase);

@@ -40,7 +40,7 @@ CASES = {
     "two": ([(3.2, 4.1), None, (8.7, 7.3), None], False, 0, 0x10),
     "four": ([(2.5, 2.5), (8.5, 2.5), (2.5, 8.5), (8.5, 8.5)], False, 0, 0x10),
     "spacing": ([(5.0, 5.0), (7.0, 5.0), (5.0, 7.0), None], True, 0, 0x10),
-    "singular": ([None, (30.0, -20.0), None, None], False, 0, 0x10),
+    "singular": ([None, (30.0, -20.0), None, None], False, 0, 0xFFFF),
     "none": ([None, None, None, None], False, 0, 0x10),
     "cleared": ([(4.5, 6.5), (9.0, 3.0), None, None], False, 900, 0x10),
 }

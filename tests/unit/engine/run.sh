@@ -8,6 +8,16 @@ rtl=${RTL_DIR:-rtl}
 columns=${*:-"5 6 9"}
 status=0
 
+mkdir -p "$build/pose_tx"
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb_pose_tx \
+  -Mdir "$build/pose_tx/obj" $rtl/olv_pose_tx.sv tests/unit/engine/tb_pose_tx.sv > "$build/pose_tx/build.log" 2>&1 || {
+  cat "$build/pose_tx/build.log"
+  exit 1
+}
+"$build/pose_tx/obj/Vtb_pose_tx" > "$build/pose_tx/run.log" 2>&1 || true
+grep "ERROR\|PASS\|FAIL\|failed" "$build/pose_tx/run.log" | head -5
+grep -q "^PASS tb_pose_tx" "$build/pose_tx/run.log" || status=1
+
 for count in $columns; do
   dir="$build/c$count"
   mkdir -p "$dir"
