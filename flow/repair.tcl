@@ -17,10 +17,8 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
 
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-}
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
 
