@@ -5,11 +5,16 @@ module olv_reset_sync (
   output logic rst_n_o
 );
 
+  logic async_rst_n;
   logic meta;
   logic synced;
 
-  always_ff @(posedge clk or negedge rst_n_i) begin
-    if (!rst_n_i) begin
+  // Test mode keeps these two flops out of reset as well, because a reset
+  // request can come from a scan flop that toggles during shift.
+  assign async_rst_n = rst_n_i | test_mode_i;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
       meta <= 1'b0;
       synced <= 1'b0;
     end else begin
