@@ -105,8 +105,12 @@ module olv_decay_interp #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      value_chain <= '{default: '0};
-      slope_chain <= '{default: '0};
+      for (int i = 0; i < 4; i++) begin
+        value_chain[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        slope_chain[i] <= '0;
+      end
     end else begin
       value_chain[0] <= base + (step >>> 6);
       slope_chain[0] <= gradient;

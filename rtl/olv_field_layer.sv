@@ -51,7 +51,7 @@ module olv_field_layer #(
   assign capture = track[TRACK-1];
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (rst_n && start) begin
       assert (issue[USED-1:1] == '0);
     end
   end

@@ -178,9 +178,15 @@ module olv_field_model #(
       z_primary <= '0;
       roll_primary <= '0;
       pitch_primary <= '0;
-      z_slot <= '{default: '0};
-      roll_slot <= '{default: '0};
-      pitch_slot <= '{default: '0};
+      for (int i = 0; i < 4; i++) begin
+        z_slot[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        roll_slot[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        pitch_slot[i] <= '0;
+      end
     end else begin
       z_primary <= pose_z;
       roll_primary <= sat16(26'($signed(pose_roll)));
@@ -230,7 +236,9 @@ module olv_field_model #(
   end
 
   always_ff @(posedge clk) begin
-    assert (!((pass_start || setup_read[1:0] != '0) && sensor_read[2:0] != '0));
+    if (rst_n) begin
+      assert (!((pass_start || setup_read[1:0] != '0) && sensor_read[2:0] != '0));
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -275,7 +283,9 @@ module olv_field_model #(
     if (!rst_n) begin
       frequency_primary <= '0;
       scale_primary <= '0;
-      first_primary <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        first_primary[i] <= '0;
+      end
     end else begin
       frequency_primary <= coef_word[63:48];
       scale_primary <= 16'(scale_product[31:17]);
@@ -287,7 +297,9 @@ module olv_field_model #(
 
   always_ff @(posedge word1_clock or negedge rst_n) begin
     if (!rst_n) begin
-      third_primary <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        third_primary[i] <= '0;
+      end
     end else begin
       for (int axis = 0; axis < 3; axis++) begin
         third_primary[axis] <= coef_word[16*axis +: 16];
@@ -302,8 +314,10 @@ module olv_field_model #(
     .gclk_o(word2_clock)
   );
 
-  assign amplitude_primary[0] = first_primary;
-  assign amplitude_primary[1] = third_primary;
+  for (genvar axis = 0; axis < 3; axis++) begin : g_amplitude_primary
+    assign amplitude_primary[0][axis] = first_primary[axis];
+    assign amplitude_primary[1][axis] = third_primary[axis];
+  end
 
   always_ff @(posedge word2_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,7 +353,9 @@ module olv_field_model #(
     if (!rst_n) begin
       dx_input <= '0;
       dy_input <= '0;
-      meas_input <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        meas_input[i] <= '0;
+      end
       zero_input <= 1'b0;
       other_valid_input <= 1'b0;
       other_slot_input <= '0;
@@ -348,7 +364,9 @@ module olv_field_model #(
     end else begin
       dx_input <= dx;
       dy_input <= dy;
-      meas_input <= meas;
+      for (int i = 0; i < 3; i++) begin
+        meas_input[i] <= meas[i];
+      end
       zero_input <= zero;
       other_valid_input <= other_valid;
       other_slot_input <= other_slot;
@@ -405,7 +423,9 @@ module olv_field_model #(
   always_ff @(posedge arrival0_clock or negedge rst_n) begin
     if (!rst_n) begin
       frequency_arrival <= '0;
-      first_arrival <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        first_arrival[i] <= '0;
+      end
     end else begin
       frequency_arrival <= coef_word[63:48];
       for (int axis = 0; axis < 3; axis++) begin
@@ -416,7 +436,9 @@ module olv_field_model #(
 
   always_ff @(posedge arrival1_clock or negedge rst_n) begin
     if (!rst_n) begin
-      third_arrival <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        third_arrival[i] <= '0;
+      end
     end else begin
       for (int axis = 0; axis < 3; axis++) begin
         third_arrival[axis] <= coef_word[16*axis +: 16];
@@ -424,8 +446,10 @@ module olv_field_model #(
     end
   end
 
-  assign amplitude_arrival[0] = first_arrival;
-  assign amplitude_arrival[1] = third_arrival;
+  for (genvar axis = 0; axis < 3; axis++) begin : g_amplitude_arrival
+    assign amplitude_arrival[0][axis] = first_arrival[axis];
+    assign amplitude_arrival[1][axis] = third_arrival[axis];
+  end
 
   always_ff @(posedge arrival2_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -508,13 +532,19 @@ module olv_field_model #(
       v_other_frame <= '0;
       dx_frame <= '0;
       dy_frame <= '0;
-      meas_frame <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        meas_frame[i] <= '0;
+      end
       zero_frame <= 1'b0;
       other_valid_frame <= 1'b0;
       other_slot_frame <= '0;
       z_other_frame <= '0;
       frequency_frame <= '0;
-      amplitude_frame <= '{default: '{default: '0}};
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          amplitude_frame[i][k] <= '0;
+        end
+      end
       phase_u_frame <= '0;
       phase_v_frame <= '0;
     end else begin
@@ -524,13 +554,19 @@ module olv_field_model #(
       v_other_frame <= sat18(frame_result[7] - frame_result[6]);
       dx_frame <= dx_input;
       dy_frame <= dy_input;
-      meas_frame <= meas_input;
+      for (int i = 0; i < 3; i++) begin
+        meas_frame[i] <= meas_input[i];
+      end
       zero_frame <= zero_input;
       other_valid_frame <= other_valid_input;
       other_slot_frame <= other_slot_input;
       z_other_frame <= z_slot[other_slot_input];
       frequency_frame <= frequency_arrival;
-      amplitude_frame <= amplitude_arrival;
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          amplitude_frame[i][k] <= amplitude_arrival[i][k];
+        end
+      end
       phase_u_frame <= phase_u_arrival;
       phase_v_frame <= phase_v_arrival;
     end
@@ -640,11 +676,17 @@ module olv_field_model #(
       v_phase <= '0;
       dx_phase <= '0;
       dy_phase <= '0;
-      meas_phase <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        meas_phase[i] <= '0;
+      end
       zero_phase <= 1'b0;
       other_valid_phase <= 1'b0;
       other_slot_phase <= '0;
-      amplitude_phase <= '{default: '{default: '0}};
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          amplitude_phase[i][k] <= '0;
+        end
+      end
     end else begin
       height_primary_phase <= height_primary;
       height_other_phase <= height_other;
@@ -656,11 +698,17 @@ module olv_field_model #(
       v_phase <= v_frame;
       dx_phase <= dx_frame;
       dy_phase <= dy_frame;
-      meas_phase <= meas_frame;
+      for (int i = 0; i < 3; i++) begin
+        meas_phase[i] <= meas_frame[i];
+      end
       zero_phase <= zero_frame;
       other_valid_phase <= other_valid_frame;
       other_slot_phase <= other_slot_frame;
-      amplitude_phase <= amplitude_frame;
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          amplitude_phase[i][k] <= amplitude_frame[i][k];
+        end
+      end
     end
   end
 
@@ -760,8 +808,12 @@ module olv_field_model #(
     if (!rst_n) begin
       sin_primary <= '0;
       cos_primary <= '0;
-      sin_slot <= '{default: '0};
-      cos_slot <= '{default: '0};
+      for (int i = 0; i < 4; i++) begin
+        sin_slot[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        cos_slot[i] <= '0;
+      end
     end else begin
       sin_primary <= setup_sine[0];
       cos_primary <= setup_sine[1];
@@ -863,39 +915,71 @@ module olv_field_model #(
 
   always_ff @(posedge sine_clock or negedge rst_n) begin
     if (!rst_n) begin
-      sc_sine <= '{default: '0};
-      cs_sine <= '{default: '0};
-      cc_sine <= '{default: '0};
-      ss_sine <= '{default: '0};
-      decay_sine <= '{default: '0};
-      slope_sine <= '{default: '0};
+      for (int i = 0; i < 4; i++) begin
+        sc_sine[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        cs_sine[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        cc_sine[i] <= '0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        ss_sine[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        decay_sine[i] <= '0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        slope_sine[i] <= '0;
+      end
       u_sine <= '0;
       v_sine <= '0;
       dx_sine <= '0;
       dy_sine <= '0;
-      meas_sine <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        meas_sine[i] <= '0;
+      end
       zero_sine <= 1'b0;
       other_valid_sine <= 1'b0;
       other_slot_sine <= '0;
-      amplitude_sine <= '{default: '{default: '0}};
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          amplitude_sine[i][k] <= '0;
+        end
+      end
     end else begin
-      sc_sine <= product_sc;
-      cs_sine <= product_cs;
-      cc_sine <= product_cc;
+      for (int i = 0; i < 4; i++) begin
+        sc_sine[i] <= product_sc[i];
+      end
+      for (int i = 0; i < 4; i++) begin
+        cs_sine[i] <= product_cs[i];
+      end
+      for (int i = 0; i < 4; i++) begin
+        cc_sine[i] <= product_cc[i];
+      end
       ss_sine[0] <= product_ss[0];
       ss_sine[1] <= product_ss[1];
-      decay_sine <= decay_value;
+      for (int i = 0; i < 4; i++) begin
+        decay_sine[i] <= decay_value[i];
+      end
       slope_sine[0] <= decay_slope[0];
       slope_sine[1] <= decay_slope[1];
       u_sine <= u_phase;
       v_sine <= v_phase;
       dx_sine <= dx_phase;
       dy_sine <= dy_phase;
-      meas_sine <= meas_phase;
+      for (int i = 0; i < 3; i++) begin
+        meas_sine[i] <= meas_phase[i];
+      end
       zero_sine <= zero_phase;
       other_valid_sine <= other_valid_phase;
       other_slot_sine <= other_slot_phase;
-      amplitude_sine <= amplitude_phase;
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          amplitude_sine[i][k] <= amplitude_phase[i][k];
+        end
+      end
     end
   end
 
@@ -973,30 +1057,54 @@ module olv_field_model #(
 
   always_ff @(posedge amplitude_clock or negedge rst_n) begin
     if (!rst_n) begin
-      scaled_amplitude <= '{default: '0};
-      sc_amplitude <= '{default: '0};
-      cs_amplitude <= '{default: '0};
-      cc_amplitude <= '{default: '0};
-      ss_amplitude <= '{default: '0};
+      for (int i = 0; i < AMPLITUDE_OPS; i++) begin
+        scaled_amplitude[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        sc_amplitude[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        cs_amplitude[i] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        cc_amplitude[i] <= '0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        ss_amplitude[i] <= '0;
+      end
       u_amplitude <= '0;
       v_amplitude <= '0;
       dx_amplitude <= '0;
       dy_amplitude <= '0;
-      meas_amplitude <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        meas_amplitude[i] <= '0;
+      end
       zero_amplitude <= 1'b0;
       other_valid_amplitude <= 1'b0;
       other_slot_amplitude <= '0;
     end else begin
-      scaled_amplitude <= amplitude_result;
-      sc_amplitude <= sc_sine;
-      cs_amplitude <= cs_sine;
-      cc_amplitude <= cc_sine;
-      ss_amplitude <= ss_sine;
+      for (int i = 0; i < AMPLITUDE_OPS; i++) begin
+        scaled_amplitude[i] <= amplitude_result[i];
+      end
+      for (int i = 0; i < 4; i++) begin
+        sc_amplitude[i] <= sc_sine[i];
+      end
+      for (int i = 0; i < 4; i++) begin
+        cs_amplitude[i] <= cs_sine[i];
+      end
+      for (int i = 0; i < 4; i++) begin
+        cc_amplitude[i] <= cc_sine[i];
+      end
+      for (int i = 0; i < 2; i++) begin
+        ss_amplitude[i] <= ss_sine[i];
+      end
       u_amplitude <= u_sine;
       v_amplitude <= v_sine;
       dx_amplitude <= dx_sine;
       dy_amplitude <= dy_sine;
-      meas_amplitude <= meas_sine;
+      for (int i = 0; i < 3; i++) begin
+        meas_amplitude[i] <= meas_sine[i];
+      end
       zero_amplitude <= zero_sine;
       other_valid_amplitude <= other_valid_sine;
       other_slot_amplitude <= other_slot_sine;
@@ -1123,28 +1231,48 @@ module olv_field_model #(
 
   always_ff @(posedge term_clock or negedge rst_n) begin
     if (!rst_n) begin
-      field_primary_term <= '{default: '0};
-      field_other_term <= '{default: '0};
-      slope_primary_term <= '{default: '0};
-      height_primary_term <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        field_primary_term[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        field_other_term[i] <= '0;
+      end
+      for (int i = 0; i < 6; i++) begin
+        slope_primary_term[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        height_primary_term[i] <= '0;
+      end
       u_term <= '0;
       v_term <= '0;
       dx_term <= '0;
       dy_term <= '0;
-      meas_term <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        meas_term[i] <= '0;
+      end
       zero_term <= 1'b0;
       other_valid_term <= 1'b0;
       other_slot_term <= '0;
     end else begin
-      field_primary_term <= field_term;
-      field_other_term <= other_term;
-      slope_primary_term <= slope_term;
-      height_primary_term <= height_term;
+      for (int i = 0; i < 3; i++) begin
+        field_primary_term[i] <= field_term[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        field_other_term[i] <= other_term[i];
+      end
+      for (int i = 0; i < 6; i++) begin
+        slope_primary_term[i] <= slope_term[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        height_primary_term[i] <= height_term[i];
+      end
       u_term <= u_amplitude;
       v_term <= v_amplitude;
       dx_term <= dx_amplitude;
       dy_term <= dy_amplitude;
-      meas_term <= meas_amplitude;
+      for (int i = 0; i < 3; i++) begin
+        meas_term[i] <= meas_amplitude[i];
+      end
       zero_term <= zero_amplitude;
       other_valid_term <= other_valid_amplitude;
       other_slot_term <= other_slot_amplitude;
@@ -1262,13 +1390,27 @@ module olv_field_model #(
 
   always_ff @(posedge slope_clock or negedge rst_n) begin
     if (!rst_n) begin
-      slope_u_slope <= '{default: '0};
-      slope_v_slope <= '{default: '0};
-      height_slope <= '{default: '0};
-      column_w_slope <= '{default: '0};
-      jacobian_z_slope <= '{default: '0};
-      field_other_slope <= '{default: '0};
-      meas_slope <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        slope_u_slope[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        slope_v_slope[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        height_slope[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        column_w_slope[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_z_slope[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        field_other_slope[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        meas_slope[i] <= '0;
+      end
       field_z_slope <= '0;
       field_x_slope <= '0;
       field_y_slope <= '0;
@@ -1283,12 +1425,18 @@ module olv_field_model #(
         slope_v_slope[axis] <= slope_result[2*axis+1];
         jacobian_z_slope[axis] <= sat16(column_w[axis] >>> 4);
       end
-      height_slope <= height_primary_term;
-      column_w_slope <= column_w;
+      for (int i = 0; i < 3; i++) begin
+        height_slope[i] <= height_primary_term[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        column_w_slope[i] <= column_w[i];
+      end
       for (int axis = 0; axis < 3; axis++) begin
         field_other_slope[axis] <= other_valid_term ? field_other[axis] : 20'sd0;
       end
-      meas_slope <= meas_term;
+      for (int i = 0; i < 3; i++) begin
+        meas_slope[i] <= meas_term[i];
+      end
       field_z_slope <= field_primary[2];
       field_x_slope <= field_primary[0];
       field_y_slope <= field_primary[1];
@@ -1388,12 +1536,24 @@ module olv_field_model #(
 
   always_ff @(posedge tilt_clock or negedge rst_n) begin
     if (!rst_n) begin
-      tilted_u_tilt <= '{default: '0};
-      tilted_v_tilt <= '{default: '0};
-      jacobian_roll_tilt <= '{default: '0};
-      jacobian_pitch_tilt <= '{default: '0};
-      jacobian_z_tilt <= '{default: '0};
-      residual_tilt <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        tilted_u_tilt[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        tilted_v_tilt[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_roll_tilt[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_pitch_tilt[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_z_tilt[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        residual_tilt[i] <= '0;
+      end
       field_x_tilt <= '0;
       field_y_tilt <= '0;
       dx_tilt <= '0;
@@ -1406,8 +1566,12 @@ module olv_field_model #(
         jacobian_roll_tilt[axis] <= sat16((-21'(tilt_result[6+axis])) >>> 4);
         jacobian_pitch_tilt[axis] <= sat16(tilt_result[9+axis] >>> 4);
       end
-      jacobian_z_tilt <= jacobian_z_slope;
-      residual_tilt <= residual;
+      for (int i = 0; i < 3; i++) begin
+        jacobian_z_tilt[i] <= jacobian_z_slope[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        residual_tilt[i] <= residual[i];
+      end
       field_x_tilt <= field_x_slope;
       field_y_tilt <= field_y_slope;
       dx_tilt <= dx_slope;
@@ -1488,12 +1652,24 @@ module olv_field_model #(
 
   always_ff @(posedge half_clock or negedge rst_n) begin
     if (!rst_n) begin
-      half_x <= '{default: '0};
-      half_y <= '{default: '0};
-      jacobian_roll_half <= '{default: '0};
-      jacobian_pitch_half <= '{default: '0};
-      jacobian_z_half <= '{default: '0};
-      residual_half <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        half_x[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        half_y[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_roll_half[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_pitch_half[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_z_half[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        residual_half[i] <= '0;
+      end
       field_x_half <= '0;
       field_y_half <= '0;
       dx_half <= '0;
@@ -1504,10 +1680,18 @@ module olv_field_model #(
         half_x[axis] <= sat20(half_result[4*axis] - half_result[4*axis+1]);
         half_y[axis] <= sat20(half_result[4*axis+2] + half_result[4*axis+3]);
       end
-      jacobian_roll_half <= jacobian_roll_tilt;
-      jacobian_pitch_half <= jacobian_pitch_tilt;
-      jacobian_z_half <= jacobian_z_tilt;
-      residual_half <= residual_tilt;
+      for (int i = 0; i < 3; i++) begin
+        jacobian_roll_half[i] <= jacobian_roll_tilt[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_pitch_half[i] <= jacobian_pitch_tilt[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_z_half[i] <= jacobian_z_tilt[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        residual_half[i] <= residual_tilt[i];
+      end
       field_x_half <= field_x_tilt;
       field_y_half <= field_y_tilt;
       dx_half <= dx_tilt;
@@ -1595,14 +1779,30 @@ module olv_field_model #(
 
   always_ff @(posedge gradient_clock or negedge rst_n) begin
     if (!rst_n) begin
-      gradient_x_gradient <= '{default: '0};
-      gradient_y_gradient <= '{default: '0};
-      jacobian_x_gradient <= '{default: '0};
-      jacobian_y_gradient <= '{default: '0};
-      jacobian_roll_gradient <= '{default: '0};
-      jacobian_pitch_gradient <= '{default: '0};
-      jacobian_z_gradient <= '{default: '0};
-      residual_gradient <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        gradient_x_gradient[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        gradient_y_gradient[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_x_gradient[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_y_gradient[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_roll_gradient[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_pitch_gradient[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_z_gradient[i] <= '0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        residual_gradient[i] <= '0;
+      end
       field_x_gradient <= '0;
       field_y_gradient <= '0;
       dx_gradient <= '0;
@@ -1615,12 +1815,24 @@ module olv_field_model #(
       jacobian_y_gradient[0] <= sat16((gradient_result[5] - gradient_result[4]) >>> 4);
       jacobian_y_gradient[1] <= sat16((-gradient_result[6] - gradient_result[7]) >>> 4);
       jacobian_y_gradient[2] <= sat16((-21'(half_y[2])) >>> 4);
-      gradient_x_gradient <= gradient_x;
-      gradient_y_gradient <= gradient_y;
-      jacobian_roll_gradient <= jacobian_roll_half;
-      jacobian_pitch_gradient <= jacobian_pitch_half;
-      jacobian_z_gradient <= jacobian_z_half;
-      residual_gradient <= residual_half;
+      for (int i = 0; i < 3; i++) begin
+        gradient_x_gradient[i] <= gradient_x[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        gradient_y_gradient[i] <= gradient_y[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_roll_gradient[i] <= jacobian_roll_half[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_pitch_gradient[i] <= jacobian_pitch_half[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        jacobian_z_gradient[i] <= jacobian_z_half[i];
+      end
+      for (int i = 0; i < 3; i++) begin
+        residual_gradient[i] <= residual_half[i];
+      end
       field_x_gradient <= field_x_half;
       field_y_gradient <= field_y_half;
       dx_gradient <= dx_half;
@@ -1701,8 +1913,14 @@ module olv_field_model #(
 
   always_ff @(posedge row_clock or negedge rst_n) begin
     if (!rst_n) begin
-      row_jacobian <= '{default: '{default: '0}};
-      row_residual <= '{default: '0};
+      for (int i = 0; i < 3; i++) begin
+        for (int k = 0; k < 6; k++) begin
+          row_jacobian[i][k] <= '0;
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        row_residual[i] <= '0;
+      end
       zero_row <= 1'b0;
     end else begin
       for (int axis = 0; axis < 3; axis++) begin
@@ -1713,7 +1931,9 @@ module olv_field_model #(
         row_jacobian[axis][4] <= jacobian_roll_gradient[axis];
         row_jacobian[axis][5] <= jacobian_pitch_gradient[axis];
       end
-      row_residual <= residual_gradient;
+      for (int i = 0; i < 3; i++) begin
+        row_residual[i] <= residual_gradient[i];
+      end
       zero_row <= zero_gradient;
     end
   end
@@ -1758,13 +1978,19 @@ module olv_field_model #(
 
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
-      row_j <= '{default: '0};
+      for (int i = 0; i < 6; i++) begin
+        row_j[i] <= '0;
+      end
       row_r <= '0;
     end else if (zero_row) begin
-      row_j <= '{default: '0};
+      for (int i = 0; i < 6; i++) begin
+        row_j[i] <= '0;
+      end
       row_r <= '0;
     end else begin
-      row_j <= row_jacobian[emit_axis];
+      for (int i = 0; i < 6; i++) begin
+        row_j[i] <= row_jacobian[emit_axis][i];
+      end
       row_r <= row_residual[emit_axis];
     end
   end
