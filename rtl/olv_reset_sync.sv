@@ -6,7 +6,7 @@ module olv_reset_sync (
 );
 
   logic async_rst_n;
-  logic meta;
+  logic first_stage;
   logic synced;
 
   // Test mode keeps these two flops out of reset as well, because a reset
@@ -15,11 +15,11 @@ module olv_reset_sync (
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
-      meta <= 1'b0;
+      first_stage <= 1'b0;
       synced <= 1'b0;
     end else begin
-      meta <= 1'b1;
-      synced <= meta;
+      first_stage <= 1'b1;
+      synced <= first_stage;
     end
   end
 

@@ -7,15 +7,15 @@ module olv_sync #(
   output logic [WIDTH-1:0] data_o
 );
 
-  logic [WIDTH-1:0] meta;
+  logic [WIDTH-1:0] first_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta <= '0;
+      first_stage <= '0;
       data_o <= '0;
     end else begin
-      meta <= data_i;
-      data_o <= meta;
+      first_stage <= data_i;
+      data_o <= first_stage;
     end
   end
 
