@@ -118,7 +118,9 @@ Sensor port
 A frame starts when the chip raises ``sensor_conv_o``. The frame timer raises
 it for 4 sensor clocks every ``FRAME_PERIOD`` sensor clocks while
 ``CTRL.TIMER_EN`` is 1. The first rise comes ``FRAME_PERIOD`` clocks after
-``TIMER_EN`` is set. The sensor board then sends the 144 sensor words of one
+``TIMER_EN`` is set. The period is taken when the timer starts (``TIMER_EN``
+rising, or a receiver reset ending), so a write while the timer runs takes
+effect at the next start. The sensor board then sends the 144 sensor words of one
 frame in index order, index = 12 x row + column, row and column 0 to 11. A word
 is 48 bits in 12 sensor clocks, most significant nibble first. In the first
 clock of a word ``sensor_strobe_i`` is 1, ``sensor_data_i[3]`` carries bit 47
@@ -147,7 +149,11 @@ frame: the frame is then dropped and ``STATUS.RX_OVERRUN`` is set. A frame with
 fewer than 144 words at the next conversion start, a strobe directly after word
 143, or a frame cut by a receiver reset is dropped and sets ``STATUS.RX_ERROR``.
 Words that arrive after an accepted frame and before the next conversion start
-are discarded and set ``STATUS.RX_ERROR``; the accepted frame stands.
+are discarded and set ``STATUS.RX_ERROR``; the accepted frame stands. A
+conversion period with no words counts as a short frame. Words that come
+before the first conversion start after a reset are discarded without an
+error. The frame number counts accepted frames from 1 and is kept through a
+receiver reset.
 
 Pose port
 ---------
@@ -205,8 +211,10 @@ register value during the data bits; the value is taken in the core when the
 command byte is complete. On a write, the data bits on MOSI are written to the
 register after the 48th rising edge of SCK. A transfer cut short by
 ``spi_cs_n_i`` going high has no effect. MISO is 0 outside the data bits of a
-read. ``spi_cs_n_i`` must stay high for at least 100 ns between transfers, and
-SCK must be low when ``spi_cs_n_i`` falls.
+read. ``spi_cs_n_i`` must stay high for at least 100 ns between transfers, SCK must
+be low when ``spi_cs_n_i`` falls, and the first rising edge of SCK must come at
+least 50 ns after it, because the SPI logic leaves reset directly on the falling
+chip select.
 
 Registers
 ---------
