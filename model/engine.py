@@ -17,10 +17,10 @@ POSE_BITS = 24
 
 # gatherer: pass start to the first read, read to sensor_valid
 WINDOW_LEAD = 2
-GATHER_LATENCY = 14
+GATHER_LATENCY = 15
 PASS_SETUP = WINDOW_LEAD + GATHER_LATENCY
 
-# latencies of the other units, checked against their RTL by tests/unit/engine/check_constants.py
+# latencies of the other units, compared with their RTL by the engine testbench
 FM_LATENCY = {5: 130, 6: 125, 7: 109, 8: 109, 9: 86}
 SOLVE_CYCLES = 340
 ACC_READ_LATENCY = 1

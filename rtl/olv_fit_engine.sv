@@ -49,8 +49,8 @@ module olv_fit_engine
   output logic        rec_last
 );
 
-  // These copy the latencies of olv_field_model and olv_mac_array, and model/engine.py holds the same
-  // numbers. tests/unit/engine/check_constants.py compares all three.
+  // These copy the latencies of olv_field_model and olv_mac_array, which model/engine.py holds too.
+  // The engine testbench compares all three on every run.
   function automatic int field_latency(input int columns);
     case (columns)
       5: return 130;
@@ -63,7 +63,7 @@ module olv_fit_engine
 
   localparam int ROW_CYCLES = rows_cycles(MAC_COLUMNS);
   localparam int SENSOR_PERIOD = 3 * ROW_CYCLES;
-  localparam int PASS_SETUP = 16;
+  localparam int PASS_SETUP = 17;
   localparam int FM_LATENCY = field_latency(MAC_COLUMNS);
   localparam int MAC_LATENCY = ROW_CYCLES + 3;
   localparam int CLEAR_OFFSET = PASS_SETUP + FM_LATENCY - 1;

@@ -46,7 +46,7 @@ module olv_window_gather
 
   localparam int SENSOR_PERIOD = 3 * rows_cycles(MAC_COLUMNS);
   localparam int PHASE_W = $clog2(SENSOR_PERIOD);
-  localparam int DEPTH = 14;
+  localparam int DEPTH = 15;
 
   // The squarer serves eight operations per sensor and every stage register is reused one sensor later,
   // so the sensor period must be at least nine cycles.
@@ -202,9 +202,13 @@ module olv_window_gather
   end
 
   // calibration, one axis a cycle
+  // The gain product is split at the gain's low byte and summed a cycle later, to keep each stage within
+  // the period with a 17-bit difference.
   logic        [1:0]  axis;
   logic signed [16:0] difference;
   logic signed [15:0] gain_operand;
+  logic signed [25:0] partial_low;
+  logic signed [24:0] partial_high;
   logic signed [32:0] product;
   logic signed [18:0] scaled;
   logic               meas_clock;
@@ -223,14 +227,16 @@ module olv_window_gather
   always_ff @(posedge clk) begin
     difference <= 17'($signed(raw_word[47 - 16 * axis -: 16])) - 17'($signed(offset_word[47 - 16 * axis -: 16]));
     gain_operand <= gain_word[47 - 16 * axis -: 16];
-    product <= difference * gain_operand;
+    partial_low <= difference * $signed({1'b0, gain_operand[7:0]});
+    partial_high <= difference * $signed(gain_operand[15:8]);
+    product <= (33'(partial_high) <<< 8) + 33'(partial_low);
   end
 
   assign scaled = 19'(product >>> 14);
 
   olv_clock_gate u_meas_gate (
     .clk_i(clk),
-    .enable_i(stage[4] || stage[5] || stage[6]),
+    .enable_i(stage[5] || stage[6] || stage[7]),
     .test_enable_i(test_enable),
     .gclk_o(meas_clock)
   );
@@ -275,24 +281,44 @@ module olv_window_gather
   end
 
   // distance operations: slot k/2, axis k%2, at stages 3 to 10
+  logic               next_valid;
+  logic [2:0]         next_operation;
   logic               operation_valid;
   logic [2:0]         operation;
+  logic signed [21:0] other_position;
   logic signed [21:0] separation;
+  logic signed [21:0] separation_negated;
   logic [21:0]        separation_magnitude;
 
   always_comb begin
-    operation_valid = 1'b0;
-    operation = '0;
+    next_valid = 1'b0;
+    next_operation = '0;
     for (int k = 0; k < 8; k++) begin
-      if (stage[3 + k]) begin
-        operation_valid = 1'b1;
-        operation = 3'(k);
+      if (stage[2 + k]) begin
+        next_valid = 1'b1;
+        next_operation = 3'(k);
       end
     end
   end
 
-  assign separation = 22'(position[operation[0]]) - 22'($signed(slot_pose[operation[2:1]][{2'b00, operation[0]}][23:4]));
-  assign separation_magnitude = separation < 0 ? 22'(-separation) : 22'(separation);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operation_valid <= 1'b0;
+      operation <= '0;
+    end else begin
+      operation_valid <= next_valid;
+      operation <= next_operation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    other_position <= 22'($signed(slot_pose[next_operation[2:1]][{2'b00, next_operation[0]}][23:4]));
+  end
+
+  // Both differences are formed side by side so that the magnitude costs a mux rather than a second carry chain.
+  assign separation = 22'(position[operation[0]]) - other_position;
+  assign separation_negated = other_position - 22'(position[operation[0]]);
+  assign separation_magnitude = separation[21] ? separation_negated : separation;
 
   // stage A: magnitude, clamped to 16 bits since anything larger is out of reach
   logic [15:0]        magnitude;
@@ -303,7 +329,7 @@ module olv_window_gather
   always_ff @(posedge clk) begin
     if (pass_start) begin
       magnitude <= reach;
-    end else if (separation_magnitude > 22'd65535) begin
+    end else if (separation_magnitude[21:16] != '0) begin
       magnitude <= 16'hffff;
     end else begin
       magnitude <= separation_magnitude[15:0];
@@ -321,30 +347,47 @@ module olv_window_gather
     end
   end
 
-  // stage B: square
+  // stage B: square in two steps, the 8-bit partial products and then their sum
+  logic [15:0]        square_high;
+  logic [15:0]        square_cross;
+  logic [15:0]        square_low;
+  logic signed [15:0] separation_partial;
+  logic               valid_partial;
+  logic [2:0]         operation_partial;
   logic [31:0]        square;
   logic signed [15:0] separation_b;
   logic               valid_b;
   logic [2:0]         operation_b;
   logic               reach_a;
+  logic               reach_partial;
   logic               reach_b;
 
   always_ff @(posedge clk) begin
-    square <= magnitude * magnitude;
-    separation_b <= separation_a;
+    square_high <= magnitude[15:8] * magnitude[15:8];
+    square_cross <= magnitude[15:8] * magnitude[7:0];
+    square_low <= magnitude[7:0] * magnitude[7:0];
+    separation_partial <= separation_a;
+    square <= {square_high, 16'd0} + {7'd0, square_cross, 9'd0} + {16'd0, square_low};
+    separation_b <= separation_partial;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_partial <= 1'b0;
+      operation_partial <= '0;
       valid_b <= 1'b0;
       operation_b <= '0;
       reach_a <= 1'b0;
+      reach_partial <= 1'b0;
       reach_b <= 1'b0;
     end else begin
-      valid_b <= valid_a;
-      operation_b <= operation_a;
+      valid_partial <= valid_a;
+      operation_partial <= operation_a;
+      valid_b <= valid_partial;
+      operation_b <= operation_partial;
       reach_a <= pass_start;
-      reach_b <= reach_a;
+      reach_partial <= reach_a;
+      reach_b <= reach_partial;
     end
   end
 
@@ -363,9 +406,16 @@ module olv_window_gather
   end
 
   // stage C: x term kept, then distance and the nearest two
+  // The x stage subtracts its square from the reach and the two best distances, so the y stage compares the
+  // y square alone, in parallel, instead of comparing after a 33-bit sum.
   logic               x_clock;
   logic [31:0]        square_x;
   logic signed [15:0] separation_x;
+  logic signed [33:0] reach_room;
+  logic signed [33:0] best_room;
+  logic signed [33:0] second_room;
+  logic [32:0]        best_distance;
+  logic [32:0]        second_distance;
 
   olv_clock_gate u_x_gate (
     .clk_i(clk),
@@ -377,6 +427,9 @@ module olv_window_gather
   always_ff @(posedge x_clock) begin
     square_x <= square;
     separation_x <= separation_b;
+    reach_room <= $signed({2'b00, reach_square}) - $signed({2'b00, square});
+    best_room <= $signed({1'b0, best_distance}) - $signed({2'b00, square});
+    second_room <= $signed({1'b0, second_distance}) - $signed({2'b00, square});
   end
 
   logic [32:0] distance;
@@ -388,8 +441,6 @@ module olv_window_gather
   logic        best_clock;
   logic        have_best;
   logic        have_second;
-  logic [32:0] best_distance;
-  logic [32:0] second_distance;
   logic [1:0]  best_slot;
   logic signed [15:0] best_dx;
   logic signed [15:0] best_dy;
@@ -398,12 +449,12 @@ module olv_window_gather
 
   assign distance = 33'(square_x) + 33'(square);
   assign candidate_slot = operation_b[2:1];
-  assign candidate = slot_enable[candidate_slot] && candidate_slot != primary && distance < 33'(reach_square);
+  assign candidate = slot_enable[candidate_slot] && candidate_slot != primary && $signed({2'b00, square}) < reach_room;
   assign first_slot = candidate_slot == 2'd0;
   assign had_best = have_best && !first_slot;
   assign had_second = have_second && !first_slot;
-  assign take_best = candidate && (!had_best || distance < best_distance);
-  assign take_second = candidate && !take_best && (!had_second || distance < second_distance);
+  assign take_best = candidate && (!had_best || $signed({2'b00, square}) < best_room);
+  assign take_second = candidate && !take_best && (!had_second || $signed({2'b00, square}) < second_room);
 
   olv_clock_gate u_best_gate (
     .clk_i(clk),
