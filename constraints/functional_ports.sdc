@@ -19,8 +19,8 @@ set_output_delay {*}$pose_clock -min 0.0 [get_ports pose_irq_o]
 # The pose registers load only in the core cycle after the pose clock rises, so data
 # launched there has three core cycles to the next pose edge instead of one.
 set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to [get_clocks pose_clk]
-# Matching hold: the next change is launched one core cycle after the capturing pose
-# edge, so the check moves from the edge before the setup launch to that cycle.
+# Matching hold: the next byte is launched one core cycle after the capturing pose
+# edge, so hold is checked against that launch instead of the one before it.
 set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to [get_clocks pose_clk]
 
 # SPI, mode 0
@@ -28,6 +28,7 @@ set spi_clock [at_mean_arrival spi_clk]
 set spi_inputs [get_ports {spi_mosi_i spi_cs_n_i}]
 set_input_delay {*}$spi_clock -max 40.0 $spi_inputs
 set_input_delay {*}$spi_clock -min 0.0 $spi_inputs
+# MISO leaves on the falling edge, so half a period is left against this budget.
 set_output_delay {*}$spi_clock -max 40.0 [get_ports spi_miso_o]
 set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso_o]
 
