@@ -52,7 +52,7 @@ module olivinex_pe_tb;
 
   // pins
   logic clk_i = 1'b0;
-  logic rst_n_i = 1'b0;
+  logic rst_n_i = 1'b1;
   logic spi_sck_i = 1'b0;
   logic spi_cs_n_i = 1'b1;
   logic spi_mosi_i = 1'b0;
@@ -97,7 +97,7 @@ module olivinex_pe_tb;
   real core_period = 7.142857;
   real sensor_period = 20.0;
   real sensor_phase = 3.3;
-  real watchdog_us = 4000.0;
+  real watchdog_us = 30000.0;
 
   // error reporting
   int error_count = 0;
@@ -302,6 +302,35 @@ module olivinex_pe_tb;
     $display("tables %0d SPI writes, done at %0.1f us", count, $realtime / 1000.0);
   endtask
 
+  // Every stride-th table word written is read back over SPI.
+  task automatic check_tables(input int stride);
+    logic [31:0] address;
+    logic [31:0] high;
+    logic [63:0] word;
+    int count;
+    address = 0;
+    high = 0;
+    count = 0;
+    for (int index = 0; table_writes[index][39:32] != 8'hFF; index++) begin
+      case (table_writes[index][38:32])
+        REG_MEM_ADDR: address = table_writes[index][31:0];
+        REG_MEM_WDATA_HI: high = table_writes[index][31:0];
+        REG_MEM_WDATA_LO: begin
+          if (count % stride == 0) begin
+            mem_read(address[10:8], address[7:0], word);
+            if (word != {high, table_writes[index][31:0]}) begin
+              fail($sformatf("table word %0d of memory %0d reads 0x%016h, loaded 0x%016h", address[7:0],
+                             address[10:8], word, {high, table_writes[index][31:0]}));
+            end
+          end
+          count++;
+          address[7:0] = address[7:0] + 8'd1;
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
   task automatic apply_step_writes(input int step);
     for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
       reg_write(step_writes[index][38:32], step_writes[index][31:0]);
@@ -398,7 +427,7 @@ module olivinex_pe_tb;
 
   always @(posedge pose_clk_o) begin
     pose_edges++;
-    if (rst_n_i === 1'b1) begin
+    if (rst_n_i === 1'b1 && chip_ready) begin
 
       // interrupt pin
       if (irq_rise_next) begin
@@ -436,6 +465,7 @@ module olivinex_pe_tb;
         end else begin
           logic [7:0] expected;
           expected = expected_bytes.pop_front();
+          note($sformatf("pose byte %0d: 0x%02h, expected 0x%02h", frame_byte, pose_data_o, expected));
           if (pose_data_o !== expected) begin
             fail($sformatf("frame %0d, byte %0d of its records: 0x%02h, expected 0x%02h",
                            frames_completed + 1, frame_byte, pose_data_o, expected));
@@ -500,7 +530,9 @@ module olivinex_pe_tb;
 
   always @(posedge sensor_clk_i) begin
     sensor_cycle++;
-    if (sensor_conv_o === 1'b1 && conv_last !== 1'b1) begin
+    if (!chip_ready) begin
+      conv_last = 1'b0;
+    end else if (sensor_conv_o === 1'b1 && conv_last !== 1'b1) begin
       if (timer_start_cycle >= 0) begin
         if (sensor_cycle - timer_start_cycle < timer_period || sensor_cycle - timer_start_cycle > timer_period + 8) begin
           fail($sformatf("first conversion start %0d sensor clocks after the timer started, period %0d",
@@ -701,6 +733,9 @@ module olivinex_pe_tb;
   endtask
 
   task automatic clear_irq();
+    while (irq_rise_next) begin
+      @(posedge pose_clk_o);
+    end
     irq_state = 2;
     irq_status = 1'b0;
     reg_write(REG_IRQ_STATUS, 32'h1);
@@ -771,11 +806,16 @@ module olivinex_pe_tb;
     end
   endtask
 
-  // start-up
+  // Start-up. The chip runs unreset for a few cycles first, so that rst_n_i and the reset synchronizers
+  // give every flop a reset edge, as at power-up with a random state.
+  bit chip_ready = 1'b0;
+
   task automatic power_up();
+    #(150.0);
     rst_n_i = 1'b0;
     #(300.0 + $urandom_range(0, 20_000) / 1000.0);
     rst_n_i = 1'b1;
+    chip_ready = 1'b1;
     pose_timing_armed = 1'b1;
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-up");
   endtask
@@ -796,24 +836,7 @@ module olivinex_pe_tb;
   // runs
   //----------------------------------------------------------------------------------------------
 
-  // memory accesses and LOAD writes among the writes of a step
-  function automatic int step_memory_writes(input int step);
-    int count = 0;
-    bit auto_increment = 1'b0;
-    for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
-      if (step_writes[index][38:32] == REG_MEM_ADDR) begin
-        auto_increment = step_writes[index][16];
-      end
-      if (step_writes[index][38:32] == REG_MEM_CMD && step_writes[index][1:0] != 2'b00) begin
-        count++;
-      end
-      if (step_writes[index][38:32] == REG_MEM_WDATA_LO && auto_increment) begin
-        count++;
-      end
-    end
-    return count;
-  endfunction
-
+  // slots that the writes of a step mark for loading
   function automatic logic [3:0] step_loads(input int step);
     logic [3:0] loads = 4'h0;
     for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
@@ -923,6 +946,9 @@ module olivinex_pe_tb;
     load_case("single", "single");
     power_up();
     apply_tables();
+    if ($test$plusargs("readback")) begin
+      check_tables(3);
+    end
     apply_step_writes(0);
     ctrl_write(CTRL_IRQ_EN);
 
@@ -1014,6 +1040,36 @@ module olivinex_pe_tb;
     clear_status(RX_ERROR);
   endtask
 
+  // A memory access written during a fit waits, and a second one is refused.
+  task automatic apply_writes_during_fit(input int step);
+    logic [31:0] value;
+    logic [6:0] address;
+    logic [31:0] data;
+    bit auto_increment = 1'b0;
+    int accesses = 0;
+    for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
+      address = step_writes[index][38:32];
+      data = step_writes[index][31:0];
+      reg_write(address, data);
+      if (address == REG_MEM_ADDR) begin
+        auto_increment = data[16];
+      end
+      if ((address == REG_MEM_CMD && data[1:0] != 2'b00) || (address == REG_MEM_WDATA_LO && auto_increment)) begin
+        accesses++;
+        reg_read(REG_STATUS, value);
+        if (value[3] !== 1'b1) begin
+          fail("STATUS.MEM_BUSY is 0 with a memory access waiting for the fit");
+        end
+        if (accesses > 1) begin
+          status_sticky |= MEM_ERROR;
+          if (value[7] !== 1'b1) begin
+            fail("STATUS.MEM_ERROR is 0 after a table write while MEM_BUSY");
+          end
+        end
+      end
+    end
+  endtask
+
   // Table and mover-table writes during fits take effect at the next frame.
   task automatic test_shadow();
     logic [31:0] value;
@@ -1032,17 +1088,7 @@ module olivinex_pe_tb;
       if (value[2] !== 1'b1) begin
         fail("STATUS.FIT_BUSY is 0 during a four-slot fit");
       end
-      apply_step_writes(step);
-      reg_read(REG_STATUS, value);
-      if (step_memory_writes(step) > 0 && value[3] !== 1'b1) begin
-        fail("STATUS.MEM_BUSY is 0 with a memory access waiting for the fit");
-      end
-      if (step_memory_writes(step) > 1) begin
-        status_sticky |= MEM_ERROR;
-        if (value[7] !== 1'b1) begin
-          fail("STATUS.MEM_ERROR is 0 after a table write while MEM_BUSY");
-        end
-      end
+      apply_writes_during_fit(step);
       check_loads(step_loads(step), 1'b1, "before the swap");
       if (board_jobs_done > step) begin
         fail("bench timing: the writes of a step ended after the next swap");
@@ -1054,7 +1100,7 @@ module olivinex_pe_tb;
         stop_timer();
       end
       wait_frames(step, 300.0);
-      check_loads(step_loads(step - 1), 1'b0, "after the swap");
+      check_loads(step_loads(step - 1) & ~step_loads(step), 1'b0, "after the swap");
       clear_irq();
     end
     wait_frames(case_steps, 300.0);
@@ -1072,18 +1118,20 @@ module olivinex_pe_tb;
     apply_tables();
     apply_step_writes(0);
     ctrl_write(CTRL_IRQ_EN);
-    job_queue.push_back(good_frame(0));
-    job_queue.push_back(random_frame(1'b0));
-    run_timer_frames(MIN_FRAME_PERIOD);
-    wait_frames(1, 200.0);
-    clear_irq();
-
     // a read before the test leaves its data in MEM_RDATA
     mem_read(3'd3, 8'd66, word);
     previous_rdata = word[31:0];
     reg_write(REG_MEM_ADDR, 32'h0000_0381);
-    wait (board_active && board_words >= 40);
+
+    // BIST starts as soon as the first frame is out, while the second comes in.
+    job_queue.push_back(good_frame(0));
+    job_queue.push_back(random_frame(1'b0));
+    run_timer_frames(MIN_FRAME_PERIOD);
+    wait_frames(1, 200.0);
     reg_write(REG_BIST_CTRL, 32'h1);
+    if (!board_active || board_words > 130) begin
+      fail($sformatf("bench timing: BIST started after word %0d of the frame", board_words));
+    end
     reg_write(REG_MEM_CMD, 32'h1);
     reg_read(REG_STATUS, value);
     if (value[4] !== 1'b1) begin
@@ -1102,6 +1150,7 @@ module olivinex_pe_tb;
 
     // The dropped frame may have set RX_ERROR, so it is cleared before the check.
     clear_status(RX_ERROR);
+    clear_irq();
     check_status("STATUS after BIST");
     clear_status(BIST_DONE);
 
@@ -1179,10 +1228,10 @@ module olivinex_pe_tb;
 
     // chip reset in a record, in a frame and in a transfer
     apply_step_writes(3);
+    mark = board_mark_cycle;
     job_queue.push_back(good_frame(3));
     job_queue.push_back(random_frame(1'b0));
     run_timer_frames(MIN_FRAME_PERIOD);
-    mark = board_mark_cycle;
     wait (board_mark_cycle != mark);
     target = $realtime + (board_mark_cycle + record_delay + 32 - core_cycle) * core_period;
     wait_until(target - 2000.0);

@@ -75,7 +75,7 @@ def window(x, y, margin):
     return indices
 
 
-def decay_entries(poses, margin=10):
+def decay_entries(poses, margin=30):
     """Decay entries that heights under the movers can reach, for both harmonics."""
     low = 127
     high = 0
