@@ -366,9 +366,7 @@ module olivinex_pe_tb;
   int record_position = 0;
   int record_length = 0;
   int frame_byte = 0;
-  int pose_bytes_seen = 0;
   bit pose_quiet = 1'b0;
-  longint pose_edges = 0;
   longint first_byte_cycle = 0;
 
   task automatic push_expected(input int step, input longint sample_cycle, input logic [7:0] status);
@@ -426,7 +424,6 @@ module olivinex_pe_tb;
   endtask
 
   always @(posedge pose_clk_o) begin
-    pose_edges++;
     if (rst_n_i === 1'b1 && chip_ready) begin
 
       // interrupt pin
@@ -443,7 +440,6 @@ module olivinex_pe_tb;
 
       // record bytes
       if (pose_valid_o === 1'b1) begin
-        pose_bytes_seen++;
         if (pose_quiet) begin
           fail($sformatf("pose byte 0x%02h while the fit engine is held in reset", pose_data_o));
         end
@@ -526,7 +522,6 @@ module olivinex_pe_tb;
   int timer_period = 0;
   bit timer_steady = 1'b0;
   longint timer_start_cycle = -1;
-  bit idle_conv_allowed = 1'b0;
 
   always @(posedge sensor_clk_i) begin
     sensor_cycle++;
@@ -680,7 +675,7 @@ module olivinex_pe_tb;
       handled = conv_rises;
       if (job_queue.size() > 0) begin
         send_frame(job_queue.pop_front());
-      end else if (!idle_conv_allowed) begin
+      end else begin
         fail("conversion start with no frame planned by the test");
       end
     end
@@ -946,9 +941,6 @@ module olivinex_pe_tb;
     load_case("single", "single");
     power_up();
     apply_tables();
-    if ($test$plusargs("readback")) begin
-      check_tables(3);
-    end
     apply_step_writes(0);
     ctrl_write(CTRL_IRQ_EN);
 
@@ -1041,6 +1033,8 @@ module olivinex_pe_tb;
   endtask
 
   // A memory access written during a fit waits, and a second one is refused.
+  logic [31:0] auto_address = 32'h0;
+
   task automatic apply_writes_during_fit(input int step);
     logic [31:0] value;
     logic [6:0] address;
@@ -1053,6 +1047,7 @@ module olivinex_pe_tb;
       reg_write(address, data);
       if (address == REG_MEM_ADDR) begin
         auto_increment = data[16];
+        auto_address = data;
       end
       if ((address == REG_MEM_CMD && data[1:0] != 2'b00) || (address == REG_MEM_WDATA_LO && auto_increment)) begin
         accesses++;
@@ -1106,6 +1101,7 @@ module olivinex_pe_tb;
     wait_frames(case_steps, 300.0);
     check_status("STATUS after writes during fits");
     clear_status(MEM_ERROR);
+    reg_expect(REG_MEM_ADDR, auto_address + 32'h1, 32'hFFFF_FFFF, "MEM_ADDR after a refused AUTO write");
   endtask
 
   // BIST started while a frame comes in, then tables reloaded and a clean frame.
@@ -1154,8 +1150,9 @@ module olivinex_pe_tb;
     check_status("STATUS after BIST");
     clear_status(BIST_DONE);
 
-    // reload and fit a clean frame
+    // reload, read a sample back and fit a clean frame
     apply_tables();
+    check_tables(23);
     apply_step_writes(1);
     job_queue.push_back(good_frame(1));
     run_timer_frames(MIN_FRAME_PERIOD);
