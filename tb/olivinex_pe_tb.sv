@@ -29,21 +29,15 @@ module olivinex_pe_tb;
   localparam logic [31:0] CTRL_TIMER_EN = 32'h4;
   localparam logic [31:0] CTRL_IRQ_EN = 32'h8;
   localparam logic [31:0] MEM_AUTO = 32'h1_0000;
-  localparam logic [31:0] SLOT_LOAD = 32'h1_0000;
 
-  // sticky STATUS bits, the ones the bench predicts
-  localparam logic [7:0] STATUS_STICKY = 8'hE3;
+  // STATUS bits
   localparam logic [7:0] RX_ERROR = 8'h01;
   localparam logic [7:0] RX_OVERRUN = 8'h02;
   localparam logic [7:0] FIT_BUSY = 8'h04;
   localparam logic [7:0] MEM_BUSY = 8'h08;
   localparam logic [7:0] BIST_BUSY = 8'h10;
   localparam logic [7:0] BIST_DONE = 8'h20;
-  localparam logic [7:0] BIST_FAIL = 8'h40;
   localparam logic [7:0] MEM_ERROR = 8'h80;
-
-  // The first accepted frame after rst_n_i carries frame number 1.
-  localparam int FIRST_FRAME_NUMBER = 1;
 
   localparam real SPI_HALF = 50.0;
   localparam real CS_GAP = 100.0;
@@ -223,6 +217,7 @@ module olivinex_pe_tb;
   // predicted chip state
   logic [31:0] ctrl_value = 32'h0;
   logic [7:0] status_sticky = 8'h0;
+  // The first accepted frame after rst_n_i is number 1.
   int frame_number = 0;
   bit irq_status = 1'b0;
   int irq_state = 0;
