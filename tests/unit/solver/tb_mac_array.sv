@@ -51,13 +51,13 @@ module tb_mac_array;
     for (int i = 0; i < 6; i++) begin
       row_j[i] = '0;
     end
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     for (int p = 0; p < PASSES; p++) begin
       clear <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       clear <= 1'b0;
 
       for (int n = 0; n < ROWS; n++) begin
@@ -68,26 +68,24 @@ module tb_mac_array;
           row_j[i] <= line[111 - 16 * i -: 16];
         end
         row_r <= line[15:0];
-        @(posedge clk);
+        @(negedge clk);
         row_valid <= 1'b0;
         for (int i = 0; i < 6; i++) begin
           row_j[i] <= 16'hDEAD;
         end
         row_r <= 16'hBEEF;
-        repeat (ROW_CYCLES - 1 + int'(line[119:112])) @(posedge clk);
+        repeat (ROW_CYCLES - 1 + int'(line[119:112])) @(negedge clk);
       end
 
       // read out from MAC_LATENCY cycles after the last row_valid
-      repeat (MAC_LATENCY - ROW_CYCLES - int'(rows[p * ROWS + ROWS - 1][119:112])) @(posedge clk);
-      #1;
+      repeat (MAC_LATENCY - ROW_CYCLES - int'(rows[p * ROWS + ROWS - 1][119:112])) @(negedge clk);
       if (busy) begin
         $display("ERROR pass %0d: busy at MAC_LATENCY", p);
         errors++;
       end
       for (int k = 0; k < TERMS; k++) begin
         acc_rd_index <= 5'(k);
-        @(posedge clk);
-        #1;
+        @(negedge clk);
         if (acc_rd_data !== expect_acc[p * TERMS + k]) begin
           $display("ERROR pass %0d term %0d: got %h expected %h", p, k, acc_rd_data,
                    expect_acc[p * TERMS + k]);

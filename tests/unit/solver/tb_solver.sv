@@ -68,9 +68,9 @@ module tb_solver;
   initial begin
     $readmemh({VECTORS, "/solver_loads.hex"}, loads);
     $readmemh({VECTORS, "/solver_expect.hex"}, expect_result);
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     for (int c = 0; c < CASES; c++) begin
       int cycles;
@@ -80,7 +80,7 @@ module tb_solver;
         load_valid <= 1'b1;
         load_index <= loads[c * (TERMS + 1) + k][44:40];
         load_data <= loads[c * (TERMS + 1) + k][39:0];
-        @(posedge clk);
+        @(negedge clk);
       end
       load_valid <= 1'b0;
       load_data <= 'x;
@@ -91,19 +91,17 @@ module tb_solver;
         check_held(c - 1);
       end
       start <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       start <= 1'b0;
 
       // fixed latency
       cycles = 1;
-      #1;
       while (!done && cycles < 1000) begin
         if (!busy) begin
           $display("ERROR case %0d: busy low before done", c);
           errors++;
         end
-        @(posedge clk);
-        #1;
+        @(negedge clk);
         cycles++;
       end
       if (cycles != SOLVE_CYCLES) begin
@@ -125,24 +123,22 @@ module tb_solver;
         errors++;
       end
       singular_cases += int'(singular);
-      @(posedge clk);
-      #1;
+      @(negedge clk);
       if (done) begin
         $display("ERROR case %0d: done longer than one cycle", c);
         errors++;
       end
-      repeat (c % 3) @(posedge clk);
+      repeat (c % 3) @(negedge clk);
     end
 
     // soft clear in mid-solve, then a load while busy that must be ignored
     start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     start <= 1'b0;
-    repeat (100) @(posedge clk);
+    repeat (100) @(negedge clk);
     soft_clear <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     soft_clear <= 1'b0;
-    #1;
     if (busy || done || singular) begin
       $display("ERROR soft clear: busy %b done %b singular %b", busy, done, singular);
       errors++;
@@ -157,23 +153,22 @@ module tb_solver;
       load_valid <= 1'b1;
       load_index <= loads[k][44:40];
       load_data <= loads[k][39:0];
-      @(posedge clk);
+      @(negedge clk);
     end
     load_valid <= 1'b0;
     settings = loads[TERMS];
     damping <= settings[31:16];
     threshold <= settings[15:0];
     start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     start <= 1'b0;
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     load_valid <= 1'b1;
     load_index <= 5'd0;
     load_data <= 40'h55_5555_5555;
-    @(posedge clk);
+    @(negedge clk);
     load_valid <= 1'b0;
-    repeat (SOLVE_CYCLES - 22) @(posedge clk);
-    #1;
+    repeat (SOLVE_CYCLES - 22) @(negedge clk);
     if (!done) begin
       $display("ERROR after soft clear: no done");
       errors++;
