@@ -1,8 +1,8 @@
 // Normal-equation accumulators for one pass.
 // A Jacobian row is captured at row_valid and spread over ROW_CYCLES cycles, in which column c
-// multiplies the two factors of product t * MAC_COLUMNS + c. The products are added one stage
-// later into the 27 accumulators, which are banked by the cycle t of the row that feeds them.
-// The accumulators are read out one per cycle through a registered read port.
+// multiplies the two factors of product t * MAC_COLUMNS + c. Each column adds its products into a
+// ring of its own accumulators, which turns by one place per product. The accumulators are read
+// out one per cycle through a registered read port.
 module olv_mac_array #(
   parameter int MAC_COLUMNS = 6
 ) (
@@ -105,17 +105,35 @@ module olv_mac_array #(
 
   assign busy = select_valid || operand_valid || product_valid;
 
+  // first row after clear
+  // The accumulators are not zeroed at clear. Instead every product of the first row is added to
+  // zero, and the read port returns zero until that row has passed.
+  logic fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (clear) begin
+      fresh <= 1'b1;
+    end else if (product_valid && product_phase == PHASE_W'(ROW_CYCLES - 1)) begin
+      fresh <= 1'b0;
+    end
+  end
+
   // columns
-  logic [TERMS-1:0][39:0]       accumulator;
-  logic [MAC_COLUMNS-1:0][31:0] product;
-  logic [MAC_COLUMNS-1:0][39:0] column_sum;
+  logic [TERMS-1:0][39:0] accumulator;
 
   for (genvar c = 0; c < MAC_COLUMNS; c++) begin : gen_column
+    localparam int DEPTH = (TERMS - c + MAC_COLUMNS - 1) / MAC_COLUMNS;
+
     logic [15:0] left_select;
     logic [15:0] right_select;
     logic [15:0] left_operand;
     logic [15:0] right_operand;
+    logic [31:0] product;
     logic [39:0] current;
+    logic        ring_clock;
+    logic [DEPTH-1:0][39:0] ring;
 
     always_comb begin
       left_select = '0;
@@ -131,49 +149,37 @@ module olv_mac_array #(
     always_ff @(posedge clk) begin
       left_operand <= left_select;
       right_operand <= right_select;
-      product[c] <= $signed(left_operand) * $signed(right_operand);
+      product <= $signed(left_operand) * $signed(right_operand);
     end
 
-    always_comb begin
-      current = '0;
-      for (int t = 0; t < ROW_CYCLES; t++) begin
-        if (t * MAC_COLUMNS + c < TERMS && product_phase == PHASE_W'(t)) begin
-          current = accumulator[t * MAC_COLUMNS + c];
-        end
-      end
-    end
-
-    assign column_sum[c] = current + {{8{product[c][31]}}, product[c]};
-  end
-
-  // accumulator banks, one per row cycle
-  // clear opens every bank and wins over a product, so a row still in flight at clear is lost.
-  for (genvar t = 0; t < ROW_CYCLES; t++) begin : gen_bank
-    logic bank_clock;
-
-    olv_clock_gate bank_gate (
+    // rotating accumulators
+    // The column's accumulators form a ring that turns once per product, so the accumulator of
+    // the current row cycle is always at the head and no read mux is needed in front of the adder.
+    // A full turn per row brings accumulator t back to position t before the read-out.
+    olv_clock_gate ring_gate (
       .clk_i(clk),
-      .enable_i(clear || (product_valid && product_phase == PHASE_W'(t))),
+      .enable_i(product_valid && (DEPTH == ROW_CYCLES || product_phase != PHASE_W'(ROW_CYCLES - 1))),
       .test_enable_i(test_enable),
-      .gclk_o(bank_clock)
+      .gclk_o(ring_clock)
     );
 
-    for (genvar c = 0; c < MAC_COLUMNS; c++) begin : gen_term
-      if (t * MAC_COLUMNS + c < TERMS) begin : gen_accumulator
-        always_ff @(posedge bank_clock) begin
-          if (clear) begin
-            accumulator[t * MAC_COLUMNS + c] <= '0;
-          end else begin
-            accumulator[t * MAC_COLUMNS + c] <= column_sum[c];
-          end
-        end
+    assign current = fresh ? 40'd0 : ring[0];
+
+    always_ff @(posedge ring_clock) begin
+      for (int t = 0; t < DEPTH - 1; t++) begin
+        ring[t] <= ring[t + 1];
       end
+      ring[DEPTH - 1] <= current + {{8{product[31]}}, product};
+    end
+
+    for (genvar t = 0; t < DEPTH; t++) begin : gen_home
+      assign accumulator[t * MAC_COLUMNS + c] = ring[t];
     end
   end
 
   // read port
   always_ff @(posedge clk) begin
-    acc_rd_data <= accumulator[acc_rd_index];
+    acc_rd_data <= fresh ? 40'd0 : accumulator[acc_rd_index];
   end
 
 endmodule
