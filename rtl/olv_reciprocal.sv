@@ -1,7 +1,7 @@
 // Reciprocal of a pivot as a 23-bit quotient and a binary exponent.
 // The pivot is captured at start, its leading one is found in the next cycle, and it is then
 // normalized to a mantissa m in [2^22, 2^23) with pivot ~ m * 2^exponent. A restoring division
-// gives quotient = floor((2^45 - 1) / m), one bit per cycle, and done pulses when it is complete.
+// gives quotient = floor((2^45 - 1) / m), two bits per cycle, and done pulses when it is complete.
 module olv_reciprocal (
   input  logic              clk,
   input  logic              rst_n,
@@ -15,7 +15,7 @@ module olv_reciprocal (
   output logic signed [5:0] exponent
 );
 
-  localparam int STEPS = 25;
+  localparam int STEPS = 14;
   localparam logic [4:0] MEASURE = 5'd0;
   localparam logic [4:0] NORMALIZE = 5'd1;
 
@@ -79,33 +79,46 @@ module olv_reciprocal (
   end
 
   // normalization and division
+  logic [39:0] aligned;
   logic [22:0] normalized;
   logic [22:0] mantissa;
+  logic [24:0] mantissa_triple;
   logic [22:0] remainder;
-  logic [23:0] trial;
+  logic [24:0] trial;
+  logic [25:0] less_one;
+  logic [25:0] less_two;
+  logic [25:0] less_three;
 
-  always_comb begin
-    if (leading >= 6'd22) begin
-      normalized = 23'(pivot_held >> (leading - 6'd22));
-    end else begin
-      normalized = 23'(pivot_held << (6'd22 - leading));
-    end
-  end
+  assign aligned = pivot_held << (6'd39 - leading);
+  assign normalized = aligned[39:17];
 
-  assign trial = {remainder, 1'b1};
+  // two restoring steps per cycle in radix 4, each step shifting in a one of the dividend
+  assign trial = {remainder, 2'b11};
+  assign less_one = {1'b0, trial} - {3'b0, mantissa};
+  assign less_two = {1'b0, trial} - {2'b0, mantissa, 1'b0};
+  assign less_three = {1'b0, trial} - {1'b0, mantissa_triple};
 
+  // The division starts one bit early from 2^21 - 1, so 24 steps give the 23 quotient bits after
+  // a leading zero.
   always_ff @(posedge divider_clock) begin
     if (running && step == NORMALIZE) begin
       mantissa <= positive ? normalized : 23'h40_0000;
+      mantissa_triple <= positive ? 25'(normalized) * 25'd3 : 25'h0C0_0000;
       exponent <= positive ? 6'(leading) - 6'sd22 : 6'sd0;
-      remainder <= 23'h3F_FFFF;
+      remainder <= 23'h1F_FFFF;
       quotient <= '0;
-    end else if (running && step != MEASURE && trial >= {1'b0, mantissa}) begin
-      remainder <= 23'(trial - {1'b0, mantissa});
-      quotient <= {quotient[21:0], 1'b1};
+    end else if (running && step != MEASURE && !less_three[25]) begin
+      remainder <= less_three[22:0];
+      quotient <= {quotient[20:0], 2'b11};
+    end else if (running && step != MEASURE && !less_two[25]) begin
+      remainder <= less_two[22:0];
+      quotient <= {quotient[20:0], 2'b10};
+    end else if (running && step != MEASURE && !less_one[25]) begin
+      remainder <= less_one[22:0];
+      quotient <= {quotient[20:0], 2'b01};
     end else if (running && step != MEASURE) begin
       remainder <= trial[22:0];
-      quotient <= {quotient[21:0], 1'b0};
+      quotient <= {quotient[20:0], 2'b00};
     end
   end
 

@@ -26,6 +26,10 @@ module olv_solver (
 
   // A slot reads the word store seven cycles after the last slot of the sum it depends on.
   localparam int DRAIN_CYCLES = 6;
+
+  // The end is padded by two cycles, so that the fit schedule keeps its solve time of 340 cycles.
+  localparam int OUTPUT_WAIT = DRAIN_CYCLES + 2;
+
   localparam logic [23:0] YAW_SCALE = 24'd2670177;
   localparam logic [23:0] UNIT_SCALE = 24'd65536;
   localparam logic [23:0] RAW_SCALE = 24'h40_0000;
@@ -91,11 +95,20 @@ module olv_solver (
   logic [2:0] column;
   logic [2:0] row;
   logic [2:0] term;
-  logic [2:0] wait_count;
+  logic [3:0] wait_count;
   logic       reciprocal_done;
+  logic       quotient_ready;
   logic [2:0] term_count;
+  logic       half;
+  logic       slot_state;
+  logic       advance;
 
   assign term_count = state == BACK_SUMS ? 3'd5 - row : column;
+
+  // Every slot takes two cycles, one for each half of the factor.
+  assign slot_state = state == COLUMN_SUMS || state == COLUMN_SCALE || state == BACK_SUMS ||
+                      (state == OUTPUT && term != 3'd6);
+  assign advance = half || !slot_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,106 +117,118 @@ module olv_solver (
       row <= '0;
       term <= '0;
       wait_count <= '0;
+      half <= 1'b0;
       done <= 1'b0;
     end else if (soft_clear) begin
       state <= IDLE;
+      half <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= COLUMN_SUMS;
-            column <= '0;
-            row <= '0;
-            term <= '0;
+      half <= slot_state && !half;
+      if (advance) begin
+        case (state)
+          IDLE: begin
+            if (start) begin
+              state <= COLUMN_SUMS;
+              column <= '0;
+              row <= '0;
+              term <= '0;
+            end
           end
-        end
 
-        COLUMN_SUMS: begin
-          if (term != term_count) begin
-            term <= term + 1'b1;
-          end else begin
-            term <= '0;
-            if (row == 3'd6) begin
-              state <= RECIPROCAL_WAIT;
+          COLUMN_SUMS: begin
+            if (term != term_count) begin
+              term <= term + 1'b1;
+            end else begin
+              term <= '0;
+              if (row == 3'd6) begin
+                state <= RECIPROCAL_WAIT;
+                wait_count <= '0;
+              end else begin
+                row <= row + 1'b1;
+              end
+            end
+          end
+
+          // The last scaling slot reads y_j, so the wait covers its write-back even when the
+          // quotient is already there.
+          RECIPROCAL_WAIT: begin
+            if (wait_count != 4'(DRAIN_CYCLES - 1)) begin
+              wait_count <= wait_count + 1'b1;
+            end else if (quotient_ready) begin
+              state <= COLUMN_SCALE;
+              row <= column + 1'b1;
+            end
+          end
+
+          // Columns follow without a drain, because the next column first reads a result of this
+          // step in the last slot of its pivot sum, more than seven cycles later.
+          COLUMN_SCALE: begin
+            if (row == 3'd6 && column == 3'd5) begin
+              state <= COLUMN_DRAIN;
+              wait_count <= '0;
+            end else if (row == 3'd6) begin
+              state <= COLUMN_SUMS;
+              column <= column + 1'b1;
+              row <= column + 1'b1;
+              term <= '0;
             end else begin
               row <= row + 1'b1;
             end
           end
-        end
 
-        RECIPROCAL_WAIT: begin
-          if (reciprocal_done) begin
-            state <= COLUMN_SCALE;
-            row <= column + 1'b1;
-          end
-        end
-
-        COLUMN_SCALE: begin
-          if (row == 3'd6) begin
-            state <= COLUMN_DRAIN;
-            wait_count <= '0;
-          end else begin
-            row <= row + 1'b1;
-          end
-        end
-
-        COLUMN_DRAIN: begin
-          if (wait_count != 3'(DRAIN_CYCLES - 1)) begin
-            wait_count <= wait_count + 1'b1;
-          end else if (column == 3'd5) begin
-            state <= BACK_SUMS;
-            row <= 3'd4;
-            term <= '0;
-          end else begin
-            state <= COLUMN_SUMS;
-            column <= column + 1'b1;
-            row <= column + 1'b1;
-            term <= '0;
-          end
-        end
-
-        BACK_SUMS: begin
-          if (term != term_count) begin
-            term <= term + 1'b1;
-          end else begin
-            state <= BACK_DRAIN;
-            wait_count <= '0;
-          end
-        end
-
-        BACK_DRAIN: begin
-          if (wait_count != 3'(DRAIN_CYCLES - 1)) begin
-            wait_count <= wait_count + 1'b1;
-          end else if (row == 3'd0) begin
-            state <= OUTPUT;
-            term <= '0;
-          end else begin
-            state <= BACK_SUMS;
-            row <= row - 1'b1;
-            term <= '0;
-          end
-        end
-
-        OUTPUT: begin
-          if (term == 3'd6) begin
-            if (wait_count != 3'(DRAIN_CYCLES)) begin
+          COLUMN_DRAIN: begin
+            if (wait_count != 4'(DRAIN_CYCLES - 1)) begin
               wait_count <= wait_count + 1'b1;
             end else begin
-              state <= IDLE;
-              done <= 1'b1;
+              state <= BACK_SUMS;
+              row <= 3'd4;
+              term <= '0;
             end
-          end else begin
-            term <= term + 1'b1;
-            wait_count <= '0;
           end
-        end
 
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+          BACK_SUMS: begin
+            if (term != term_count) begin
+              term <= term + 1'b1;
+            end else begin
+              state <= BACK_DRAIN;
+              wait_count <= '0;
+            end
+          end
+
+          BACK_DRAIN: begin
+            if (wait_count != 4'(DRAIN_CYCLES - 1)) begin
+              wait_count <= wait_count + 1'b1;
+            end else if (row == 3'd0) begin
+              state <= OUTPUT;
+              term <= '0;
+            end else begin
+              state <= BACK_SUMS;
+              row <= row - 1'b1;
+              term <= '0;
+            end
+          end
+
+          OUTPUT: begin
+            if (term == 3'd6) begin
+              if (wait_count != 4'(OUTPUT_WAIT)) begin
+                wait_count <= wait_count + 1'b1;
+              end else begin
+                state <= IDLE;
+                done <= 1'b1;
+              end
+            end else begin
+              term <= term + 1'b1;
+              wait_count <= '0;
+            end
+          end
+
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
     end
   end
 
@@ -311,6 +336,7 @@ module olv_solver (
   logic [4:0] issue_operand;
   logic [1:0] issue_factor_kind;
   logic [3:0] issue_factor_index;
+  logic       issue_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -318,7 +344,7 @@ module olv_solver (
     end else if (soft_clear) begin
       issue <= '0;
     end else begin
-      issue <= slot;
+      issue <= half ? slot : slot_t'(0);
     end
   end
 
@@ -326,6 +352,7 @@ module olv_solver (
     issue_operand <= slot_operand;
     issue_factor_kind <= slot_factor_kind;
     issue_factor_index <= slot_factor_index;
+    issue_high <= half;
   end
 
   // storage
@@ -340,6 +367,11 @@ module olv_solver (
   logic        load_accept;
 
   assign load_accept = load_valid && state == IDLE;
+
+  // A load and a write-back never meet, because loads are taken only while idle.
+  logic [39:0] store_value;
+
+  assign store_value = load_accept ? load_data : write_value;
 
   for (genvar w = 0; w < TERMS; w++) begin : gen_word
     logic word_clock;
@@ -357,7 +389,7 @@ module olv_solver (
     );
 
     always_ff @(posedge word_clock) begin
-      word[w] <= load_hit ? load_data : write_value;
+      word[w] <= store_value;
     end
   end
 
@@ -410,48 +442,62 @@ module olv_solver (
   end
 
   // operand read
+  // The first cycle of a slot takes the low 12 bits of the factor, unsigned, and the second cycle
+  // the high 12 bits, signed. Only the second cycle carries the slot's control.
   logic [39:0] operand_a;
-  logic [23:0] operand_b;
+  logic [23:0] factor;
+  logic [12:0] operand_b;
+  logic [12:0] operand_b_copy;
   slot_t       control_1;
 
-  always_ff @(posedge clk) begin
-    operand_a <= word[issue_operand];
+  always_comb begin
     case (issue_factor_kind)
-      FACTOR_QUOTIENT: operand_b <= {1'b0, quotient};
-      FACTOR_SCALE: operand_b <= issue_factor_index == 4'(P_YAW) ? YAW_SCALE : UNIT_SCALE;
-      FACTOR_RAW: operand_b <= RAW_SCALE;
-      default: operand_b <= lower[issue_factor_index];
+      FACTOR_QUOTIENT: factor = {1'b0, quotient};
+      FACTOR_SCALE: factor = issue_factor_index == 4'(P_YAW) ? YAW_SCALE : UNIT_SCALE;
+      FACTOR_RAW: factor = RAW_SCALE;
+      default: factor = lower[issue_factor_index];
     endcase
   end
 
-  // multiplier, four 20 x 12 partial products summed over two stages
-  logic signed [31:0] partial_high_high;
-  logic signed [32:0] partial_high_low;
-  logic signed [32:0] partial_low_high;
-  logic signed [33:0] partial_low_low;
+  always_ff @(posedge clk) begin
+    operand_a <= word[issue_operand];
+    operand_b <= issue_high ? {factor[23], factor[23:12]} : {1'b0, factor[11:0]};
+  end
+
+  // Each array gets its own copy of the factor half, so that it has its own Booth selects. The
+  // copy is reset, which keeps synthesis from merging the two registers and their encoders.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_b_copy <= '0;
+    end else begin
+      operand_b_copy <= issue_high ? {factor[23], factor[23:12]} : {1'b0, factor[11:0]};
+    end
+  end
+
+  // multiplier, two 20 x 13 partial products of one factor half
+  logic signed [32:0] partial_high;
+  logic signed [33:0] partial_low;
   slot_t              control_2;
 
   always_ff @(posedge clk) begin
-    partial_high_high <= $signed(operand_a[39:20]) * $signed(operand_b[23:12]);
-    partial_high_low <= $signed(operand_a[39:20]) * $signed({1'b0, operand_b[11:0]});
-    partial_low_high <= $signed({1'b0, operand_a[19:0]}) * $signed(operand_b[23:12]);
-    partial_low_low <= $signed({1'b0, operand_a[19:0]}) * $signed({1'b0, operand_b[11:0]});
+    partial_high <= $signed(operand_a[39:20]) * $signed(operand_b);
+    partial_low <= $signed({1'b0, operand_a[19:0]}) * $signed(operand_b_copy);
   end
 
-  logic signed [44:0] upper_sum;
-  logic signed [45:0] lower_sum;
+  logic signed [52:0] half_product;
+  logic signed [52:0] low_product;
   slot_t              control_3;
 
   always_ff @(posedge clk) begin
-    upper_sum <= (45'(partial_high_high) <<< 12) + 45'(partial_high_low);
-    lower_sum <= (46'(partial_low_high) <<< 12) + 46'(partial_low_low);
+    half_product <= (53'(partial_high) <<< 20) + 53'(partial_low);
+    low_product <= half_product;
   end
 
   logic signed [63:0] product;
   slot_t              control_4;
 
   always_ff @(posedge clk) begin
-    product <= (64'(upper_sum) <<< 20) + 64'(lower_sum);
+    product <= (64'(half_product) <<< 12) + 64'(low_product);
   end
 
   // product term
@@ -496,37 +542,34 @@ module olv_solver (
   end
 
   // control pipeline
+  // Only the valid bits are cleared, which is enough to stop the write-back of an aborted solve.
+  logic [6:1] control_valid;
+
+  always_ff @(posedge clk) begin
+    control_1 <= issue;
+    control_2 <= control_1;
+    control_3 <= control_2;
+    control_4 <= control_3;
+    control_5 <= control_4;
+    control_6 <= control_5;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control_1 <= '0;
-      control_2 <= '0;
-      control_3 <= '0;
-      control_4 <= '0;
-      control_5 <= '0;
-      control_6 <= '0;
+      control_valid <= '0;
     end else if (soft_clear) begin
-      control_1 <= '0;
-      control_2 <= '0;
-      control_3 <= '0;
-      control_4 <= '0;
-      control_5 <= '0;
-      control_6 <= '0;
+      control_valid <= '0;
     end else begin
-      control_1 <= issue;
-      control_2 <= control_1;
-      control_3 <= control_2;
-      control_4 <= control_3;
-      control_5 <= control_4;
-      control_6 <= control_5;
+      control_valid <= {control_valid[5:1], issue.valid};
     end
   end
 
   // write back
   logic write_delta;
 
-  assign write_word = control_6.valid && control_6.last && control_6.dest_kind == DEST_WORD;
-  assign write_lower = control_6.valid && control_6.last && control_6.dest_kind == DEST_LOWER;
-  assign write_delta = control_6.valid && control_6.last && control_6.dest_kind == DEST_DELTA;
+  assign write_word = control_valid[6] && control_6.last && control_6.dest_kind == DEST_WORD;
+  assign write_lower = control_valid[6] && control_6.last && control_6.dest_kind == DEST_LOWER;
+  assign write_delta = control_valid[6] && control_6.last && control_6.dest_kind == DEST_DELTA;
 
   always_comb begin
     if (accumulator > 46'sh7F_FFFF_FFFF) begin
@@ -570,6 +613,17 @@ module olv_solver (
       end else if (pivot_check && $signed(pivot_held) <= $signed({16'b0, threshold, 8'b0})) begin
         pivot_failed <= 1'b1;
       end
+    end
+  end
+
+  // The reciprocal may finish before the column's sums do, so its done pulse is held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient_ready <= 1'b0;
+    end else if (soft_clear || pivot_write || (state == IDLE && start)) begin
+      quotient_ready <= 1'b0;
+    end else if (reciprocal_done) begin
+      quotient_ready <= 1'b1;
     end
   end
 
@@ -618,7 +672,7 @@ module olv_solver (
       singular <= 1'b0;
     end else if (soft_clear) begin
       singular <= 1'b0;
-    end else if (state == OUTPUT && term == 3'd6 && wait_count == 3'(DRAIN_CYCLES)) begin
+    end else if (state == OUTPUT && term == 3'd6 && wait_count == 4'(OUTPUT_WAIT)) begin
       singular <= pivot_failed;
     end
   end
