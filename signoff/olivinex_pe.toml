@@ -7,6 +7,19 @@ synth = "build/olivinex_pe/1_synth.v"
 odb = "build/olivinex_pe/final.odb"
 gds = "build/olivinex_pe/final.gds"
 
+# timing modes, operation first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
 # pad cells' views at each corner
 [[corner]]
 name = "slow_1p08V_125C"
