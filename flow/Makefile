@@ -31,7 +31,8 @@ repair: $(BUILD_DIR)/7_repair.odb
 
 # Synthesis
 # ORFS runs in a clean environment, so our own exports don't leak into its variables.
-$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(FLOW_DIR)/config.mk
+$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth_keep.tcl
+	rm -rf $(ORFS_WORK)
 	mkdir -p $(BUILD_DIR)
 	env -i PATH="$(PATH)" HOME="$(HOME)" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) \

@@ -9,6 +9,7 @@ export PLATFORM = ihp-sg13g2
 # Sources
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7142.857
 

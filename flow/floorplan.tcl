@@ -15,6 +15,12 @@ read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 # ABC's buffers are sized for a wire load it never sees, so placement rebuffers from scratch.
 remove_buffers
 
+# Scan flops
+# Every flop takes its scan twin before the outline is sized, so the core allows for
+# their area. The chains are stitched after placement.
+set_dft_config -max_chains 4 -clock_mixing clock_mix
+scan_replace
+
 # Outline
 set block [ord::get_db_block]
 set cell_area 0.0
