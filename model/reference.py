@@ -1,8 +1,10 @@
 """Floating-point reference: synthetic frames from known poses, and the accuracy of the fixed-point fit.
 
-Run as ``python3 -m model.reference`` to print the accuracy table.
+Run as ``python3 -m model.reference`` to print the accuracy table, and with ``--spacing`` to print the
+bias of two movers side by side.
 """
 
+import argparse
 import math
 import random
 
@@ -77,14 +79,14 @@ def sensor_position(tables, index):
 FOOTPRINT = 3.0
 
 
-def synthetic_frame(tables, movers, noise, rng):
+def synthetic_frame(tables, movers, noise, rng, footprint=FOOTPRINT):
     """144 sensor words for movers [(mover number, float pose)], with Gaussian noise in sensor LSB."""
     words = []
     for index in range(SENSORS):
         sx, sy = sensor_position(tables, index)
         field = [0.0, 0.0, 0.0]
         for mover, pose in movers:
-            if len(movers) > 1 and math.hypot(sx - pose[0], sy - pose[1]) >= FOOTPRINT:
+            if len(movers) > 1 and math.hypot(sx - pose[0], sy - pose[1]) >= footprint:
                 continue
             contribution = field_float(coefficient_words(mover), pose, sx, sy)
             field = [total + part for total, part in zip(field, contribution)]
@@ -152,7 +154,50 @@ def accuracy(place, noise, seed=1):
     return worst, result["status"][:len(movers)]
 
 
+# Two movers as in the "two" place, the second moved along x to each spacing. The wider footprint
+# lets a neighbour's field reach one pitch past the default reach radius, where it is not subtracted.
+SPACINGS = (5.0, 6.0, 7.0, 8.0)
+FOOTPRINTS = (FOOTPRINT, FOOTPRINT + 1.0)
+
+
+def spacing_bias(spacing, footprint, seed=1):
+    """Fit two movers spacing pitches apart, fields cut at footprint, without noise.
+
+    Returns the worst error of each component over both movers, and their status bytes.
+    """
+    rng = random.Random(seed)
+    tables = make_tables(seed)
+    (first, first_pose), (second, second_pose) = PLACES["two"]
+    movers = [(first, first_pose), (second, (first_pose[0] + spacing,) + second_pose[1:])]
+    frame = synthetic_frame(tables, movers, 0.0, rng, footprint)
+    slots = []
+    for slot in range(4):
+        if slot < len(movers):
+            mover, pose = movers[slot]
+            predicted = [value + error for value, error in zip(pose, PREDICTION_ERROR)]
+            slots.append(dict(enable=1, mover=mover, pose=pose_words(predicted)))
+        else:
+            slots.append(dict(enable=0, mover=0, pose=[0] * 6))
+    result = engine.fit_frame(frame, tables, slots, SETTINGS, MAC_COLUMNS)
+    worst = [0.0] * 6
+    for slot, (mover, pose) in enumerate(movers):
+        errors = pose_error(pose_to_float(result["poses"][slot]), pose)
+        worst = [max(a, b) for a, b in zip(worst, errors)]
+    return worst, result["status"][:len(movers)]
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Accuracy of the fixed-point fit on synthetic frames")
+    parser.add_argument("--spacing", action="store_true", help="bias of two movers side by side")
+    arguments = parser.parse_args()
+    if arguments.spacing:
+        print("spacing footprint  x        y        z        yaw      roll     pitch    status")
+        for footprint in FOOTPRINTS:
+            for spacing in SPACINGS:
+                worst, status = spacing_bias(spacing, footprint)
+                cells = " ".join(f"{value:8.5f}" for value in worst)
+                print(f"{spacing:7.1f} {footprint:9.1f}  {cells} {status}")
+        return
     print("place    noise  x        y        z        yaw      roll     pitch    status")
     for place in PLACES:
         for noise in (0.0, 4.0):
