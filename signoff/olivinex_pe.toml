@@ -42,3 +42,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# board drivers, as set in the SDC
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+# tester window on every pin in shift and capture
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
