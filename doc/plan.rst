@@ -2,51 +2,125 @@ Olivinex-PE plan
 ================
 
 Olivinex-PE estimates the six-degree-of-freedom pose of up to four maglev
-movers above one conveyor tile. Every 100 us frame it reads 144 three-axis Hall
-sensors, fits each mover's pose with three Gauss-Newton iterations and streams
-the poses to the motion controller. It is one flat level, ``olivinex_pe``, in
-IHP SG13G2 at 140 MHz (7.142857 ns), with seven single-port SRAMs and a 64-pad
-ring.
+movers above one conveyor tile. Every 100 us frame it reads the tile's 12 x 12
+three-axis Hall sensors, fits each mover's pose with three Gauss-Newton
+iterations and streams the poses to the tile's motion controller. The chip is
+one flat level, ``olivinex_pe``, in IHP SG13G2 at 140 MHz (7.142857 ns), with
+seven single-port SRAMs and a 64-pad ring. What is seen at the pins (ports,
+sensor and pose formats, SPI, registers and resets) is specified in
+"Olivinex-PE interface".
+
+Operation
+---------
+
+The frame timer raises ``sensor_conv_o`` and the sensor board answers with the
+frame's 144 sensor words. The receiver deserializes them in the sensor clock
+domain, passes them to the core through a Gray-pointer FIFO and writes them
+into the idle one of the two frame buffers. A frame of exactly 144 words swaps
+the buffers and starts the fit. At the same cycle the fit settings and the
+mover table are copied into shadow registers, so SPI writes never reach a fit
+in progress.
+
+Each of the four mover slots holds an enable, a mover number (0 to 63, which
+selects four coefficient words) and a pose. A slot's prediction for the frame
+is its last fitted pose, unless the host has loaded a new one. For every
+active slot the fit sequencer runs three passes, one per Gauss-Newton
+iteration, interleaved round robin in slot order. In a pass the window
+gatherer walks the 36 sensors nearest the predicted position, the field model
+evaluator turns each sensor into three Jacobian rows (one per field axis), and
+the MAC array accumulates the 27 normal-equation terms of the 108 rows. The
+solver then computes the pose update from the accumulators while the MAC array
+already runs the next slot's pass. After a slot's third update its pose
+record joins the output queue, and the end record follows the last one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Modules
+     - Function
+   * - Receiver
+     - ``olv_receiver``, ``olv_async_fifo``
+     - frame timer, deserializer, frame check, buffer swap
+   * - Memories
+     - ``olv_mem_system``, ``olv_mbist``, ``olv_sram_256x*``
+     - seven macros, their port arbitration and the March C- BIST
+   * - Host port
+     - ``olv_spi_slave``, ``olv_regfile``
+     - SPI transfers, registers, indirect memory access
+   * - Fit sequencer
+     - ``olv_fit_seq``
+     - pass order, shadow registers, slot table, pose records
+   * - Window gatherer
+     - ``olv_window_gather``
+     - sensor walk, calibration, relative positions, other mover in reach
+   * - Field model
+     - ``olv_field_model``, ``olv_field_layer``, ``olv_sincos``,
+       ``olv_sine_table``, ``olv_decay_interp``
+     - modelled field, Jacobian rows and residuals
+   * - MAC array
+     - ``olv_mac_array``
+     - 27 accumulators of 40 bits over ``MAC_COLUMNS`` multipliers
+   * - Solver
+     - ``olv_solver``, ``olv_reciprocal``
+     - damped LDL^T solve on one multiplier and one reciprocal unit
+   * - Pose port
+     - ``olv_pose_tx``
+     - 84-byte queue, pose clock divider, output registers
+   * - Clocks and resets
+     - ``olv_clock_reset``, ``olv_clock_mux``, ``olv_reset_sync``,
+       ``olv_sync``, ``olv_clock_gate``
+     - test clock muxes, reset synchronizers, clock gates
+
+Every unit has a fixed latency that does not depend on the data. The schedule
+of a frame therefore depends only on the set of active slots and on
+``MAC_COLUMNS``, and the cycle-exact model (``model/engine.py``) reproduces
+it. The field model, the MAC array and the solver are bit-exact to
+``model/field.py`` and ``model/solver.py``.
 
 Number formats
 --------------
 
 Lengths are counted in sensor pitches. Sensor (row, column) sits nominally at
-x = column, y = row, so the tile covers 0 to 11 pitches in both axes. Qm.n is
-a two's-complement number with n fraction bits. Every shift in the datapath is
-an arithmetic right shift (rounding towards minus infinity), and every
-narrowing is a saturation to the target width unless a wrap is stated.
+x = column, y = row, so the tile spans 0 to 11 pitches in both axes. Qm.n is a
+two's-complement number with n fraction bits. Every right shift in the
+datapath is arithmetic and rounds towards minus infinity unless a rounding
+constant is named, and every narrowing saturates to the target width unless a
+wrap is stated.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 28 42
 
    * - Quantity
      - Format
      - Notes
    * - pose x, y, z
-     - Q8.16, 24 bits
+     - Q8.16 pitch, 24 bits
      - z is the height of the magnet surface above the sensor plane
    * - pose yaw
      - unsigned 24 bits, 2^24 = one turn
      - wraps
    * - pose roll, pitch
      - Q8.16 rad, 24 bits
-     - first-order tilts
+     - first-order tilts about x and y, saturated to 16 bits (0.5 rad) in
+       the field model
    * - sensor sample, offset
      - 16 bits, sensor LSB
      -
    * - gain
      - Q2.14, 16 bits
-     - corrected = sat16(((raw - offset) * gain) >> 14)
+     - 16384 is a gain of one
    * - placement trim dx, dy
      - Q4.12 pitch, 16 bits each
-     - trim word bits 31:16 dx, 15:0 dy
+     -
    * - relative position, reach radius
      - Q4.12 pitch, 16 bits
-     -
+     - reach radius unsigned
    * - field B, residual r
      - 16 bits, sensor LSB
-     - r = sat16(measured - modelled)
+     -
    * - Jacobian entry J
      - 16 bits
      - sensor LSB per 1/16 of the pose unit (pitch or rad)
@@ -56,39 +130,438 @@ narrowing is a saturation to the target width unless a wrap is stated.
    * - sine, cosine
      - Q1.14, 16 bits
      -
+   * - pose update
+     - 24 bits, in pose LSB
+     - added to the pose with saturation, yaw wraps
 
-Offsets and gains are stored as one 48-bit word per sensor, bits 47:32 for x,
-31:16 for y, 15:0 for z. The frame buffer word of sensor i is at address i.
+The tables are loaded over SPI as described in "Olivinex-PE interface",
+section "Table loading". Their words are laid out as follows.
 
-Unit boundaries
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Table
+     - Address
+     - Word
+   * - frame buffer
+     - sensor i
+     - bits 47:32 x, 31:16 y, 15:0 z sample, as received
+   * - offset, gain
+     - sensor i
+     - bits 47:32 x, 31:16 y, 15:0 z
+   * - trim
+     - sensor i
+     - bits 31:16 dx, 15:0 dy
+   * - coefficients, word 0
+     - 4 m
+     - bits 63:48 spatial frequency f (unsigned, cycles per pitch times
+       2^16), 47:32 z, 31:16 y, 15:0 x amplitude of the fundamental
+   * - coefficients, word 1
+     - 4 m + 1
+     - bits 47:32 z, 31:16 y, 15:0 x amplitude of the third harmonic
+   * - coefficients, word 2
+     - 4 m + 2
+     - bits 31:16 phase offset p_v, 15:0 phase offset p_u (unsigned,
+       2^16 = one turn)
+   * - coefficients, word 3
+     - 4 m + 3
+     - not used
+   * - decay
+     - 128 h' + e
+     - bits 31:16 value, 15:0 slope of entry e (0 to 127) of harmonic 1
+       (h' = 0) or 3 (h' = 1)
+
+Here m is the mover number and amplitudes are in sensor LSB. A magnet period
+of 4 pitches gives f = 2^16 / 4 = 16384.
+
+Window gatherer
 ---------------
 
-The fit engine is a pipeline of four units with fixed latencies. The
-boundaries below are shared by the RTL and the reference model.
+For a slot with predicted position (x, y) the window is the 6 x 6 sensor
+positions from column floor(x) - 2 and row floor(y) - 2 onwards. Every window
+sensor then lies within 3 pitches of the mover along each axis, and at most
+3 x sqrt(2) = 4.24 pitches away at a corner. Positions off the tile stay in
+the pass as zero sensors, so a pass always has 36 sensors. For example, a
+mover at x = 0.5 has columns -2 to 3 in its window. Columns -2 and -1 give
+zero rows and the slot's clipped status bit is set, while columns 4 and 5,
+which lie under the next mover, are never used.
 
-1. The window gatherer emits one sensor every ``3 * ceil(27/MAC_COLUMNS)``
-   core cycles: the relative position (dx, dy) of the sensor from the mover,
-   in tile axes, Q4.12; the corrected measurement (three components); a zero
-   flag for a clipped position; and, when another mover is in reach, that
-   mover's relative position and number.
-2. The field model evaluator emits three Jacobian rows per sensor (x, y and z
-   axis), each six entries J[0..5] for x, y, z, yaw, roll, pitch and the
-   residual r. A clipped sensor gives three zero rows.
-3. The MAC array has ``MAC_COLUMNS`` columns. Product k of a row is
-   J[i] * J[j] for k < 21, in the order (0,0) (0,1) ... (0,5) (1,1) ... (5,5),
-   and J[k-21] * r for k = 21 to 26. Column c takes product ``t * MAC_COLUMNS + c``
-   in cycle t of the row. The 27 accumulators are 40 bits wide.
-4. The solver takes the 27 accumulators, the damping and the threshold, and
-   returns the update of the six pose components in pose units and a
-   singular flag.
+The gatherer walks the window row by row, one sensor every
+``3 * ceil(27/MAC_COLUMNS)`` cycles (15 at six columns). It reads the frame
+word, offset, gain and trim of a sensor in the same cycle and corrects the
+three samples one after the other::
+
+    corrected = sat16(((raw - offset) * gain) >> 14)
+
+For example, raw = 1000, offset = 41 and gain = 16100 give
+(959 x 16100) >> 14 = 942. The sensor's position in Q4.12 is
+``column * 4096 + trim_dx`` (and likewise for y), and its position relative to
+the mover is ``dx = sat16(position_x - (x >> 4))``. Q4.12 spans 8 pitches
+each way, which holds the window's 3 pitches and every separation that can be
+within reach.
+
+Other movers in reach
+~~~~~~~~~~~~~~~~~~~~~
+
+For every sensor the gatherer also measures its distance to each other active
+slot's predicted position. Each separation is clamped to 16 bits of magnitude
+and squared, and a slot is in reach when dx^2 + dy^2 < r^2, with r the reach
+radius (``FIT_REACH``). The field model then subtracts the field of the
+nearest slot in reach.
+
+The reach radius must be at most half the minimum mover spacing s. If two
+other movers were both within r of one sensor, they would be less than
+2 r <= s apart, which the spacing forbids. So with a legal mover table at most
+one other mover is ever in reach. We take s = 6 pitches, the width of a
+window, so that neighbouring windows can touch but a mover's centre never lies
+inside another mover's window. The reach radius is then at most 3 pitches,
+which is the reset value of ``FIT_REACH`` (0x3000).
+
+If the host's table breaks the spacing, a sensor can be in reach of two other
+movers. The nearer one is subtracted, the lower slot wins a tie, and the
+primary slot's spacing status bit is set (with the tie bit on an exact tie).
+For example, take slot 0 at (3, 5), slot 1 at (7, 5), which are only
+4 pitches apart, and slot 2 at (5, 7). Sensor (row 5, column 5) lies in slot
+2's window and, with zero trims, 2 pitches from both other slots. Slot 0's field is
+subtracted, and slot 2 gets the spacing and tie bits.
+
+Field model
+-----------
+
+Magnet model
+~~~~~~~~~~~~
+
+The model describes a mover as an unbounded two-dimensional magnet array with
+a fundamental and a third spatial harmonic. For a sensor at relative position
+(dx, dy) we first turn into the mover frame with the full yaw and take the
+tilts to first order::
+
+    u = c dx + s dy          c = cos(yaw), s = sin(yaw)
+    v = -s dx + c dy
+    w = z - roll v + pitch u
+
+The phases along the two magnet axes are
+``theta_u = 2 pi (f u + p_u) / 2^16`` and
+``theta_v = 2 pi (f v + p_v) / 2^16``, and the field in the mover frame is::
+
+    B'x = sum over h of  A_hx d_h(w) sin(h theta_u) cos(h theta_v)
+    B'y = sum over h of  A_hy d_h(w) cos(h theta_u) sin(h theta_v)
+    B'z = sum over h of  A_hz d_h(w) cos(h theta_u) cos(h theta_v)
+
+with h = 1 and 3, amplitudes A from the coefficient words and the height decay
+d_h(w) from the decay table. The field in tile axes turns back with the yaw
+(Bx = c B'x - s B'y, By = s B'x + c B'y, Bz = B'z). The tilts only change the
+height, so the field vector itself is not tilted.
+
+Each product of a sine and a cosine is formed from the sum and the difference
+of the two phases, for example
+``sin(a) cos(b) = (sin(a + b) + sin(a - b)) / 2``. Per harmonic and mover this
+takes four sine evaluations (sine and cosine of the sum and of the
+difference) instead of eight multiplies. The third harmonic's phases are three
+times the first harmonic's, taken modulo one turn.
+
+Jacobian
+~~~~~~~~
+
+The six partial derivatives of each field component follow from two blocks.
+The slope block G is the 3 x 2 derivative of the tile-frame field with respect
+to the sensor position in tile axes, and the height column W is the
+derivative with respect to w, turned into tile axes::
+
+    dB'/du = k dB'/dtheta_u,  dB'/dv = k dB'/dtheta_v,  k = 2 pi f / 2^16 rad per pitch
+    dB'/dw = sum over h of  A_h d'_h(w) (same sine products)
+    G = R(yaw) [ dB'/d(u,v) + dB'/dw (pitch, -roll) ] R(yaw)^T
+    W = R(yaw) dB'/dw
+
+The derivative of a harmonic's phase carries a factor h, so the third
+harmonic's slope terms are weighted by 3. With these the six columns are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Derivative of (Bx, By, Bz)
+   * - x
+     - -G[:, x]
+   * - y
+     - -G[:, y]
+   * - z
+     - W
+   * - yaw
+     - dy G[:, x] - dx G[:, y] + (-By, Bx, 0)
+   * - roll
+     - -v W
+   * - pitch
+     - u W
+
+The yaw column has two parts. The sensor moves through the field as the mover
+turns, which gives the slope terms, and the field vector turns with the
+mover, which gives (-By, Bx, 0).
+
+The residual of each axis is the measurement less the modelled field of the
+primary mover and, when one is in reach, of the other mover at its own pose.
+Only the field of the other mover is evaluated, not its derivatives, since its
+pose is held fixed in this pass.
+
+Fixed-point datapath
+~~~~~~~~~~~~~~~~~~~~
+
+Per pass the evaluator reads the primary mover's coefficients and takes the
+sine and cosine of every slot's yaw (ten sines). The yaw phase is the 24-bit
+yaw rounded to 16 bits, ``((yaw + 128) >> 8) mod 2^16``. Per sensor it then
+runs 120 multiplies and 16 sines, those of the other mover included. Every
+multiply is ``sat(a * b >> shift)`` at one of the widths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 10 26
+
+   * - Step
+     - Products
+     - Shift
+     - Result
+   * - mover frame
+     - c, s (Q1.14) times dx, dy (Q4.12)
+     - 13
+     - u, v in Q5.13, 18 bits
+   * - height and phase
+     - roll, pitch (Q.16, 16 bits) times v, u, and f times u, v
+     - 11
+     - w = 4 z - roll v + pitch u in Q.18 pitch, phases 2^18 a turn,
+       24 bits
+   * - sines
+     - sum and difference phases, rounded to 16 bits
+     -
+     - Q1.14, products such as sin a cos b in Q1.15, 17 bits
+   * - amplitude
+     - A times the decay value (Q.15) and times 8 slope
+     - 12
+     - A d in LSB x 8 and A d' in LSB per pitch, 20 bits
+   * - field terms
+     - amplitudes times sine products
+     - 15
+     - B' in LSB x 8, phase slopes in LSB x 8 per rad, 20 bits
+   * - slope scale, rotation
+     - k (Q.11 rad per pitch) times phase slopes, and c, s times B' and dB'/dw
+     - 14
+     - slopes in LSB per pitch, B in LSB x 8, 20 bits
+   * - tilt
+     - pitch, roll (Q.13) times dB'/dw, and u, v times W
+     - 13
+     - tilted slopes, roll and pitch columns, 20 bits
+   * - slope block
+     - c, s times slopes, twice
+     - 14
+     - G in LSB per pitch, 20 bits
+   * - yaw
+     - dx, dy (Q.12) times G
+     - 12
+     - yaw column in LSB per rad, 20 bits
+
+The slope scale is ``k = (f * 25736 + 2^16) >> 17``, where 25736 is
+2 pi x 2^12. For f = 16384 this gives 3217, which is pi/2 in Q.11. Every
+Jacobian entry is the 20-bit column value shifted right by 4 and saturated to
+16 bits, which gives sensor LSB per 1/16 of the pose unit. The residual drops
+the field's three extra fraction bits with rounding::
+
+    r = sat16(meas - ((B_primary + B_other + 4) >> 3))
+
+As an example, take yaw = 0.30 rad (yaw word 801053). The yaw phase is 3129,
+whose sine and cosine come out as 4842 and 15652 (0.2955 and 0.9553). A
+sensor at dx = 1.25, dy = -0.5 pitch then lies at u = 8571 and v = -6939 in
+Q.13, that is 1.04626 and -0.84705 pitch against 1.04641 and -0.84707 in
+floating point.
+
+A Jacobian entry is quantized to 16 LSB per pitch or rad. This only slows the
+convergence a little, because the residual, not the Jacobian, sets the point
+that the iterations converge to.
+
+Sine interpolation
+~~~~~~~~~~~~~~~~~~
+
+Sines follow "High-Performance Coherent Digital Sweep Oscillator Using
+Piecewise Parabolic Interpolation" (Samarah and Loffeld), sections III to V.
+The wave is folded onto one quadrant, the quadrant is cut into 16 sections,
+and each section holds the three coefficients of a parabola in the fraction.
+A 16-bit phase splits into the quadrant (bits 15:14), the section (13:10) and
+the fraction f (9:0). Odd quadrants mirror the offset to 2^14 - offset, and
+their offset 0 gives exactly +-1.0 (16384). Quadrants 2 and 3 negate the
+result. The magnitude is evaluated in Horner form at 18 fraction bits::
+
+    sin = (c0 + (((c1 + ((c2 * f) >> 10)) * f) >> 10)) >> 4
+
+c0 has 20 bits, c1 17 bits and c2 12 bits, and c0 carries the half LSB that
+rounds the final shift. Unlike the paper, we fit each section's parabola by
+least squares over its 1024 fractions and then trim c0 by up to 16 for the
+smallest worst error. The 16 coefficient sets (784 bits) sit in logic, as a
+case table in ``olv_sine_table`` that ``model/gen_sine_table.py`` generates.
+``olv_sincos`` takes one phase per cycle and gives the result five cycles
+after its input register.
+
+``python3 -m model.gen_sine_table``, which rewrites the table and then checks
+all 65,536 phases, reports a worst error of 0.630 LSB of Q1.14 (at phase
+36854). A model call comparing every phase with the correctly rounded sine
+finds 2,144 phases one LSB away and none further.
+
+Decay interpolation
+~~~~~~~~~~~~~~~~~~~
+
+The decay table has 128 entries per harmonic at steps of 1/64 pitch. Entry e
+holds the value d_h(e/64) in Q.15 and the slope, which is the value of entry
+e + 1 less that of entry e. The default contents, from
+``model/gen_decay_table.py``, are ``d_h(w) = exp(-2 pi h sqrt(2) w / 4)`` for
+a 4-pitch magnet period, limited to 32767. The height w (Q.18) gives the
+entry from bits 18:12 and a 6-bit fraction from bits 11:6::
+
+    d = value + ((slope * fraction) >> 6)
+
+A negative height uses entry 0 with fraction 0, and a height of 2 pitches or
+more uses entry 127 with fraction 63. The table slope also gives the height
+derivative. A slope of one LSB per entry is 64 / 2^15 per pitch, so
+``(A * 8 * slope) >> 12`` is A d' in sensor LSB per pitch.
+
+Compared with the exponential at every third step of 2^-18 pitch up to
+2 pitches (a short call of the model's interpolation), the value is at most
+21 LSB of Q.15 off for the fundamental and 91 LSB for the third harmonic, both
+near w = 0.01 pitch. On heights that are whole multiples of 1/4096 pitch the
+errors are 4.6 and 42 LSB, so most of the error comes from cutting w to
+1/4096 pitch rather than from the linear interpolation. Between 0.4 and
+0.6 pitch the errors are at most 9.0 LSB (0.08% of the value) and 6.6 LSB. On
+a fundamental amplitude of 6,500 LSB that is 1.8 sensor LSB of field, the
+same as a height error of less than 1/4096 pitch.
+
+MAC array
+---------
+
+Product k of a row is J[i] * J[j] for k < 21, in the order (0,0) (0,1) ...
+(0,5) (1,1) ... (5,5), and J[k-21] * r for k = 21 to 26. With C =
+``MAC_COLUMNS``, column c takes product ``t * C + c`` in cycle t of the row,
+so a row takes ceil(27/C) cycles. Each column adds into a ring of its own
+accumulators, which turns by one place per product.
+
+A 16 x 16 product is at most 2^30 in magnitude, and 108 rows sum to less than
+2^37, so the 40-bit accumulators never overflow. The accumulators are final
+``ceil(27/C) + 3`` cycles after the last row and are read out one per cycle
+through a registered port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - Row cycles
+     - Sensor period
+     - MAC cycles per pass
+   * - 5
+     - 6
+     - 18
+     - 648
+   * - 6
+     - 5
+     - 15
+     - 540
+   * - 7, 8
+     - 4
+     - 12
+     - 432
+   * - 9
+     - 3
+     - 9
+     - 324
+
+Seven and eight columns give the same schedule, so eight is never worth its
+area.
+
+Solver
+------
+
+A pass gives the normal matrix A (A_ij = sum of J_i J_j) and the gradient g
+(g_i = sum of J_i r) over its 108 rows. The solver solves the damped normal
+equations ``(A + lambda I) delta = g`` and the sequencer adds delta to the
+slot's pose.
+
+Scaling
+~~~~~~~
+
+The solver first moves the matrix into a fixed range. The block exponent e is
+the position of the leading one of all non-negative diagonal terms taken
+together, at least 7. Every raw word is scaled by 2^(29 - e), so the largest
+diagonal term lands in [2^29, 2^30). The off-diagonal terms are bounded by the
+diagonal, and a gradient term that grows beyond 40 bits saturates. For
+example, a largest diagonal term of 3.0e9 has e = 31 and is stored as
+3.0e9 / 4 = 7.5e8.
+
+Damping and singularity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``FIT_DAMPING`` is added to every diagonal term as ``FIT_DAMPING * 2^8`` in
+scaled units, which is ``FIT_DAMPING * 2^(e - 21)`` in raw units. The reset
+value 0x100 therefore adds 2^16, between 2^-14 and 2^-13 of the largest
+diagonal term. It keeps a window that sees some pose components only weakly
+(a mover at a corner, for example) from producing huge updates.
+
+A pivot at or below ``FIT_THRESHOLD * 2^8`` makes the solve singular. The
+update of that pass is then zero, the pose stays, and the slot's singular
+status bit is set for the frame. Note that every pivot of A + lambda I is at
+least lambda in exact arithmetic, because A is positive semidefinite. With
+the reset values (damping 0x100 above threshold 0x10) only rounding can trip
+the rule, so it matters when the host sets the damping at or below the
+threshold.
+
+Factorization
+~~~~~~~~~~~~~
+
+The solver factors ``A + lambda I = L D L^T`` column by column and carries the
+forward substitution along. For column j it forms, from one word and a few
+products each::
+
+    D_j  = A_jj + lambda - sum over k < j of U_jk L_jk
+    U_ij = A_ij - sum over k < j of U_jk L_ik        (i > j)
+    y_j  = g_j - sum over k < j of y_k L_jk
+    L_ij = U_ij / D_j,  z_j = y_j / D_j
+
+and then substitutes back, ``x_i = z_i - sum over k > i of L_ki x_k``. The
+words are 40 bits, product terms saturate at 42 bits and the sum at 46 bits
+before it is stored. L is Q.16 in 24 bits.
+
+The one reciprocal unit normalizes D_j to a 23-bit mantissa m in
+[2^22, 2^23) with D_j = m x 2^e', and divides ``q = floor((2^45 - 1) / m)``
+two bits per cycle. Then ``L_ij = (U_ij q) >> (29 + e')`` is Q.16 and
+``z_j = (y_j q) >> (25 + e')`` is Q.20. The solution x comes out in Q.20 of
+1/16 of the pose unit, and the update is
+``delta = sat24((x * S) >> 24)``, with S = 2^16 for x, y, z, roll and pitch
+and S = round(2^24 / 2 pi) = 2670177 for yaw, which gives delta in pose LSB.
+
+The one multiplier forms a 40 x 24 product in two cycles, on two 20 x 13
+arrays that take the factor's low and high 12 bits in turn. A solve issues
+124 products: 77 for the column sums, 21 for the scaling by 1/D, 20 for the
+back substitution and 6 for the conversion to pose units. These take 248
+cycles, and the waits for the six reciprocals and for results that the next
+sum reads fill the rest. ``SOLVE_CYCLES`` is 340 from start to done, the same
+for every input, which the solver testbench checks on every case.
+
+Pose update
+~~~~~~~~~~~
+
+x, y, z, roll and pitch add delta with saturation at 24 bits, and yaw wraps.
+The updated pose is the next pass's linearization point and, after the third
+iteration, the slot's pose record and the next frame's prediction.
 
 Fit schedule
 ------------
 
-A pass is one slot's window (36 sensors, 108 rows) through the MAC array. At
-C = ``MAC_COLUMNS`` a pass takes 108 x ceil(27/C) cycles plus a fixed fill and
-drain, and the accumulators take 27 cycles to hand off to the solver. The
-solver has one fixed latency. Three rules keep every iteration on the previous
+A pass is one slot's window through the gatherer, the field model and the MAC
+array. Its last row leaves the field model
+``PASS_SETUP + 35 * P + FM_LATENCY + 2 * R`` cycles after the pass starts,
+where R = ceil(27/C) and P = 3 R is the sensor period. ``PASS_SETUP`` (17) is
+the gatherer's lead from the pass start to its first sensor, and
+``FM_LATENCY`` is the field model's latency from a sensor to its first row.
+At six columns this is 17 + 525 + 125 + 10 = 677 cycles.
+
+The accumulators are final ``R + 3`` cycles after the last row. The hand-off
+then reads the 27 accumulators into the solver in 28 cycles, and the solve
+takes ``SOLVE_CYCLES``. Three rules keep every iteration on the previous
 solve's pose:
 
 * A solve's update is held in the solver and committed at the next pass
@@ -96,6 +569,692 @@ solve's pose:
 * A slot's next pass starts only after its own update is committed.
 * A hand-off waits until the solver is free.
 
-Active slots are served in slot order, three iterations each, interleaved
-round robin. The schedule therefore depends only on the set of active slots and
-on C, and the reference model reproduces it cycle for cycle.
+The next pass's MAC clear comes ``PASS_SETUP + FM_LATENCY - 1`` cycles after
+its start (141 at six columns), which is later than the hand-off's last read
+(R + 3 + 27 = 35 cycles after the previous pass's last row). So a pass may
+start right after the previous pass's last row, before its hand-off, as long
+as the solver is free to take that hand-off in time. With four slots the solve
+of one slot (376 cycles with the hand-off at six columns) hides behind the
+next slot's pass at every column count. Passes then follow each other at the pass
+length plus one cycle, the cycle in which the held update is committed.
+
+With fewer slots a slot's next pass has to wait for its own solve. With one
+slot every iteration takes the pass, hand-off and solve in sequence, 1,054
+cycles at six columns.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The latency target is 9,800 core cycles from a frame's last sample at the west
+pads to its last pose word at the east pads, with no SPI memory access in
+progress. The table gives the worst case, four active slots, at six columns
+and at the limits of five and nine. Every row except the first comes from the
+model's ``schedule`` and ``latency_table`` functions (``python3 -m
+model.engine`` prints the totals less the receiver row).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step (four slots)
+     - C = 5
+     - C = 6
+     - C = 9
+   * - Receiver, last sample to frame start (testbench)
+     - 12
+     - 12
+     - 12
+   * - Frame start to the first pass
+     - 1
+     - 1
+     - 1
+   * - Eleven passes, L + 10 (L + 1)
+     - 8,700
+     - 7,468
+     - 4,685
+   * - Last pass to its last row, L - 1
+     - 789
+     - 677
+     - 424
+   * - Accumulators final, R + 3
+     - 9
+     - 8
+     - 6
+   * - Hand-off, 27 reads
+     - 28
+     - 28
+     - 28
+   * - Last solve
+     - 340
+     - 340
+     - 340
+   * - Last record and end record, 24 bytes at 4 cycles, worst pose clock
+       phase
+     - 98
+     - 98
+     - 98
+   * - Total
+     - 9,977
+     - 8,632
+     - 5,594
+   * - Margin against 9,800
+     - -177
+     - 1,168
+     - 4,206
+
+The field model latency used here is 130, 125 and 86 cycles at 5, 6 and 9
+columns, which gives pass lengths L of 790, 678 and 425 cycles. The receiver
+row is the difference between the top-level testbench, which measures 8,630 to
+8,633 cycles at six columns depending on the sensor clock's phase, and the
+model's 8,620.
+
+Every cycle of ``PASS_SETUP`` or ``FM_LATENCY`` counts twelve times, once per
+pass, while the solve counts once. Five columns therefore miss the target by
+177 cycles, and they would need a field model latency of 115 cycles or less.
+At six columns the margin is 12%.
+
+One frame arrives every 14,000 core cycles (``FRAME_PERIOD`` = 5000 sensor
+clocks of 20 ns). Its reception takes 144 x 12 = 1,728 sensor clocks, about
+4,840 core cycles, and goes into the idle buffer while the previous frame is
+still being fitted. At six columns the fit engine is idle from the cycle after
+it has queued the end record, 8,547 cycles after the swap, so about 5,450
+cycles of every frame are left for SPI memory accesses. The workload run of the testbench measures
+one end record every 13,999 cycles.
+
+Fit accuracy
+------------
+
+The reference model (``model/reference.py``) builds synthetic frames from
+known poses with the floating-point field and fits them with the bit-exact
+engine. The calibration tables are random within realistic ranges, the
+predictions are off by (0.08, -0.06, 0.03) pitch and (0.02, 0.004, -0.004)
+rad, and the settings are the reset values at six columns. The table gives
+the worst error over the movers of each case, in pitch for x, y and z and in
+rad for the angles, from ``python3 -m model.reference``. The noise is Gaussian
+per sample, in sensor LSB rms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Noise
+     - x
+     - y
+     - z
+     - yaw
+     - roll
+     - pitch
+     - Status
+   * - centre
+     - 0
+     - 0.00004
+     - 0.00009
+     - 0.00011
+     - 0.00002
+     - 0.00002
+     - 0.00003
+     - 0
+   * - centre
+     - 4
+     - 0.00018
+     - 0.00053
+     - 0.00015
+     - 0.00003
+     - 0.00001
+     - 0.00006
+     - 0
+   * - edge
+     - 0
+     - 0.00012
+     - 0.00018
+     - 0.00006
+     - 0.00000
+     - 0.00005
+     - 0.00001
+     - clipped
+   * - edge
+     - 4
+     - 0.00070
+     - 0.00048
+     - 0.00029
+     - 0.00010
+     - 0.00020
+     - 0.00004
+     - clipped
+   * - corner
+     - 0
+     - 0.00008
+     - 0.00019
+     - 0.00022
+     - 0.00000
+     - 0.00001
+     - 0.00006
+     - clipped
+   * - corner
+     - 4
+     - 0.00057
+     - 0.00075
+     - 0.00054
+     - 0.00038
+     - 0.00044
+     - 0.00005
+     - clipped
+   * - two movers
+     - 0
+     - 0.01234
+     - 0.00919
+     - 0.11505
+     - 0.01767
+     - 0.00404
+     - 0.02843
+     - second clipped
+   * - two movers
+     - 4
+     - 0.01205
+     - 0.00908
+     - 0.11517
+     - 0.01762
+     - 0.00404
+     - 0.02844
+     - second clipped
+   * - four movers
+     - 0
+     - 0.00903
+     - 0.00492
+     - 0.09912
+     - 0.02213
+     - 0.01385
+     - 0.03655
+     - 0
+   * - four movers
+     - 4
+     - 0.00917
+     - 0.00513
+     - 0.09918
+     - 0.02212
+     - 0.01399
+     - 0.03651
+     - 0
+
+A single mover is fitted to within 0.0008 pitch and 0.0005 rad with noise,
+at the centre, at an edge and in a corner. With two or four movers the z error
+grows to about 0.1 pitch, and it is the same with and without noise, so it is
+a bias. The synthetic frames cut each mover's field at 3 pitches from its
+centre whenever more than one mover is present, while the field model
+describes an unbounded array, and a window reaches 4.24 pitches at its
+corners. The fit explains the missing field at the outer sensors by lifting
+the mover.
+
+``python3 -m model.reference --spacing`` fits two movers side by side at
+several spacings, without noise and at the default reach of 3 pitches. Their
+fields end either at 3 pitches, as above, or at 4 pitches, one pitch beyond
+the reach radius.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spacing
+     - Field ends at
+     - x
+     - y
+     - z
+     - yaw
+     - roll
+     - pitch
+   * - 5
+     - 3
+     - 0.00977
+     - 0.01326
+     - 0.11005
+     - 0.01142
+     - 0.01894
+     - 0.04169
+   * - 6
+     - 3
+     - 0.01234
+     - 0.00919
+     - 0.11505
+     - 0.01767
+     - 0.00404
+     - 0.02843
+   * - 7
+     - 3
+     - 0.00379
+     - 0.00919
+     - 0.11505
+     - 0.00991
+     - 0.00122
+     - 0.02843
+   * - 8
+     - 3
+     - 0.00379
+     - 0.00919
+     - 0.11505
+     - 0.01340
+     - 0.00190
+     - 0.02843
+   * - 5
+     - 4
+     - 0.02899
+     - 0.02837
+     - 0.01088
+     - 0.00686
+     - 0.02718
+     - 0.00401
+   * - 6
+     - 4
+     - 0.02515
+     - 0.04517
+     - 0.03531
+     - 0.02859
+     - 0.01406
+     - 0.03891
+   * - 7
+     - 4
+     - 0.00006
+     - 0.00010
+     - 0.00013
+     - 0.00008
+     - 0.00001
+     - 0.00006
+   * - 8
+     - 4
+     - 0.00006
+     - 0.00009
+     - 0.00017
+     - 0.00003
+     - 0.00001
+     - 0.00006
+
+With fields ending at 3 pitches the z bias of about 0.11 pitch stays the same
+from 6 to 8 pitches, so it comes from the mover's own field edge and not from
+its neighbour. With fields ending at 4 pitches no window sees its own mover's
+field edge, and at 7 and 8 pitches the fit is back at the single-mover level.
+At 5 and 6 pitches the neighbour's field between 3 and 4 pitches from it is
+in reach of no slot and stays in the residuals. This biases both poses by up
+to 0.045 pitch and 0.029 rad, which is the open case C1 of "Olivinex-PE
+design review". In short, the arithmetic supports about 10^-4 pitch, and the
+accuracy with several movers is set by how far the real field departs from
+the unbounded model at a mover's edge.
+
+Memories
+--------
+
+All seven memories are IHP ``RM_IHPSG13_1P_*_c2_bm_bist`` macros behind one
+wrapper per size, with ``A_DLY`` tied high and all bit masks set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 36 16 18
+
+   * - Instance
+     - Macro
+     - Contents
+     - Read by
+     - Written by
+   * - ``u_fb0``, ``u_fb1``
+     - 256x48
+     - frame buffers, words 0 to 143
+     - gatherer
+     - receiver
+   * - ``u_offset``
+     - 256x48
+     - offsets, words 0 to 143
+     - gatherer
+     - SPI
+   * - ``u_gain``
+     - 256x48
+     - gains, words 0 to 143
+     - gatherer
+     - SPI
+   * - ``u_trim``
+     - 256x32
+     - placement trims, words 0 to 143
+     - gatherer
+     - SPI
+   * - ``u_coef``
+     - 256x64
+     - coefficients, four words for each of 64 movers
+     - field model
+     - SPI
+   * - ``u_decay``
+     - 256x32
+     - decay table, 128 entries for each harmonic
+     - field model
+     - SPI
+
+The slow-corner read takes 5.26 to 5.55 ns from ``A_CLK`` to ``A_DOUT``
+according to the macros' Liberty, depending on the clock slew and the load.
+With 0.2 ns of uncertainty and about 0.3 ns of register setup this leaves
+1.1 to 1.4 ns of the 7.14 ns cycle, before clock skew. So read data goes
+straight into a register with no logic in between, and the clock tree must
+not deliver a macro's clock later than its read registers' clock. The
+gatherer reads four macros in the same cycle, and the field model reads the
+coefficient and decay tables in its own cycles. An SPI access runs only while
+the fit engine is idle, and the BIST controller takes the macros over through
+their BIST ports.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - SDC clock
+     - Source
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - ``clk_i``
+     - 7.142857 ns
+     - datapath, memories, registers, pose port
+   * - ``sensor_clk``
+     - ``sensor_clk_i``
+     - 20 ns
+     - receiver front end, frame timer, conversion start
+   * - ``spi_clk``
+     - ``spi_sck_i``
+     - 100 ns or more
+     - SPI shift register
+   * - ``pose_clk``
+     - ``pose_clk_o``
+     - 28.571428 ns
+     - forwarded ``core_clk`` / 4, declared on the output port
+   * - ``scan_clk``
+     - ``clk_i``
+     - 40 ns
+     - every flop, in ``shift`` only
+
+The core clock enters at ``u_pad_n_clk``, eighth of the sixteen pads on the
+north side, so its tree starts near the middle of the die's top edge. It must
+reach every sink within 3.5 ns of the pad with a skew within 0.6 ns. The
+sensor clock enters at ``u_pad_w_sensor_clk`` in the middle of the sensor
+pads and passes a test clock mux (``olv_clock_mux``, one ``sg13g2_mux2_2``)
+before a short tree to the capture flops, which sit by the west pads. We plan
+about 1.5 ns from the mux to those flops at the slow corner, since the board
+holds the data only 2 ns after the clock edge. The SPI clock takes the same
+kind of mux and a short tree, because MISO leaves on the falling edge and has
+only half a period. The pad and register budgets of every port are derived
+in "I/O budget". Register banks with a load enable are clocked through
+``olv_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is ``scan_en_i``.
+The tree figures are plan figures until the clock tree is built.
+
+The pose clock is bit 1 of a two-bit counter in the core domain, driven out
+through ``u_pad_e_pose_clk`` between the pose data pads. The pose data, valid
+and interrupt registers load only in the core cycle after the pose clock
+rises, so a byte launched there has three core cycles to the next pose edge.
+The constraints state this as a setup multicycle of 3 from ``core_clk`` to
+``pose_clk`` with its matching hold multicycle of 3. An assertion in
+``olv_pose_tx``, active in every testbench run, checks that the registers
+change in no other cycle.
+
+The sensor and SPI domains cross to the core through two-flop synchronizers
+(``olv_sync``), a Gray-pointer FIFO for the sensor words, and held data with
+toggle requests for SPI transfers. These crossings are bounded by one core
+period and their hold checks are cut, with the reasons given in the
+constraints.
+
+Resets
+~~~~~~
+
+``rst_n_i`` asserts asynchronously and is released through a two-flop
+synchronizer in each of the core and sensor domains. The SPI logic is reset
+while ``rst_n_i`` is low or ``spi_cs_n_i`` is high and leaves reset directly
+at the falling chip select, since SCK runs only during a transfer. The
+receiver and the fit engine also have soft resets from ``CTRL``, and a BIST
+run holds both. Reset lengths and their effects are given in "Olivinex-PE
+interface", section "Resets". In test mode the synchronizer flops are held out
+of reset and every domain reset is forced inactive, so that scan shift cannot
+reset the logic that it loads.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Mode
+     - ``test_mode_i``
+     - ``scan_en_i``
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - all functional clocks, every port budget
+   * - ``shift``
+     - 1
+     - free
+     - ``scan_clk`` on every flop, shift and capture paths, scan pins
+   * - ``mbist``
+     - 0
+     - 0
+     - functional clocks with the BIST enable register held at 1, so the
+       controller and the macros' BIST pins are timed
+
+In ``shift`` the test muxes put the sensor and SPI domains on ``clk_i``, each
+on its own tree. The scan enable has no case value there, so the functional
+paths between the trees are timed in capture as well.
+
+Scan
+~~~~
+
+The floorplan stage swaps every flop for its scan twin before the outline is
+sized (17,993 ``sg13g2_sdfrbpq_1`` in the current netlist). The flops go into
+four chains, balanced within 10%, which is about 4,500 flops each. The chains
+are stitched after placement, in placement order, with their heads at the ``scan_in_i`` pads and their
+tails at the ``scan_out_o`` pads on the south side. At 25 MHz one load takes
+about 4,500 x 40 ns = 180 us. A lockup latch is placed wherever a chain
+passes between the core tree and the sensor or SPI tree, since those trees
+hang off the test muxes with a different insertion delay. Chain stitching is
+not yet in the flow, so the chain lengths are plan figures.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is square, with a seal ring, and its core is sized from the
+synthesized area at 53% utilization, not counting the keep-out::
+
+    core side = sqrt((cells + macros) / 0.53 + 350^2)
+
+rounded up to a multiple of 30.24 um, which is a whole number of sites
+(0.48 um) and of rows (3.78 um). The core starts 362.88 um from the die edge,
+the multiple of 30.24 um nearest to the 375 um of the pad ring (70 um bond
+pads, 70 um to the seal ring, 180 um pads and room for the core rings). The
+current netlist has 2,031,012 um^2 of cells and 475,557 um^2 of macros, so::
+
+    sqrt(2,506,569 / 0.53 + 122,500) = 2,202.7 um  ->  2,207.52 um core
+    die = 2 x 362.88 + 2,207.52 = 2,933.28 um
+
+These figures move with synthesis until RTL freeze, when the 53% fixes the
+outline.
+
+Pad ring
+~~~~~~~~
+
+Each side has sixteen pads, and every group faces its partner on the board:
+the sensor port west, the pose port east, the host north and test south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Side
+     - Order
+     - Pads
+   * - west
+     - south to north
+     - reserved 0 to 3, VSS, VDD, sensor_data_0, sensor_data_1,
+       sensor_strobe, sensor_clk, sensor_data_2, sensor_data_3, IOVSS, IOVDD,
+       sensor_conv, VSS
+   * - north
+     - west to east
+     - VDD, VSS, spi_miso, spi_mosi, spi_cs_n, spi_sck, VDD, clk, VSS,
+       rst_n, IOVDD, IOVSS, VDD, VSS, VDD, VSS
+   * - east
+     - south to north
+     - VDD, IOVSS, IOVDD, pose_data_0 to pose_data_3, pose_clk, pose_valid,
+       pose_data_4 to pose_data_7, IOVDD, IOVSS, pose_irq
+   * - south
+     - west to east
+     - test_mode, scan_en, scan_in_0, scan_in_1, VDD, VSS, scan_in_2,
+       scan_in_3, VDD, VSS, scan_out_0 to scan_out_3, VDD, VSS
+
+The instances are named ``u_pad_<side>_<name>`` in the RTL top, and
+``flow/pad_order.tcl`` holds the same order. The ring holds 9 VDD and 9 VSS
+pads for the core and 4 IOVDD and 4 IOVSS pads for the pad ring, and with the
+34 signal pads and the 4 reserved pads that makes 64. The clock pad sits between
+a VDD and a VSS pad. The pose clock sits in the middle of the pose data so
+that data and clock see the same pad and wire. The four reserved analog pads
+are the first four of the west side from the south-west corner, for the
+process monitor that is placed in the keep-out at tape-out. I/O filler closes
+every gap in the ring.
+
+The supply counts are plan figures until the static IR drop and the current
+limits of pads and rings are checked against the technology LEF. The limit is
+2.5% per rail.
+
+Macros
+~~~~~~
+
+The macros are horizontal strips 118.78 um high with their pins on one long
+edge (596.48 um wide for 256x48, 416.64 um for 256x32 and 784.48 um for
+256x64). They are placed in pairs that face each other across an 80 um
+channel, so that one channel holds the read registers of both macros. Macros
+keep 20 um from each other back to back and from the core edge. The west
+column stands on the keep-out and the table pair lies along the south edge
+east of it. Coordinates are from the core's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Pins
+     - x (um)
+     - y (um)
+   * - ``u_fb0``
+     - MX
+     - up
+     - 20
+     - 370.00
+   * - ``u_fb1``
+     - R0
+     - down
+     - 20
+     - 568.78
+   * - ``u_offset``
+     - MX
+     - up
+     - 20
+     - 707.56
+   * - ``u_gain``
+     - R0
+     - down
+     - 20
+     - 906.34
+   * - ``u_trim``
+     - MX
+     - up
+     - 20
+     - 1045.12
+   * - ``u_coef``
+     - MX
+     - up
+     - 370
+     - 20.00
+   * - ``u_decay``
+     - R0
+     - down
+     - 370
+     - 218.78
+
+The west column ends 1,183.9 um above the core's south edge and leaves the
+rest of the west side to the SPI slave and the registers. The frame-buffer
+channel opens towards the sensor pads, so the receiver sits at its west end.
+The gatherer belongs east of the west column, the field model above the table
+pair, the MAC array in the centre with the solver east of it, and the pose
+transmitter at the east edge by its pads. ``flow/floorplan.tcl`` finds every
+macro by its instance name and stops if the column would not fit.
+
+South-west keep-out
+~~~~~~~~~~~~~~~~~~~
+
+The south-west 350 x 350 um of the core is kept free of every layer below
+TopMetal2: no cells or rows, and an obstruction on every routing, cut and
+front-end layer, fill included. Only TopMetal2 crosses it. The empty corner
+lowers the density in the south-west checking windows, so the fill around it
+is checked against the density rules at the first GDS.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - follow-pin rails on every row
+     - 0.44
+     - 3.78
+   * - Metal5
+     - straps over the macros, joining their Metal4 supply pins
+     - 2.0
+     - 12.0
+   * - TopMetal1
+     - vertical core straps, core ring
+     - 2.2, ring 10
+     - 75.6
+   * - TopMetal2
+     - horizontal core straps, core ring
+     - 2.2, ring 10
+     - 75.6
+
+The two rings run 4.5 um outside the core, 2 um apart, and take the supply
+pads' core-side pins. The rails join TopMetal1 through via stacks, and the
+macro straps join the macros' Metal4 pins and TopMetal1. Signals route on
+Metal2 to Metal5, with Metal1 left to cell pins and rails, which keeps within
+the specification's Metal1 to Metal5.
+
+Open items and weaknesses
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Neighbour's field beyond the reach radius
+     - Open (design review C1). With fields reaching 4 pitches and movers 5
+       or 6 pitches apart, both poses are biased by up to 0.045 pitch and
+       0.029 rad.
+   * - Mover field edge inside the window
+     - The unbounded magnet model biases z by about 0.11 pitch when the
+       real field ends 3 pitches from the centre.
+   * - Five MAC columns
+     - 9,977 cycles, 177 over the latency target with the present field
+       model.
+   * - Heights above 2 pitches
+     - The decay stops at entry 127, so a mover lifted beyond 2 pitches is
+       modelled as if it were at 2 pitches.
+   * - Cell count
+     - The current netlist has 111,673 standard cells after buffer removal
+       (2.03 mm^2), against the plan of about 32,000.
+   * - Singularity rule
+     - Cannot trip at the reset values of damping and threshold, except
+       through rounding.
+   * - Not yet measured
+     - clock insertion and skew, scan chains and lockup latches, static IR
+       drop, supply pad currents and the south-west fill density.
