@@ -588,9 +588,9 @@ Cycle budget
 The latency target is 9,800 core cycles from a frame's last sample at the west
 pads to its last pose word at the east pads, with no SPI memory access in
 progress. The table gives the worst case, four active slots, at six columns
-and at the limits of five and nine. Every row except the first comes from the
-model's ``schedule`` and ``latency_table`` functions (``python3 -m
-model.engine`` prints the totals less the receiver row).
+and at the limits of five and nine. Every row except the first is printed by
+``python3 -m model.reference --budget`` from the model's schedule, and
+``python3 -m model.engine`` prints the same totals less the receiver row.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 """Floating-point reference: synthetic frames from known poses, and the accuracy of the fixed-point fit.
 
-Run as ``python3 -m model.reference`` to print the accuracy table, and with ``--spacing`` to print the
-bias of two movers side by side.
+Run as ``python3 -m model.reference`` to print the accuracy table, with ``--spacing`` to print the
+bias of two movers side by side, and with ``--budget`` to print the cycle budget of four movers.
 """
 
 import argparse
@@ -186,10 +186,38 @@ def spacing_bias(spacing, footprint, seed=1):
     return worst, result["status"][:len(movers)]
 
 
+BUDGET_COLUMNS = (5, 6, 9)
+
+
+def budget(columns):
+    """Cycles of each step from frame start to the last pose byte on the pins, four slots, worst phase."""
+    passes = engine.schedule([True] * engine.SLOTS, columns)
+    first, last = passes[0], passes[-1]
+    total = {row["columns"]: row["last_byte"] for row in engine.latency_table((columns,))}[columns]
+    return [
+        ("frame start to the first pass", first["start"]),
+        ("first pass start to the last pass start", last["start"] - first["start"]),
+        ("last pass to its last row", last["last_row"] - last["start"]),
+        ("accumulators final", last["handoff"] - last["last_row"]),
+        ("hand-off", last["solve_start"] - last["handoff"]),
+        ("last solve", last["done"] - last["solve_start"]),
+        ("commit wait", last["commit"] - last["done"]),
+        ("last records on the pins", total - last["commit"]),
+        ("total", total),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Accuracy of the fixed-point fit on synthetic frames")
     parser.add_argument("--spacing", action="store_true", help="bias of two movers side by side")
+    parser.add_argument("--budget", action="store_true", help="cycle budget of four movers")
     arguments = parser.parse_args()
+    if arguments.budget:
+        tables = {columns: budget(columns) for columns in BUDGET_COLUMNS}
+        print("step" + " " * 37 + "".join(f"C = {columns:<5d}" for columns in BUDGET_COLUMNS))
+        for index, (name, _) in enumerate(tables[BUDGET_COLUMNS[0]]):
+            print(f"{name:41s}" + "".join(f"{tables[columns][index][1]:<9d}" for columns in BUDGET_COLUMNS))
+        return
     if arguments.spacing:
         print("spacing footprint  x        y        z        yaw      roll     pitch    status")
         for footprint in FOOTPRINTS:
