@@ -1046,8 +1046,8 @@ Scan
 The floorplan stage swaps every flop for its scan twin before the outline is
 sized (17,993 ``sg13g2_sdfrbpq_1`` in the current netlist). The flops go into
 four chains, balanced within 10%, which is about 4,500 flops each. The chains
-are stitched after placement, in placement order, with their heads at the ``scan_in_i`` pads and their
-tails at the ``scan_out_o`` pads on the south side. At 25 MHz one load takes
+are stitched after placement, with their heads at the ``scan_in_i`` pads and
+their tails at the ``scan_out_o`` pads on the south side. At 25 MHz one load takes
 about 4,500 x 40 ns = 180 us. A lockup latch is placed wherever a chain
 passes between the core tree and the sensor or SPI tree, since those trees
 hang off the test muxes with a different insertion delay. Chain stitching is
@@ -1188,8 +1188,8 @@ South-west keep-out
 ~~~~~~~~~~~~~~~~~~~
 
 The south-west 350 x 350 um of the core is kept free of every layer below
-TopMetal2: no cells or rows, and an obstruction on every routing, cut and
-front-end layer, fill included. Only TopMetal2 crosses it. The empty corner
+TopMetal2, fill included. It has no rows or cells, and an obstruction covers
+it on every routing, cut and front-end layer, so only TopMetal2 crosses it. The empty corner
 lowers the density in the south-west checking windows, so the fill around it
 is checked against the density rules at the first GDS.
 
