@@ -72,10 +72,11 @@ check-design: $(BUILD_DIR)/5_global_place.odb
 	done
 
 check-floorplan: $(BUILD_DIR)/5_global_place.odb
-	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan.py $(BUILD_DIR)/5_global_place.odb
+	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan.py $<
+	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan_faults.py $< $(BUILD_DIR)/floorplan_faults
 
 early: $(BUILD_DIR)/5_global_place.odb
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb -j $(NUM_CORES)
 
 clean:
 	rm -rf $(BUILD_DIR)

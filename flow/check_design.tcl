@@ -20,12 +20,22 @@ foreach clock [all_clocks] {
     }
   }
 }
+# Until the chains are stitched, each scan flop's SCD and SCE pins are open, so they
+# are counted apart rather than failed. Once connected, they are checked like any pin.
+set unstitched 0
 foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set items {}
   foreach item [lrange $problem 1 end] {
-    if {$item ni $forwarded} {
-      lappend items $item
+    if {$item in $forwarded} {
+      continue
     }
+    set pin [sta::find_pin $item]
+    if {$pin ne "NULL" && [get_property $pin lib_pin_name] in {SCD SCE}
+        && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr unstitched
+      continue
+    }
+    lappend items $item
   }
   if {[llength $items] > 0} {
     puts "check_setup ($mode): [lindex $problem 0]"
@@ -35,6 +45,8 @@ foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     incr failures
   }
 }
+
+puts "mode $mode: $unstitched open scan pins wait for the chains"
 
 # Supplies
 foreach net {VDD VSS} {

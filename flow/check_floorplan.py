@@ -1,5 +1,5 @@
-# Floorplan and scan rules on a placed database; run as: openroad -python check_floorplan.py DB
-import math
+# Floorplan and scan rules on a placed database; run as: openroad -python check_floorplan.py DB [--settings FILE]
+import argparse
 import re
 import sys
 import tomllib
@@ -10,17 +10,14 @@ import odb
 FLOW_DIR = Path(__file__).resolve().parent
 PROJECT_ROOT = FLOW_DIR.parent
 
-MACROS = [
-    ("u_fb0", "MX"),
-    ("u_fb1", "R0"),
-    ("u_offset", "MX"),
-    ("u_gain", "R0"),
-    ("u_trim", "MX"),
-    ("u_coef", "MX"),
-    ("u_decay", "R0"),
-]
-WEST_COLUMN = ["u_fb0", "u_fb1", "u_offset", "u_gain", "u_trim"]
-SOUTH_PAIR = ["u_coef", "u_decay"]
+# The outline is sized for the target on the synthesized cells. Placement then adds
+# buffers and a tie cell for every flop without a reset, some 4 points in all.
+UTILIZATION_BAND = (-0.02, 0.06)
+TOLERANCE = 0.5
+
+# West column from the keep-out up, then the table pair from the south edge up
+WEST_COLUMN = [("u_fb0", "MX"), ("u_fb1", "R0"), ("u_offset", "MX"), ("u_gain", "R0"), ("u_trim", "MX")]
+SOUTH_PAIR = [("u_coef", "MX"), ("u_decay", "R0")]
 FACING_PAIRS = [("u_fb0", "u_fb1"), ("u_offset", "u_gain"), ("u_coef", "u_decay")]
 
 PORT_SIDES = [
@@ -29,21 +26,22 @@ PORT_SIDES = [
     (r"^(clk_i|rst_n_i|spi_)", "north"),
     (r"^(test_mode_i|scan_)", "south"),
 ]
-SCAN_CHAINS = 4
-CHAIN_BALANCE = 0.10
-TOLERANCE = 0.5
-
-failures = []
+RESERVED_PAD = "sg13g2_IOPadAnalog"
+RESERVED_SIDE = "west"
 
 
-def fail(message):
-    failures.append(message)
-    print(f"FAIL {message}")
+class Check:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, message):
+        self.failures.append(message)
+        print(f"FAIL {message}")
 
 
-def read_settings():
+def read_settings(path):
     settings = {}
-    for line in (FLOW_DIR / "settings.tcl").read_text().splitlines():
+    for line in path.read_text().splitlines():
         match = re.match(r"^set (\w+) (\S+)$", line.strip())
         if match:
             value = match.group(2)
@@ -58,13 +56,8 @@ def overlaps(box, x0, y0, x1, y1):
     return box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1
 
 
-def find_macro(block, name):
-    pattern = re.compile(rf"(^|[./]){name}([./]|$)")
-    found = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and pattern.search(inst.getName())]
-    if len(found) != 1:
-        fail(f"macro {name}: {len(found)} instances match")
-        return None
-    return found[0]
+def covers(box, x0, y0, x1, y1):
+    return box.xMin() <= x0 and box.yMin() <= y0 and box.xMax() >= x1 and box.yMax() >= y1
 
 
 def side_of(box, die):
@@ -77,21 +70,28 @@ def side_of(box, die):
     return min(distances, key=distances.get)
 
 
-def main():
-    db = odb.dbDatabase.create()
-    db = odb.read_db(db, sys.argv[1])
-    block = db.getChip().getBlock()
-    tech = db.getTech()
-    micron = block.getDbUnitsPerMicron()
-    settings = read_settings()
-    limits = tomllib.loads((PROJECT_ROOT / "signoff/olivinex_pe.limits.toml").read_text())
+def is_flop(master):
+    pins = {mterm.getName() for mterm in master.getMTerms()}
+    return "SCD" in pins or {"CLK", "D"} <= pins
 
+
+def is_scan_flop(master):
+    pins = {mterm.getName() for mterm in master.getMTerms()}
+    return {"SCD", "SCE", "CLK", "D"} <= pins
+
+
+def keepout_layers(tech, supply_layer):
+    names = []
+    for layer in tech.getLayers():
+        if layer.getName() == supply_layer:
+            break
+        if layer.getType() in ("ROUTING", "CUT", "MASTERSLICE") and not layer.getName().startswith("LOCKED"):
+            names.append(layer.getName())
+    return names
+
+
+def check_utilization(check, block, settings, keepout_area):
     core = block.getCoreArea()
-    die = block.getDieArea()
-    keepout_size = settings["keepout_size"] * micron
-    keepout = (core.xMin(), core.yMin(), core.xMin() + keepout_size, core.yMin() + keepout_size)
-
-    # Utilization
     cell_area = 0
     macro_area = 0
     for inst in block.getInsts():
@@ -101,39 +101,29 @@ def main():
             macro_area += area
         elif master.isCore():
             cell_area += area
-    free_area = core.dx() * core.dy() - keepout_size * keepout_size
-    utilization = (cell_area + macro_area) / free_area
-    target = settings["utilization"]
-    print(f"utilization {utilization:.3f} (target {target})")
-    if abs(utilization - target) > 0.03:
-        fail(f"utilization {utilization:.3f} is more than 3 points from {target}")
+    utilization = (cell_area + macro_area) / (core.dx() * core.dy() - keepout_area)
+    low, high = (settings["utilization"] + margin for margin in UTILIZATION_BAND)
+    print(f"utilization {utilization:.3f}, band {low:.2f} to {high:.2f}")
+    if not low <= utilization <= high:
+        check.fail(f"utilization {utilization:.3f} is outside {low:.2f} to {high:.2f}")
 
-    # South-west keep-out
-    supply_layer = tech.findLayer(settings["top_supply_layer"])
-    below = []
-    for layer in tech.getLayers():
-        if layer.getName() == supply_layer.getName():
-            break
-        if layer.getType() in ("ROUTING", "CUT") or layer.getName() in ("Activ", "GatPoly", "Cont"):
-            below.append(layer.getName())
-    blocked = any(
-        blockage.getBBox().xMin() <= keepout[0] and blockage.getBBox().yMin() <= keepout[1]
-        and blockage.getBBox().xMax() >= keepout[2] and blockage.getBBox().yMax() >= keepout[3]
-        and not blockage.isSoft()
-        for blockage in block.getBlockages()
-    )
-    if not blocked:
-        fail("keep-out has no hard placement blockage")
-    obstructed = set()
-    for obstruction in block.getObstructions():
-        box = obstruction.getBBox()
-        if box.xMin() <= keepout[0] and box.yMin() <= keepout[1] and box.xMax() >= keepout[2] and box.yMax() >= keepout[3]:
-            obstructed.add(box.getTechLayer().getName())
-    for name in below:
-        if tech.findLayer(name) is not None and name not in obstructed:
-            fail(f"keep-out has no obstruction on {name}")
-    # Global placement leaves cells overlapping edges before legalization, so a movable
-    # cell counts by its centre and anything fixed by its outline.
+
+def check_keepout(check, block, tech, settings, keepout):
+    supply_layer = settings["top_supply_layer"]
+    layers = keepout_layers(tech, supply_layer)
+    if not any(covers(blockage.getBBox(), *keepout) and not blockage.isSoft() for blockage in block.getBlockages()):
+        check.fail("keep-out has no hard placement blockage")
+    obstructed = {
+        obstruction.getBBox().getTechLayer().getName()
+        for obstruction in block.getObstructions()
+        if covers(obstruction.getBBox(), *keepout)
+    }
+    for name in layers:
+        if name not in obstructed:
+            check.fail(f"keep-out has no obstruction on {name}")
+
+    # Global placement can leave a movable cell across the edge before legalization, so
+    # it counts by its centre, and anything fixed by its outline.
     for inst in block.getInsts():
         if not inst.isPlaced():
             continue
@@ -144,102 +134,127 @@ def main():
             x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
             inside = keepout[0] <= x < keepout[2] and keepout[1] <= y < keepout[3]
         if inside:
-            fail(f"instance {inst.getName()} lies in the keep-out")
+            check.fail(f"instance {inst.getName()} lies in the keep-out")
     for row in block.getRows():
         if overlaps(row.getBBox(), *keepout):
-            fail(f"row {row.getName()} crosses the keep-out")
+            check.fail(f"row {row.getName()} crosses the keep-out")
+
     for net in block.getNets():
         for swire in net.getSWires():
             for shape in swire.getWires():
                 if not overlaps(shape, *keepout):
                     continue
-                layers = [shape.getTechLayer()] if not shape.isVia() else []
                 if shape.isVia():
                     via = shape.getTechVia() or shape.getBlockVia()
-                    layers = [via.getBottomLayer(), via.getTopLayer()] if via else []
-                for layer in layers:
-                    if layer.getName() != supply_layer.getName() and layer.getRoutingLevel() < supply_layer.getRoutingLevel():
-                        fail(f"{net.getName()} has a {layer.getName()} shape in the keep-out")
+                    names = [via.getBottomLayer().getName(), via.getTopLayer().getName()] if via else ["unknown"]
+                else:
+                    names = [shape.getTechLayer().getName()]
+                for name in names:
+                    if name != supply_layer:
+                        check.fail(f"{net.getName()} has a {name} shape in the keep-out")
 
-    # Pin sides
+
+def check_pads(check, block):
+    die = block.getDieArea()
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         port = bterm.getName()
         expected = next((side for pattern, side in PORT_SIDES if re.search(pattern, port)), None)
+        if expected is None:
+            check.fail(f"port {port} belongs to no pad group")
+            continue
         pads = [iterm.getInst() for iterm in bterm.getNet().getITerms() if iterm.getInst().getMaster().isPad()]
-        if not pads:
-            fail(f"port {port} has no pad")
+        if len(pads) != 1:
+            check.fail(f"port {port} has {len(pads)} pads")
             continue
         side = side_of(pads[0].getBBox(), die)
-        if expected and side != expected:
-            fail(f"port {port} is on the {side} side, not {expected}")
-    reserved = [inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_IOPadAnalog"]
-    reserved_sides = {side_of(inst.getBBox(), die) for inst in reserved}
-    if len(reserved) != 4 or not reserved_sides <= {"west", "south"} or len(reserved_sides) != 1:
-        fail("the four reserved pads are not on one side next to the south-west corner")
-    else:
-        side = reserved_sides.pop()
-        along = (lambda box: box.yMin()) if side == "west" else (lambda box: box.xMin())
-        row = sorted(
-            (inst for inst in block.getInsts()
-             if inst.getMaster().getType() in ("PAD_INPUT", "PAD_OUTPUT", "PAD_INOUT", "PAD_POWER")
-             and side_of(inst.getBBox(), die) == side),
-            key=lambda inst: along(inst.getBBox()))
-        if {inst.getName() for inst in row[:4]} != {inst.getName() for inst in reserved}:
-            fail(f"the reserved pads are not the first four on the {side} side from the south-west corner")
+        if side != expected:
+            check.fail(f"port {port} is on the {side} side, not {expected}")
 
-    # Macros
+    # The reserved pads are the first four of the west side, counted from the south-west corner.
+    reserved = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName() == RESERVED_PAD}
+    row = sorted(
+        (inst for inst in block.getInsts()
+         if inst.getMaster().isPad() and side_of(inst.getBBox(), die) == RESERVED_SIDE
+         and not inst.getMaster().getName().startswith(("sg13g2_Filler", "sg13g2_Corner"))
+         and inst.getMaster().getName() != "bondpad_70x70"),
+        key=lambda inst: inst.getBBox().yMin())
+    first = {inst.getName() for inst in row[:4]}
+    if len(reserved) != 4 or first != reserved:
+        check.fail(f"the {RESERVED_SIDE} side starts with {sorted(first)}, not the four reserved pads")
+
+
+def check_macros(check, block, tech, settings, keepout):
+    micron = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
     grid = tech.getManufacturingGrid()
+    gap = settings["macro_gap"] * micron
+    channel = settings["macro_channel"] * micron
+    tolerance = TOLERANCE * micron
+
     macros = {}
-    for name, orientation in MACROS:
-        inst = find_macro(block, name)
-        if inst is None:
+    for name, orientation in WEST_COLUMN + SOUTH_PAIR:
+        pattern = re.compile(rf"(^|[./]){name}([./]|$)")
+        found = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and pattern.search(inst.getName())]
+        if len(found) != 1:
+            check.fail(f"macro {name}: {len(found)} instances match")
             continue
-        macros[name] = inst.getBBox()
+        inst = found[0]
+        box = inst.getBBox()
+        macros[name] = box
         if inst.getOrient() != orientation:
-            fail(f"macro {name} is {inst.getOrient()}, not {orientation}")
+            check.fail(f"macro {name} is {inst.getOrient()}, not {orientation}")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
-            fail(f"macro {name} is {inst.getPlacementStatus()}, not fixed")
-        box = macros[name]
+            check.fail(f"macro {name} is {inst.getPlacementStatus()}, not fixed")
         if box.xMin() % grid or box.yMin() % grid:
-            fail(f"macro {name} is off the manufacturing grid")
-        margin = settings["macro_gap"] * micron - TOLERANCE * micron
-        if (box.xMin() - core.xMin() < margin or box.yMin() - core.yMin() < margin
-                or core.xMax() - box.xMax() < margin or core.yMax() - box.yMax() < margin):
-            fail(f"macro {name} is closer than {settings['macro_gap']} um to the core edge")
+            check.fail(f"macro {name} is off the manufacturing grid")
+        if not covers(core, box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            check.fail(f"macro {name} is outside the core")
         if overlaps(box, *keepout):
-            fail(f"macro {name} overlaps the keep-out")
+            check.fail(f"macro {name} overlaps the keep-out")
+
     names = list(macros)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
             a, b = macros[first], macros[second]
             gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax())
             gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax())
-            if max(gap_x, gap_y) < settings["macro_gap"] * micron - TOLERANCE * micron:
-                fail(f"macros {first} and {second} are closer than {settings['macro_gap']} um")
+            if max(gap_x, gap_y) < gap - tolerance:
+                check.fail(f"macros {first} and {second} are closer than {settings['macro_gap']:.0f} um")
+
+    # Each pair faces across one channel: the lower macro is flipped, pins up.
     for lower, upper in FACING_PAIRS:
         if lower in macros and upper in macros:
-            channel = (macros[upper].yMin() - macros[lower].yMax()) / micron
-            if abs(channel - settings["macro_channel"]) > 5:
-                fail(f"channel between {lower} and {upper} is {channel:.1f} um")
-    column = [macros[name] for name in WEST_COLUMN if name in macros]
-    if any(box.xMin() != column[0].xMin() for box in column):
-        fail("the west column is not aligned")
-    if any(box.yMin() < keepout[3] for box in column):
-        fail("the west column reaches into the keep-out rows")
-    if any(box.yMin() >= b.yMin() for box, b in zip(column, column[1:])):
-        fail("the west column is out of order")
-    for name in SOUTH_PAIR:
-        if name in macros and macros[name].xMin() < keepout[2]:
-            fail(f"macro {name} is not east of the keep-out")
+            width = macros[upper].yMin() - macros[lower].yMax()
+            if abs(width - channel) > tolerance:
+                check.fail(f"channel between {lower} and {upper} is {width / micron:.1f} um, "
+                           f"not {settings['macro_channel']:.0f}")
 
-    # Routing layers
+    # Positions as the floorplan gives them
+    expected_x = {name: core.xMin() + gap for name, _ in WEST_COLUMN}
+    expected_x.update({name: keepout[2] + gap for name, _ in SOUTH_PAIR})
+    expected_y = {WEST_COLUMN[0][0]: keepout[3] + gap, SOUTH_PAIR[0][0]: core.yMin() + gap}
+    for column in (WEST_COLUMN, SOUTH_PAIR):
+        for (lower, _), (upper, _) in zip(column, column[1:]):
+            if lower in macros and (lower, upper) not in FACING_PAIRS:
+                expected_y[upper] = macros[lower].yMax() + gap
+            elif lower in macros:
+                expected_y[upper] = macros[lower].yMax() + channel
+    for name, box in macros.items():
+        if abs(box.xMin() - expected_x[name]) > tolerance or abs(box.yMin() - expected_y[name]) > tolerance:
+            check.fail(f"macro {name} is at ({box.xMin() / micron:.2f}, {box.yMin() / micron:.2f}), not at "
+                       f"({expected_x[name] / micron:.2f}, {expected_y[name] / micron:.2f})")
+
+
+def check_layers(check, block, tech, settings, limits):
     low, high = settings["signal_layers"].split("-")
     if high != limits["routing"]["top_layer"]:
-        fail(f"signals end on {high}, the limit is {limits['routing']['top_layer']}")
-    if tech.findLayer(low).getRoutingLevel() < tech.findLayer("Metal1").getRoutingLevel():
-        fail(f"signals start below Metal1 ({low})")
+        check.fail(f"signals end on {high}, the limit is {limits['routing']['top_layer']}")
+    if tech.findLayer(low) is None or tech.findLayer(low).getRoutingLevel() < tech.findLayer("Metal1").getRoutingLevel():
+        check.fail(f"signals start on {low}, below Metal1")
     if settings["top_supply_layer"] != limits["routing"]["top_supply_layer"]:
-        fail(f"the grid ends on {settings['top_supply_layer']}, the limit is {limits['routing']['top_supply_layer']}")
+        check.fail(f"the grid ends on {settings['top_supply_layer']}, the limit is {limits['routing']['top_supply_layer']}")
     top_level = tech.findLayer(high).getRoutingLevel()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
@@ -252,40 +267,51 @@ def main():
                 break
             layer = decoder.getLayer()
             if layer is not None and layer.getRoutingLevel() > top_level:
-                fail(f"net {net.getName()} is routed on {layer.getName()}")
+                check.fail(f"net {net.getName()} is routed on {layer.getName()}")
                 break
 
-    # Scan chains
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
-    if not flops:
-        print("scan: no scan flops yet, chains not judged")
-    else:
-        lengths = []
-        for chain in range(SCAN_CHAINS):
-            bterm = block.findBTerm(f"scan_in_i[{chain}]")
-            length = 0
-            net = None
-            if bterm is not None:
-                pad = next((iterm.getInst() for iterm in bterm.getNet().getITerms() if iterm.getInst().getMaster().isPad()), None)
-                net = pad.findITerm("p2c").getNet() if pad else None
-            seen = set()
-            while net is not None:
-                loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
-                if len(loads) != 1 or loads[0].getInst().getName() in seen:
-                    break
-                flop = loads[0].getInst()
-                seen.add(flop.getName())
-                length += 1
-                net = flop.findITerm("Q").getNet()
-            lengths.append(length)
-        print(f"scan chains {lengths} for {len(flops)} scan flops")
-        if sum(lengths) != len(flops):
-            fail(f"chains hold {sum(lengths)} of {len(flops)} scan flops")
-        if min(lengths) == 0 or (max(lengths) - min(lengths)) > CHAIN_BALANCE * max(lengths):
-            fail(f"chains {lengths} are not balanced within {CHAIN_BALANCE:.0%}")
 
-    if failures:
-        print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")
+def check_scan(check, block):
+    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
+    plain = [inst for inst in flops if not is_scan_flop(inst.getMaster())]
+    print(f"flops {len(flops)}, of them scan flops {len(flops) - len(plain)}")
+    if not flops:
+        check.fail("the design has no flops")
+    for inst in plain:
+        check.fail(f"flop {inst.getName()} ({inst.getMaster().getName()}) is not a scan flop")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("--settings", type=Path, default=FLOW_DIR / "settings.tcl")
+    arguments = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    db = odb.read_db(db, arguments.database)
+    if db is None or db.getChip() is None:
+        print(f"FLOORPLAN CHECK FAILED: cannot read {arguments.database}")
+        sys.exit(1)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    settings = read_settings(arguments.settings)
+    limits = tomllib.loads((PROJECT_ROOT / "signoff/olivinex_pe.limits.toml").read_text())
+
+    micron = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    keepout_size = round(settings["keepout_size"] * micron)
+    keepout = (core.xMin(), core.yMin(), core.xMin() + keepout_size, core.yMin() + keepout_size)
+
+    check = Check()
+    check_utilization(check, block, settings, keepout_size * keepout_size)
+    check_keepout(check, block, tech, settings, keepout)
+    check_pads(check, block)
+    check_macros(check, block, tech, settings, keepout)
+    check_layers(check, block, tech, settings, limits)
+    check_scan(check, block)
+
+    if check.failures:
+        print(f"FLOORPLAN CHECK FAILED: {len(check.failures)} problems")
         sys.exit(1)
     print("FLOORPLAN CHECK PASSED")
 

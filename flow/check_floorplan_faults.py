@@ -1,0 +1,140 @@
+# The floorplan check must fail on each of these damaged copies; run as: openroad -python check_floorplan_faults.py DB FOLDER
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import odb
+
+FLOW_DIR = Path(__file__).resolve().parent
+SETTINGS = FLOW_DIR / "settings.tcl"
+
+
+def find_macro(block, name):
+    pattern = re.compile(rf"(^|[./]){name}([./]|$)")
+    found = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and pattern.search(inst.getName())]
+    if len(found) != 1:
+        raise RuntimeError(f"{len(found)} macros match {name}")
+    return found[0]
+
+
+def find_pad(block, name):
+    inst = block.findInst(name)
+    if inst is None:
+        raise RuntimeError(f"no pad {name}")
+    return inst
+
+
+def keepout_centre(block):
+    core = block.getCoreArea()
+    return core.xMin() + 100 * block.getDbUnitsPerMicron(), core.yMin() + 100 * block.getDbUnitsPerMicron()
+
+
+def cell_in_keepout(db, block):
+    inst = next(inst for inst in block.getInsts() if inst.getMaster().isCore() and not inst.isFixed())
+    inst.setLocation(*keepout_centre(block))
+
+
+def strap_in_keepout(db, block):
+    x, y = keepout_centre(block)
+    swire = odb.dbSWire_create(block.findNet("VDD"), "ROUTED")
+    odb.dbSBox_create(swire, db.getTech().findLayer("Metal4"), x, y, x + 2000, y + 50000, "STRIPE")
+
+
+def obstruction_removed(db, block):
+    obstruction = next(item for item in block.getObstructions() if item.getBBox().getTechLayer().getName() == "Metal3")
+    odb.dbObstruction_destroy(obstruction)
+
+
+# Fixed instances refuse to move, so each is set placed for the edit and fixed again.
+def move(inst, location, orientation):
+    status = inst.getPlacementStatus()
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient(orientation)
+    inst.setLocation(*location)
+    inst.setPlacementStatus(status)
+
+
+def macro_flipped(db, block):
+    inst = find_macro(block, "u_decay")
+    move(inst, inst.getLocation(), "MX")
+
+
+def macro_moved(db, block):
+    inst = find_macro(block, "u_fb1")
+    x, y = inst.getLocation()
+    move(inst, (x, y + 10 * block.getDbUnitsPerMicron()), inst.getOrient())
+
+
+def swap_locations(first, second):
+    first_place = (first.getLocation(), first.getOrient())
+    move(first, second.getLocation(), second.getOrient())
+    move(second, *first_place)
+
+
+def pad_on_wrong_side(db, block):
+    swap_locations(find_pad(block, "u_pad_w_sensor_conv"), find_pad(block, "u_pad_e_pose_irq"))
+
+
+def reserved_pad_moved(db, block):
+    swap_locations(find_pad(block, "u_pad_w_reserved_0"), find_pad(block, "u_pad_w_vdd_0"))
+
+
+def plain_flop(db, block):
+    inst = odb.dbInst_create(block, db.findMaster("sg13g2_dfrbpq_1"), "fault_plain_flop")
+    core = block.getCoreArea()
+    inst.setLocation(core.xMax() - 50000, core.yMax() - 50000)
+    inst.setPlacementStatus("PLACED")
+
+
+# name, damage to the database or the settings, what the check must say
+FAULTS = [
+    ("cell_in_keepout", cell_in_keepout, None, "lies in the keep-out"),
+    ("strap_in_keepout", strap_in_keepout, None, "has a Metal4 shape in the keep-out"),
+    ("obstruction_removed", obstruction_removed, None, "keep-out has no obstruction on Metal3"),
+    ("macro_flipped", macro_flipped, None, "macro u_decay is MX, not R0"),
+    ("macro_moved", macro_moved, None, "channel between u_fb0 and u_fb1"),
+    ("pad_on_wrong_side", pad_on_wrong_side, None, "port sensor_conv_o is on the east side"),
+    ("reserved_pad_moved", reserved_pad_moved, None, "not the four reserved pads"),
+    ("plain_flop", plain_flop, None, "flop fault_plain_flop (sg13g2_dfrbpq_1) is not a scan flop"),
+    ("signals_on_topmetal", None, ("signal_layers", "Metal2-TopMetal1"), "signals end on TopMetal1"),
+    ("utilization_target", None, ("utilization", "0.45"), "utilization"),
+]
+
+
+def main():
+    database, folder = sys.argv[1], Path(sys.argv[2])
+    folder.mkdir(parents=True, exist_ok=True)
+    missed = 0
+    for name, damage, setting, expected in FAULTS:
+        damaged_db = database
+        settings = SETTINGS
+        if damage is not None:
+            db = odb.read_db(odb.dbDatabase.create(), database)
+            damage(db, db.getChip().getBlock())
+            damaged_db = str(folder / f"{name}.odb")
+            odb.write_db(db, damaged_db)
+            odb.dbDatabase.destroy(db)
+        if setting is not None:
+            key, value = setting
+            text, count = re.subn(rf"^set {key} \S+$", f"set {key} {value}", SETTINGS.read_text(), flags=re.M)
+            if count != 1:
+                raise RuntimeError(f"settings have no single line for {key}")
+            settings = folder / f"{name}.tcl"
+            settings.write_text(text)
+        result = subprocess.run(
+            ["openroad", "-no_init", "-exit", "-python", str(FLOW_DIR / "check_floorplan.py"), damaged_db,
+             "--settings", str(settings)],
+            capture_output=True, text=True, timeout=600)
+        caught = result.returncode == 1 and expected in result.stdout and "FLOORPLAN CHECK FAILED" in result.stdout
+        print(f"{'caught' if caught else 'MISSED'} {name}")
+        if damage is not None:
+            Path(damaged_db).unlink()
+        if not caught:
+            missed += 1
+            print(result.stdout[-2000:], result.stderr[-2000:])
+    print(f"the floorplan check caught {len(FAULTS) - missed} of {len(FAULTS)} damaged copies")
+    sys.exit(1 if missed else 0)
+
+
+main()
