@@ -23,6 +23,59 @@ module olv_mac_array #(
   localparam int ROW_CYCLES = rows_cycles(MAC_COLUMNS);
   localparam int MAC_LATENCY = ROW_CYCLES + 3;
   localparam int PHASE_W = $clog2(ROW_CYCLES);
+  localparam int DIGITS = 8;
+
+  // radix-4 Booth digit, (two ? 2 : one) times (negative ? -1 : 1)
+  localparam int ONE = 0;
+  localparam int TWO = 1;
+  localparam int NEGATIVE = 2;
+
+  function automatic logic [3*DIGITS-1:0] booth_recode(input logic [15:0] value);
+    logic [17:0] window;
+    logic [3*DIGITS-1:0] digits;
+    window = {value[15], value, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      digits[3 * i + NEGATIVE] = window[2 * i + 2];
+      digits[3 * i + ONE] = window[2 * i + 1] ^ window[2 * i];
+      digits[3 * i + TWO] = window[2 * i + 2] ? !window[2 * i + 1] && !window[2 * i] : window[2 * i + 1] && window[2 * i];
+    end
+    return digits;
+  endfunction
+
+  // Each row is added as an unsigned word with its sign bit inverted, which takes 2^16 off every row
+  // instead of extending its sign. The bias puts the sum of these offsets back.
+  function automatic logic [31:0] booth_bias();
+    logic [31:0] offset;
+    offset = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      offset = offset + (32'd1 << (16 + 2 * i));
+    end
+    return -offset;
+  endfunction
+
+  localparam logic [31:0] BOOTH_BIAS = booth_bias();
+
+  function automatic logic [31:0] booth_product(input logic [15:0] multiplicand, input logic [3*DIGITS-1:0] digits);
+    logic [16:0] multiple;
+    logic [16:0] row;
+    logic [31:0] negate;
+    logic [31:0] sum;
+    negate = '0;
+    sum = BOOTH_BIAS;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (digits[3 * i + TWO]) begin
+        multiple = {multiplicand, 1'b0};
+      end else if (digits[3 * i + ONE]) begin
+        multiple = {multiplicand[15], multiplicand};
+      end else begin
+        multiple = '0;
+      end
+      row = digits[3 * i + NEGATIVE] ? ~multiple : multiple;
+      sum = sum + (32'({~row[16], row[15:0]}) << (2 * i));
+      negate[2 * i] = digits[3 * i + NEGATIVE];
+    end
+    return sum + negate;
+  endfunction
 
   // factor 6 is the residual
   function automatic int left_factor(input int k);
@@ -129,7 +182,7 @@ module olv_mac_array #(
     logic [15:0] left_select;
     logic [15:0] right_select;
     logic [15:0] left_operand;
-    logic [15:0] right_operand;
+    logic [3*DIGITS-1:0] right_digits;
     logic [31:0] product;
     logic [39:0] current;
     logic        ring_clock;
@@ -146,10 +199,11 @@ module olv_mac_array #(
       end
     end
 
+    // The right factor is recoded as it is registered, so the multiplier starts from its Booth digits.
     always_ff @(posedge clk) begin
       left_operand <= left_select;
-      right_operand <= right_select;
-      product <= $signed(left_operand) * $signed(right_operand);
+      right_digits <= booth_recode(right_select);
+      product <= booth_product(left_operand, right_digits);
     end
 
     // rotating accumulators
@@ -163,18 +217,30 @@ module olv_mac_array #(
       .gclk_o(ring_clock)
     );
 
+    // The adder is split at bit 20 and the carry out of the low half waits beside the tail. The tail
+    // takes it into its high half as it moves on, and the read port sees the tail with it added.
+    logic        [20:0] low_sum;
+    logic               tail_carry;
+    logic        [39:0] tail;
+
     assign current = fresh ? 40'd0 : ring[0];
+    assign low_sum = {1'b0, current[19:0]} + {1'b0, product[19:0]};
+    assign tail = {ring[DEPTH - 1][39:20] + 20'(tail_carry), ring[DEPTH - 1][19:0]};
 
     always_ff @(posedge ring_clock) begin
-      for (int t = 0; t < DEPTH - 1; t++) begin
+      for (int t = 0; t < DEPTH - 2; t++) begin
         ring[t] <= ring[t + 1];
       end
-      ring[DEPTH - 1] <= current + {{8{product[31]}}, product};
+      ring[DEPTH - 2] <= tail;
+      ring[DEPTH - 1] <= {current[39:20] + {{8{product[31]}}, product[31:20]}, low_sum[19:0]};
+      tail_carry <= low_sum[20];
     end
 
-    for (genvar t = 0; t < DEPTH; t++) begin : gen_home
+    for (genvar t = 0; t < DEPTH - 1; t++) begin : gen_home
       assign accumulator[t * MAC_COLUMNS + c] = ring[t];
     end
+
+    assign accumulator[(DEPTH - 1) * MAC_COLUMNS + c] = tail;
   end
 
   // read port
