@@ -65,19 +65,25 @@ module olv_window_gather
   endfunction
 
   // pass setup
-  logic        [1:0] primary;
-  logic signed [9:0] first_column;
-  logic signed [9:0] first_row;
+  logic        [1:0]  primary;
+  logic signed [9:0]  first_column;
+  logic signed [9:0]  first_row;
+  logic signed [19:0] primary_x;
+  logic signed [19:0] primary_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       primary <= '0;
       first_column <= '0;
       first_row <= '0;
+      primary_x <= '0;
+      primary_y <= '0;
     end else if (pass_start) begin
       primary <= pass_slot;
       first_column <= 10'($signed(slot_pose[pass_slot][P_X][23:16])) - 10'sd2;
       first_row <= 10'($signed(slot_pose[pass_slot][P_Y][23:16])) - 10'sd2;
+      primary_x <= slot_pose[pass_slot][P_X][23:4];
+      primary_y <= slot_pose[pass_slot][P_Y][23:4];
     end
   end
 
@@ -276,8 +282,8 @@ module olv_window_gather
   );
 
   always_ff @(posedge primary_clock) begin
-    primary_dx <= sat16(22'(position[0]) - 22'($signed(slot_pose[primary][P_X][23:4])));
-    primary_dy <= sat16(22'(position[1]) - 22'($signed(slot_pose[primary][P_Y][23:4])));
+    primary_dx <= sat16(22'(position[0]) - 22'(primary_x));
+    primary_dy <= sat16(22'(position[1]) - 22'(primary_y));
   end
 
   // distance operations: slot k/2, axis k%2, at stages 3 to 10
@@ -406,16 +412,17 @@ module olv_window_gather
   end
 
   // stage C: x term kept, then distance and the nearest two
-  // The x stage subtracts its square from the reach and the two best distances, so the y stage compares the
-  // y square alone, in parallel, instead of comparing after a 33-bit sum.
+  // The y partial products meet the x square a cycle before the y stage, so the y stage finds its three
+  // compares already registered and only has to steer the update.
   logic               x_clock;
   logic [31:0]        square_x;
   logic signed [15:0] separation_x;
-  logic signed [33:0] reach_room;
-  logic signed [33:0] best_room;
-  logic signed [33:0] second_room;
   logic [32:0]        best_distance;
   logic [32:0]        second_distance;
+  logic signed [34:0] early_distance;
+  logic               below_reach;
+  logic               below_best;
+  logic               below_second;
 
   olv_clock_gate u_x_gate (
     .clk_i(clk),
@@ -427,9 +434,14 @@ module olv_window_gather
   always_ff @(posedge x_clock) begin
     square_x <= square;
     separation_x <= separation_b;
-    reach_room <= $signed({2'b00, reach_square}) - $signed({2'b00, square});
-    best_room <= $signed({1'b0, best_distance}) - $signed({2'b00, square});
-    second_room <= $signed({1'b0, second_distance}) - $signed({2'b00, square});
+  end
+
+  assign early_distance = 35'(square) + 35'({square_high, 16'd0}) + 35'({square_cross, 9'd0}) + 35'(square_low);
+
+  always_ff @(posedge clk) begin
+    below_reach <= early_distance < 35'(reach_square);
+    below_best <= early_distance < 35'(best_distance);
+    below_second <= early_distance < 35'(second_distance);
   end
 
   logic [32:0] distance;
@@ -449,12 +461,12 @@ module olv_window_gather
 
   assign distance = 33'(square_x) + 33'(square);
   assign candidate_slot = operation_b[2:1];
-  assign candidate = slot_enable[candidate_slot] && candidate_slot != primary && $signed({2'b00, square}) < reach_room;
+  assign candidate = slot_enable[candidate_slot] && candidate_slot != primary && below_reach;
   assign first_slot = candidate_slot == 2'd0;
   assign had_best = have_best && !first_slot;
   assign had_second = have_second && !first_slot;
-  assign take_best = candidate && (!had_best || $signed({2'b00, square}) < best_room);
-  assign take_second = candidate && !take_best && (!had_second || $signed({2'b00, square}) < second_room);
+  assign take_best = candidate && (!had_best || below_best);
+  assign take_second = candidate && !take_best && (!had_second || below_second);
 
   olv_clock_gate u_best_gate (
     .clk_i(clk),
