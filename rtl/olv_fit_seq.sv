@@ -268,12 +268,30 @@ module olv_fit_seq
   assign acc_rd_index = handoff_count;
 
   // commit
+  // The solved slot's pose is copied at the hand-off, so the adders start from a register instead of a
+  // four-way select. The copy stays exact until the commit, because a slot's pose only moves at its own
+  // commit or at a frame start.
+  logic        solve_pose_clock;
+  logic [23:0] solve_pose [PARAMS];
   logic [23:0] committed [PARAMS];
+
+  olv_clock_gate u_solve_pose_gate (
+    .clk_i(clk),
+    .enable_i(handoff_now),
+    .test_enable_i(test_enable),
+    .gclk_o(solve_pose_clock)
+  );
+
+  always_ff @(posedge solve_pose_clock) begin
+    for (int i = 0; i < PARAMS; i++) begin
+      solve_pose[i] <= slot_pose[waiting_slot][i];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < PARAMS; i++) begin
       logic signed [24:0] sum;
-      sum = 25'($signed(slot_pose[solve_slot][i])) + 25'($signed(delta[i]));
+      sum = 25'($signed(solve_pose[i])) + 25'($signed(delta[i]));
       if (i == P_YAW) begin
         committed[i] = sum[23:0];
       end else if (sum > 25'sd8388607) begin
@@ -345,6 +363,8 @@ module olv_fit_seq
   logic       sending;
   logic       sending_end;
   logic [4:0] byte_index;
+  logic [2:0] word_index;
+  logic [1:0] byte_phase;
   logic [1:0] record_slot;
   logic       final_record;
   logic [3:0] commits_left;
@@ -360,6 +380,8 @@ module olv_fit_seq
       sending <= 1'b0;
       sending_end <= 1'b0;
       byte_index <= '0;
+      word_index <= '0;
+      byte_phase <= '0;
       record_slot <= '0;
       final_record <= 1'b0;
       commits_left <= '0;
@@ -375,6 +397,8 @@ module olv_fit_seq
       sending <= pass_count == 4'd0;
       sending_end <= pass_count == 4'd0;
       byte_index <= '0;
+      word_index <= '0;
+      byte_phase <= '0;
     end else begin
       if (commit_now) begin
         commits_left <= commits_left - 1'b1;
@@ -383,6 +407,8 @@ module olv_fit_seq
         sending <= 1'b1;
         sending_end <= 1'b0;
         byte_index <= '0;
+        word_index <= '0;
+        byte_phase <= '0;
         record_slot <= solve_slot;
         final_record <= commits_left == 4'd1;
       end else if (byte_taken) begin
@@ -394,14 +420,23 @@ module olv_fit_seq
           sending <= final_record;
           sending_end <= final_record;
           byte_index <= '0;
+          word_index <= '0;
+          byte_phase <= '0;
         end else begin
           byte_index <= byte_index + 1'b1;
+          if (byte_index >= 5'd2 && byte_phase == 2'd2) begin
+            byte_phase <= '0;
+            word_index <= word_index + 1'b1;
+          end else if (byte_index >= 5'd2) begin
+            byte_phase <= byte_phase + 1'b1;
+          end
         end
       end
     end
   end
 
-  assign record_word = slot_pose[record_slot][(byte_index - 5'd2) / 3];
+  // The pose bytes are counted by word and by byte within the word, so the select needs no divider.
+  assign record_word = slot_pose[record_slot][word_index];
 
   always_comb begin
     rec_byte = 8'h00;
@@ -417,9 +452,9 @@ module olv_fit_seq
     end else if (byte_index == 5'd1) begin
       rec_byte = slot_status[record_slot];
     end else begin
-      case ((byte_index - 5'd2) % 3)
-        5'd0: rec_byte = record_word[23:16];
-        5'd1: rec_byte = record_word[15:8];
+      case (byte_phase)
+        2'd0: rec_byte = record_word[23:16];
+        2'd1: rec_byte = record_word[15:8];
         default: rec_byte = record_word[7:0];
       endcase
     end
@@ -433,6 +468,7 @@ module olv_fit_seq
     if (rst_n && !soft_clear) begin
       assert (!(record_due && sending));
       assert (!(frame_start && !engine_idle));
+      assert (!(commit_now && solve_pose != slot_pose[solve_slot]));
     end
   end
 
