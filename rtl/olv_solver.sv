@@ -66,6 +66,59 @@ module olv_solver (
     return 5'(NORMAL_TERMS + row);
   endfunction
 
+  // radix-4 Booth digits of a factor half, (two ? 2 : one) times (negative ? -1 : 1)
+  localparam int DIGITS = 7;
+  localparam int ONE = 0;
+  localparam int TWO = 1;
+  localparam int NEGATIVE = 2;
+
+  function automatic logic [3*DIGITS-1:0] booth_recode(input logic [12:0] value);
+    logic [14:0] window;
+    logic [3*DIGITS-1:0] digits;
+    window = {value[12], value, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      digits[3 * i + NEGATIVE] = window[2 * i + 2];
+      digits[3 * i + ONE] = window[2 * i + 1] ^ window[2 * i];
+      digits[3 * i + TWO] = window[2 * i + 2] ? !window[2 * i + 1] && !window[2 * i] : window[2 * i + 1] && window[2 * i];
+    end
+    return digits;
+  endfunction
+
+  // Each row is added as an unsigned word with its sign bit inverted, which takes 2^21 off every row
+  // instead of extending its sign. The bias puts the sum of these offsets back.
+  function automatic logic [33:0] booth_bias();
+    logic [33:0] offset;
+    offset = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      offset = offset + (34'd1 << (21 + 2 * i));
+    end
+    return -offset;
+  endfunction
+
+  localparam logic [33:0] BOOTH_BIAS = booth_bias();
+
+  function automatic logic [33:0] booth_product(input logic [20:0] multiplicand, input logic [3*DIGITS-1:0] digits);
+    logic [21:0] multiple;
+    logic [21:0] row;
+    logic [33:0] negate;
+    logic [33:0] sum;
+    negate = '0;
+    sum = BOOTH_BIAS;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (digits[3 * i + TWO]) begin
+        multiple = {multiplicand, 1'b0};
+      end else if (digits[3 * i + ONE]) begin
+        multiple = {multiplicand[20], multiplicand};
+      end else begin
+        multiple = '0;
+      end
+      row = digits[3 * i + NEGATIVE] ? ~multiple : multiple;
+      sum = sum + (34'({~row[21], row[20:0]}) << (2 * i));
+      negate[2 * i] = digits[3 * i + NEGATIVE];
+    end
+    return sum + negate;
+  endfunction
+
   typedef struct packed {
     logic       valid;
     logic       first;
@@ -443,12 +496,14 @@ module olv_solver (
 
   // operand read
   // The first cycle of a slot takes the low 12 bits of the factor, unsigned, and the second cycle
-  // the high 12 bits, signed. Only the second cycle carries the slot's control.
-  logic [39:0] operand_a;
-  logic [23:0] factor;
-  logic [12:0] operand_b;
-  logic [12:0] operand_b_copy;
-  slot_t       control_1;
+  // the high 12 bits, signed. Only the second cycle carries the slot's control. The factor half is
+  // registered as its Booth digits.
+  logic [39:0]          operand_a;
+  logic [23:0]          factor;
+  logic [12:0]          factor_half;
+  logic [3*DIGITS-1:0]  digits_high;
+  logic [3*DIGITS-1:0]  digits_low;
+  slot_t                control_1;
 
   always_comb begin
     case (issue_factor_kind)
@@ -459,18 +514,20 @@ module olv_solver (
     endcase
   end
 
+  assign factor_half = issue_high ? {factor[23], factor[23:12]} : {1'b0, factor[11:0]};
+
   always_ff @(posedge clk) begin
     operand_a <= word[issue_operand];
-    operand_b <= issue_high ? {factor[23], factor[23:12]} : {1'b0, factor[11:0]};
+    digits_high <= booth_recode(factor_half);
   end
 
-  // Each array gets its own copy of the factor half, so that it has its own Booth selects. The
-  // copy is reset, which keeps synthesis from merging the two registers and their encoders.
+  // Each array gets its own copy of the digits. The copy is reset, which keeps synthesis from
+  // merging the two registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_b_copy <= '0;
+      digits_low <= '0;
     end else begin
-      operand_b_copy <= issue_high ? {factor[23], factor[23:12]} : {1'b0, factor[11:0]};
+      digits_low <= booth_recode(factor_half);
     end
   end
 
@@ -480,8 +537,8 @@ module olv_solver (
   slot_t              control_2;
 
   always_ff @(posedge clk) begin
-    partial_high <= $signed(operand_a[39:20]) * $signed(operand_b);
-    partial_low <= $signed({1'b0, operand_a[19:0]}) * $signed(operand_b_copy);
+    partial_high <= 33'(booth_product({operand_a[39], operand_a[39:20]}, digits_high));
+    partial_low <= booth_product({1'b0, operand_a[19:0]}, digits_low);
   end
 
   logic signed [52:0] half_product;
