@@ -243,8 +243,10 @@ module olivinex_pe_tb;
   logic [39:0] step_writes [0:2047];
   logic [47:0] case_frames [0:144 * 32 - 1];
   logic [11:0] expect_tokens [0:8191];
+  logic [15:0] time_tokens [0:1023];
   int step_write_start [0:63];
   int step_expect_start [0:63];
+  int step_time_start [0:63];
   int case_steps = 0;
   string case_name = "";
 
@@ -255,6 +257,9 @@ module olivinex_pe_tb;
       table_writes[index] = 40'hFD_0000_0000;
       expect_tokens[index] = 12'hFFD;
     end
+    for (int index = 0; index < 1024; index++) begin
+      time_tokens[index] = 16'hFFFD;
+    end
     for (int index = 0; index < 2048; index++) begin
       step_writes[index] = 40'hFD_0000_0000;
     end
@@ -262,7 +267,9 @@ module olivinex_pe_tb;
     $readmemh({"tests/cases/", name, "_writes.hex"}, step_writes);
     $readmemh({"tests/cases/", name, "_frames.hex"}, case_frames);
     $readmemh({"tests/cases/", name, "_expect.hex"}, expect_tokens);
-    if (table_writes[0][39:32] == 8'hFD || step_writes[0][39:32] == 8'hFD || expect_tokens[0] == 12'hFFD) begin
+    $readmemh({"tests/cases/", name, "_times.hex"}, time_tokens);
+    if (table_writes[0][39:32] == 8'hFD || step_writes[0][39:32] == 8'hFD || expect_tokens[0] == 12'hFFD ||
+        time_tokens[0] == 16'hFFFD) begin
       fail($sformatf("case %s (tables %s) is missing from tests/cases", name, tables));
       finish_run();
     end
@@ -285,6 +292,17 @@ module olivinex_pe_tb;
       end
     end
     case_steps = step;
+    step = 0;
+    step_time_start[0] = 0;
+    for (int index = 0; index < 1024 && time_tokens[index] != 16'hFFFF; index++) begin
+      if (time_tokens[index] == 16'hFFFE) begin
+        step++;
+        step_time_start[step] = index + 1;
+      end
+    end
+    if (step != case_steps) begin
+      fail($sformatf("case %s has %0d steps of record times for %0d steps of records", name, step, case_steps));
+    end
     $display("case %s: %0d steps", name, case_steps);
   endtask
 
@@ -352,7 +370,17 @@ module olivinex_pe_tb;
 
 
   // pose port monitor
+  // Each record's first byte is checked against the model's queue cycle, counted from the swap. The swap's
+  // distance from the last sensor nibble is not specified, so the first record of a run sets it, and every
+  // later record must keep it within the sensor clock crossing and the pose clock phase.
+  localparam int RECORD_TIME_SLACK = 6;
+
   logic [7:0] expected_bytes [$];
+  int expected_record_cycles [$];
+  bit record_offset_known = 1'b0;
+  longint record_offset = 0;
+  longint record_offset_low = 0;
+  longint record_offset_high = 0;
   longint pending_sample_cycle [$];
   int pending_number [$];
   longint end_record_cycle [$];
@@ -370,6 +398,9 @@ module olivinex_pe_tb;
       expected_bytes.push_back(expect_tokens[index][7:0]);
       index++;
     end
+    for (int time_index = step_time_start[step]; time_tokens[time_index] < 16'hFFFE; time_index++) begin
+      expected_record_cycles.push_back(int'(time_tokens[time_index]));
+    end
     frame_number++;
     expected_bytes.push_back(8'hE0);
     expected_bytes.push_back(8'(frame_number));
@@ -379,8 +410,10 @@ module olivinex_pe_tb;
     pending_number.push_back(frame_number);
   endtask
 
-  // end record of a frame with no active slot
+  // End record of a frame with no active slot. The model queues it in the cycle after the swap, so it reaches
+  // the port in cycle 3 with the pose clock divider at 0.
   task automatic push_empty_frame(input longint sample_cycle, input logic [7:0] status);
+    expected_record_cycles.push_back(3);
     frame_number++;
     expected_bytes.push_back(8'hE0);
     expected_bytes.push_back(8'(frame_number));
@@ -392,6 +425,7 @@ module olivinex_pe_tb;
 
   task automatic flush_pose_expectations();
     expected_bytes.delete();
+    expected_record_cycles.delete();
     pending_sample_cycle.delete();
     pending_number.delete();
     record_position = 0;
@@ -418,6 +452,28 @@ module olivinex_pe_tb;
     $display("frame %0d out at %0.1f us, latency %0d cycles", frames_completed, $realtime / 1000.0, latency);
   endtask
 
+  task automatic check_record_time();
+    longint offset;
+    if (expected_record_cycles.size() == 0 || pending_sample_cycle.size() == 0) begin
+      return;
+    end
+    offset = core_cycle - pending_sample_cycle[0] - expected_record_cycles.pop_front();
+    if (!record_offset_known) begin
+      record_offset = offset;
+      record_offset_known = 1'b1;
+    end
+    if (offset - record_offset < record_offset_low) begin
+      record_offset_low = offset - record_offset;
+    end
+    if (offset - record_offset > record_offset_high) begin
+      record_offset_high = offset - record_offset;
+    end
+    if (offset < record_offset - RECORD_TIME_SLACK || offset > record_offset + RECORD_TIME_SLACK) begin
+      fail($sformatf("frame %0d: record 0x%02h starts %0d cycles off the model's schedule", frames_completed + 1,
+                     pose_data_o, offset - record_offset));
+    end
+  endtask
+
   always @(posedge pose_clk_o) begin
     if (rst_n_i === 1'b1 && chip_ready) begin
 
@@ -439,6 +495,7 @@ module olivinex_pe_tb;
           fail($sformatf("pose byte 0x%02h while the fit engine is held in reset", pose_data_o));
         end
         if (record_position == 0) begin
+          check_record_time();
           if (pose_data_o[7:2] == 6'b100000) begin
             record_length = 20;
           end else if (pose_data_o == 8'hE0) begin
@@ -815,6 +872,10 @@ module olivinex_pe_tb;
     if (frames_completed > 0) begin
       $display("FIGURE latency_cycles %0d", max_latency);
     end
+    if (record_offset_known) begin
+      $display("record starts %0d to %0d cycles from the first record's distance to the model's schedule",
+               record_offset_low, record_offset_high);
+    end
     if (test_name == "workload" && end_record_cycle.size() > 1) begin
       mean = real'(end_record_cycle[end_record_cycle.size() - 1] - end_record_cycle[0]) /
              real'(end_record_cycle.size() - 1);
@@ -887,7 +948,7 @@ module olivinex_pe_tb;
     check_slot_status(case_steps - 1);
   endtask
 
-  // One, two and four movers, edge, corner, spacing and tie; then an overrun.
+  // One, two and four movers, edge, corner, spacing and tie; then an overrun and the limit cases.
   task automatic test_movers();
     frame_job_t job;
     int done;
@@ -928,6 +989,20 @@ module olivinex_pe_tb;
     wait_frames(case_steps, 200.0);
     clear_status(RX_OVERRUN);
     check_status("STATUS after clearing RX_OVERRUN");
+    clear_irq();
+
+    // saturated field terms and small pivots, on the same tables
+    done = frames_completed;
+    load_case("limits", "full");
+    for (int step = 0; step < case_steps; step++) begin
+      apply_step_writes(step);
+      job_queue.push_back(good_frame(step));
+      run_timer_frames(MIN_FRAME_PERIOD);
+      wait_frames(done + step + 1, 200.0);
+      check_slot_status(step);
+      clear_irq();
+    end
+    check_status("STATUS after the limit cases");
   endtask
 
   // Frame alignment: receiver resets, short and long frames, stray strobes.
@@ -1537,7 +1612,45 @@ module olivinex_pe_tb;
     // write-one-to-clear with nothing set
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     check_status("STATUS after clearing with nothing set");
+
+    // a read shifted at the core clock in test mode, then a plain one
+    test_mode_read(REG_ID, value);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("ID read in test mode: 0x%08h", value));
+    end
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test mode");
   endtask
+
+  // Test mode clocks the SPI logic from clk_i, as in scan capture, so a transfer can be shifted at the core
+  // clock. Chip select stays high, because test mode alone keeps the SPI logic out of reset. MOSI changes after
+  // each falling edge and MISO is sampled on each rising edge, as in mode 0.
+  task automatic test_mode_read(input logic [6:0] address, output logic [31:0] data);
+    logic [47:0] shift;
+    shift = {1'b0, address, 40'h0};
+    data = '0;
+    @(negedge clk_i);
+    #(1.0);
+    spi_mosi_i = shift[47];
+    test_mode_i = 1'b1;
+    for (int position = 47; position >= 0; position--) begin
+      @(posedge clk_i);
+      if (position < 32) begin
+        data[position] = spi_miso_o;
+      end
+      @(negedge clk_i);
+      #(1.0);
+      spi_mosi_i = (position > 0) ? shift[position - 1] : 1'b0;
+    end
+    test_mode_i = 1'b0;
+    #(CS_GAP);
+  endtask
+
+  // In test mode MISO must change only on the falling edge of clk_i.
+  always @(spi_miso_o) begin
+    if (test_mode_i === 1'b1 && clk_i !== 1'b0) begin
+      fail("spi_miso_o changed while clk_i is high in test mode");
+    end
+  end
 
   //----------------------------------------------------------------------------------------------
 

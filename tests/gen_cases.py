@@ -1,21 +1,29 @@
 """Writes the stimulus and expected pose records of the top-level bench into tests/cases/.
 
-Run as ``python3 -m tests.gen_cases`` from the repository root.
+Run as ``python3 tests/gen_cases.py FOLDER`` from the repository root (make cases writes tests/cases).
 
-Each case has three files, read by tb/olivinex_pe_tb.sv:
+Each case has four files, read by tb/olivinex_pe_tb.sv:
 NAME_writes.hex   SPI register writes {address, data} of each step, FE00000000 after a step, FF00000000 at the end
 NAME_frames.hex   the 144 sensor words of each step's frame
 NAME_expect.hex   pose record bytes (1bb) of each step, then 2mm with the active slot mask, 3ff at the end
+NAME_times.hex    cycle, from frame_start, in which each record's first byte reaches the pose port with the pose
+                  clock divider at 0 then, FFFE after a step, FFFF at the end
 A table set has SET_tables.hex, the SPI writes that load the tables (FF00000000 at the end).
 """
 
 import math
+import os
 import random
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
 
 from model import engine
-from model.reference import MAC_COLUMNS, make_tables, pose_words, synthetic_frame
+from model.gen_decay_table import table as decay_table
+from model.reference import FREQUENCY, MAC_COLUMNS, make_tables, pack16, pose_words, synthetic_frame
 
-CASES = "tests/cases"
 NOISE = 4.0
 
 REG_FIT_REACH = 0x05
@@ -104,6 +112,7 @@ class Case:
         self.writes = []
         self.frames = []
         self.expect = []
+        self.times = []
         self.step_writes = []
         self.poses_seen = []
 
@@ -129,6 +138,18 @@ class Case:
         self.write(address, value)
         self.settings[name] = value
 
+    def memory_block(self, memory, address, words):
+        """Consecutive table words written with AUTO while the engine is idle."""
+        self.write(REG_MEM_ADDR, MEM_AUTO | MEMORIES[memory] << 8 | address)
+        high = None
+        for offset, word in enumerate(words):
+            if word >> 32 != high:
+                high = word >> 32
+                self.write(REG_MEM_WDATA_HI, high)
+            self.write(REG_MEM_WDATA_LO, word & 0xFFFF_FFFF)
+            self.tables[memory][address + offset] = word
+        self.write(REG_MEM_ADDR, 0)
+
     def memory_word(self, memory, address, word, auto=False, repeat=1):
         """One table word written during a fit; with repeat=2 the second write is refused."""
         self.write(REG_MEM_ADDR, (MEM_AUTO if auto else 0) | MEMORIES[memory] << 8 | address)
@@ -139,14 +160,18 @@ class Case:
             self.write(REG_MEM_CMD, 2)
         self.tables[memory][address] = word
 
-    def frame(self, movers, tables_before=None):
-        """Close the step: the frame of the true movers and the records that the model expects."""
+    def frame(self, movers, tables_before=None, override=None):
+        """Close the step: the frame of the true movers and the records that the model expects.
+
+        override(words) may change the sensor words before the model sees them."""
         for slot in range(4):
             if self.pending[slot]:
                 self.slots[slot] = dict(enable=self.staged[slot]["enable"], mover=self.staged[slot]["mover"],
                                         pose=list(self.staged[slot]["pose"]))
                 self.pending[slot] = False
         words = synthetic_frame(self.tables, movers, NOISE, self.rng)
+        if override is not None:
+            override(words)
         settings = dict(self.settings, frame_number=0, rx_status=0)
         result = engine.fit_frame(words, self.tables, self.slots, settings, MAC_COLUMNS)
         for slot in range(4):
@@ -155,24 +180,30 @@ class Case:
         records = result["records"]
         self.expect += [0x100 | byte for byte in records[:-4]]
         self.expect.append(0x200 | records[-1])
+        byte_cycles = engine.pose_byte_cycles(result["queue_cycles"], 0)
+        self.times += byte_cycles[0:len(records) - 4:20] + [byte_cycles[-4], 0xFFFE]
         self.frames += words
         self.writes += self.step_writes + [(0xFE, 0)]
         self.step_writes = []
         self.poses_seen += [pose for _, pose in movers]
 
-    def save(self):
-        with open(f"{CASES}/{self.name}_writes.hex", "w") as handle:
+    def save(self, folder):
+        with open(f"{folder}/{self.name}_writes.hex", "w") as handle:
             header(handle)
             for address, data in self.writes + [(0xFF, 0)]:
                 handle.write(f"{address:02x}{data & 0xFFFF_FFFF:08x}\n")
-        with open(f"{CASES}/{self.name}_frames.hex", "w") as handle:
+        with open(f"{folder}/{self.name}_frames.hex", "w") as handle:
             header(handle)
             for word in self.frames:
                 handle.write(f"{word:012x}\n")
-        with open(f"{CASES}/{self.name}_expect.hex", "w") as handle:
+        with open(f"{folder}/{self.name}_expect.hex", "w") as handle:
             header(handle)
             for token in self.expect + [0x3FF]:
                 handle.write(f"{token:03x}\n")
+        with open(f"{folder}/{self.name}_times.hex", "w") as handle:
+            header(handle)
+            for token in self.times + [0xFFFF]:
+                handle.write(f"{token:04x}\n")
 
 
 def predicted(pose):
@@ -259,6 +290,66 @@ def shadow_case(tables):
     return case
 
 
+# Movers 40 to 42 have no spatial frequency, so every sensor sees the same phases. Each drives one field axis
+# of the neighbour term to its negative limit, and the decay entry at its height is at the table's maximum.
+# mover: (axis, phase u, phase v, fundamental amplitude, third harmonic amplitude, yaw in degrees)
+SATURATED_MOVERS = {40: (0, 0x4000, 0, -0x8000, 0x7FFF, 97), 41: (1, 0, 0x4000, -0x8000, 0x7FFF, -7),
+                    42: (2, 0, 0, -0x8000, -0x8000, 0)}
+SATURATED_ENTRY = 20
+
+SMALL_PIVOT_MOVER = 43
+SMALL_PIVOT_POSE = (5.1207326, 6.3390479, 0.2725030, -0.5850257, -0.0225819, 0.0053938)
+SMALL_PIVOT_BAND = (3, 29)
+SMALL_PIVOT_SLOPES = {6: -1, 9: -1, 23: 1}
+
+
+def limits_case(tables):
+    case = Case("limits", tables, 16)
+    mover, pose = SINGLE
+    primary = (pose[0], pose[1], 0.5, 0.1, 0.0, 0.0)
+
+    # The neighbours' own fits move them to heights that the other cases never reach, so the whole decay
+    # table is loaded first.
+    case.memory_block("decay", 0, case.tables["decay"][:256])
+    for entry in (SATURATED_ENTRY, 128 + SATURATED_ENTRY):
+        case.memory_block("decay", entry, [0x7FFF_7FFF])
+
+    # The neighbour's term saturates. It is rotated by a negative cosine, or it meets a measurement at the
+    # bottom of its range, so that its last bit still reaches an unsaturated residual.
+    for neighbour, (axis, phase_u, phase_v, first, third, yaw) in SATURATED_MOVERS.items():
+        words = [pack16((first,) * 3), pack16((third,) * 3), pack16((phase_u, phase_v)), 0]
+        case.memory_block("coef", 4 * neighbour, words)
+        place = (7.0, 6.0) if axis == 0 else (7.4, 5.6)
+        height = (SATURATED_ENTRY * 1024 + 512) / 65536
+        case.load_slot(0, mover, primary)
+        case.load_slot(1, neighbour, place + (height, math.radians(yaw), 0.0, 0.0))
+        for slot in (2, 3):
+            case.load_slot(slot, 0, (0, 0, 0, 0, 0, 0), enable=0)
+
+        def bottom_z(words, place=place):
+            for index in range(144):
+                row, column = divmod(index, 12)
+                if (column - place[0]) ** 2 + (row - place[1]) ** 2 < 9:
+                    words[index] = (words[index] & ~0xFFFF) | 0x8000
+
+        case.frame([(mover, primary)], override=bottom_z if axis == 2 else None)
+
+    # Without damping or threshold, a height slope on three decay entries alone leaves the first solve with a
+    # pitch pivot of 1 in the solver's units, and every pivot positive.
+    case.setting("damping", REG_FIT_DAMPING, 0)
+    case.setting("threshold", REG_FIT_THRESHOLD, 0)
+    case.memory_block("coef", 4 * SMALL_PIVOT_MOVER, [pack16((6000,) * 3) | FREQUENCY << 48, 0, 0, 0])
+    defaults = decay_table()
+    band = range(SMALL_PIVOT_BAND[0], SMALL_PIVOT_BAND[1] + 1)
+    case.memory_block("decay", band[0], [defaults[entry] & ~0xFFFF | SMALL_PIVOT_SLOPES.get(entry, 0) & 0xFFFF
+                                         for entry in band])
+    case.memory_block("decay", 128 + band[0], [defaults[128 + entry] & ~0xFFFF for entry in band])
+    case.load_slot(0, SMALL_PIVOT_MOVER, SMALL_PIVOT_POSE)
+    case.load_slot(1, 0, (0, 0, 0, 0, 0, 0), enable=0)
+    case.frame([(mover, SMALL_PIVOT_POSE)])
+    return case
+
+
 SINGLE = (5, (5.4, 5.7, 0.52, 0.25, 0.006, -0.004))
 SINGLE_VELOCITY = (0.05, -0.04, 0.002, 0.006, 0.0, 0.0005)
 
@@ -283,10 +374,12 @@ def reload_case(tables):
 
 
 def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
     full = make_tables(3)
     full["trim"][12 * 6 + 6] = 0
     cases = [quad_case("quad", dict(full), 5, 11), movers_case(dict(full)),
-             shadow_case(dict(full, coef=list(full["coef"]), trim=list(full["trim"])))]
+             shadow_case(dict(full, coef=list(full["coef"]), trim=list(full["trim"]))),
+             limits_case(dict(full, coef=list(full["coef"]), decay=list(full["decay"])))]
     poses = [pose for case in cases for pose in case.poses_seen]
     full_writes = table_writes(full, range(144), decay_entries(poses))
 
@@ -299,15 +392,19 @@ def main():
     single_writes = table_writes(single, sensors, decay_entries(poses))
 
     for name, writes in (("full", full_writes), ("single", single_writes)):
-        with open(f"{CASES}/{name}_tables.hex", "w") as handle:
+        with open(f"{folder}/{name}_tables.hex", "w") as handle:
             header(handle)
             for address, data in writes + [(0xFF, 0)]:
                 handle.write(f"{address:02x}{data & 0xFFFF_FFFF:08x}\n")
         print(f"{name} tables: {len(writes)} SPI writes")
     for case in cases + small:
-        case.save()
+        case.save(folder)
         print(f"{case.name}: {len(case.frames) // 144} frames, {len(case.writes)} writes, "
               f"{len(case.expect)} expected tokens")
+
+    # the unit benches read the default decay table from the same folder
+    subprocess.run([sys.executable, "-m", "model.gen_decay_table", os.path.abspath(f"{folder}/decay_default.hex")],
+                   cwd=ROOT, check=True)
 
 
 if __name__ == "__main__":
