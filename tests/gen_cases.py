@@ -299,18 +299,24 @@ SATURATED_ENTRY = 20
 
 SMALL_PIVOT_MOVER = 43
 SMALL_PIVOT_POSE = (5.1207326, 6.3390479, 0.2725030, -0.5850257, -0.0225819, 0.0053938)
-SMALL_PIVOT_BAND = (3, 29)
+SMALL_PIVOT_BAND = (12, 23)
 SMALL_PIVOT_SLOPES = {6: -1, 9: -1, 23: 1}
 
 
-def limits_case(tables):
+def limits_case(tables, loaded_decay):
     case = Case("limits", tables, 16)
     mover, pose = SINGLE
     primary = (pose[0], pose[1], 0.5, 0.1, 0.0, 0.0)
 
-    # The neighbours' own fits move them to heights that the other cases never reach, so the whole decay
-    # table is loaded first.
-    case.memory_block("decay", 0, case.tables["decay"][:256])
+    # The neighbours' own fits move them to heights that the other cases never reach, so the rest of the
+    # decay table is loaded first.
+    missing = [entry for entry in range(256) if entry not in loaded_decay]
+    for first in missing:
+        if first - 1 not in missing:
+            last = first
+            while last + 1 in missing:
+                last += 1
+            case.memory_block("decay", first, case.tables["decay"][first:last + 1])
     for entry in (SATURATED_ENTRY, 128 + SATURATED_ENTRY):
         case.memory_block("decay", entry, [0x7FFF_7FFF])
 
@@ -378,10 +384,11 @@ def main():
     full = make_tables(3)
     full["trim"][12 * 6 + 6] = 0
     cases = [quad_case("quad", dict(full), 5, 11), movers_case(dict(full)),
-             shadow_case(dict(full, coef=list(full["coef"]), trim=list(full["trim"]))),
-             limits_case(dict(full, coef=list(full["coef"]), decay=list(full["decay"])))]
+             shadow_case(dict(full, coef=list(full["coef"]), trim=list(full["trim"])))]
     poses = [pose for case in cases for pose in case.poses_seen]
-    full_writes = table_writes(full, range(144), decay_entries(poses))
+    full_decay = decay_entries(poses)
+    full_writes = table_writes(full, range(144), full_decay)
+    cases.append(limits_case(dict(full, coef=list(full["coef"]), decay=list(full["decay"])), full_decay))
 
     single = make_tables(4)
     small = [single_case(dict(single)), reload_case(dict(single))]
