@@ -42,26 +42,28 @@ module olv_mac_array #(
     return digits;
   endfunction
 
-  // Each row is added as an unsigned word with its sign bit inverted, which takes 2^16 off every row
-  // instead of extending its sign. The bias puts the sum of these offsets back.
-  function automatic logic [31:0] booth_bias();
-    logic [31:0] offset;
+  // The product is kept modulo 2^40 in a carry-save tree and then summed in two halves of 20 bits,
+  // whose carry between them is added by the accumulator. Each row is added as an unsigned word with
+  // its sign bit inverted, which takes 2^16 off the row instead of extending its sign, and a constant
+  // row puts these offsets back. The +1 of a negative digit goes into a free low bit of the next row.
+  localparam int ROWS = DIGITS + 1;
+  localparam int ADDERS = ROWS - 2;
+
+  function automatic logic [39:0] booth_bias();
+    logic [39:0] offset;
     offset = '0;
     for (int i = 0; i < DIGITS; i++) begin
-      offset = offset + (32'd1 << (16 + 2 * i));
+      offset = offset + (40'd1 << (16 + 2 * i));
     end
     return -offset;
   endfunction
 
-  localparam logic [31:0] BOOTH_BIAS = booth_bias();
+  localparam logic [39:0] BOOTH_BIAS = booth_bias();
 
-  function automatic logic [31:0] booth_product(input logic [15:0] multiplicand, input logic [3*DIGITS-1:0] digits);
-    logic [16:0] multiple;
-    logic [16:0] row;
-    logic [31:0] negate;
-    logic [31:0] sum;
-    negate = '0;
-    sum = BOOTH_BIAS;
+  function automatic logic [ROWS*40-1:0] booth_rows(input logic [15:0] multiplicand, input logic [3*DIGITS-1:0] digits);
+    logic [ROWS*40-1:0] rows;
+    logic [16:0]        multiple;
+    logic [39:0]        row;
     for (int i = 0; i < DIGITS; i++) begin
       if (digits[3 * i + TWO]) begin
         multiple = {multiplicand, 1'b0};
@@ -70,11 +72,37 @@ module olv_mac_array #(
       end else begin
         multiple = '0;
       end
-      row = digits[3 * i + NEGATIVE] ? ~multiple : multiple;
-      sum = sum + (32'({~row[16], row[15:0]}) << (2 * i));
-      negate[2 * i] = digits[3 * i + NEGATIVE];
+      if (digits[3 * i + NEGATIVE]) begin
+        multiple = ~multiple;
+      end
+      row = 40'({~multiple[16], multiple[15:0]}) << (2 * i);
+      if (i > 0) begin
+        row[2 * i - 2] = digits[3 * (i - 1) + NEGATIVE];
+      end
+      rows[i * 40 +: 40] = row;
     end
-    return sum + negate;
+    row = BOOTH_BIAS;
+    row[2 * DIGITS - 2] = digits[3 * (DIGITS - 1) + NEGATIVE];
+    rows[DIGITS * 40 +: 40] = row;
+    return rows;
+  endfunction
+
+  // Wallace order: every adder takes the three oldest open rows and appends their sum and carry.
+  function automatic logic [79:0] carry_save(input logic [ROWS*40-1:0] rows);
+    logic [(ROWS+2*ADDERS)*40-1:0] node;
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] c;
+    node = '0;
+    node[ROWS*40-1:0] = rows;
+    for (int k = 0; k < ADDERS; k++) begin
+      a = node[3 * k * 40 +: 40];
+      b = node[(3 * k + 1) * 40 +: 40];
+      c = node[(3 * k + 2) * 40 +: 40];
+      node[(ROWS + 2 * k) * 40 +: 40] = a ^ b ^ c;
+      node[(ROWS + 2 * k + 1) * 40 +: 40] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+    return node[3 * ADDERS * 40 +: 80];
   endfunction
 
   // factor 6 is the residual
@@ -183,7 +211,9 @@ module olv_mac_array #(
     logic [15:0] right_select;
     logic [15:0] left_operand;
     logic [3*DIGITS-1:0] right_digits;
-    logic [31:0] product;
+    logic [79:0] product_tree;
+    logic [20:0] product_low;
+    logic [19:0] product_high;
     logic [39:0] current;
     logic        ring_clock;
     logic [DEPTH-1:0][39:0] ring;
@@ -200,10 +230,13 @@ module olv_mac_array #(
     end
 
     // The right factor is recoded as it is registered, so the multiplier starts from its Booth digits.
+    assign product_tree = carry_save(booth_rows(left_operand, right_digits));
+
     always_ff @(posedge clk) begin
       left_operand <= left_select;
       right_digits <= booth_recode(right_select);
-      product <= booth_product(left_operand, right_digits);
+      product_low <= {1'b0, product_tree[19:0]} + {1'b0, product_tree[59:40]};
+      product_high <= product_tree[39:20] + product_tree[79:60];
     end
 
     // rotating accumulators
@@ -224,7 +257,7 @@ module olv_mac_array #(
     logic        [39:0] tail;
 
     assign current = fresh ? 40'd0 : ring[0];
-    assign low_sum = {1'b0, current[19:0]} + {1'b0, product[19:0]};
+    assign low_sum = {1'b0, current[19:0]} + {1'b0, product_low[19:0]};
     assign tail = {ring[DEPTH - 1][39:20] + 20'(tail_carry), ring[DEPTH - 1][19:0]};
 
     always_ff @(posedge ring_clock) begin
@@ -232,7 +265,7 @@ module olv_mac_array #(
         ring[t] <= ring[t + 1];
       end
       ring[DEPTH - 2] <= tail;
-      ring[DEPTH - 1] <= {current[39:20] + {{8{product[31]}}, product[31:20]}, low_sum[19:0]};
+      ring[DEPTH - 1] <= {current[39:20] + product_high + 20'(product_low[20]), low_sum[19:0]};
       tail_carry <= low_sum[20];
     end
 
