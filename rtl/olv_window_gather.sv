@@ -54,6 +54,59 @@ module olv_window_gather
     assert (SENSOR_PERIOD >= 9);
   end
 
+  // radix-4 Booth digits of a gain byte, (two ? 2 : one) times (negative ? -1 : 1)
+  localparam int DIGITS = 5;
+  localparam int ONE = 0;
+  localparam int TWO = 1;
+  localparam int NEGATIVE = 2;
+
+  function automatic logic [3*DIGITS-1:0] booth_recode(input logic [8:0] value);
+    logic [10:0] window;
+    logic [3*DIGITS-1:0] digits;
+    window = {value[8], value, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      digits[3 * i + NEGATIVE] = window[2 * i + 2];
+      digits[3 * i + ONE] = window[2 * i + 1] ^ window[2 * i];
+      digits[3 * i + TWO] = window[2 * i + 2] ? !window[2 * i + 1] && !window[2 * i] : window[2 * i + 1] && window[2 * i];
+    end
+    return digits;
+  endfunction
+
+  // Each row is added as an unsigned word with its sign bit inverted, which takes 2^17 off every row
+  // instead of extending its sign. The bias puts the sum of these offsets back.
+  function automatic logic [25:0] booth_bias();
+    logic [25:0] offset;
+    offset = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      offset = offset + (26'd1 << (17 + 2 * i));
+    end
+    return -offset;
+  endfunction
+
+  localparam logic [25:0] BOOTH_BIAS = booth_bias();
+
+  function automatic logic [25:0] booth_product(input logic [16:0] multiplicand, input logic [3*DIGITS-1:0] digits);
+    logic [17:0] multiple;
+    logic [17:0] row;
+    logic [25:0] negate;
+    logic [25:0] sum;
+    negate = '0;
+    sum = BOOTH_BIAS;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (digits[3 * i + TWO]) begin
+        multiple = {multiplicand, 1'b0};
+      end else if (digits[3 * i + ONE]) begin
+        multiple = {multiplicand[16], multiplicand};
+      end else begin
+        multiple = '0;
+      end
+      row = digits[3 * i + NEGATIVE] ? ~multiple : multiple;
+      sum = sum + (26'({~row[17], row[16:0]}) << (2 * i));
+      negate[2 * i] = digits[3 * i + NEGATIVE];
+    end
+    return sum + negate;
+  endfunction
+
   function automatic logic signed [15:0] sat16(input logic signed [21:0] value);
     if (value > 22'sd32767) begin
       return 16'sh7fff;
@@ -209,10 +262,11 @@ module olv_window_gather
 
   // calibration, one axis a cycle
   // The gain product is split at the gain's low byte and summed a cycle later, to keep each stage within
-  // the period with a 17-bit difference.
-  logic        [1:0]  axis;
-  logic signed [16:0] difference;
-  logic signed [15:0] gain_operand;
+  // the period with a 17-bit difference. Both gain bytes are registered as their Booth digits.
+  logic        [1:0]   axis;
+  logic signed [16:0]  difference;
+  logic [3*DIGITS-1:0] gain_low;
+  logic [3*DIGITS-4:0] gain_high;
   logic signed [25:0] partial_low;
   logic signed [24:0] partial_high;
   logic signed [32:0] product;
@@ -220,21 +274,24 @@ module olv_window_gather
   logic               meas_clock;
   logic signed [15:0] meas_pipe [3];
 
-  always_comb begin
-    axis = 2'd0;
+  // The axis is registered from the stage bits one place earlier, so the word selects start at a flop
+  // of their own.
+  always_ff @(posedge clk) begin
     if (stage[3]) begin
-      axis = 2'd1;
-    end
-    if (stage[4]) begin
-      axis = 2'd2;
+      axis <= 2'd2;
+    end else if (stage[2]) begin
+      axis <= 2'd1;
+    end else begin
+      axis <= 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     difference <= 17'($signed(raw_word[47 - 16 * axis -: 16])) - 17'($signed(offset_word[47 - 16 * axis -: 16]));
-    gain_operand <= gain_word[47 - 16 * axis -: 16];
-    partial_low <= difference * $signed({1'b0, gain_operand[7:0]});
-    partial_high <= difference * $signed(gain_operand[15:8]);
+    gain_low <= booth_recode({1'b0, gain_word[39 - 16 * axis -: 8]});
+    gain_high <= 12'(booth_recode({gain_word[47 - 16 * axis], gain_word[47 - 16 * axis -: 8]}));
+    partial_low <= booth_product(difference, gain_low);
+    partial_high <= 25'(booth_product(difference, {3'b000, gain_high}));
     product <= (33'(partial_high) <<< 8) + 33'(partial_low);
   end
 
