@@ -558,27 +558,42 @@ module olv_solver (
   end
 
   // product term
+  // A term to be subtracted is registered inverted, and the accumulator adds its +1 as a carry in.
   logic signed [63:0] shifted;
-  logic signed [41:0] product_term;
+  logic signed [41:0] limited;
+  logic        [45:0] product_term;
   slot_t              control_5;
 
   assign shifted = product >>> control_4.shift;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!control_4.product) begin
-      product_term <= '0;
+      limited = '0;
     end else if (shifted > 64'sh1FF_FFFF_FFFF) begin
-      product_term <= 42'sh1FF_FFFF_FFFF;
+      limited = 42'sh1FF_FFFF_FFFF;
     end else if (shifted < -64'sh200_0000_0000) begin
-      product_term <= 42'sh200_0000_0000;
+      limited = 42'sh200_0000_0000;
     end else begin
-      product_term <= 42'(shifted);
+      limited = 42'(shifted);
     end
   end
 
+  always_ff @(posedge clk) begin
+    product_term <= control_4.subtract ? ~46'(limited) : 46'(limited);
+  end
+
   // accumulate
+  // The sum is split at bit 23. Its high half is registered both as it is and plus one, and the carry
+  // out of the low half picks one in the next cycle, so no carry runs through all 46 bits.
   logic signed [45:0] accumulator;
+  logic        [22:0] accumulator_low;
+  logic        [22:0] accumulator_high;
+  logic        [22:0] accumulator_high_next;
+  logic               accumulator_carry;
   logic signed [45:0] base;
+  logic        [23:0] sum_low;
+
+  assign accumulator = {accumulator_carry ? accumulator_high_next : accumulator_high, accumulator_low};
 
   always_comb begin
     if (!control_5.first) begin
@@ -590,12 +605,13 @@ module olv_solver (
     end
   end
 
+  assign sum_low = {1'b0, base[22:0]} + {1'b0, product_term[22:0]} + 24'(control_5.subtract);
+
   always_ff @(posedge clk) begin
-    if (control_5.subtract) begin
-      accumulator <= base - 46'(product_term);
-    end else begin
-      accumulator <= base + 46'(product_term);
-    end
+    accumulator_low <= sum_low[22:0];
+    accumulator_carry <= sum_low[23];
+    accumulator_high <= base[45:23] + product_term[45:23];
+    accumulator_high_next <= base[45:23] + product_term[45:23] + 23'd1;
   end
 
   // control pipeline
