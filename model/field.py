@@ -4,6 +4,7 @@ import math
 
 from model.fixed import asr, field, sat, wrap
 from model.gen_decay_table import decay
+from model.gen_field_layer import PASS_SETUP_CYCLES, schedule
 from model.gen_sine_table import sine
 
 HARMONICS = (1, 3)
@@ -264,42 +265,18 @@ def pose_to_float(pose):
     )
 
 
-def _units(ops, slots):
-    return (ops + slots - 1) // slots
-
-
-def _used(ops, slots):
-    units = _units(ops, slots)
-    return (ops + units - 1) // units
-
-
-LAYER_OPS = (8, 8, 16, 18, 30, 18, 12, 12, 8, 6)
-SINE_LAYER = 2
-SINE_PIPE = 5
-MULTIPLY_PIPE = 2
-SETUP_SINES = 10
-
-
 def timing(mac_columns):
     """Cycle figures of olv_field_model for a MAC_COLUMNS value.
 
     latency: sensor_valid to the first row_valid; setup: pass_start to the
-    earliest sensor_valid; units: multipliers (sine units for the sine layer)
-    of each layer.
+    earliest sensor_valid; units: shared multipliers.
     """
     row_cycles = -(-27 // mac_columns)
-    capture = 0
-    units = []
-    for index, ops in enumerate(LAYER_OPS):
-        pipe = SINE_PIPE if index == SINE_LAYER else MULTIPLY_PIPE
-        slots = 3 * row_cycles - 1 - pipe
-        capture += 1 + _used(ops, slots) + pipe
-        units.append(_units(ops, slots))
-    sine_units = units[SINE_LAYER]
+    plan = schedule(3 * row_cycles)
     return dict(
         row_cycles=row_cycles,
         period=3 * row_cycles,
-        latency=capture + 2,
-        setup=-(-SETUP_SINES // sine_units) + SINE_PIPE,
-        units=units,
+        latency=plan.latency,
+        setup=PASS_SETUP_CYCLES,
+        units=plan.multipliers,
     )

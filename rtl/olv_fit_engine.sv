@@ -53,11 +53,11 @@ module olv_fit_engine
   // The engine testbench compares all three on every run.
   function automatic int field_latency(input int columns);
     case (columns)
-      5: return 130;
-      6: return 125;
-      7: return 109;
-      8: return 109;
-      default: return 86;
+      5: return 34;
+      6: return 50;
+      7: return 36;
+      8: return 36;
+      default: return 38;
     endcase
   endfunction
 

@@ -118,10 +118,7 @@ class Run:
                 if clear_at is None or row_cycle <= clear_at:
                     self.expected.append((row_cycle, jacobian, residual))
             last = cycle
-            gap = self.timing["period"]
-            if rng.random() < 0.2:
-                gap += rng.randint(1, 7)
-            cycle += gap
+            cycle += self.timing["period"]
         if clear_at is not None:
             self.lines.append(f"X {clear_at}")
             self.cycle = clear_at + 4

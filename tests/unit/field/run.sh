@@ -10,6 +10,13 @@ sim=${SIM:-verilator}
 mkdir -p "$build"
 columns=${*:-"5 6 7 8 9"}
 status=0
+# the committed schedule package must match its generator
+python3 -m model.gen_field_layer "$build/olv_field_layer.sv"
+cmp -s "$build/olv_field_layer.sv" "$rtl/olv_field_layer.sv" || {
+  echo "FAIL $rtl/olv_field_layer.sv differs from model/gen_field_layer.py output"
+  exit 1
+}
+
 sources="$rtl/olv_pkg.sv $rtl/olv_clock_gate.sv $rtl/olv_sine_table.sv $rtl/olv_sincos.sv
   $rtl/olv_decay_interp.sv $rtl/olv_field_layer.sv $rtl/olv_field_model.sv"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
