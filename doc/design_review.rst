@@ -24,8 +24,9 @@ second reading of the plan against the requirements.
      - An update commits at the next pass boundary, or at once when the MAC
        array is idle. A slot's next pass waits for its own commit, and a
        hand-off waits for the solver.
-     - bench runs with one, two and four movers against the model's records
-       and byte times; model schedule tests at 5, 6 and 9 columns
+     - bench runs test=workload and test=movers (one to four movers), each
+       record's bytes and start cycle against the model; fit engine unit bench
+       at 5, 6 and 9 columns against the model's schedule
    * - R2
      - BIST started over SPI changed ``A_BIST_EN`` while the gatherer and the
        receiver were accessing the macros, and the fit read March patterns.
@@ -34,7 +35,7 @@ second reading of the plan against the requirements.
        frame. The controller keeps ``A_MEN`` and ``A_BIST_MEN`` low for one cycle
        on each side of every change of ``A_BIST_EN``.
      - assertion on all seven macros in the RTL, active in every run; bench
-       run with BIST started mid-frame followed by a clean frame
+       run test=bist (BIST started mid-frame, then a clean frame)
    * - R3
      - A receiver reset at word 60 left every later frame rotated by 61
        sensors. A 143- or 145-word frame did the same.
@@ -42,8 +43,8 @@ second reading of the plan against the requirements.
      - The word count restarts at each conversion start; only a frame of
        exactly 144 words is accepted; any other is dropped with
        ``RX_ERROR``.
-     - bench run with a reset at word 60 and with 143- and 145-word frames,
-       each followed by a good frame
+     - bench run test=frames (receiver reset at word 60, 143- and 145-word
+       frames, each followed by a good frame)
    * - R4
      - SPI frame-buffer reads met receiver writes, and table or mover-table
        writes during a pass took effect at a cycle set by synchronizer jitter.
@@ -51,8 +52,9 @@ second reading of the plan against the requirements.
      - Settings and the mover table are shadowed at the swap; memory accesses
        run only while the fit engine is idle; frame-buffer reads return the
        last accepted frame.
-     - bench run writing tables and the mover table during a fit, checked
-       against the model with the old values and then the new ones
+     - bench run test=shadow (tables, settings and slots written during
+       fits, checked against the model with the old values and then the new
+       ones)
    * - R5
      - With four movers a window-sized reach found two or three other movers
        in reach of one sensor, with no tie rule.
@@ -60,15 +62,15 @@ second reading of the plan against the requirements.
      - The reach radius is at most half the minimum mover spacing; if the
        host breaks the spacing the nearest mover is used, the lower slot on a
        tie, and the slot status records it.
-     - bench runs with movers at and below the minimum spacing, checking the
-       status bits and the tie rule
+     - bench run test=movers (movers at and below the minimum spacing, with
+       the status bits and the tie rule checked)
    * - R6
      - A mover at x = 0.5 pitch had its window shifted onto columns 0 to 5,
        under the next mover.
      - medium
      - The window is the 6 x 6 positions nearest the prediction; positions off
        the tile stay in the pass as zero rows.
-     - bench runs with a mover at a tile edge and at a corner
+     - bench run test=movers (a mover at a tile edge and at a corner)
    * - R7
      - The keep-out blocked Metal1 to TopMetal1 only, so fill, front-end and
        via shapes could land in the corner.
@@ -83,8 +85,9 @@ second reading of the plan against the requirements.
      - medium
      - Matching hold multicycle, and an assertion that the pose registers load
        only one core cycle after the pose clock rises.
-     - assertion in the RTL, active in every run; sign-off timing of the pose
-       port in ``func`` (not yet run)
+     - assertion in the RTL and the bench's pose port timing check, both
+       active in every run; sign-off timing of the pose port in ``func`` (not
+       yet run)
    * - C1
      - The reach radius is at most half the minimum spacing, so a neighbour is
        subtracted only where it is as near as the fitted mover. With movers 5
@@ -102,7 +105,9 @@ second reading of the plan against the requirements.
      - high
      - Each slot has a ``LOAD`` bit written last. At a swap a set bit loads the
        whole slot and clears; otherwise the fitted pose is kept.
-     - bench run writing a slot across a swap with and without ``LOAD``
+     - bench run test=shadow (slot 3 written across a swap with ``LOAD``
+       last, slot 2 staged without ``LOAD``, ``LOAD`` read back before and
+       after each swap)
    * - C3
      - A receiver reset during a fit could let the restarted frame timer
        complete a frame while the fit was running, swapping buffers and
@@ -111,7 +116,11 @@ second reading of the plan against the requirements.
      - A frame that completes while the fit engine is busy is dropped with
        ``RX_OVERRUN``. The frame timer restarts its period when the receiver
        reset ends.
-     - bench run with a receiver reset during a fit
+     - bench run test=frames (receiver reset during a fit and a frame, timer
+       restart timed) and test=movers (a frame completing during a four-slot
+       fit, dropped with ``RX_OVERRUN``). With ``FRAME_PERIOD`` at least 2000
+       the restarted timer cannot complete a frame within a fit, so the two
+       are tested apart.
    * - C4
      - In capture the sensor, SPI and core flops all run from ``clk_i`` on
        separate trees, but no mode timed the functional paths between them.
@@ -119,8 +128,9 @@ second reading of the plan against the requirements.
      - In ``shift`` the scan enable has no case value, so shift and capture
        paths are both timed on ``scan_clk``; hold is repaired on the paths
        between the trees.
-     - sign-off timing in ``shift`` (not yet run; the trees are built in the
-       next pass)
+     - ``scan_en_i`` has no case value in the ``shift`` constraints; sign-off
+       timing in ``shift`` (not yet run; the trees are built in the next
+       pass)
    * - C5
      - A 145th strobe after a gap came after the swap, so a long frame could
        not always be dropped.
@@ -128,4 +138,6 @@ second reading of the plan against the requirements.
      - A strobe in the sensor clock directly after word 143's last nibble drops
        the frame. Later words before the next conversion start are discarded
        and set ``RX_ERROR``; the accepted frame stands.
-     - bench run with a strobe directly after word 143 and with a late word
+     - bench run test=frames (a 145th word without a gap and a lone strobe,
+       each directly after word 143 and followed by a good frame; a 145th word
+       one clock late, with the accepted frame read back)

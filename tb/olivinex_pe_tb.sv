@@ -1024,6 +1024,9 @@ module olivinex_pe_tb;
     if (board_words < 50 || board_words > 75) begin
       fail($sformatf("bench timing: receiver reset landed at word %0d", board_words));
     end
+    if (frames_completed != 0) begin
+      fail("bench timing: the first frame's fit was over before the receiver reset");
+    end
     status_sticky |= RX_ERROR;
     ctrl_write(ctrl_value & ~CTRL_RX_RESET);
     timer_start_cycle = spi_last_edge_sensor;
@@ -1069,13 +1072,15 @@ module olivinex_pe_tb;
     clear_status(RX_ERROR);
     clear_irq();
 
-    // 145 words with a gap: the first 144 stand
+    // 145 words, the last one clock late: the first 144 stand
     job = good_frame(4);
     job.words = 145;
-    job.gap_last = 3;
+    job.gap_last = 1;
     job_queue.push_back(job);
     run_timer_frames(MIN_FRAME_PERIOD);
     wait_frames(5, 200.0);
+    check_frame_buffer(4, 0);
+    check_frame_buffer(4, 143);
     check_status("STATUS after a word past an accepted frame");
     clear_status(RX_ERROR);
     clear_irq();
@@ -1335,11 +1340,15 @@ module olivinex_pe_tb;
     // chip select cut short at several bits
     cut_transfers();
 
-    // tables survive; the slot is loaded again
+    // Tables survive and the slot is loaded again. A fit reset one write long comes while the frame arrives.
     apply_step_writes(4);
     ctrl_write(CTRL_IRQ_EN);
     job_queue.push_back(good_frame(4));
-    run_timer_frames(MIN_FRAME_PERIOD);
+    start_timer(MIN_FRAME_PERIOD);
+    wait (board_active && board_words >= 20);
+    ctrl_write(ctrl_value | CTRL_FIT_RESET);
+    ctrl_write(ctrl_value & ~CTRL_FIT_RESET);
+    stop_timer();
     wait_frames(3, 200.0);
     check_status("STATUS after the resets");
   endtask
@@ -1392,8 +1401,8 @@ module olivinex_pe_tb;
     frame_job_t job;
     power_up();
 
-    // chip reset swept over four core cycles around the crossing of an SPI write
-    for (int step = 0; step < 8; step++) begin
+    // chip reset swept over seven core cycles around the crossing of an SPI write
+    for (int step = 0; step < 13; step++) begin
       random_register_state();
       fork
         reg_write(REG_FIT_REACH, 32'(16'($urandom)));

@@ -124,11 +124,16 @@ class Case:
         words = pose_words(pose)
         for component in range(6):
             self.write(REG_SLOT + 8 * slot + 1 + component, words[component])
+        self.staged[slot]["pose"] = words
+        self.slot_control(slot, mover, enable, load)
+        self.poses_seen.append(pose)
+
+    def slot_control(self, slot, mover, enable=1, load=True):
         self.write(REG_SLOT + 8 * slot, enable | mover << 8 | (SLOT_LOAD if load else 0))
-        self.staged[slot] = dict(enable=enable, mover=mover, pose=words)
+        self.staged[slot]["enable"] = enable
+        self.staged[slot]["mover"] = mover
         if load:
             self.pending[slot] = True
-        self.poses_seen.append(pose)
 
     def stage_only(self, slot, component, value):
         self.write(REG_SLOT + 8 * slot + 1 + component, value)
@@ -279,13 +284,22 @@ def shadow_case(tables):
     case.setting("damping", REG_FIT_DAMPING, 0x180)
     case.load_slot(1, 17, (8.6, 2.7, 0.50, -0.15, 0.0, 0.0))
     case.stage_only(2, 0, pose_words((3.5, 0, 0, 0, 0, 0))[0])
+
+    # Slot 3 is rewritten across the second swap: x, y and z now, the rest and LOAD during the next fit.
+    mover, pose = QUAD[3]
+    reload = pose_words(predicted(moved(pose, 2, QUAD_VELOCITY[3])))
+    for component in range(3):
+        case.stage_only(3, component, reload[component])
     frame1 = [(mover, moved(pose, 1, QUAD_VELOCITY[slot])) for slot, (mover, pose) in enumerate(QUAD)]
     case.frame(frame1)
 
-    # Written during the second fit: one trim word twice, the second refused.
+    # Written during the second fit: one trim word twice, the second refused, and the end of slot 3.
     index = 12 * 3 + 3
     case.memory_word("trim", index, 0x0040_FFC0, auto=True, repeat=2)
     case.setting("threshold", REG_FIT_THRESHOLD, 0x20)
+    for component in range(3, 6):
+        case.stage_only(3, component, reload[component])
+    case.slot_control(3, mover)
     case.frame([(mover, moved(pose, 2, QUAD_VELOCITY[slot])) for slot, (mover, pose) in enumerate(QUAD)])
     return case
 
