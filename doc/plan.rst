@@ -58,7 +58,7 @@ record joins the output queue, and the end record follows the last one.
    * - Field model
      - ``olv_field_model``, ``olv_field_layer``, ``olv_sincos``,
        ``olv_sine_table``, ``olv_decay_interp``
-     - modelled field, Jacobian rows and residuals
+     - modelled field, Jacobian rows and residuals on shared multipliers
    * - MAC array
      - ``olv_mac_array``
      - 27 accumulators of 40 bits over ``MAC_COLUMNS`` multipliers
@@ -311,8 +311,9 @@ Fixed-point datapath
 Per pass the evaluator reads the primary mover's coefficients and takes the
 sine and cosine of every slot's yaw (ten sines). The yaw phase is the 24-bit
 yaw rounded to 16 bits, ``((yaw + 128) >> 8) mod 2^16``. Per sensor it then
-runs 120 multiplies and 16 sines, those of the other mover included. Every
-multiply is ``sat(a * b >> shift)`` at one of the widths below.
+runs 120 multiplies and 16 sines, those of the other mover included, and four
+decay reads. Every multiply is ``sat(a * b >> shift)`` at one of the widths
+below.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +378,17 @@ floating point.
 A Jacobian entry is quantized to 16 LSB per pitch or rad. This only slows the
 convergence a little, because the residual, not the Jacobian, sets the point
 that the iterations converge to.
+
+The operations of one sensor are placed on shared units at fixed cycles after
+the sensor arrives: 18 x 20 multipliers, two sine units, the decay table port
+and the coefficient port. The number of multipliers follows the sensor period,
+with 8 at the 15-cycle period of six columns, 8 at 18 cycles, 10 at 12 cycles
+and 14 at 9 cycles. Every intermediate value sits in its own register for as
+long as it is needed. The schedule is computed by ``model/gen_field_layer.py``,
+which writes it into the ``olv_field_layer`` package. Because the schedule is
+static, the sensors of a pass must arrive exactly one period apart, and the RTL
+asserts this. The latency from a sensor to its first row, ``FM_LATENCY``, is
+34, 50, 36, 36 and 38 cycles at 5 to 9 columns.
 
 Sine interpolation
 ~~~~~~~~~~~~~~~~~~
@@ -557,7 +569,7 @@ array. Its last row leaves the field model
 where R = ceil(27/C) and P = 3 R is the sensor period. ``PASS_SETUP`` (17) is
 the gatherer's lead from the pass start to its first sensor, and
 ``FM_LATENCY`` is the field model's latency from a sensor to its first row.
-At six columns this is 17 + 525 + 125 + 10 = 677 cycles.
+At six columns this is 17 + 525 + 50 + 10 = 602 cycles.
 
 The accumulators are final ``R + 3`` cycles after the last row. The hand-off
 then reads the 27 accumulators into the solver in 28 cycles, and the solve
@@ -570,16 +582,17 @@ solve's pose:
 * A hand-off waits until the solver is free.
 
 The next pass's MAC clear comes ``PASS_SETUP + FM_LATENCY - 1`` cycles after
-its start (141 at six columns), which is later than the hand-off's last read
+its start (66 at six columns), which is later than the hand-off's last read
 (R + 3 + 27 = 35 cycles after the previous pass's last row). So a pass may
 start right after the previous pass's last row, before its hand-off, as long
 as the solver is free to take that hand-off in time. With four slots the solve
 of one slot (376 cycles with the hand-off at six columns) hides behind the
-next slot's pass at every column count. Passes then follow each other at the pass
-length plus one cycle, the cycle in which the held update is committed.
+next slot's pass at every column count, though at nine columns only by
+3 cycles. Passes then follow each other at the pass length plus one cycle,
+the cycle in which the held update is committed.
 
 With fewer slots a slot's next pass has to wait for its own solve. With one
-slot every iteration takes the pass, hand-off and solve in sequence, 1,054
+slot every iteration takes the pass, hand-off and solve in sequence, 979
 cycles at six columns.
 
 Cycle budget
@@ -609,13 +622,13 @@ and at the limits of five and nine. Every row except the first is printed by
      - 1
      - 1
    * - Eleven passes, L + 10 (L + 1)
-     - 8,700
-     - 7,468
-     - 4,685
+     - 7,644
+     - 6,643
+     - 4,157
    * - Last pass to its last row, L - 1
-     - 789
-     - 677
-     - 424
+     - 693
+     - 602
+     - 376
    * - Accumulators final, R + 3
      - 9
      - 8
@@ -634,30 +647,29 @@ and at the limits of five and nine. Every row except the first is printed by
      - 98
      - 98
    * - Total
-     - 9,977
-     - 8,632
-     - 5,594
+     - 8,825
+     - 7,732
+     - 5,018
    * - Margin against 9,800
-     - -177
-     - 1,168
-     - 4,206
+     - 975
+     - 2,068
+     - 4,782
 
-The field model latency used here is 130, 125 and 86 cycles at 5, 6 and 9
-columns, which gives pass lengths L of 790, 678 and 425 cycles. The receiver
-row is the difference between the top-level testbench, which measures 8,630 to
-8,633 cycles at six columns depending on the sensor clock's phase, and the
-model's 8,620.
+The field model latency used here is 34, 50 and 38 cycles at 5, 6 and 9
+columns, which gives pass lengths L of 694, 603 and 377 cycles. The receiver
+row is the difference between the top-level testbench, which measures 7,730 to
+7,733 cycles at six columns depending on the sensor clock's phase, and the
+model's 7,720.
 
 Every cycle of ``PASS_SETUP`` or ``FM_LATENCY`` counts twelve times, once per
-pass, while the solve counts once. Five columns therefore miss the target by
-177 cycles, and they would need a field model latency of 115 cycles or less.
-At six columns the margin is 12%.
+pass, while the solve counts once. All three column counts meet the target,
+and at six columns the margin is 2,068 cycles (21%).
 
 One frame arrives every 14,000 core cycles (``FRAME_PERIOD`` = 5000 sensor
 clocks of 20 ns). Its reception takes 144 x 12 = 1,728 sensor clocks, about
 4,840 core cycles, and goes into the idle buffer while the previous frame is
 still being fitted. At six columns the fit engine is idle from the cycle after
-it has queued the end record, 8,547 cycles after the swap, so about 5,450
+it has queued the end record, 7,647 cycles after the swap, so about 6,350
 cycles of every frame are left for SPI memory accesses. The workload run of the testbench measures
 one end record every 13,999 cycles.
 
@@ -1044,11 +1056,11 @@ Scan
 ~~~~
 
 The floorplan stage swaps every flop for its scan twin before the outline is
-sized (17,993 ``sg13g2_sdfrbpq_1`` in the current netlist). The flops go into
-four chains, balanced within 10%, which is about 4,500 flops each. The chains
+sized (12,658 ``sg13g2_sdfrbpq_1`` in the current netlist). The flops go into
+four chains, balanced within 10%, which is about 3,200 flops each. The chains
 are stitched after placement, with their heads at the ``scan_in_i`` pads and
 their tails at the ``scan_out_o`` pads on the south side. At 25 MHz one load takes
-about 4,500 x 40 ns = 180 us. A lockup latch is placed wherever a chain
+about 3,200 x 40 ns = 128 us. A lockup latch is placed wherever a chain
 passes between the core tree and the sensor or SPI tree, since those trees
 hang off the test muxes with a different insertion delay. Chain stitching is
 not yet in the flow, so the chain lengths are plan figures.
@@ -1068,10 +1080,10 @@ rounded up to a multiple of 30.24 um, which is a whole number of sites
 (0.48 um) and of rows (3.78 um). The core starts 362.88 um from the die edge,
 the multiple of 30.24 um nearest to the 375 um of the pad ring (70 um bond
 pads, 70 um to the seal ring, 180 um pads and room for the core rings). The
-current netlist has 2,031,012 um^2 of cells and 475,557 um^2 of macros, so::
+current netlist has 1,549,140 um^2 of cells and 475,557 um^2 of macros, so::
 
-    sqrt(2,506,569 / 0.53 + 122,500) = 2,202.7 um  ->  2,207.52 um core
-    die = 2 x 362.88 + 2,207.52 = 2,933.28 um
+    sqrt(2,024,697 / 0.53 + 122,500) = 1,985.6 um  ->  1,995.84 um core
+    die = 2 x 362.88 + 1,995.84 = 2,721.60 um
 
 These figures move with synthesis until RTL freeze, when the 53% fixes the
 outline.
@@ -1243,15 +1255,15 @@ Open items and weaknesses
    * - Mover field edge inside the window
      - The unbounded magnet model biases z by about 0.11 pitch when the
        real field ends 3 pitches from the centre.
-   * - Five MAC columns
-     - 9,977 cycles, 177 over the latency target with the present field
-       model.
+   * - Nine MAC columns
+     - The pass is only 3 cycles longer than the solve with its hand-off, so
+       any longer solve would make the solver set the pass period.
    * - Heights above 2 pitches
      - The decay stops at entry 127, so a mover lifted beyond 2 pitches is
        modelled as if it were at 2 pitches.
    * - Cell count
-     - The current netlist has 111,673 standard cells after buffer removal
-       (2.03 mm^2), against the plan of about 32,000.
+     - The current netlist has 92,307 standard cells after buffer removal
+       (1.55 mm^2), against the plan of about 32,000.
    * - Singularity rule
      - Cannot trip at the reset values of damping and threshold, except
        through rounding.
