@@ -16,7 +16,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair ci check-design check-floorplan early clean
+.PHONY: all synth floorplan pads grid global_place place repair ci check-design check-floorplan early reports image clean
 .DELETE_ON_ERROR:
 
 all: repair
@@ -77,6 +77,18 @@ check-floorplan: $(BUILD_DIR)/5_global_place.odb
 
 early: $(BUILD_DIR)/5_global_place.odb
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb -j $(NUM_CORES)
+
+# Reports and the layout picture of the repaired placement
+reports: $(BUILD_DIR)/7_repair.odb
+	REPORT_DB=$< $(OPENROAD) -log $(BUILD_DIR)/paths.log $(FLOW_DIR)/report_paths.tcl
+	openroad -no_init -exit -python $(FLOW_DIR)/report_channels.py $< > $(BUILD_DIR)/channels.log
+	cat $(BUILD_DIR)/channels.log
+	$(OPENROAD) -log $(BUILD_DIR)/congestion.log $(FLOW_DIR)/congestion.tcl
+
+# The gui draws without a display on Qt's offscreen platform.
+image: $(BUILD_DIR)/7_repair.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$(PROJECT_ROOT)/runs/placed.png \
+	  openroad -no_init -no_splash -gui $(FLOW_DIR)/layout_image.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -33,9 +33,11 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
+# Flat, because yosys 0.69 crashes in opt_clean when SYNTH_HIERARCHICAL is 1, with or
+# without a minimum keep size. ABC's area script took 334 s against 522 s for the speed
+# script, with 4% less cell area and fewer failing endpoints at zero wire load.
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
-export REMOVE_ABC_BUFFERS = 1
 
 # ABC takes input pads for buffers unless they are barred
 export DONT_USE_CELLS += sg13g2_IOPad*

@@ -11,7 +11,10 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1
+# Buffering is left out because it strung chains of up to 48 sg13g2_buf_1 within 30 um
+# on the paths it was meant to speed up. Sizing and pin swaps alone ended with 315
+# failing endpoints and a TNS of -52 ns, against 916 and -216 ns with buffering.
+repair_timing -setup -setup_margin 0.1 -skip_buffering
 repair_timing -hold -hold_margin 0.03
 
 detailed_placement
