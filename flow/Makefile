@@ -65,11 +65,15 @@ ci: check-design check-floorplan early
 # STA only warns about a name that matches nothing, so its messages are failures here.
 UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0441
 
+MODES = func shift mbist
+
+# The modes are checked side by side, since each session is mostly single-threaded.
 check-design: $(BUILD_DIR)/5_global_place.odb
-	for mode in func shift mbist; do \
-	  MODE=$$mode CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/check_$$mode.log $(FLOW_DIR)/check_design.tcl || exit 1; \
-	  if grep -E "$(UNMATCHED)" $(BUILD_DIR)/check_$$mode.log; then echo "mode $$mode: a constraint matches nothing"; exit 1; fi; \
-	done
+	$(MAKE) -f $(FLOW_DIR)/Makefile -j $(words $(MODES)) $(addprefix check-mode-,$(MODES))
+
+check-mode-%: $(BUILD_DIR)/5_global_place.odb
+	MODE=$* CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/check_$*.log $(FLOW_DIR)/check_design.tcl
+	if grep -E "$(UNMATCHED)" $(BUILD_DIR)/check_$*.log; then echo "mode $*: a constraint matches nothing"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/5_global_place.odb
 	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan.py $<

@@ -49,23 +49,27 @@ foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
 puts "mode $mode: $unstitched open scan pins wait for the chains"
 
 # Supplies
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -dont_require_terminals} message]} {
-    puts "supply $net: $message"
-    incr failures
-  }
-}
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+# They are the same in every mode, so only func checks them.
+if {$mode eq "func"} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -dont_require_terminals} message]} {
+      puts "supply $net: $message"
       incr failures
     }
   }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr failures
+      }
+    }
+  }
+  puts "supplies connected"
 }
 
 if {$failures > 0} {
   error "$failures problems in mode $mode"
 }
-puts "mode $mode: constraints complete, supplies connected"
+puts "mode $mode: constraints complete"
