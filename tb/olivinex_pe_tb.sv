@@ -1179,26 +1179,30 @@ module olivinex_pe_tb;
     reg_expect(REG_MEM_ADDR, auto_address + 32'h1, 32'hFFFF_FFFF, "MEM_ADDR after a refused AUTO write");
   endtask
 
-  // BIST started while a frame comes in, then tables reloaded and a clean frame.
+  // BIST started while a frame comes in, then tables loaded and a clean frame.
   task automatic test_bist();
     logic [31:0] value;
     logic [31:0] previous_rdata;
     logic [63:0] word;
     load_case("reload", "single");
     power_up();
-    apply_tables();
-    apply_step_writes(0);
     ctrl_write(CTRL_IRQ_EN);
     // a read before the test leaves its data in MEM_RDATA
+    previous_rdata = $urandom;
+    mem_write(3'd3, 8'd66, {32'h0, previous_rdata});
+    wait_status_clear(MEM_BUSY, 100.0);
     mem_read(3'd3, 8'd66, word);
-    previous_rdata = word[31:0];
+    if (word !== {32'h0, previous_rdata}) begin
+      fail($sformatf("trim word 66 reads 0x%016h, written 0x%08h", word, previous_rdata));
+    end
     reg_write(REG_MEM_ADDR, 32'h0000_0381);
 
-    // BIST starts as soon as the first frame is out, while the second comes in.
-    job_queue.push_back(good_frame(0));
+    // BIST starts as soon as the first frame, with no active slot, is out, while the second comes in.
+    job_queue.push_back(random_frame(1'b1));
     job_queue.push_back(random_frame(1'b0));
     run_timer_frames(MIN_FRAME_PERIOD);
     wait_frames(1, 200.0);
+    wait (board_active && board_words >= 40);
     reg_write(REG_BIST_CTRL, 32'h1);
     if (!board_active || board_words > 130) begin
       fail($sformatf("bench timing: BIST started after word %0d of the frame", board_words));
@@ -1225,7 +1229,7 @@ module olivinex_pe_tb;
     check_status("STATUS after BIST");
     clear_status(BIST_DONE);
 
-    // reload, read a sample back and fit a clean frame
+    // load, read a sample back and fit a clean frame
     apply_tables();
     check_tables(23);
     apply_step_writes(1);
