@@ -1,8 +1,9 @@
 CI time
 =======
 
-We timed each target of ``make ci`` on 26ea8f5 with eight threads, from an
-empty build folder, one target at a time. Run that way, each of early and
+We timed each target of ``make ci`` on the RTL of 98c4ab8 with the flow
+scripts of abe9fa7, with eight threads, from an empty build folder, one target
+at a time. Run that way, each of early and
 check-floorplan repeats check-design through its dependency on ``placed``, so
 the times below take that repeat out. In one ``make ci`` run, check-design
 runs once.

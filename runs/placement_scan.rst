@@ -53,7 +53,7 @@ Its 287 ``rebuffer`` cells were not spread along long wires. They formed
 chains of 12 to 48 ``sg13g2_buf_1`` within about 30 um, on the very paths
 being repaired: the MAC path below picked up 33 of them and 3.6 ns. We
 therefore run setup repair without buffering (``-skip_buffering`` in
-``flow/repair.tcl``). Sizing and pin swaps alone left the WNS where it was,
+``flow/repair.tcl``, abe9fa7), here on the same 6_place database. Sizing and pin swaps alone left the WNS where it was,
 which is set by the BIST path, and cleared most of the rest.
 
 .. list-table::

@@ -3,4 +3,4 @@ pad_ring_sweep,9943b5d,2_floorplan,,,,,,
 synthesis_speed_script,53d8e5d,1_synth,,,,,,1840143
 synthesis_hierarchical,53d8e5d,none,,,,,,
 placement_scan,53d8e5d,7_repair,-1.965,-251.07,0.032,190,,2697912
-placement_repair_sizing,26ea8f5,7_repair,-1.968,-61.63,0.032,,,2700298
+placement_repair_sizing,53d8e5d,7_repair,-1.968,-61.63,0.032,,,2700298
