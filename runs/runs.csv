@@ -4,3 +4,4 @@ synthesis_speed_script,53d8e5d,1_synth,,,,,,1840143
 synthesis_hierarchical,53d8e5d,none,,,,,,
 placement_scan,53d8e5d,7_repair,-1.965,-251.07,0.032,190,,2697912
 placement_repair_sizing,53d8e5d,7_repair,-1.968,-61.63,0.032,,,2700298
+placement_field_model,8d4b945,7_repair,-2.493,-126.04,0.032,213,,2207453
