@@ -57,7 +57,6 @@ module olv_field_model
   localparam int PORTS = ports(PERIOD);
   localparam int STORE = FIXED_SOURCES;
   localparam int BYPASS = FIXED_SOURCES + SLOTS;
-  localparam int SOURCES = BYPASS + VALUES;
   localparam int SETUP = PASS_SETUP_CYCLES;
 
   initial begin
@@ -125,11 +124,11 @@ module olv_field_model
 
   // store slot holding a value in the cycle another value is combined
   function automatic int held(input int v, input int reader);
-    return STORE + slot(PERIOD, v, value_write(PERIOD, reader));
+    return slot(PERIOD, v, value_write(PERIOD, reader));
   endfunction
 
   function automatic int held_at(input int v, input int cycle);
-    return STORE + slot(PERIOD, v, cycle);
+    return slot(PERIOD, v, cycle);
   endfunction
 
   function automatic bit loads_at(input int cycle);
@@ -144,7 +143,8 @@ module olv_field_model
   endfunction
 
   // operand sources: pass constants, store slots, and values in their combine cycle
-  logic signed [23:0] source [SOURCES];
+  logic signed [23:0] constant [FIXED_SOURCES];
+  logic signed [23:0] stored [SLOTS];
   logic signed [23:0] combined [VALUES];
 
   // -------------------------------------------------------------------------
@@ -254,7 +254,7 @@ module olv_field_model
     for (int op = 0; op < COEF_OPS; op++) begin
       if (at[coef_issue(PERIOD, op)]) begin
         coef_sensor_read = 1'b1;
-        coef_sensor_slot = source[coef_source(PERIOD, op)][1:0];
+        coef_sensor_slot = stored[coef_source(PERIOD, op) - STORE][1:0];
         coef_sensor_word = 2'(coef_word_of(op));
       end
     end
@@ -369,7 +369,9 @@ module olv_field_model
   end
 
   for (genvar i = 0; i < 5; i++) begin : g_yaw
-    logic yaw_clock;
+    logic               yaw_clock;
+    logic signed [15:0] sin_held;
+    logic signed [15:0] cos_held;
 
     olv_clock_gate u_yaw_gate (
       .clk_i(clk),
@@ -380,36 +382,39 @@ module olv_field_model
 
     always_ff @(posedge yaw_clock or negedge rst_n) begin
       if (!rst_n) begin
-        sin_yaw[i] <= '0;
-        cos_yaw[i] <= '0;
+        sin_held <= '0;
+        cos_held <= '0;
       end else begin
-        sin_yaw[i] <= sine_value[0];
-        cos_yaw[i] <= sine_value[1];
+        sin_held <= sine_value[0];
+        cos_held <= sine_value[1];
       end
     end
+
+    assign sin_yaw[i] = sin_held;
+    assign cos_yaw[i] = cos_held;
   end
 
   // -------------------------------------------------------------------------
   // Operand sources: pass constants, store slots, and values in their combine cycle
 
-  assign source[S_COS_P] = 24'(cos_yaw[0]);
-  assign source[S_SIN_P] = 24'(sin_yaw[0]);
-  assign source[S_SCALE_P] = 24'(scale_primary);
-  assign source[S_FREQUENCY_P] = {8'd0, frequency_primary};
-  assign source[S_ROLL_P] = 24'(roll_primary);
-  assign source[S_PITCH_P] = 24'(pitch_primary);
-  assign source[S_ROLL13_P] = 24'(roll_primary >>> 3);
-  assign source[S_PITCH13_P] = 24'(pitch_primary >>> 3);
+  assign constant[S_COS_P] = 24'(cos_yaw[0]);
+  assign constant[S_SIN_P] = 24'(sin_yaw[0]);
+  assign constant[S_SCALE_P] = 24'(scale_primary);
+  assign constant[S_FREQUENCY_P] = {8'd0, frequency_primary};
+  assign constant[S_ROLL_P] = 24'(roll_primary);
+  assign constant[S_PITCH_P] = 24'(pitch_primary);
+  assign constant[S_ROLL13_P] = 24'(roll_primary >>> 3);
+  assign constant[S_PITCH13_P] = 24'(pitch_primary >>> 3);
   for (genvar axis = 0; axis < 3; axis++) begin : g_amplitude_source
-    assign source[S_AMPLITUDE_P0 + axis] = 24'(first_primary[axis]);
-    assign source[S_AMPLITUDE_P3 + axis] = 24'(third_primary[axis]);
+    assign constant[S_AMPLITUDE_P0 + axis] = 24'(first_primary[axis]);
+    assign constant[S_AMPLITUDE_P3 + axis] = 24'(third_primary[axis]);
   end
 
   // the other mover's constants are picked per operand, see the ports
-  assign source[S_COS_O] = '0;
-  assign source[S_SIN_O] = '0;
-  assign source[S_ROLL_O] = '0;
-  assign source[S_PITCH_O] = '0;
+  assign constant[S_COS_O] = '0;
+  assign constant[S_SIN_O] = '0;
+  assign constant[S_ROLL_O] = '0;
+  assign constant[S_PITCH_O] = '0;
 
   // value store, each copy loaded one period after the one before
   for (genvar v = 0; v < VALUES; v++) begin : g_value
@@ -417,7 +422,6 @@ module olv_field_model
     localparam int WRITE = value_write(PERIOD, v);
     localparam int BASE = value_base(PERIOD, v);
 
-    assign source[BYPASS + v] = 24'($signed(combined[v][WIDTH-1:0]));
 
     for (genvar k = 0; k < value_copies(PERIOD, v); k++) begin : g_copy
       logic [WIDTH-1:0] held_value;
@@ -428,11 +432,11 @@ module olv_field_model
         end else if (k == 0) begin
           held_value <= combined[v][WIDTH-1:0];
         end else begin
-          held_value <= source[STORE + BASE + k - 1][WIDTH-1:0];
+          held_value <= stored[BASE + k - 1][WIDTH-1:0];
         end
       end
 
-      assign source[STORE + BASE + k] = 24'($signed(held_value));
+      assign stored[BASE + k] = 24'($signed(held_value));
     end
   end
 
@@ -448,10 +452,18 @@ module olv_field_model
     localparam int SOURCE = port_source(PERIOD, p);
     localparam logic [127:0] CYCLES = port_cycles(PERIOD, p);
 
+    localparam int SLOT_SOURCE = port_derived_slot(PERIOD, p);
+
     logic [1:0] slot_index;
 
     assign port_hit[p] = |(at & CYCLES[SPAN-1:0]);
-    assign slot_index = source[port_derived_slot(PERIOD, p)][1:0];
+    if (SOURCE < S_COS_O || SOURCE >= FIXED_SOURCES) begin : g_slot_none
+      assign slot_index = '0;
+    end else if (SLOT_SOURCE >= BYPASS) begin : g_slot_now
+      assign slot_index = combined[SLOT_SOURCE - BYPASS][1:0];
+    end else begin : g_slot_held
+      assign slot_index = stored[SLOT_SOURCE - STORE][1:0];
+    end
 
     if (SOURCE == S_COS_O) begin : g_cos
       assign port_operand[p] = 20'(cos_yaw[slot_index + 1]);
@@ -461,8 +473,14 @@ module olv_field_model
       assign port_operand[p] = 20'(roll_slot[slot_index]);
     end else if (SOURCE == S_PITCH_O) begin : g_pitch
       assign port_operand[p] = 20'(pitch_slot[slot_index]);
-    end else begin : g_source
-      assign port_operand[p] = source[SOURCE][19:0];
+    end else if (SOURCE < STORE) begin : g_constant
+      assign port_operand[p] = constant[SOURCE][19:0];
+    end else if (SOURCE < BYPASS) begin : g_stored
+      assign port_operand[p] = stored[SOURCE - STORE][19:0];
+    end else begin : g_combined
+      localparam int WIDTH = value_width(SOURCE - BYPASS);
+
+      assign port_operand[p] = 20'($signed(combined[SOURCE - BYPASS][WIDTH-1:0]));
     end
   end
 
@@ -634,7 +652,7 @@ module olv_field_model
       logic [17:0] phase;
       logic [15:0] turned;
 
-      assign phase = source[sine_source(PERIOD, op)][17:0];
+      assign phase = stored[sine_source(PERIOD, op) - STORE][17:0];
       assign turned = phase16(HARMONIC == 3 ? 18'(phase * 3) : phase) + (COSINE ? 16'h4000 : 16'h0000);
 
       if (sine_unit(PERIOD, op) == unit) begin : g_mine
@@ -691,7 +709,7 @@ module olv_field_model
       if (at[decay_issue(PERIOD, op)]) begin
         decay_read = 1'b1;
         decay_third = decay_harmonic_of(op) == 3;
-        {decay_index, decay_frac} = source[decay_source(PERIOD, op)][12:0];
+        {decay_index, decay_frac} = stored[decay_source(PERIOD, op) - STORE][12:0];
       end
     end
   end
@@ -753,8 +771,8 @@ module olv_field_model
   // heights below the magnets, Q.18 pitch, as table index and fraction
   logic signed [23:0] z_other;
 
-  assign combined[V_Z_O] = z_slot[source[held(V_OTHER_SLOT, V_Z_O)][1:0]];
-  assign z_other = source[held(V_Z_O, V_HEIGHT_O)];
+  assign combined[V_Z_O] = z_slot[stored[held(V_OTHER_SLOT, V_Z_O)][1:0]];
+  assign z_other = stored[held(V_Z_O, V_HEIGHT_O)];
   assign combined[V_HEIGHT_P] = {11'd0, clamp_height(28'($signed({z_primary, 2'b00})) - 28'(product[PHASE_ROLL_V])
                                                      + 28'(product[PHASE_PITCH_U]))};
   assign combined[V_HEIGHT_O] = {11'd0, clamp_height(28'($signed({z_other, 2'b00})) - 28'(product[PHASE_ROLL_V_O])
@@ -764,8 +782,8 @@ module olv_field_model
   logic [15:0] phase_sum_o;
   logic [15:0] phase_difference_o;
 
-  assign phase_sum_o = source[held(V_PHASE_SUM_O, V_SUM_O)][15:0];
-  assign phase_difference_o = source[held(V_PHASE_DIFFERENCE_O, V_SUM_O)][15:0];
+  assign phase_sum_o = stored[held(V_PHASE_SUM_O, V_SUM_O)][15:0];
+  assign phase_difference_o = stored[held(V_PHASE_DIFFERENCE_O, V_SUM_O)][15:0];
   assign combined[V_SUM_P] = 24'(18'(product[PHASE_FREQUENCY_U] + product[PHASE_FREQUENCY_V])
                                  + {phase_u_primary + phase_v_primary, 2'b00});
   assign combined[V_DIFFERENCE_P] = 24'(18'(product[PHASE_FREQUENCY_U] - product[PHASE_FREQUENCY_V])
@@ -866,10 +884,10 @@ module olv_field_model
     logic signed [15:0] measured;
     logic               other;
 
-    assign field_p = source[held(FIELD_P, RESIDUAL)][19:0];
-    assign field_o = source[held(FIELD_O, RESIDUAL)][19:0];
-    assign measured = source[held(V_MEAS0 + axis, RESIDUAL)][15:0];
-    assign other = source[held(V_OTHER_VALID, RESIDUAL)][0];
+    assign field_p = stored[held(FIELD_P, RESIDUAL)][19:0];
+    assign field_o = stored[held(FIELD_O, RESIDUAL)][19:0];
+    assign measured = stored[held(V_MEAS0 + axis, RESIDUAL)][15:0];
+    assign other = stored[held(V_OTHER_VALID, RESIDUAL)][0];
     assign combined[RESIDUAL] = 24'(sat16(28'(((23'(measured) <<< 3) - 23'(field_p) - (other ? 23'(field_o) : 23'sd0)
                                                + 23'sd3) >>> 3)));
   end
@@ -925,8 +943,8 @@ module olv_field_model
     assign turn[axis] = 22'($signed(product[YAW_DY0 + 2 * axis][19:0])) - 22'($signed(product[YAW_DX0 + 2 * axis][19:0]));
   end
 
-  assign field_y_yaw = source[held(V_FIELD_Y_P, V_JACOBIAN_YAW0)][19:0];
-  assign field_x_yaw = source[held(V_FIELD_X_P, V_JACOBIAN_YAW1)][19:0];
+  assign field_y_yaw = stored[held(V_FIELD_Y_P, V_JACOBIAN_YAW0)][19:0];
+  assign field_x_yaw = stored[held(V_FIELD_X_P, V_JACOBIAN_YAW1)][19:0];
   assign combined[V_JACOBIAN_YAW0] = 24'(sat16(28'((turn[0] - 22'(field_y_yaw >>> 3)) >>> 4)));
   assign combined[V_JACOBIAN_YAW1] = 24'(sat16(28'((turn[1] + 22'(field_x_yaw >>> 3)) >>> 4)));
   assign combined[V_JACOBIAN_YAW2] = 24'(sat16(28'(turn[2] >>> 4)));
@@ -946,9 +964,9 @@ module olv_field_model
     localparam int CYCLE = FIRST_ROW + axis * ROW_CYCLES;
 
     for (genvar column = 0; column < 7; column++) begin : g_column
-      assign row_value[axis][column] = source[held_at(row_source(axis, column), CYCLE)][15:0];
+      assign row_value[axis][column] = stored[held_at(row_source(axis, column), CYCLE)][15:0];
     end
-    assign row_zero[axis] = source[held_at(row_source(axis, 7), CYCLE)][0];
+    assign row_zero[axis] = stored[held_at(row_source(axis, 7), CYCLE)][0];
   end
 
   always_comb begin
