@@ -54,3 +54,91 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# chip reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n_i"]
+to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.shift_out", "u_core.u_spi_slave.spi_miso"]
+reason = "The SPI shift logic is held in reset by rst_n_i or a high chip select and leaves it only at the falling chip select, which must come with SCK low and at least 50 ns before the first SCK edge, so no SCK edge meets the release. The bench starts a transfer as rst_n_i rises (resets run) and sweeps the reset over a transfer (reset_sweep run)."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_i"]
+reason = "Chip reset, asserted at once and released through a two-flop synchronizer in each of the core and sensor domains."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.core_reset_sync.synced"]
+to = ["u_core.u_spi_slave.command", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle", "u_core.u_spi_slave.reg_wdata", "u_core.u_spi_slave.u_sync_ack.first_stage", "u_core.u_spi_slave.u_sync_ack.data_o"]
+reason = "The SPI-side handshake registers share the core's synchronized reset, so they stay in step with the core side of the toggles. It releases two or three core cycles after rst_n_i, inside the 50 ns between the falling chip select and the first SCK edge of a transfer started then, and SCK is idle otherwise. The bench reads ID in a transfer started as rst_n_i rises (resets and reset_sweep runs)."
+
+# receiver reset request, core to sensor
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_receiver.reset_request_q"]
+reason = "CTRL.RX_RESET or a running BIST, registered in the core and released into the sensor domain through the receiver's two-flop reset synchronizer."
+
+# sensor to core: word FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_receiver.word_fifo.wr_gray", "u_core.u_receiver.word_fifo.wr_binary[2]", "u_core.u_receiver.word_fifo.rd_gray", "u_core.u_receiver.word_fifo.rd_binary[2]"]
+gated_by = ["u_core.u_receiver.rx_reset_sync.synced"]
+reason = "Gray pointers of the sensor-to-core word FIFO, each through a two-flop synchronizer (synthesis shares the top Gray bit with the top bit of the binary count). The write side's synchronizer is cleared by the receiver reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_receiver.word_fifo.gen_row[*].row_data"]
+reason = "FIFO rows are written in the sensor domain and read in the core only behind the synchronized write pointer, so a row is steady when it is read."
+
+# core to sensor: frame timer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regfile.timer_enable"]
+gated_by = ["u_core.u_receiver.rx_reset_sync.synced"]
+reason = "CTRL.TIMER_EN, a level, through a two-flop synchronizer cleared by the receiver reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regfile.frame_period"]
+to = ["u_core.u_receiver.period_hold"]
+reason = "FRAME_PERIOD is taken into the sensor domain only in the clock in which the synchronized TIMER_EN starts the timer, a whole SPI transfer after any write to it."
+
+# SPI transfer handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle"]
+reason = "Read and write requests toggle once a transfer in the SPI domain and reach the core through two-flop synchronizers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.read_ack"]
+reason = "The core's read answer toggles once a read and reaches the SPI domain through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.command", "u_core.u_spi_slave.reg_wdata"]
+reason = "Command and write data are held in the SPI domain from their last SCK edge until the next transfer, and the core takes them only on the synchronized toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.read_data"]
+to = ["u_core.u_spi_slave.shift_out"]
+reason = "Read data is held in the core after its answer toggles, and the SPI side loads it at bit 16 only when the synchronized answer has arrived."
+
+# test inputs
+[[crossing]]
+scheme = "static"
+from = ["test_mode_i", "scan_en_i"]
+reason = "Test mode and scan enable are held low in operation and change only with the clocks stopped on the tester."
+
+# scan pins before the chains are stitched
+[[allow]]
+what = "unread_input"
+names = ["scan_in_i"]
+reason = "The flow stitches the scan chains after synthesis and connects the scan input pads to the chain heads then."
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out_o"]
+reason = "The scan output pads are tied low in the RTL and driven by the chain tails once the flow has stitched the chains."
