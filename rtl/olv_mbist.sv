@@ -1,7 +1,7 @@
 // March C- memory test of all seven macros in parallel through their BIST ports.
 // Every address takes two cycles, a read (or the first element's write) and a
-// write (or nothing), so a macro's read data holds for two cycles and is
-// compared in the second. Entry and exit keep every enable low for one cycle
+// write (or nothing). The read data is registered in the cycle after the read
+// and compared in the next. Entry and exit keep every enable low for one cycle
 // on each side of a change of the BIST enable.
 module olv_mbist (
   input  logic        clk,
@@ -124,16 +124,35 @@ module olv_mbist (
     end
   end
 
+  // read data capture
+  // These registers load every cycle without an enable, because the macro
+  // output must reach a register with no logic in between.
+  logic [47:0] fb0_word;
+  logic [47:0] fb1_word;
+  logic [47:0] offset_word;
+  logic [47:0] gain_word;
+  logic [31:0] trim_word;
+  logic [63:0] coef_word;
+  logic [31:0] decay_word;
+
+  always_ff @(posedge clk) begin
+    fb0_word <= fb0_data;
+    fb1_word <= fb1_data;
+    offset_word <= offset_data;
+    gain_word <= gain_data;
+    trim_word <= trim_data;
+    coef_word <= coef_data;
+    decay_word <= decay_data;
+  end
+
   // compare
-  // The read data is compared two cycles after the read, so the path from the
-  // macro clock to the fail flags may take a two-cycle multicycle exception.
-  assign mismatch[0] = fb0_data != {48{check_expected[1]}};
-  assign mismatch[1] = fb1_data != {48{check_expected[1]}};
-  assign mismatch[2] = offset_data != {48{check_expected[1]}};
-  assign mismatch[3] = gain_data != {48{check_expected[1]}};
-  assign mismatch[4] = trim_data != {32{check_expected[1]}};
-  assign mismatch[5] = coef_data != {64{check_expected[1]}};
-  assign mismatch[6] = decay_data != {32{check_expected[1]}};
+  assign mismatch[0] = fb0_word != {48{check_expected[1]}};
+  assign mismatch[1] = fb1_word != {48{check_expected[1]}};
+  assign mismatch[2] = offset_word != {48{check_expected[1]}};
+  assign mismatch[3] = gain_word != {48{check_expected[1]}};
+  assign mismatch[4] = trim_word != {32{check_expected[1]}};
+  assign mismatch[5] = coef_word != {64{check_expected[1]}};
+  assign mismatch[6] = decay_word != {32{check_expected[1]}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
