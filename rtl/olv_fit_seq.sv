@@ -273,6 +273,7 @@ module olv_fit_seq
   // commit or at a frame start.
   logic        solve_pose_clock;
   logic [23:0] solve_pose [PARAMS];
+  logic        committed_clock;
   logic [23:0] committed [PARAMS];
 
   olv_clock_gate u_solve_pose_gate (
@@ -288,18 +289,28 @@ module olv_fit_seq
     end
   end
 
-  always_comb begin
+  // The updated pose is registered on every cycle of the solve, which keeps the adders off the path into
+  // the pose table. The solver never writes a delta in the cycle before its done pulse, so the register
+  // is final when the commit comes.
+  olv_clock_gate u_committed_gate (
+    .clk_i(clk),
+    .enable_i(solving),
+    .test_enable_i(test_enable),
+    .gclk_o(committed_clock)
+  );
+
+  always_ff @(posedge committed_clock) begin
     for (int i = 0; i < PARAMS; i++) begin
       logic signed [24:0] sum;
       sum = 25'($signed(solve_pose[i])) + 25'($signed(delta[i]));
       if (i == P_YAW) begin
-        committed[i] = sum[23:0];
+        committed[i] <= sum[23:0];
       end else if (sum > 25'sd8388607) begin
-        committed[i] = 24'h7fffff;
+        committed[i] <= 24'h7fffff;
       end else if (sum < -25'sd8388608) begin
-        committed[i] = 24'h800000;
+        committed[i] <= 24'h800000;
       end else begin
-        committed[i] = sum[23:0];
+        committed[i] <= sum[23:0];
       end
     end
   end

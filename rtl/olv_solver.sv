@@ -750,4 +750,12 @@ module olv_solver (
     end
   end
 
+  // The sequencer registers pose plus delta during the solve and commits that register at done, so
+  // no delta may be written in the cycle that raises done.
+  always_ff @(posedge clk) begin
+    if (rst_n && !soft_clear) begin
+      assert (!(write_delta && advance && state == OUTPUT && term == 3'd6 && wait_count == 4'(OUTPUT_WAIT)));
+    end
+  end
+
 endmodule
