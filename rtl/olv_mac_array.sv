@@ -256,7 +256,22 @@ module olv_mac_array #(
     logic               tail_carry;
     logic        [39:0] tail;
 
-    assign current = fresh ? 40'd0 : ring[0];
+    // Every column has its own copy of fresh, which the keep attribute stops synthesis from merging,
+    // because a single flop drove about 280 loads on the accumulator path.
+    logic column_fresh;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        column_fresh <= 1'b1;
+      end else if (clear) begin
+        column_fresh <= 1'b1;
+      end else if (product_valid && product_phase == PHASE_W'(ROW_CYCLES - 1)) begin
+        column_fresh <= 1'b0;
+      end
+    end
+
+    assign current = column_fresh ? 40'd0 : ring[0];
     assign low_sum = {1'b0, current[19:0]} + {1'b0, product_low[19:0]};
     assign tail = {ring[DEPTH - 1][39:20] + 20'(tail_carry), ring[DEPTH - 1][19:0]};
 
