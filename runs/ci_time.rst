@@ -43,3 +43,37 @@ supplies, which took check-design from about 380 s to 157 s on the same
 database, so the whole run comes to about 1,480 s (25 minutes). Synthesis,
 global placement and check-design all scale with the cell count, so the
 smaller field model should bring the run under the 20 minutes aimed at.
+
+A whole ``make ci`` on the RTL of 6c3c691, where bench runs the mutants as well and the
+field model is the redesigned one, passed in 1,962 s (33 minutes) with eight
+threads from an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - check-cases
+     - 18 s
+   * - unit
+     - 362 s
+   * - bench with design and mutants
+     - 441 s
+   * - synthesis
+     - 319 s
+   * - floorplan, pads and grid
+     - 30 s
+   * - global placement
+     - 423 s
+   * - check-design
+     - 157 s
+   * - early
+     - 147 s
+   * - check-floorplan
+     - 75 s
+
+Synthesis took 3 min 8 s and global placement 3 min 56 s on the same netlist
+in a run on its own, so the times above vary by up to 80% from run to run.
+The flow's part (synthesis to check-floorplan) is 19 minutes, and the rest is
+the benches and mutants.
+
