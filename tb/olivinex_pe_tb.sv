@@ -372,8 +372,12 @@ module olivinex_pe_tb;
   // pose port monitor
   // Each record's first byte is checked against the model's queue cycle, counted from the swap. The swap's
   // distance from the last sensor nibble is not specified, so the first record of a run sets it, and every
-  // later record must keep it within the sensor clock crossing and the pose clock phase.
-  localparam int RECORD_TIME_SLACK = 6;
+  // later record must keep it within the sensor clock crossing and the pose clock phase. The last nibble
+  // can land anywhere in a 20 ns sensor clock (3 core cycles) plus one synchronizer cycle, and a record
+  // waits up to 3 core cycles for the pose clock, so two records can differ by 7 cycles.
+  localparam int SENSOR_CROSSING_CYCLES = 4;
+  localparam int POSE_PHASE_CYCLES = 3;
+  localparam int RECORD_TIME_SLACK = SENSOR_CROSSING_CYCLES + POSE_PHASE_CYCLES;
 
   logic [7:0] expected_bytes [$];
   int expected_record_cycles [$];
