@@ -14,7 +14,7 @@ from model.gen_decay_table import table as decay_table
 
 TILE = 12
 SENSORS = TILE * TILE
-MAC_COLUMNS = 6
+MAC_COLUMNS = 5
 
 # nominal magnet period of 4 pitches
 FREQUENCY = 16384

@@ -114,7 +114,7 @@ module olivinex_pe (
   (* keep *) sg13g2_IOPadVss u_pad_s_vss_2 ();
 
   olv_core #(
-    .MAC_COLUMNS(6)
+    .MAC_COLUMNS(5)
   ) u_core (
     .clk_i(core_clk),
     .rst_n_i(core_rst_n),
