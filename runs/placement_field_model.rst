@@ -149,5 +149,9 @@ over the column between x = 500 and 700 um. The channels are filled to 0.53
 (``u_fb0``-``u_fb1``), 0.50 (``u_offset``-``u_gain``) and 0.19
 (``u_coef``-``u_decay``), against 0.52 over the whole core.
 
+A second setup pass with buffering after the sizing pass, meant to shorten
+wires like the field model's, was stopped after 20 minutes without a result,
+so buffering in repair is still open.
+
 Not checked here: clocks, shift and mbist timing, scan chains and routing,
 as in the first placement.
