@@ -85,25 +85,28 @@ module olv_solver (
   endfunction
 
   // Each row is added as an unsigned word with its sign bit inverted, which takes 2^21 off every row
-  // instead of extending its sign. The bias puts the sum of these offsets back.
-  function automatic logic [33:0] booth_bias();
-    logic [33:0] offset;
+  // instead of extending its sign. The bias puts the sum of these offsets back, modulo 2^53, so that
+  // the rows already sum to the product sign-extended to the width of half_product. The +1 of a
+  // negative digit goes into a free low bit of the next row.
+  localparam int ROWS = DIGITS + 1;
+  localparam int TREE_ROWS = 2 * ROWS;
+  localparam int ADDERS = TREE_ROWS - 2;
+
+  function automatic logic [52:0] booth_bias();
+    logic [52:0] offset;
     offset = '0;
     for (int i = 0; i < DIGITS; i++) begin
-      offset = offset + (34'd1 << (21 + 2 * i));
+      offset = offset + (53'd1 << (21 + 2 * i));
     end
     return -offset;
   endfunction
 
-  localparam logic [33:0] BOOTH_BIAS = booth_bias();
+  localparam logic [52:0] BOOTH_BIAS = booth_bias();
 
-  function automatic logic [33:0] booth_product(input logic [20:0] multiplicand, input logic [3*DIGITS-1:0] digits);
-    logic [21:0] multiple;
-    logic [21:0] row;
-    logic [33:0] negate;
-    logic [33:0] sum;
-    negate = '0;
-    sum = BOOTH_BIAS;
+  function automatic logic [ROWS*53-1:0] booth_rows(input logic [20:0] multiplicand, input logic [3*DIGITS-1:0] digits);
+    logic [ROWS*53-1:0] rows;
+    logic [21:0]        multiple;
+    logic [52:0]        row;
     for (int i = 0; i < DIGITS; i++) begin
       if (digits[3 * i + TWO]) begin
         multiple = {multiplicand, 1'b0};
@@ -112,11 +115,37 @@ module olv_solver (
       end else begin
         multiple = '0;
       end
-      row = digits[3 * i + NEGATIVE] ? ~multiple : multiple;
-      sum = sum + (34'({~row[21], row[20:0]}) << (2 * i));
-      negate[2 * i] = digits[3 * i + NEGATIVE];
+      if (digits[3 * i + NEGATIVE]) begin
+        multiple = ~multiple;
+      end
+      row = 53'({~multiple[21], multiple[20:0]}) << (2 * i);
+      if (i > 0) begin
+        row[2 * i - 2] = digits[3 * (i - 1) + NEGATIVE];
+      end
+      rows[i * 53 +: 53] = row;
     end
-    return sum + negate;
+    row = BOOTH_BIAS;
+    row[2 * DIGITS - 2] = digits[3 * (DIGITS - 1) + NEGATIVE];
+    rows[DIGITS * 53 +: 53] = row;
+    return rows;
+  endfunction
+
+  // Wallace order: every adder takes the three oldest open rows and appends their sum and carry.
+  function automatic logic [105:0] carry_save(input logic [TREE_ROWS*53-1:0] rows);
+    logic [(TREE_ROWS+2*ADDERS)*53-1:0] node;
+    logic [52:0] a;
+    logic [52:0] b;
+    logic [52:0] c;
+    node = '0;
+    node[TREE_ROWS*53-1:0] = rows;
+    for (int k = 0; k < ADDERS; k++) begin
+      a = node[3 * k * 53 +: 53];
+      b = node[(3 * k + 1) * 53 +: 53];
+      c = node[(3 * k + 2) * 53 +: 53];
+      node[(TREE_ROWS + 2 * k) * 53 +: 53] = a ^ b ^ c;
+      node[(TREE_ROWS + 2 * k + 1) * 53 +: 53] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+    return node[3 * ADDERS * 53 +: 106];
   endfunction
 
   typedef struct packed {
@@ -532,13 +561,33 @@ module olv_solver (
   end
 
   // multiplier, two 20 x 13 partial products of one factor half
-  logic signed [32:0] partial_high;
-  logic signed [33:0] partial_low;
+  // The rows of both partial products go into one carry-save tree, the high ones moved up by 20
+  // bits. Only the low 20 bits of the tree are summed here, and half_product sums the rest.
+  logic [ROWS*53-1:0] rows_high;
+  logic [ROWS*53-1:0] rows_low;
+  logic [105:0]       tree;
+  logic [19:0]        partial_low;
+  logic               partial_low_carry;
+  logic [32:0]        partial_sum;
+  logic [32:0]        partial_carry;
   slot_t              control_2;
 
+  assign rows_high = booth_rows({operand_a[39], operand_a[39:20]}, digits_high);
+  assign rows_low = booth_rows({1'b0, operand_a[19:0]}, digits_low);
+
+  always_comb begin
+    logic [TREE_ROWS*53-1:0] rows;
+    for (int i = 0; i < ROWS; i++) begin
+      rows[i * 53 +: 53] = rows_low[i * 53 +: 53];
+      rows[(ROWS + i) * 53 +: 53] = rows_high[i * 53 +: 53] << 20;
+    end
+    tree = carry_save(rows);
+  end
+
   always_ff @(posedge clk) begin
-    partial_high <= 33'(booth_product({operand_a[39], operand_a[39:20]}, digits_high));
-    partial_low <= booth_product({1'b0, operand_a[19:0]}, digits_low);
+    {partial_low_carry, partial_low} <= 21'(tree[19:0]) + 21'(tree[72:53]);
+    partial_sum <= tree[52:20];
+    partial_carry <= tree[105:73];
   end
 
   logic signed [52:0] half_product;
@@ -546,7 +595,7 @@ module olv_solver (
   slot_t              control_3;
 
   always_ff @(posedge clk) begin
-    half_product <= (53'(partial_high) <<< 20) + 53'(partial_low);
+    half_product <= {partial_sum + partial_carry + 33'(partial_low_carry), partial_low};
     low_product <= half_product;
   end
 
