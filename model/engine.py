@@ -21,7 +21,7 @@ GATHER_LATENCY = 15
 PASS_SETUP = WINDOW_LEAD + GATHER_LATENCY
 
 # latencies of the other units, compared with their RTL by the engine testbench
-FM_LATENCY = {5: 34, 6: 50, 7: 36, 8: 36, 9: 38}
+FM_LATENCY = {5: 45, 6: 42, 7: 51, 8: 51, 9: 44}
 SOLVE_CYCLES = 340
 ACC_READ_LATENCY = 1
 

@@ -12,7 +12,7 @@ from dataclasses import dataclass, field
 
 PERIODS = (9, 12, 15, 18)
 ROW_CYCLES = {period: period // 3 for period in PERIODS}
-MULTIPLIERS = {9: 14, 12: 10, 15: 8, 18: 8}
+MULTIPLIERS = {9: 14, 12: 10, 15: 9, 18: 8}
 PASS_SETUP_CYCLES = 11
 FIELD_BITS = 10
 MASK_BITS = 128
@@ -366,9 +366,7 @@ def _share_units(plan):
         if operand[0] == "const":
             return operand
         name = "other_slot" if operand[0] == "derived" else operand[1]
-        time = issue[op.name]
-        copy = -1 if time == write[name] else (time - write[name] - 1) // period
-        return (operand[1], copy)
+        return (operand[1], (issue[op.name] - write[name] - 1) // period)
 
     keys = {op.name: (key(op, "a"), key(op, "b"), op.mode) for op in ops}
     counts = [[{}, {}, {}] for _ in range(multipliers)]
@@ -431,7 +429,7 @@ def _delay_tasks(period, rows, scheduled, issue, unit, write, busy):
     for t in TASKS:
         for op in t.ops:
             for name in _operand_values(op):
-                readers[name].append((t, 0 if t.kind == "mul" else 1, 0))
+                readers[name].append((t, 1, 0))
         for name in t.reads:
             readers[name].append((t, 1, LATENCY[t.kind]))
     for axis in range(3):
@@ -551,13 +549,13 @@ def _list_schedule(period, multipliers, seed):
 
     def ready(t):
         time = earliest.get(t.kind, 0)
-        # multipliers may take a value in the cycle it is combined
-        bypass = 0 if t.kind == "mul" else 1
+        # Every operand comes from the store, a cycle after its combine, because a combine
+        # feeding the operand select directly was the unit's longest path.
         for op in t.ops:
             for name in _operand_values(op):
                 if producer[name].name not in scheduled:
                     return None
-                time = max(time, write[name] + bypass)
+                time = max(time, write[name] + 1)
         for name in t.reads:
             if producer[name].name not in scheduled:
                 return None
@@ -646,7 +644,7 @@ def _list_schedule(period, multipliers, seed):
     copies = {}
     for name in VALUES:
         last = max(reads[name])
-        assert min(reads[name]) >= write[name], name
+        assert min(reads[name]) > write[name], name
         copies[name] = -(-(last - write[name]) // period)
     span = max(max(write[name] + max(copies[name] - 1, 0) * period for name in VALUES) + 1, rows[2] + 1)
     return Schedule(period, multipliers, issue, write, unit, reads, copies, first + 1, rows, span)
@@ -658,8 +656,6 @@ def all_ops():
 
 def slot_of(s, name, time):
     """Store slot of a value's copy that is valid at a cycle."""
-    if time == s.write[name]:
-        return None
     copy = (time - s.write[name] - 1) // s.period
     assert 0 <= copy < s.copies[name], (name, time)
     return copy
@@ -712,8 +708,7 @@ def write_package(path):
         lines.append(f"  localparam int V_{name.upper()} = {index};")
     lines.append(f"  localparam int VALUES = {len(names)};")
     lines.append("")
-    lines.append("  // operand sources: pass constants, derived from the other slot, the value store, then values in the")
-    lines.append("  // cycle they are combined")
+    lines.append("  // operand sources: pass constants, derived from the other slot, then the value store")
     for index, name in enumerate(CONSTANTS):
         lines.append(f"  localparam int S_{name.upper()} = {index};")
     for index, name in enumerate(DERIVED):
@@ -774,10 +769,7 @@ def write_package(path):
 
     def store_source(s, name, time):
         fixed = len(CONSTANTS) + len(DERIVED)
-        copy = slot_of(s, name, time)
-        if copy is None:
-            return fixed + sum(s.copies.values()) + names.index(name)
-        return fixed + base(s)[name] + copy
+        return fixed + base(s)[name] + slot_of(s, name, time)
 
     def source(s, operand, time):
         kind, name = operand

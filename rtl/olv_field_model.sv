@@ -56,7 +56,6 @@ module olv_field_model
   localparam int SLOTS = slots(PERIOD);
   localparam int PORTS = ports(PERIOD);
   localparam int STORE = FIXED_SOURCES;
-  localparam int BYPASS = FIXED_SOURCES + SLOTS;
   localparam int SETUP = PASS_SETUP_CYCLES;
 
   initial begin
@@ -116,6 +115,27 @@ module olv_field_model
     return scaled[16] == scaled[15] ? scaled[15:0] : {scaled[16], {15{!scaled[16]}}};
   endfunction
 
+  function automatic logic [37:0] compress_sum(input logic [37:0] x, input logic [37:0] y, input logic [37:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [37:0] compress_carry(input logic [37:0] x, input logic [37:0] y, input logic [37:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // Every Booth row enters with its sign bit flipped, which adds 2^19 at the row's weight.
+  // This constant takes those ten terms off again, modulo 2^38.
+  function automatic logic [37:0] booth_signs();
+    logic [37:0] total;
+    total = '0;
+    for (int j = 0; j < 10; j++) begin
+      total = total - (38'd1 << (19 + 2 * j));
+    end
+    return total;
+  endfunction
+
+  localparam logic [37:0] BOOTH_SIGNS = booth_signs();
+
   function automatic logic [15:0] phase16(input logic [17:0] phase);
     logic [18:0] rounded;
     rounded = {1'b0, phase} + 19'd2;
@@ -142,7 +162,7 @@ module olv_field_model
     return 1'b0;
   endfunction
 
-  // operand sources: pass constants, store slots, and values in their combine cycle
+  // operand sources: pass constants and store slots
   logic signed [23:0] constant [FIXED_SOURCES];
   logic signed [23:0] stored [SLOTS];
   logic signed [23:0] combined [VALUES];
@@ -395,7 +415,7 @@ module olv_field_model
   end
 
   // -------------------------------------------------------------------------
-  // Operand sources: pass constants, store slots, and values in their combine cycle
+  // Operand sources: pass constants and store slots
 
   assign constant[S_COS_P] = 24'(cos_yaw[0]);
   assign constant[S_SIN_P] = 24'(sin_yaw[0]);
@@ -459,8 +479,6 @@ module olv_field_model
     assign port_hit[p] = |(at & CYCLES[SPAN-1:0]);
     if (SOURCE < S_COS_O || SOURCE >= FIXED_SOURCES) begin : g_slot_none
       assign slot_index = '0;
-    end else if (SLOT_SOURCE >= BYPASS) begin : g_slot_now
-      assign slot_index = combined[SLOT_SOURCE - BYPASS][1:0];
     end else begin : g_slot_held
       assign slot_index = stored[SLOT_SOURCE - STORE][1:0];
     end
@@ -475,12 +493,8 @@ module olv_field_model
       assign port_operand[p] = 20'(pitch_slot[slot_index]);
     end else if (SOURCE < STORE) begin : g_constant
       assign port_operand[p] = constant[SOURCE][19:0];
-    end else if (SOURCE < BYPASS) begin : g_stored
+    end else begin : g_stored
       assign port_operand[p] = stored[SOURCE - STORE][19:0];
-    end else begin : g_combined
-      localparam int WIDTH = value_width(SOURCE - BYPASS);
-
-      assign port_operand[p] = 20'($signed(combined[SOURCE - BYPASS][WIDTH-1:0]));
     end
   end
 
@@ -547,23 +561,97 @@ module olv_field_model
       end
     end
 
-    // Two half products in the first stage, their sum in the second with the shift and
+    // The first stage leaves the product in carry-save form above bit 11 and keeps only the carry
+    // out of the low bits, which the shift drops. The second stage adds the pair with the shift and
     // saturation of the mode in hand, so no stage holds a full multiplier.
-    logic signed [28:0] low_product;
-    logic signed [27:0] high_product;
-    logic signed [37:0] full_product;
+    logic [37:0] booth_row [10];
+    logic [37:0] negate_row;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        low_product <= '0;
-        high_product <= '0;
-      end else begin
-        low_product <= hold_a * $signed({1'b0, hold_b[9:0]});
-        high_product <= hold_a * $signed(hold_b[19:10]);
+    for (genvar j = 0; j < 10; j++) begin : g_booth
+      logic        high_bit;
+      logic        middle_bit;
+      logic        low_bit;
+      logic        one;
+      logic        two;
+      logic [19:0] magnitude;
+      logic [19:0] signed_row;
+
+      assign high_bit = hold_b[2*j+1];
+      assign middle_bit = hold_b[2*j];
+      if (j == 0) begin : g_first
+        assign low_bit = 1'b0;
+      end else begin : g_next
+        assign low_bit = hold_b[2*j-1];
+      end
+      assign one = middle_bit ^ low_bit;
+      assign two = (high_bit && !middle_bit && !low_bit) || (!high_bit && middle_bit && low_bit);
+      assign magnitude = one ? 20'(hold_a) : two ? 20'(hold_a) << 1 : '0;
+      assign signed_row = high_bit ? ~magnitude : magnitude;
+      assign booth_row[j] = 38'({!signed_row[19], signed_row[18:0]}) << (2 * j);
+    end
+
+    // negate bits of every row and the constant that undoes the flipped sign bits
+    always_comb begin
+      negate_row = BOOTH_SIGNS;
+      for (int j = 0; j < 10; j++) begin
+        negate_row[2*j] = hold_b[2*j+1];
       end
     end
 
-    assign full_product = (38'(high_product) <<< 10) + 38'(low_product);
+    // 3:2 compression, 11 rows to 8, 6, 4, 3 and 2
+    logic [37:0] rows_8 [8];
+    logic [37:0] rows_6 [6];
+    logic [37:0] rows_4 [4];
+    logic [37:0] rows_3 [3];
+    logic [37:0] row_sum;
+    logic [37:0] row_carry;
+
+    for (genvar g = 0; g < 3; g++) begin : g_rows_8
+      assign rows_8[2*g] = compress_sum(booth_row[3*g], booth_row[3*g+1], booth_row[3*g+2]);
+      assign rows_8[2*g+1] = compress_carry(booth_row[3*g], booth_row[3*g+1], booth_row[3*g+2]);
+    end
+    assign rows_8[6] = booth_row[9];
+    assign rows_8[7] = negate_row;
+
+    for (genvar g = 0; g < 2; g++) begin : g_rows_6
+      assign rows_6[2*g] = compress_sum(rows_8[3*g], rows_8[3*g+1], rows_8[3*g+2]);
+      assign rows_6[2*g+1] = compress_carry(rows_8[3*g], rows_8[3*g+1], rows_8[3*g+2]);
+    end
+    assign rows_6[4] = rows_8[6];
+    assign rows_6[5] = rows_8[7];
+
+    for (genvar g = 0; g < 2; g++) begin : g_rows_4
+      assign rows_4[2*g] = compress_sum(rows_6[3*g], rows_6[3*g+1], rows_6[3*g+2]);
+      assign rows_4[2*g+1] = compress_carry(rows_6[3*g], rows_6[3*g+1], rows_6[3*g+2]);
+    end
+
+    assign rows_3[0] = compress_sum(rows_4[0], rows_4[1], rows_4[2]);
+    assign rows_3[1] = compress_carry(rows_4[0], rows_4[1], rows_4[2]);
+    assign rows_3[2] = rows_4[3];
+    assign row_sum = compress_sum(rows_3[0], rows_3[1], rows_3[2]);
+    assign row_carry = compress_carry(rows_3[0], rows_3[1], rows_3[2]);
+
+    logic [11:0] low_total;
+    logic [26:0] high_sum;
+    logic [26:0] high_carry;
+    logic        low_carry;
+    logic [26:0] full_product;
+
+    assign low_total = 12'(row_sum[10:0]) + 12'(row_carry[10:0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_sum <= '0;
+        high_carry <= '0;
+        low_carry <= '0;
+      end else begin
+        high_sum <= row_sum[37:11];
+        high_carry <= row_carry[37:11];
+        low_carry <= low_total[11];
+      end
+    end
+
+    assign full_product = high_sum + high_carry + 27'(low_carry);
 
     // shift and width codes of the mode in the second stage
     logic [MODES-1:0] mode_hit;
@@ -594,11 +682,11 @@ module olv_field_model
 
     always_comb begin
       case (shift_code)
-        3'd0: shifted = full_product[37:11];
-        3'd1: shifted = 27'($signed(full_product[37:12]));
-        3'd2: shifted = 27'($signed(full_product[37:13]));
-        3'd3: shifted = 27'($signed(full_product[37:14]));
-        default: shifted = 27'($signed(full_product[37:15]));
+        3'd0: shifted = full_product;
+        3'd1: shifted = 27'($signed(full_product[26:1]));
+        3'd2: shifted = 27'($signed(full_product[26:2]));
+        3'd3: shifted = 27'($signed(full_product[26:3]));
+        default: shifted = 27'($signed(full_product[26:4]));
       endcase
       case (width_code)
         2'd0: begin

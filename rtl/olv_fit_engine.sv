@@ -53,11 +53,11 @@ module olv_fit_engine
   // The engine testbench compares all three on every run.
   function automatic int field_latency(input int columns);
     case (columns)
-      5: return 34;
-      6: return 50;
-      7: return 36;
-      8: return 36;
-      default: return 38;
+      5: return 45;
+      6: return 42;
+      7: return 51;
+      8: return 51;
+      default: return 44;
     endcase
   endfunction
 
