@@ -69,9 +69,10 @@ Bring-up sequence
    slot and then the end record, and ``pose_irq_o`` rises after the end
    record. The host clears ``IRQ_STATUS`` over SPI to lower it again.
 
-A frame's last pose word leaves within 7,732 core cycles (55 us) of its last
-sensor sample with four movers, so the poses of one frame are out before the
-next frame's samples are complete.
+A frame's last pose word leaves within 8,958 core cycles (64 us) of its last
+sensor sample with four movers, as derived in "Olivinex-PE plan", section
+"Cycle budget". The poses of one frame are therefore out before the next
+frame's samples are complete.
 
 Running
 -------

@@ -188,7 +188,7 @@ zero rows and the slot's clipped status bit is set, while columns 4 and 5,
 which lie under the next mover, are never used.
 
 The gatherer walks the window row by row, one sensor every
-``3 * ceil(27/MAC_COLUMNS)`` cycles (15 at six columns). It reads the frame
+``3 * ceil(27/MAC_COLUMNS)`` cycles (18 at five columns). It reads the frame
 word, offset, gain and trim of a sensor in the same cycle and corrects the
 three samples one after the other::
 
@@ -382,13 +382,17 @@ that the iterations converge to.
 The operations of one sensor are placed on shared units at fixed cycles after
 the sensor arrives: 18 x 20 multipliers, two sine units, the decay table port
 and the coefficient port. The number of multipliers follows the sensor period,
-with 8 at the 15-cycle period of six columns, 8 at 18 cycles, 10 at 12 cycles
+with 8 at the 18-cycle period of five columns, 9 at 15 cycles, 10 at 12 cycles
 and 14 at 9 cycles. Every intermediate value sits in its own register for as
-long as it is needed. The schedule is computed by ``model/gen_field_layer.py``,
+long as it is needed. A multiplier takes its operands only from these
+registers, at the earliest one cycle after the value is formed, because an
+operand select fed straight from the combining adder was the unit's longest
+path. The first multiplier stage keeps the radix-4 Booth rows in carry-save
+form, and the second stage adds the sum and carry pair. The schedule is computed by ``model/gen_field_layer.py``,
 which writes it into the ``olv_field_layer`` package. Because the schedule is
 static, the sensors of a pass must arrive exactly one period apart, and the RTL
 asserts this. The latency from a sensor to its first row, ``FM_LATENCY``, is
-34, 50, 36, 36 and 38 cycles at 5 to 9 columns.
+45, 42, 51, 51 and 44 cycles at 5 to 9 columns.
 
 Sine interpolation
 ~~~~~~~~~~~~~~~~~~
@@ -569,7 +573,7 @@ array. Its last row leaves the field model
 where R = ceil(27/C) and P = 3 R is the sensor period. ``PASS_SETUP`` (17) is
 the gatherer's lead from the pass start to its first sensor, and
 ``FM_LATENCY`` is the field model's latency from a sensor to its first row.
-At six columns this is 17 + 525 + 50 + 10 = 602 cycles.
+At five columns this is 17 + 630 + 45 + 12 = 704 cycles.
 
 The accumulators are final ``R + 3`` cycles after the last row. The hand-off
 then reads the 27 accumulators into the solver in 28 cycles, and the solve
@@ -582,26 +586,26 @@ solve's pose:
 * A hand-off waits until the solver is free.
 
 The next pass's MAC clear comes ``PASS_SETUP + FM_LATENCY - 1`` cycles after
-its start (66 at six columns), which is later than the hand-off's last read
-(R + 3 + 27 = 35 cycles after the previous pass's last row). So a pass may
+its start (61 at five columns), which is later than the hand-off's last read
+(R + 3 + 27 = 36 cycles after the previous pass's last row at five columns). So a pass may
 start right after the previous pass's last row, before its hand-off, as long
 as the solver is free to take that hand-off in time. With four slots the solve
-of one slot (376 cycles with the hand-off at six columns) hides behind the
+of one slot (377 cycles with the hand-off at five columns) hides behind the
 next slot's pass at every column count, though at nine columns only by
-3 cycles. Passes then follow each other at the pass length plus one cycle,
+9 cycles. Passes then follow each other at the pass length plus one cycle,
 the cycle in which the held update is committed.
 
 With fewer slots a slot's next pass has to wait for its own solve. With one
-slot every iteration takes the pass, hand-off and solve in sequence, 979
-cycles at six columns.
+slot every iteration takes the pass, hand-off and solve in sequence, 1,082
+cycles at five columns.
 
 Cycle budget
 ~~~~~~~~~~~~
 
 The latency target is 9,800 core cycles from a frame's last sample at the west
 pads to its last pose word at the east pads, with no SPI memory access in
-progress. The table gives the worst case, four active slots, at six columns
-and at the limits of five and nine. Every row except the first is printed by
+progress. The table gives the worst case, four active slots, at the chosen
+five columns, at six and at the upper limit of nine. Every row except the first is printed by
 ``python3 -m model.reference --budget`` from the model's schedule, and
 ``python3 -m model.engine`` prints the same totals less the receiver row.
 
@@ -614,21 +618,21 @@ and at the limits of five and nine. Every row except the first is printed by
      - C = 6
      - C = 9
    * - Receiver, last sample to frame start (testbench)
-     - 12
-     - 12
-     - 12
+     - 13
+     - 13
+     - 13
    * - Frame start to the first pass
      - 1
      - 1
      - 1
    * - Eleven passes, L + 10 (L + 1)
-     - 7,644
-     - 6,643
-     - 4,157
+     - 7,765
+     - 6,555
+     - 4,223
    * - Last pass to its last row, L - 1
-     - 693
-     - 602
-     - 376
+     - 704
+     - 594
+     - 382
    * - Accumulators final, R + 3
      - 9
      - 8
@@ -647,31 +651,54 @@ and at the limits of five and nine. Every row except the first is printed by
      - 98
      - 98
    * - Total
-     - 8,825
-     - 7,732
-     - 5,018
+     - 8,958
+     - 7,637
+     - 5,091
    * - Margin against 9,800
-     - 975
-     - 2,068
-     - 4,782
+     - 842
+     - 2,163
+     - 4,709
 
-The field model latency used here is 34, 50 and 38 cycles at 5, 6 and 9
-columns, which gives pass lengths L of 694, 603 and 377 cycles. The receiver
-row is the difference between the top-level testbench, which measures 7,730 to
-7,733 cycles at six columns depending on the sensor clock's phase, and the
-model's 7,720.
+The field model latency used here is 45, 42 and 44 cycles at 5, 6 and 9
+columns, which gives pass lengths L of 705, 595 and 383 cycles. The receiver
+row is the worst latency that the top-level testbench measures at five
+columns, 8,958 cycles in the shadow run, less the model's 8,945. The workload
+run measures 8,954 to 8,957 cycles, depending on the sensor clock's phase, and
+sign-off reports its worst frame as ``bench_latency_cycles`` (8,957).
 
 Every cycle of ``PASS_SETUP`` or ``FM_LATENCY`` counts twelve times, once per
 pass, while the solve counts once. All three column counts meet the target,
-and at six columns the margin is 2,068 cycles (21%).
+and at five columns the margin is 842 cycles (8.6%).
+
+The testbench checks the start of every pose record against the model's
+schedule. The distance from the last sensor sample to the first record of a
+run sets the reference, and every later record must lie within 7 cycles of
+it: 4 for the sensor clock crossing (three core cycles and one synchronizer
+cycle) and 3 for the pose clock phase. The current runs keep within 5 cycles,
+with records between 5 cycles early and 4 cycles late over all runs.
 
 One frame arrives every 14,000 core cycles (``FRAME_PERIOD`` = 5000 sensor
 clocks of 20 ns). Its reception takes 144 x 12 = 1,728 sensor clocks, about
 4,840 core cycles, and goes into the idle buffer while the previous frame is
-still being fitted. At six columns the fit engine is idle from the cycle after
-it has queued the end record, 7,647 cycles after the swap, so about 6,350
-cycles of every frame are left for SPI memory accesses. The workload run of the testbench measures
-one end record every 13,999 cycles.
+still being fitted. At five columns the fit engine is idle from the cycle
+after it has queued the end record, 8,872 cycles after the swap in the
+model's schedule, so about 5,100 cycles of every frame are left for SPI memory
+accesses. The workload run of the testbench measures one end record every
+13,999 cycles (``bench_frame_cycles``).
+
+Column count
+~~~~~~~~~~~~
+
+``MAC_COLUMNS`` is 5, the smallest legal count. Every netlist so far is far
+above the planned 32,000 standard cells, so we take the legal count that
+comes nearest to it.
+A yosys run (``synth -booth``, then abc mapped to the slow-corner Liberty)
+gives 95,872 cells for ``olv_core`` at five columns against 98,977 at six.
+Both are estimates before placement, made on the RTL before the field model
+took every multiplier operand from a register. The cost is 1,321 cycles of
+latency, which shrinks the margin from 2,163 cycles at six columns to 842 at
+five. That margin still allows 70 more cycles of ``PASS_SETUP`` or
+``FM_LATENCY``, since each of them counts twelve times.
 
 Fit accuracy
 ------------
@@ -680,10 +707,12 @@ The reference model (``model/reference.py``) builds synthetic frames from
 known poses with the floating-point field and fits them with the bit-exact
 engine. The calibration tables are random within realistic ranges, the
 predictions are off by (0.08, -0.06, 0.03) pitch and (0.02, 0.004, -0.004)
-rad, and the settings are the reset values at six columns. The table gives
+rad, and the settings are the reset values at five columns. The table gives
 the worst error over the movers of each case, in pitch for x, y and z and in
 rad for the angles, from ``python3 -m model.reference``. The noise is Gaussian
-per sample, in sensor LSB rms.
+per sample, in sensor LSB rms. The MAC array sums exactly, so the column
+count changes only the schedule, and the figures are the same as at six
+columns.
 
 .. list-table::
    :header-rows: 1
@@ -1080,7 +1109,8 @@ rounded up to a multiple of 30.24 um, which is a whole number of sites
 (0.48 um) and of rows (3.78 um). The core starts 362.88 um from the die edge,
 the multiple of 30.24 um nearest to the 375 um of the pad ring (70 um bond
 pads, 70 um to the seal ring, 180 um pads and room for the core rings). The
-current netlist has 1,549,140 um^2 of cells and 475,557 um^2 of macros, so::
+current netlist, still synthesized at six columns, has 1,549,140 um^2 of cells
+and 475,557 um^2 of macros, so::
 
     sqrt(2,024,697 / 0.53 + 122,500) = 1,985.6 um  ->  1,995.84 um core
     die = 2 x 362.88 + 1,995.84 = 2,721.60 um
@@ -1256,14 +1286,16 @@ Open items and weaknesses
      - The unbounded magnet model biases z by about 0.11 pitch when the
        real field ends 3 pitches from the centre.
    * - Nine MAC columns
-     - The pass is only 3 cycles longer than the solve with its hand-off, so
+     - The pass is only 9 cycles longer than the solve with its hand-off, so
        any longer solve would make the solver set the pass period.
    * - Heights above 2 pitches
      - The decay stops at entry 127, so a mover lifted beyond 2 pitches is
        modelled as if it were at 2 pitches.
    * - Cell count
      - The current netlist has 92,307 standard cells after buffer removal
-       (1.55 mm^2), against the plan of about 32,000.
+       (1.55 mm^2) at six columns, against the plan of about 32,000. Five
+       columns save about 3,100 cells in the yosys estimate of "Column
+       count".
    * - Singularity rule
      - Cannot trip at the reset values of damping and threshold, except
        through rounding.
