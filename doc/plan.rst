@@ -385,11 +385,12 @@ and the coefficient port. The number of multipliers follows the sensor period,
 with 8 at the 18-cycle period of five columns, 9 at 15 cycles, 10 at 12 cycles
 and 14 at 9 cycles. Every intermediate value sits in its own register for as
 long as it is needed. A multiplier takes its operands only from these
-registers, at the earliest one cycle after the value is formed, because an
+registers, one cycle after the value is formed at the earliest, because an
 operand select fed straight from the combining adder was the unit's longest
 path. The first multiplier stage keeps the radix-4 Booth rows in carry-save
-form, and the second stage adds the sum and carry pair. The schedule is computed by ``model/gen_field_layer.py``,
-which writes it into the ``olv_field_layer`` package. Because the schedule is
+form, and the second stage adds the sum and carry pair. The schedule is
+computed by ``model/gen_field_layer.py``, which writes it into the
+``olv_field_layer`` package. Because the schedule is
 static, the sensors of a pass must arrive exactly one period apart, and the RTL
 asserts this. The latency from a sensor to its first row, ``FM_LATENCY``, is
 45, 42, 51, 51 and 44 cycles at 5 to 9 columns.
@@ -587,9 +588,9 @@ solve's pose:
 
 The next pass's MAC clear comes ``PASS_SETUP + FM_LATENCY - 1`` cycles after
 its start (61 at five columns), which is later than the hand-off's last read
-(R + 3 + 27 = 36 cycles after the previous pass's last row at five columns). So a pass may
-start right after the previous pass's last row, before its hand-off, as long
-as the solver is free to take that hand-off in time. With four slots the solve
+(R + 3 + 27 = 36 cycles after the previous pass's last row at five columns).
+So a pass may start right after the previous pass's last row, before its
+hand-off, as long as the solver is free to take that hand-off in time. With four slots the solve
 of one slot (377 cycles with the hand-off at five columns) hides behind the
 next slot's pass at every column count, though at nine columns only by
 9 cycles. Passes then follow each other at the pass length plus one cycle,
@@ -605,9 +606,10 @@ Cycle budget
 The latency target is 9,800 core cycles from a frame's last sample at the west
 pads to its last pose word at the east pads, with no SPI memory access in
 progress. The table gives the worst case, four active slots, at the chosen
-five columns, at six and at the upper limit of nine. Every row except the first is printed by
-``python3 -m model.reference --budget`` from the model's schedule, and
-``python3 -m model.engine`` prints the same totals less the receiver row.
+five columns, at six and at the upper limit of nine. Every row except the
+first is printed by ``python3 -m model.reference --budget`` from the model's
+schedule, and ``python3 -m model.engine`` prints the same totals less the
+receiver row.
 
 .. list-table::
    :header-rows: 1
@@ -671,11 +673,12 @@ pass, while the solve counts once. All three column counts meet the target,
 and at five columns the margin is 842 cycles (8.6%).
 
 The testbench checks the start of every pose record against the model's
-schedule. The distance from the last sensor sample to the first record of a
-run sets the reference, and every later record must lie within 7 cycles of
-it: 4 for the sensor clock crossing (three core cycles and one synchronizer
-cycle) and 3 for the pose clock phase. The current runs keep within 5 cycles,
-with records between 5 cycles early and 4 cycles late over all runs.
+schedule. The first record of a run sets the distance from the last sensor
+sample, and every later record must keep that distance within 7 cycles. The
+last sample can land anywhere in a 20 ns sensor clock (3 core cycles) plus one
+synchronizer cycle, and a record waits up to 3 cycles for the pose clock. In
+the current runs the records lie from 5 cycles early to 4 cycles late, and no
+run spreads over more than 5 cycles.
 
 One frame arrives every 14,000 core cycles (``FRAME_PERIOD`` = 5000 sensor
 clocks of 20 ns). Its reception takes 144 x 12 = 1,728 sensor clocks, about
@@ -691,9 +694,9 @@ Column count
 
 ``MAC_COLUMNS`` is 5, the smallest legal count. Every netlist so far is far
 above the planned 32,000 standard cells, so we take the legal count that
-comes nearest to it.
-A yosys run (``synth -booth``, then abc mapped to the slow-corner Liberty)
-gives 95,872 cells for ``olv_core`` at five columns against 98,977 at six.
+comes nearest to it. A yosys run (``synth -booth``, then abc mapped to the
+slow-corner Liberty) gives 95,872 cells for ``olv_core`` at five columns
+against 98,977 at six.
 Both are estimates before placement, made on the RTL before the field model
 took every multiplier operand from a register. The cost is 1,321 cycles of
 latency, which shrinks the margin from 2,163 cycles at six columns to 842 at
