@@ -456,7 +456,8 @@ Product k of a row is J[i] * J[j] for k < 21, in the order (0,0) (0,1) ...
 (0,5) (1,1) ... (5,5), and J[k-21] * r for k = 21 to 26. With C =
 ``MAC_COLUMNS``, column c takes product ``t * C + c`` in cycle t of the row,
 so a row takes ceil(27/C) cycles. Each column adds into a ring of its own
-accumulators, which turns by one place per product.
+accumulators, which turns by one place per product. The chip is built with
+C = 5 (see "Column count"), so a row takes 6 cycles.
 
 A 16 x 16 product is at most 2^30 in magnitude, and 108 rows sum to less than
 2^37, so the 40-bit accumulators never overflow. The accumulators are final
