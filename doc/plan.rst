@@ -591,10 +591,10 @@ The next pass's MAC clear comes ``PASS_SETUP + FM_LATENCY - 1`` cycles after
 its start (61 at five columns), which is later than the hand-off's last read
 (R + 3 + 27 = 36 cycles after the previous pass's last row at five columns).
 So a pass may start right after the previous pass's last row, before its
-hand-off, as long as the solver is free to take that hand-off in time. With four slots the solve
-of one slot (377 cycles with the hand-off at five columns) hides behind the
-next slot's pass at every column count, though at nine columns only by
-9 cycles. Passes then follow each other at the pass length plus one cycle,
+hand-off, as long as the solver is free to take that hand-off in time. With
+four slots the solve of one slot (377 cycles with the hand-off at five
+columns) hides behind the next slot's pass at every column count, though at
+nine columns only by 9 cycles. Passes then follow each other at the pass length plus one cycle,
 the cycle in which the held update is committed.
 
 With fewer slots a slot's next pass has to wait for its own solve. With one
@@ -697,11 +697,10 @@ Column count
 above the planned 32,000 standard cells, so we take the legal count that
 comes nearest to it. A yosys run (``synth -booth``, then abc mapped to the
 slow-corner Liberty) gives 95,872 cells for ``olv_core`` at five columns
-against 98,977 at six.
-Both are estimates before placement, made on the RTL before the field model
-took every multiplier operand from a register. The cost is 1,321 cycles of
-latency, which shrinks the margin from 2,163 cycles at six columns to 842 at
-five. That margin still allows 70 more cycles of ``PASS_SETUP`` or
+against 98,977 at six. Both are estimates before placement, made on the RTL
+before the field model took every multiplier operand from a register. The
+cost is 1,321 cycles of latency, which shrinks the margin from 2,163 cycles at
+six columns to 842 at five. That margin still allows 70 more cycles of ``PASS_SETUP`` or
 ``FM_LATENCY``, since each of them counts twelve times.
 
 Fit accuracy
