@@ -26,7 +26,15 @@ module olv_mbist (
   input  logic [47:0] gain_data,
   input  logic [31:0] trim_data,
   input  logic [63:0] coef_data,
-  input  logic [31:0] decay_data
+  input  logic [31:0] decay_data,
+
+  output logic [47:0] fb0_word,
+  output logic [47:0] fb1_word,
+  output logic [47:0] offset_word,
+  output logic [47:0] gain_word,
+  output logic [31:0] trim_word,
+  output logic [63:0] coef_word,
+  output logic [31:0] decay_word
 );
 
   localparam logic [2:0] STATE_IDLE = 3'd0;
@@ -126,14 +134,8 @@ module olv_mbist (
 
   // read data capture
   // These registers load every cycle without an enable, because the macro
-  // output must reach a register with no logic in between.
-  logic [47:0] fb0_word;
-  logic [47:0] fb1_word;
-  logic [47:0] offset_word;
-  logic [47:0] gain_word;
-  logic [31:0] trim_word;
-  logic [63:0] coef_word;
-  logic [31:0] decay_word;
+  // output must reach a register with no logic in between. SPI reads take
+  // their data from them as well.
 
   always_ff @(posedge clk) begin
     fb0_word <= fb0_data;

@@ -125,15 +125,25 @@ module olv_mem_system (
     assign spi_select[memory] = mem_sel == 3'(memory);
   end
 
-  // SPI read data, valid from ACCESS_DATA until the next read of that macro
+  // SPI read data
+  // The macro output is valid in ACCESS_DATA and reaches the read registers at
+  // its end, so the select works from those registers while mem_done is high.
+  logic [47:0] fb0_word;
+  logic [47:0] fb1_word;
+  logic [47:0] offset_word;
+  logic [47:0] gain_word;
+  logic [31:0] trim_word;
+  logic [63:0] coef_word;
+  logic [31:0] decay_word;
+
   always_comb begin
     case (mem_sel)
-      olv_pkg::MEM_FRAME: mem_rdata = {16'd0, fb_rd_data};
-      olv_pkg::MEM_OFFSET: mem_rdata = {16'd0, offset_rd_data};
-      olv_pkg::MEM_GAIN: mem_rdata = {16'd0, gain_rd_data};
-      olv_pkg::MEM_TRIM: mem_rdata = {32'd0, trim_rd_data};
-      olv_pkg::MEM_COEF: mem_rdata = coef_rd_data;
-      olv_pkg::MEM_DECAY: mem_rdata = {32'd0, decay_rd_data};
+      olv_pkg::MEM_FRAME: mem_rdata = {16'd0, fb_active ? fb1_word : fb0_word};
+      olv_pkg::MEM_OFFSET: mem_rdata = {16'd0, offset_word};
+      olv_pkg::MEM_GAIN: mem_rdata = {16'd0, gain_word};
+      olv_pkg::MEM_TRIM: mem_rdata = {32'd0, trim_word};
+      olv_pkg::MEM_COEF: mem_rdata = coef_word;
+      olv_pkg::MEM_DECAY: mem_rdata = {32'd0, decay_word};
       default: mem_rdata = '0;
     endcase
   end
@@ -295,7 +305,14 @@ module olv_mem_system (
     .gain_data(gain_rd_data),
     .trim_data(trim_rd_data),
     .coef_data(coef_rd_data),
-    .decay_data(decay_rd_data)
+    .decay_data(decay_rd_data),
+    .fb0_word(fb0_word),
+    .fb1_word(fb1_word),
+    .offset_word(offset_word),
+    .gain_word(gain_word),
+    .trim_word(trim_word),
+    .coef_word(coef_word),
+    .decay_word(decay_word)
   );
 
   // engine and SPI never meet on a macro
