@@ -11,6 +11,10 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
 estimate_parasitics -placement
+# The kit allows 2.5 ns slews, so weak gates were left driving long wires at
+# 0.6 to 1.2 ns slew, which cost up to 1 ns on the worst paths. A tenth of the
+# period makes repair_design size or buffer those drivers.
+set_max_transition 0.7 [current_design]
 repair_design
 
 set_placement_padding -global -left 0 -right 0
