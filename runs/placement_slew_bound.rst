@@ -22,18 +22,18 @@ The first is an SPI read of a macro through the memory select into the
 register file, which breaks the rule that read data goes straight into a
 register. SPI reads now select from the BIST capture registers, which hold the
 macro output from the end of ``ACCESS_DATA`` while ``mem_done`` is high
-(76c0be9). The second has 4.5 ns of real logic, but two weak gates on long
+(573f2a6). The second has 4.5 ns of real logic, but two weak gates on long
 wires cost 1.3 ns. The kit's Liberty allows slews up to 2.5 ns, so
 ``repair_design`` left them alone, and setup repair runs without buffering.
 We now bound signal slews at 0.7 ns, about a tenth of the period, before
-``repair_design`` in the placement stage (063b864).
+``repair_design`` in the placement stage (4c1693d).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - placement_five_columns (34e645e)
-     - placement_slew_bound (063b864)
+     - placement_slew_bound (4c1693d)
    * - setup WNS, slow (ns)
      - -0.547
      - -0.008
@@ -57,7 +57,7 @@ We now bound signal slews at 0.7 ns, about a tenth of the period, before
      - 13 min 6 s
 
 Both runs have 86,100 logic cells by the sign-off size check (``signoff run
---only size`` on the netlist of 76c0be9; the first run's netlist differs only
+--only size`` on the netlist of 573f2a6; the first run's netlist differs only
 in the SPI read select), a cell area of 1,521,922 um^2, macros of
 475,557 um^2, a core of 1,995.84 um and a die of 2,721.60 um.
 
