@@ -96,9 +96,11 @@ second reading of the plan against the requirements.
      - medium
      - Open. Subtracting every other mover within the distance at which its
        field is negligible needs the field model sized for three further
-       evaluations per sensor. The bias is measured by the reference model
-       and listed as a weakness.
-     - reference-model accuracy study with two close movers
+       evaluations per sensor. With fields reaching 4 pitches, movers 5 or
+       6 pitches apart are biased by up to 0.045 pitch and 0.029 rad; from
+       7 pitches on the fit is back at about 1e-4 pitch.
+     - ``python3 -m model.reference --spacing`` (two movers side by side);
+       listed open in the plan
    * - C2
      - A slot rewrite over SPI takes about 10 us, so a swap could copy a new
        x with an old y, and the fitted pose could overwrite a complete write.

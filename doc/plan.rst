@@ -1112,10 +1112,10 @@ rounded up to a multiple of 30.24 um, which is a whole number of sites
 (0.48 um) and of rows (3.78 um). The core starts 362.88 um from the die edge,
 the multiple of 30.24 um nearest to the 375 um of the pad ring (70 um bond
 pads, 70 um to the seal ring, 180 um pads and room for the core rings). The
-current netlist, still synthesized at six columns, has 1,549,140 um^2 of cells
-and 475,557 um^2 of macros, so::
+netlist of the five-column placement run ``placement_slew_bound`` has
+1,521,922 um^2 of cells (scan flops included) and 475,557 um^2 of macros, so::
 
-    sqrt(2,024,697 / 0.53 + 122,500) = 1,985.6 um  ->  1,995.84 um core
+    sqrt(1,997,479 / 0.53 + 122,500) = 1,972.7 um  ->  1,995.84 um core
     die = 2 x 362.88 + 1,995.84 = 2,721.60 um
 
 These figures move with synthesis until RTL freeze, when the 53% fixes the
@@ -1295,10 +1295,9 @@ Open items and weaknesses
      - The decay stops at entry 127, so a mover lifted beyond 2 pitches is
        modelled as if it were at 2 pitches.
    * - Cell count
-     - The current netlist has 92,307 standard cells after buffer removal
-       (1.55 mm^2) at six columns, against the plan of about 32,000. Five
-       columns save about 3,100 cells in the yosys estimate of "Column
-       count".
+     - The five-column netlist has 86,100 logic cells by the sign-off size
+       check (1.52 mm^2 with scan flops), against the plan of about 32,000.
+       The field model is about 37,000 of them.
    * - Singularity rule
      - Cannot trip at the reset values of damping and threshold, except
        through rounding.
