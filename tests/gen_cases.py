@@ -307,6 +307,10 @@ SMALL_PIVOT_POSE = (5.1207326, 6.3390479, 0.2725030, -0.5850257, -0.0225819, 0.0
 SMALL_PIVOT_BAND = (12, 23)
 SMALL_PIVOT_SLOPES = {6: -1, 9: -1, 23: 1}
 
+FAR_UPDATE_FREQUENCY = 32
+FAR_UPDATE_START = (-0.5, 5.5, 0.5, 0.0, 0.0, 0.0)
+FAR_UPDATE_TRUE = (1.0, 5.5, 0.5, 0.0, 0.0, 0.0)
+
 
 def limits_case(tables, missing_decay):
     case = Case("limits", tables, 16)
@@ -352,6 +356,12 @@ def limits_case(tables, missing_decay):
     case.load_slot(0, SMALL_PIVOT_MOVER, SMALL_PIVOT_POSE)
     case.load_slot(1, 0, (0, 0, 0, 0, 0, 0), enable=0)
     case.frame([(mover, SMALL_PIVOT_POSE)])
+
+    # With damping and threshold still at 0, a coefficient of almost no spatial frequency leaves a tiny x pivot.
+    # An update then moves x by more than the pose's range, and x saturates at -128 pitches.
+    case.memory_block("coef", 4 * SMALL_PIVOT_MOVER, [pack16((6000,) * 3) | FAR_UPDATE_FREQUENCY << 48, 0, 0, 0])
+    case.load_slot(0, SMALL_PIVOT_MOVER, FAR_UPDATE_START)
+    case.frame([(mover, FAR_UPDATE_TRUE)])
     return case
 
 
