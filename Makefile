@@ -8,10 +8,10 @@ UNIT_BENCHES = $(sort $(wildcard tests/unit/*/run.sh))
 
 export PYTHON NUM_CORES
 
-.PHONY: ci cases check-cases unit bench mutants flow placed early check-floorplan signoff clean
+.PHONY: ci cases check-cases unit bench mutants flow placed reset-x early check-floorplan signoff clean
 
 # What CI runs on every landing
-ci: check-cases unit bench placed early check-floorplan
+ci: check-cases unit bench placed reset-x early check-floorplan
 
 # Generated test inputs
 cases:
@@ -48,6 +48,10 @@ early: placed
 
 check-floorplan: placed
 	$(MAKE) -f flow/Makefile check-floorplan
+
+# Four-state reset simulation of the synthesized netlist and the RTL
+reset-x:
+	sh tests/reset_x/run.sh
 
 signoff: flow
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/olivinex_pe -j $(NUM_CORES)
