@@ -31,7 +31,7 @@ unit:
 
 # Sign-off groups that need only the sources
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench -j $(NUM_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench -j $(NUM_CORES)
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(NUM_CORES)
