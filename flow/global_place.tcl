@@ -15,6 +15,9 @@ repair_tie_fanout -separation 5.0 sg13g2_tiehi/L_HI
 
 global_placement -timing_driven -density $place_density
 
+# Scan chains
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # The timing-driven pass leaves its buffers where their drivers sit, some of them on the
 # keep-out edge, and the rail check needs cells on rows, so the stage ends legalized.
 detailed_placement
