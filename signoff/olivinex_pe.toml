@@ -132,13 +132,14 @@ scheme = "static"
 from = ["test_mode_i", "scan_en_i"]
 reason = "Test mode and scan enable are held low in operation and change only with the clocks stopped on the tester."
 
-# scan pins before the chains are stitched
-[[allow]]
-what = "unread_input"
-names = ["scan_in_i"]
-reason = "The flow stitches the scan chains after synthesis and connects the scan input pads to the chain heads then."
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en_i = 0 }
+ports = ["scan_in_i", "scan_out_o"]
+stage = "layout"
+reason = "The flow stitches the scan chains after global placement, from the scan input pads through every flop's scan data pin to the scan output pads, which the RTL ties low. With the scan enable low every flop takes its functional input and the chain outputs are gated off."
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out_o"]
-reason = "The scan output pads are tied low in the RTL and driven by the chain tails once the flow has stitched the chains."
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches of the scan chains, one wherever a chain passes from one clock tree to another. Each is open while the launching flop's clock is low, and feeds only the next flop's scan data pin."
