@@ -16,7 +16,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair ci check-design check-floorplan early reports image clean
+.PHONY: all synth floorplan pads grid global_place place repair cts route final ci check-design check-floorplan early reports image clean
 .DELETE_ON_ERROR:
 
 all: repair
@@ -28,6 +28,9 @@ grid: $(BUILD_DIR)/4_grid.odb
 global_place: $(BUILD_DIR)/5_global_place.odb
 place: $(BUILD_DIR)/6_place.odb
 repair: $(BUILD_DIR)/7_repair.odb
+cts: $(BUILD_DIR)/8_cts.odb
+route: $(BUILD_DIR)/9_route.odb
+final: $(BUILD_DIR)/final.odb
 
 # Synthesis
 # ORFS runs in a clean environment, so our own exports don't leak into its variables.
@@ -58,6 +61,15 @@ $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb $(FLOW_DIR)/place.tcl 
 
 $(BUILD_DIR)/7_repair.odb: $(BUILD_DIR)/6_place.odb $(FLOW_DIR)/repair.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/7_repair.log $(FLOW_DIR)/repair.tcl
+
+$(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_repair.odb $(FLOW_DIR)/cts.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/8_cts.log $(FLOW_DIR)/cts.tcl
+
+$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_cts.odb $(FLOW_DIR)/route.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/9_route.log $(FLOW_DIR)/route.tcl
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_route.odb $(FLOW_DIR)/eco.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/10_eco.log $(FLOW_DIR)/eco.tcl
 
 # Checks run by CI on the globally placed design
 ci: check-design check-floorplan early

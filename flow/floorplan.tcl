@@ -9,7 +9,7 @@ foreach file $lef_files {
 read_libraries
 read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design olivinex_pe
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
 
 # Synthesis buffers
 # ABC's buffers are sized for a wire load it never sees, so placement rebuffers from scratch.
@@ -34,17 +34,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_size * $keepout_size)}]
-
-# Both sides and the origin are whole multiples of the site width (0.48) and the row
-# height (3.78), so rows, tracks and macros share one grid and the core stays square.
+# The outline is fixed at RTL freeze. It was sized for 53% utilization of the frozen
+# netlist (cells after scan replacement and macros, over the core less the keep-out),
+# rounded up to the shared grid below, and the stage fails if the netlist outgrows it.
 set grid 30.24
-set core_side [expr {ceil($core_side / $grid) * $grid}]
+set core_side $frozen_core_side
+set sized_side [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_size * $keepout_size)}]
+if {ceil($sized_side / $grid) * $grid > $core_side} {
+  error [format "the netlist needs a core of %.2f um at %.0f%% utilization, above the frozen %.2f um" \
+    $sized_side [expr {100 * $utilization}] $core_side]
+}
 set core_x [expr {round($pad_ring_depth / $grid) * $grid}]
 set core_y $core_x
 set die_side [expr {2 * $core_x + $core_side}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f um, die %.2f um" \
-  $cell_area $macro_area $core_side $die_side]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f um, die %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_side $die_side \
+  [expr {100 * ($cell_area + $macro_area) / ($core_side * $core_side - $keepout_size * $keepout_size)}]]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_side}] [expr {$core_y + $core_side}]]

@@ -1,7 +1,10 @@
 # Flow settings by stage
 
 # Floorplan
+# Both sides and the origin are whole multiples of the site width (0.48) and the row
+# height (3.78), so rows, tracks and macros share one grid.
 set utilization 0.53
+set frozen_core_side 1995.84
 set keepout_size 350.0
 set macro_channel 80.0
 set macro_gap 20.0
@@ -25,3 +28,18 @@ set signal_layers Metal2-Metal5
 set top_supply_layer TopMetal2
 set place_density 0.62
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock trees
+# The kit's fanout limit of 8 binds clock nets too, so leaves are clustered by 8.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8

@@ -1,0 +1,85 @@
+# ECO on the routed database: extracted timing, then a repair round with incremental routing
+# when any setup or hold check fails
+
+source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/settings.tcl
+
+read_db $::env(BUILD_DIR)/9_route.odb
+read_libraries
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Extracted parasitics
+proc extract {name} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $::env(BUILD_DIR)/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+extract 10_eco_before
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+  # Cells as routed
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.02
+  repair_timing -setup -setup_margin 0.0 -skip_buffering
+
+  detailed_placement
+  check_placement -verbose
+
+  # Nets of new, resized or moved cells lose their wires and are routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: [dict size $touched] nets lose their wires"
+  foreach net [dict values $touched] {
+    odb::dbWire_destroy [$net getWire]
+  }
+
+  global_route -end_incremental
+  repair_antennas $antenna_cell -iterations 3 -ratio_margin 30
+  set_thread_count $route_threads
+  detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_antennas
+
+  extract 10_eco_after
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+write_db $::env(BUILD_DIR)/final.odb

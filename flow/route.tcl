@@ -1,0 +1,45 @@
+# Global routing, antenna repair, fill and detailed routing
+
+source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/settings.tcl
+
+read_db $::env(BUILD_DIR)/8_cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use
+
+# Global routing
+# Metal2 and Metal3 keep the most room free, since crowding them slows detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Antennas
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+check_antennas
+
+# Fill
+# Decap cells are left out because they break Metal1 spacing rules beside some cells.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD_DIR)/9_global_route.odb
+
+# Detailed routing
+set_thread_count $route_threads
+detailed_route -output_drc $::env(BUILD_DIR)/9_route_drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+
+check_antennas
+write_db $::env(BUILD_DIR)/9_route.odb
