@@ -20,10 +20,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The rings sit outside the core and take the supply pads' core-side pins.
+# The rings sit outside the core. They meet the pads only through the pad straps below.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
-  -core_offsets 4.5 -connect_to_pads
+  -core_offsets 4.5
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 13.6 \
   -extend_to_core_ring
@@ -42,5 +42,126 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Pad straps
+# pdngen's -connect_to_pads ties the rings to the rails of whichever east and west pads it
+# can reach and to none on the north and south sides, so each core supply pad gets its own
+# strap instead. VDD (outer ring) lands on the pad's TopMetal2 pin. VSS (inner ring) lands
+# on the pad's TopMetal1 rail, crossing the VDD ring on the other top layer.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set strap_half [expr {[$block micronsToDbu $ring_width] / 2}]
+
+proc pad_side {inst core} {
+  set box [$inst getBBox]
+  if {[$box yMin] >= [$core yMax]} { return north }
+  if {[$box yMax] <= [$core yMin]} { return south }
+  if {[$box xMin] >= [$core xMax]} { return east }
+  return west
+}
+
+proc ring_segment {net layer side core} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || max([$box getDX], [$box getDY]) < [$core dx]} {
+        continue
+      }
+      switch $side {
+        north { if {[$box yMin] > [$core yMax]} { return $box } }
+        south { if {[$box yMax] < [$core yMin]} { return $box } }
+        east { if {[$box xMin] > [$core xMax]} { return $box } }
+        west { if {[$box xMax] < [$core xMin]} { return $box } }
+      }
+    }
+  }
+  error "no $layer ring segment of [$net getName] on the $side side"
+}
+
+# The shape of a pad pin on one layer that lies furthest inside the pad ring, towards the core
+proc pad_rail {inst pin layer side} {
+  set edge [dict get {north yMin south yMax east xMin west xMax} $side]
+  set best {}
+  foreach shape [[$inst findITerm $pin] getGeometries] {
+    lassign $shape shape_layer rect
+    if {[$shape_layer getName] ne $layer} {
+      continue
+    }
+    set distance [expr {abs([$rect $edge] - [[$inst getBBox] $edge])}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  if {$best eq {}} {
+    error "[$inst getName] has no $layer shape on pin $pin"
+  }
+  return [lrange $best 1 end]
+}
+
+# The via that pdngen placed at the ring corners, as wide as the ring
+set ring_via {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getDX] == 2 * $strap_half && [$box getDY] == 2 * $strap_half} {
+      set ring_via [$box getBlockVia]
+    }
+  }
+}
+if {$ring_via eq {}} {
+  error "no ring corner via to copy"
+}
+
+set pad_straps 0
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    sg13g2_IOPadVdd { set net_name VDD; set pin vdd; set pad_layer TopMetal2 }
+    sg13g2_IOPadVss { set net_name VSS; set pin vss; set pad_layer TopMetal1 }
+    default { continue }
+  }
+  set net [$block findNet $net_name]
+  set side [pad_side $inst $core]
+  set vertical [expr {$side in {north south}}]
+  set ring_layer [expr {$vertical ? "TopMetal2" : "TopMetal1"}]
+  set ring [ring_segment $net $ring_layer $side $core]
+  lassign [pad_rail $inst $pin $pad_layer $side] rail_x0 rail_y0 rail_x1 rail_y1
+  set pad_box [$inst getBBox]
+  set middle_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set middle_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set ring_x [expr {([$ring xMin] + [$ring xMax]) / 2}]
+  set ring_y [expr {([$ring yMin] + [$ring yMax]) / 2}]
+  set rail_x [expr {($rail_x0 + $rail_x1) / 2}]
+  set rail_y [expr {($rail_y0 + $rail_y1) / 2}]
+
+  # VSS on the north and south sides runs on TopMetal1 under the VDD ring; all else on TopMetal2.
+  set strap_layer [expr {$net_name eq "VSS" && $vertical ? "TopMetal1" : "TopMetal2"}]
+  switch $side {
+    north { set box [list [expr {$middle_x - $strap_half}] [$ring yMin] [expr {$middle_x + $strap_half}] $rail_y1] }
+    south { set box [list [expr {$middle_x - $strap_half}] $rail_y0 [expr {$middle_x + $strap_half}] [$ring yMax]] }
+    east { set box [list [$ring xMin] [expr {$middle_y - $strap_half}] $rail_x1 [expr {$middle_y + $strap_half}]] }
+    west { set box [list $rail_x0 [expr {$middle_y - $strap_half}] [$ring xMax] [expr {$middle_y + $strap_half}]] }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $strap_layer] {*}$box STRIPE
+
+  # vias where the strap changes layer
+  if {$strap_layer ne $ring_layer} {
+    if {$vertical} {
+      odb::dbSBox_create $swire $ring_via $middle_x $ring_y STRIPE
+    } else {
+      odb::dbSBox_create $swire $ring_via $ring_x $middle_y STRIPE
+    }
+  }
+  if {$strap_layer ne $pad_layer} {
+    if {$vertical} {
+      odb::dbSBox_create $swire $ring_via $middle_x $rail_y STRIPE
+    } else {
+      odb::dbSBox_create $swire $ring_via $rail_x $middle_y STRIPE
+    }
+  }
+  incr pad_straps
+}
+puts "pad straps: $pad_straps"
+if {$pad_straps != 18} {
+  error "expected 18 core supply pads, found $pad_straps"
+}
 
 write_db $::env(BUILD_DIR)/4_grid.odb

@@ -48,6 +48,15 @@ set fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fille
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$fillers
 }
+
+# Pad ring rails
+# connect_by_abutment gives each rail a net of its own unless a pin on it is already
+# connected, so the pads' supply pins join the chip's supply nets first.
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
 connect_by_abutment
 
 # Bond pads
