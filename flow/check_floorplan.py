@@ -90,7 +90,15 @@ def keepout_layers(tech, supply_layer):
     return names
 
 
-def check_utilization(check, block, settings, keepout_area):
+def keepout_box(block, settings):
+    core = block.getCoreArea()
+    size = round(settings["keepout_size"] * block.getDbUnitsPerMicron())
+    return (core.xMin(), core.yMin(), core.xMin() + size, core.yMin() + size)
+
+
+# Fill and decap cells (class CORE SPACER) take no part, so the figure stays the same
+# after filling.
+def areas(block, keepout):
     core = block.getCoreArea()
     cell_area = 0
     macro_area = 0
@@ -99,9 +107,15 @@ def check_utilization(check, block, settings, keepout_area):
         area = master.getWidth() * master.getHeight()
         if master.isBlock():
             macro_area += area
-        elif master.isCore():
+        elif master.isCore() and master.getType() != "CORE_SPACER":
             cell_area += area
-    utilization = (cell_area + macro_area) / (core.dx() * core.dy() - keepout_area)
+    free_area = core.dx() * core.dy() - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+    return cell_area, macro_area, free_area
+
+
+def check_utilization(check, block, settings, keepout):
+    cell_area, macro_area, free_area = areas(block, keepout)
+    utilization = (cell_area + macro_area) / free_area
     low, high = (settings["utilization"] + margin for margin in UTILIZATION_BAND)
     print(f"utilization {utilization:.3f}, band {low:.2f} to {high:.2f}")
     if not low <= utilization <= high:
@@ -297,13 +311,10 @@ def main():
     settings = read_settings(arguments.settings)
     limits = tomllib.loads((PROJECT_ROOT / "signoff/olivinex_pe.limits.toml").read_text())
 
-    micron = block.getDbUnitsPerMicron()
-    core = block.getCoreArea()
-    keepout_size = round(settings["keepout_size"] * micron)
-    keepout = (core.xMin(), core.yMin(), core.xMin() + keepout_size, core.yMin() + keepout_size)
+    keepout = keepout_box(block, settings)
 
     check = Check()
-    check_utilization(check, block, settings, keepout_size * keepout_size)
+    check_utilization(check, block, settings, keepout)
     check_keepout(check, block, tech, settings, keepout)
     check_pads(check, block)
     check_macros(check, block, tech, settings, keepout)
@@ -316,4 +327,5 @@ def main():
     print("FLOORPLAN CHECK PASSED")
 
 
-main()
+if __name__ == "__main__":
+    main()
