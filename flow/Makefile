@@ -16,7 +16,8 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair cts route final ci check-design check-floorplan early reports image clean
+.PHONY: all synth floorplan pads grid global_place place repair cts route final ci check-design check-floorplan early reports image clean \
+  clock-report clock-report-faults utilization utilization-faults pad-paths pad-paths-faults io-budget
 .DELETE_ON_ERROR:
 
 all: repair
@@ -100,6 +101,51 @@ reports: $(BUILD_DIR)/7_repair.odb
 	openroad -no_init -exit -python $(FLOW_DIR)/report_channels.py $< > $(BUILD_DIR)/channels.log
 	cat $(BUILD_DIR)/channels.log
 	$(OPENROAD) -log $(BUILD_DIR)/congestion.log $(FLOW_DIR)/congestion.tcl
+
+# Own reports on the final database and the sign-off run
+FINAL_DB ?= $(BUILD_DIR)/final.odb
+CLOCK_DB ?= $(FINAL_DB)
+UTILIZATION_DB ?= $(FINAL_DB)
+SIGNOFF_RUN ?= $(PROJECT_ROOT)/build/signoff/olivinex_pe
+PAD_NETLIST ?= $(SIGNOFF_RUN)/layout/final.v
+
+# Our corner and the name of the sign-off run's SPEF for it
+PAD_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+PAD_LOGS = $(foreach corner,slow fast,$(foreach mode,$(MODES),$(BUILD_DIR)/pad_paths_$(mode)_$(corner).log))
+
+# CLOCK_SPEF names the slow corner's SPEF; without it parasitics are estimated from the placement.
+clock-report: clock-report-faults
+	CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) $(OPENROAD) -log $(BUILD_DIR)/clock_report.log $(FLOW_DIR)/clock_report.tcl
+
+clock-report-faults:
+	CLOCK_DB=$(CLOCK_DB) openroad -no_init -exit -python $(FLOW_DIR)/clock_report_faults.py $(CLOCK_DB) \
+	  $(BUILD_DIR)/clock_faults
+
+utilization: utilization-faults
+	openroad -no_init -exit -python $(FLOW_DIR)/utilization.py $(UTILIZATION_DB)
+
+utilization-faults:
+	openroad -no_init -exit -python $(FLOW_DIR)/utilization_faults.py $(UTILIZATION_DB) $(BUILD_DIR)/utilization_faults
+
+# One session for each mode and corner. PAD_DB takes a placed database instead of the
+# sign-off run, with estimated parasitics and ideal clocks, for a look before routing.
+PAD_DESIGN = $(if $(PAD_DB),PAD_DB=$(PAD_DB) PAD_CLOCKS=ideal,PAD_NETLIST=$(PAD_NETLIST) \
+  PAD_SPEF=$(SIGNOFF_RUN)/parasitics/$$spef.spef)
+
+pad-paths: pad-paths-faults
+	@failed=0; for pair in $(PAD_CORNERS); do corner=$${pair%%:*}; spef=$${pair#*:}; for mode in $(MODES); do \
+	  log=$(BUILD_DIR)/pad_paths_$${mode}_$${corner}.log; \
+	  PAD_MODE=$$mode PAD_CORNER=$$corner $(PAD_DESIGN) $(OPENROAD) $(FLOW_DIR)/pad_paths.tcl > $$log 2>&1 \
+	    || { failed=1; echo "pad paths failed in mode $$mode at corner $$corner, see $$log"; }; \
+	  grep -E '^(Pad paths|source|FAIL|note|PAD PATHS)| [|] ' $$log; \
+	done; done; test $$failed -eq 0
+
+pad-paths-faults:
+	spef=slow_1p08V_125C; $(PAD_DESIGN) python3 $(FLOW_DIR)/pad_paths_faults.py $(BUILD_DIR)/pad_paths_faults
+
+# The measured columns of the I/O budget, from the sign-off run that PAD_RUN names
+io-budget: pad-paths
+	python3 $(FLOW_DIR)/io_budget_measured.py $(PROJECT_ROOT)/doc/io_budget.rst --run "$(PAD_RUN)" $(PAD_LOGS)
 
 # The gui draws without a display on Qt's offscreen platform.
 image: $(BUILD_DIR)/7_repair.odb
