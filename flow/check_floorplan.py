@@ -29,6 +29,13 @@ PORT_SIDES = [
 RESERVED_PAD = "sg13g2_IOPadAnalog"
 RESERVED_SIDE = "west"
 
+# Scan chains: one from each scan_in_i pad to the scan_out_o pad of the same number
+SCAN_CHAINS = 4
+SCAN_BALANCE = 1.10
+CLOCK_TREES = {"clk_i": "core", "sensor_clk_i": "sensor", "spi_sck_i": "spi"}
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+FIRST_STAGE = re.compile(r"(^|[./])first_stage([^A-Za-z0-9]|$)")
+
 
 class Check:
     def __init__(self):
@@ -295,6 +302,194 @@ def check_scan(check, block):
         check.fail(f"flop {inst.getName()} ({inst.getMaster().getName()}) is not a scan flop")
 
 
+def driver(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    return drivers[0] if len(drivers) == 1 else None
+
+
+def pad_pin(block, port, pin):
+    bterm = block.findBTerm(port)
+    if bterm is None or bterm.getNet() is None:
+        return None
+    for iterm in bterm.getNet().getITerms():
+        found = iterm.getInst().findITerm(pin)
+        if iterm.getInst().getMaster().isPad() and found is not None:
+            return found
+    return None
+
+
+def is_buffer(master):
+    return re.match(r"^sg13g2_(buf|dlygate)", master.getName()) is not None
+
+
+# The clock port behind a clock net, and whether the clock arrives inverted
+def clock_source(net):
+    inverted = False
+    while net is not None:
+        source = driver(net)
+        if source is None:
+            return None, inverted
+        inst = source.getInst()
+        name = inst.getMaster().getName()
+        if inst.getMaster().isPad():
+            pad = inst.findITerm("pad")
+            bterms = pad.getNet().getBTerms() if pad and pad.getNet() else []
+            return (bterms[0].getName() if bterms else None), inverted
+        if re.match(r"^sg13g2_(buf|clkbuf|dlygate)", name):
+            net = inst.findITerm("A").getNet()
+        elif re.match(r"^sg13g2_(inv|clkinv)", name):
+            net = inst.findITerm("A").getNet()
+            inverted = not inverted
+        elif re.match(r"^sg13g2_s?lgcp", name):
+            net = inst.findITerm("CLK").getNet()
+        elif name.startswith("sg13g2_mux2"):
+            net = inst.findITerm("A0").getNet()
+        else:
+            return None, inverted
+    return None, inverted
+
+
+# Scan loads of a net, through buffers: flops' SCD, lockup latches' D and the pins of tail gates
+def scan_loads(net, tails, depth=0):
+    loads = []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        master = inst.getMaster()
+        if pin == "SCD" and is_scan_flop(master):
+            loads.append(iterm)
+        elif pin == "D" and master.getName() == LOCKUP_LATCH:
+            loads.append(iterm)
+        elif inst.getName() in tails:
+            loads.append(iterm)
+        elif is_buffer(master) and depth < 8:
+            output = next(item for item in inst.getITerms() if item.isOutputSignal())
+            if output.getNet() is not None:
+                loads += scan_loads(output.getNet(), tails, depth + 1)
+    return loads
+
+
+def check_chains(check, block):
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst.getMaster())]
+    enable = pad_pin(block, "scan_en_i", "p2c")
+    enable_net = enable.getNet() if enable else None
+    if enable_net is None:
+        check.fail("the scan enable pad drives no net")
+        return
+
+    # Each scan_out_o pad is driven through a gate with the scan enable on one input.
+    tails = {}
+    for number in range(SCAN_CHAINS):
+        pin = pad_pin(block, f"scan_out_o[{number}]", "c2p")
+        gate = driver(pin.getNet()) if pin and pin.getNet() else None
+        inputs = [item for item in gate.getInst().getITerms() if item.isInputSignal()] if gate else []
+        if gate is None or len(inputs) != 2 or enable_net not in [item.getNet() for item in inputs]:
+            check.fail(f"scan_out_o[{number}] is not driven by a gate with the scan enable")
+            continue
+        tails[gate.getInst().getName()] = number
+
+    sources = {}
+    clocks = {}
+    for inst in flops:
+        net = inst.findITerm("CLK").getNet()
+        if net is not None and net.getName() not in sources:
+            sources[net.getName()] = clock_source(net)
+        port, inverted = sources[net.getName()] if net is not None else (None, False)
+        if port not in CLOCK_TREES:
+            check.fail(f"flop {inst.getName()} is clocked from {port or 'no port'}")
+            continue
+        clocks[inst.getName()] = (CLOCK_TREES[port], "fall" if inverted else "rise")
+        if inst.findITerm("SCE").getNet() != enable_net:
+            check.fail(f"flop {inst.getName()} has its SCE off the scan enable")
+
+    on_chain = set()
+    lengths = []
+    lockups = 0
+    for number in range(SCAN_CHAINS):
+        head = pad_pin(block, f"scan_in_i[{number}]", "p2c")
+        net = head.getNet() if head else None
+        if net is None:
+            check.fail(f"scan_in_i[{number}] starts no chain")
+            lengths.append(0)
+            continue
+        chain = []
+        pending_latch = None
+        tail = None
+        while True:
+            loads = scan_loads(net, tails)
+            if len(loads) != 1:
+                check.fail(f"chain {number}: net {net.getName()} has {len(loads)} scan loads after "
+                           f"{len(chain)} flops")
+                break
+            inst = loads[0].getInst()
+            if inst.getName() in tails:
+                tail = inst
+                break
+            if inst.getMaster().getName() == LOCKUP_LATCH:
+                if pending_latch is not None or not chain:
+                    check.fail(f"chain {number}: lockup latch {inst.getName()} follows no flop")
+                pending_latch = inst
+                reset = driver(inst.findITerm("RESET_B").getNet())
+                if reset is None or reset.getInst().getMaster().getName() != "sg13g2_tiehi":
+                    check.fail(f"lockup latch {inst.getName()} has RESET_B off a high tie")
+                if chain and inst.findITerm("GATE_N").getNet() != chain[-1].findITerm("CLK").getNet():
+                    check.fail(f"lockup latch {inst.getName()} is not on the clock of {chain[-1].getName()}")
+                net = inst.findITerm("Q").getNet()
+                lockups += 1
+            else:
+                if inst.getName() in on_chain:
+                    check.fail(f"chain {number}: flop {inst.getName()} comes twice")
+                    break
+                if chain:
+                    check_handover(check, number, chain[-1], inst, pending_latch, clocks)
+                on_chain.add(inst.getName())
+                chain.append(inst)
+                pending_latch = None
+                net = inst.findITerm("Q").getNet()
+            if net is None:
+                check.fail(f"chain {number}: {inst.getName()} drives no net")
+                break
+        lengths.append(len(chain))
+        if tail is None:
+            continue
+        if tails[tail.getName()] != number:
+            check.fail(f"chain {number} ends at scan_out_o[{tails[tail.getName()]}]")
+        if chain and FIRST_STAGE.search(chain[-1].getName()):
+            check.fail(f"chain {number} ends on synchronizer first stage {chain[-1].getName()}")
+
+    by_clock = {}
+    for tree_edge in clocks.values():
+        by_clock[tree_edge] = by_clock.get(tree_edge, 0) + 1
+    print(f"scan chains {lengths} flops, {lockups} lockup latches, flops by clock "
+          + ", ".join(f"{tree} {edge} {count}" for (tree, edge), count in sorted(by_clock.items())))
+    if len(lengths) != SCAN_CHAINS or min(lengths) == 0:
+        check.fail(f"expected {SCAN_CHAINS} chains, found lengths {lengths}")
+    elif max(lengths) > SCAN_BALANCE * min(lengths):
+        check.fail(f"scan chains are unbalanced: {min(lengths)} to {max(lengths)} flops")
+    missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
+    for name in missing[:20]:
+        check.fail(f"flop {name} is on no scan chain")
+    if len(missing) > 20:
+        check.fail(f"{len(missing) - 20} more flops are on no scan chain")
+
+
+# From one flop to the next: a lockup latch where the clock tree changes, except where a
+# falling edge hands over to a rising one, and never from a rising edge to a falling one.
+def check_handover(check, number, launch, capture, latch, clocks):
+    if launch.getName() not in clocks or capture.getName() not in clocks:
+        return
+    (launch_tree, launch_edge), (capture_tree, capture_edge) = clocks[launch.getName()], clocks[capture.getName()]
+    if launch_edge == "rise" and capture_edge == "fall":
+        check.fail(f"chain {number}: rising-edge {launch.getName()} feeds falling-edge {capture.getName()}")
+    if launch_tree != capture_tree and latch is None and not (launch_edge == "fall" and capture_edge == "rise"):
+        check.fail(f"chain {number}: no lockup latch from {launch_tree} {launch.getName()} "
+                   f"to {capture_tree} {capture.getName()}")
+    if latch is not None and FIRST_STAGE.search(launch.getName()):
+        check.fail(f"chain {number}: synchronizer first stage {launch.getName()} feeds a lockup latch")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
@@ -320,6 +515,7 @@ def main():
     check_macros(check, block, tech, settings, keepout)
     check_layers(check, block, tech, settings, limits)
     check_scan(check, block)
+    check_chains(check, block)
 
     if check.failures:
         print(f"FLOORPLAN CHECK FAILED: {len(check.failures)} problems")

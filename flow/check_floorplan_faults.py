@@ -87,6 +87,85 @@ def plain_flop(db, block):
     inst.setPlacementStatus("PLACED")
 
 
+def pad_pin(block, port, pin):
+    for iterm in block.findBTerm(port).getNet().getITerms():
+        found = iterm.getInst().findITerm(pin)
+        if iterm.getInst().getMaster().isPad() and found is not None:
+            return found
+    raise RuntimeError(f"no pad pin {pin} on {port}")
+
+
+# Scan data pins of a chain's flops and lockup latches in order, and its tail gate's input
+def chain_of(block, number):
+    gate = next(iterm.getInst() for iterm in pad_pin(block, f"scan_out_o[{number}]", "c2p").getNet().getITerms()
+                if iterm.isOutputSignal())
+    net = pad_pin(block, f"scan_in_i[{number}]", "p2c").getNet()
+    pins = []
+    while True:
+        loads = [iterm for iterm in net.getITerms()
+                 if iterm.getMTerm().getName() == "SCD"
+                 or (iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName() == "sg13g2_dllrq_1")]
+        tail = [iterm for iterm in net.getITerms() if iterm.getInst() == gate and iterm.isInputSignal()]
+        if tail and not loads:
+            return pins, tail[0]
+        if len(loads) != 1:
+            raise RuntimeError(f"chain {number} is not a plain chain at {net.getName()}")
+        pins.append(loads[0])
+        net = loads[0].getInst().findITerm("Q").getNet()
+
+
+def flop_off_chain(db, block):
+    pins, _ = chain_of(block, 2)
+    taken, following = pins[100], pins[101]
+    net = taken.getNet()
+    following.connect(net)
+    taken.disconnect()
+
+
+def unbalanced(db, block):
+    first, first_gate = chain_of(block, 3)
+    second, second_gate = chain_of(block, 2)
+    middle = len(first) // 2
+    while first[middle].getInst().getMaster().getName() == "sg13g2_dllrq_1" or \
+            first[middle + 1].getInst().getMaster().getName() == "sg13g2_dllrq_1":
+        middle += 1
+    first_end = first_gate.getNet()
+    second_end = second_gate.getNet()
+    # the second half of chain 3 moves behind the tail of chain 2
+    first_gate.connect(first[middle].getNet())
+    first[middle + 1].connect(second_end)
+    second_gate.connect(first_end)
+
+
+def lockup_removed(db, block):
+    latch = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_dllrq_1")
+    data = latch.findITerm("D").getNet()
+    for iterm in list(latch.findITerm("Q").getNet().getITerms()):
+        if not iterm.isOutputSignal():
+            iterm.connect(data)
+    odb.dbInst_destroy(latch)
+
+
+def tail_on_first_stage(db, block):
+    pins, _ = chain_of(block, 1)
+    if not pins[-1].getInst().rename("fault_sync.first_stage"):
+        raise RuntimeError("cannot rename the tail flop")
+
+
+def head_open(db, block):
+    pad_pin(block, "scan_in_i[3]", "p2c").disconnect()
+
+
+def tail_off_pad(db, block):
+    pad_pin(block, "scan_out_o[0]", "c2p").disconnect()
+
+
+def enable_off(db, block):
+    pins, _ = chain_of(block, 0)
+    flop = next(iterm.getInst() for iterm in reversed(pins) if iterm.getMTerm().getName() == "SCD")
+    flop.findITerm("SCE").disconnect()
+
+
 # name, damage to the database or the settings, what the check must say
 FAULTS = [
     ("cell_in_keepout", cell_in_keepout, None, "lies in the keep-out"),
@@ -97,6 +176,13 @@ FAULTS = [
     ("pad_on_wrong_side", pad_on_wrong_side, None, "port sensor_conv_o is on the east side"),
     ("reserved_pad_moved", reserved_pad_moved, None, "not the four reserved pads"),
     ("plain_flop", plain_flop, None, "flop fault_plain_flop (sg13g2_dfrbpq_1) is not a scan flop"),
+    ("flop_off_chain", flop_off_chain, None, "is on no scan chain"),
+    ("unbalanced", unbalanced, None, "scan chains are unbalanced"),
+    ("lockup_removed", lockup_removed, None, "no lockup latch from"),
+    ("tail_on_first_stage", tail_on_first_stage, None, "chain 1 ends on synchronizer first stage"),
+    ("head_open", head_open, None, "scan_in_i[3] starts no chain"),
+    ("tail_off_pad", tail_off_pad, None, "scan_out_o[0] is not driven by a gate with the scan enable"),
+    ("enable_off", enable_off, None, "has its SCE off the scan enable"),
     ("signals_on_topmetal", None, ("signal_layers", "Metal2-TopMetal1"), "signals end on TopMetal1"),
     ("utilization_target", None, ("utilization", "0.45"), "utilization"),
 ]
