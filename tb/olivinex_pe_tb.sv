@@ -388,6 +388,7 @@ module olivinex_pe_tb;
   longint pending_sample_cycle [$];
   int pending_number [$];
   longint end_record_cycle [$];
+  realtime end_record_time [$];
   int frames_completed = 0;
   int max_latency = 0;
   int record_position = 0;
@@ -447,6 +448,7 @@ module olivinex_pe_tb;
       max_latency = int'(latency);
     end
     end_record_cycle.push_back(core_cycle);
+    end_record_time.push_back($realtime);
     frames_completed++;
     frame_byte = 0;
     irq_status = 1'b1;
@@ -884,6 +886,8 @@ module olivinex_pe_tb;
       mean = real'(end_record_cycle[end_record_cycle.size() - 1] - end_record_cycle[0]) /
              real'(end_record_cycle.size() - 1);
       $display("FIGURE frame_cycles %0d", int'(mean + 0.5));
+      $display("FIGURE steady_start_ns %0d", longint'(end_record_time[0]));
+      $display("FIGURE steady_end_ns %0d", longint'(end_record_time[end_record_time.size() - 1]));
     end
   endtask
 
