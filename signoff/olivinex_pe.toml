@@ -143,3 +143,35 @@ reason = "The flow stitches the scan chains after global placement, from the sca
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches of the scan chains, one wherever a chain passes from one clock tree to another. Each is open while the launching flop's clock is low, and feeds only the next flop's scan data pin."
+
+# Power on the sustained workload, from the first frame's end record to the last one's
+# The sources are the pad ends of the 18 core supply straps, written by flow/supply_sources.py
+# from the grid database. Each net is fed there and nowhere else.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+mode = "func"
+corner = "typ_1p20V_25C"
+sources.VDD = [
+  ["TopMetal2", 2432.000, 407.000],  # u_pad_e_vdd_0
+  ["TopMetal2", 407.000, 2432.000],  # u_pad_n_vdd_0
+  ["TopMetal2", 1169.000, 2432.000],  # u_pad_n_vdd_1
+  ["TopMetal2", 1931.000, 2432.000],  # u_pad_n_vdd_2
+  ["TopMetal2", 2185.000, 2432.000],  # u_pad_n_vdd_3
+  ["TopMetal2", 915.000, 289.000],  # u_pad_s_vdd_0
+  ["TopMetal2", 1423.000, 289.000],  # u_pad_s_vdd_1
+  ["TopMetal2", 2185.000, 289.000],  # u_pad_s_vdd_2
+  ["TopMetal2", 289.000, 1042.000],  # u_pad_w_vdd_0
+]
+sources.VSS = [
+  ["TopMetal1", 534.000, 2412.000],  # u_pad_n_vss_0
+  ["TopMetal1", 1423.000, 2412.000],  # u_pad_n_vss_1
+  ["TopMetal1", 2058.000, 2412.000],  # u_pad_n_vss_2
+  ["TopMetal1", 2312.000, 2412.000],  # u_pad_n_vss_3
+  ["TopMetal1", 1042.000, 309.000],  # u_pad_s_vss_0
+  ["TopMetal1", 1550.000, 309.000],  # u_pad_s_vss_1
+  ["TopMetal1", 2312.000, 309.000],  # u_pad_s_vss_2
+  ["TopMetal2", 309.000, 915.000],  # u_pad_w_vss_0
+  ["TopMetal2", 309.000, 2312.000],  # u_pad_w_vss_1
+]

@@ -1,0 +1,81 @@
+# Prints the [power] sources of the core supply nets: one point per supply pad, where its strap meets the pad's pin
+
+import sys
+
+import odb
+
+PADS = {"sg13g2_IOPadVdd": ("VDD", "vdd"), "sg13g2_IOPadVss": ("VSS", "vss")}
+
+
+def overlap(first, second):
+    x0 = max(first[0], second[0])
+    y0 = max(first[1], second[1])
+    x1 = min(first[2], second[2])
+    y1 = min(first[3], second[3])
+    if x0 >= x1 or y0 >= y1:
+        return None
+    return (x0, y0, x1, y1)
+
+
+def pad_point(block, inst, net_name, pin_name):
+    net = block.findNet(net_name)
+    pins = [(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+            for layer, rect in inst.findITerm(pin_name).getGeometries()]
+    points = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                continue
+            layer = box.getTechLayer().getName()
+            strap = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for pin_layer, pin in pins:
+                if pin_layer != layer:
+                    continue
+                common = overlap(strap, pin)
+                if common:
+                    points.append((layer, (common[0] + common[2]) / 2, (common[1] + common[3]) / 2))
+    # VSS straps on the east and west sides reach the rail through a via, so they share no layer with the pin.
+    if not points:
+        via_points = []
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    continue
+                cut = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                if any(overlap(cut, pin) for _, pin in pins):
+                    via = box.getBlockVia()
+                    top = via.getTopLayer().getName()
+                    via_points.append((top, (cut[0] + cut[2]) / 2, (cut[1] + cut[3]) / 2))
+        points = via_points
+    if len(points) != 1:
+        sys.exit(f"{inst.getName()}: {len(points)} strap ends on pin {pin_name}, expected one")
+    return points[0]
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: supply_sources.py DATABASE")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, sys.argv[1])
+    block = database.getChip().getBlock()
+    scale = block.getDbUnitsPerMicron()
+
+    sources = {"VDD": [], "VSS": []}
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        master = inst.getMaster().getName()
+        if master not in PADS:
+            continue
+        net_name, pin_name = PADS[master]
+        layer, x, y = pad_point(block, inst, net_name, pin_name)
+        sources[net_name].append((inst.getName(), layer, x / scale, y / scale))
+
+    for net_name, points in sources.items():
+        if not points:
+            sys.exit(f"no supply pad of {net_name}")
+        print(f"sources.{net_name} = [")
+        for name, layer, x, y in points:
+            print(f'  ["{layer}", {x:.3f}, {y:.3f}],  # {name}')
+        print("]")
+
+
+main()
