@@ -8,10 +8,11 @@ UNIT_BENCHES = $(sort $(wildcard tests/unit/*/run.sh))
 
 export PYTHON NUM_CORES
 
-.PHONY: ci cases check-cases unit bench mutants flow placed reset-x early check-floorplan signoff clean
+.PHONY: ci cases check-cases unit bench mutants flow placed reset-x early check-floorplan current-density-faults \
+  signoff current-density clean
 
 # What CI runs on every landing
-ci: check-cases unit bench placed reset-x early check-floorplan
+ci: check-cases unit bench placed reset-x early check-floorplan current-density-faults
 
 # Generated test inputs
 cases:
@@ -55,6 +56,15 @@ reset-x:
 
 signoff: flow
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/olivinex_pe -j $(NUM_CORES)
+
+# Supply grid current density, from the currents of the last sign-off run
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+current-density:
+	$(PYTHON) flow/current_density.py $(TECH_LEF) $(SIGNOFF_OUT)/olivinex_pe/ir $(CONFIG)
+
+current-density-faults:
+	$(PYTHON) flow/current_density_faults.py $(TECH_LEF) tests/current_density build/current_density_faults
 
 clean:
 	rm -rf build/olivinex_pe build/signoff build/cases

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+# The current density check must pass the sample tables and fail on each damaged copy.
+# Run as: current_density_faults.py TECH_LEF SAMPLE_FOLDER WORK_FOLDER
+
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+CHECK = Path(__file__).with_name("current_density.py")
+
+
+def scale_currents(folder, factor):
+    path = folder / "VDD.current.csv"
+    lines = path.read_text().splitlines()
+    scaled = [lines[0]]
+    for line in lines[1:]:
+        fields = line.split(",")
+        fields[-1] = repr(float(fields[-1]) * factor)
+        scaled.append(",".join(fields))
+    path.write_text("\n".join(scaled) + "\n")
+
+
+def edit_line(folder, name, number, text):
+    path = folder / name
+    lines = path.read_text().splitlines()
+    lines[number] = text
+    path.write_text("\n".join(lines) + "\n")
+
+
+def table_limit(folder, lef):
+    text = lef.read_text().replace("DCCURRENTDENSITY AVERAGE 16 ;",
+                                   "DCCURRENTDENSITY AVERAGE\n    WIDTH 2 10 ;\n    TABLEENTRIES 16 12 ;", 1)
+    (folder / "tech.lef").write_text(text)
+
+
+# name, damage, message that the check must print
+FAULTS = [
+    ("scaled", lambda folder, lef: scale_currents(folder, 40.0), "OVER TopMetal2"),
+    ("missing", lambda folder, lef: (folder / "VSS.current.csv").unlink(), "VSS.current.csv is missing"),
+    ("unparsed", lambda folder, lef: edit_line(folder, "VDD.current.csv", 3,
+                                               "TopMetal1,341.38,341.38,341.38,1200.0,10.0,,n/a"),
+     "is not a number"),
+    ("short_line", lambda folder, lef: edit_line(folder, "VSS.current.csv", 2, "TopVia2,534.0,2368.22,25,0.0049"),
+     "fields, header has"),
+    ("header", lambda folder, lef: edit_line(folder, "VDD.current.csv", 0,
+                                             "layer,x0_um,y0_um,x1_um,y1_um,width_um,cuts,amperes"),
+     "no current column"),
+    ("uncut_via", lambda folder, lef: edit_line(folder, "VSS.current.csv", 2, "TopVia2,534.0,2368.22,,,,,0.0049"),
+     "via without a cut count"),
+    ("unknown_layer", lambda folder, lef: edit_line(folder, "VDD.current.csv", 1,
+                                                    "TopMetal3,407.0,2380.22,407.0,2432.0,10.0,,0.0052"),
+     "has no current limit"),
+    ("no_source_strap", lambda folder, lef: edit_line(folder, "VSS.current.csv", 7,
+                                                      "TopMetal2,309.0,1915.0,353.38,1915.0,10.0,,0.0044"),
+     "carries source"),
+    ("table_limit", table_limit, "unsupported current limit"),
+]
+
+
+def run(lef, folder):
+    result = subprocess.run([sys.executable, str(CHECK), str(lef), str(folder), str(folder / "sources.toml")],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: current_density_faults.py TECH_LEF SAMPLE_FOLDER WORK_FOLDER")
+    lef, sample, work = (Path(argument) for argument in sys.argv[1:])
+    shutil.rmtree(work, ignore_errors=True)
+
+    failures = 0
+    clean = work / "clean"
+    shutil.copytree(sample, clean)
+    code, output = run(lef, clean)
+    if code != 0 or "CURRENT DENSITY PASSED" not in output:
+        print(f"the sample tables do not pass:\n{output}")
+        failures += 1
+    else:
+        print("clean: passes")
+
+    for name, damage, message in FAULTS:
+        folder = work / name
+        shutil.copytree(sample, folder)
+        damage(folder, lef)
+        code, output = run(folder / "tech.lef" if (folder / "tech.lef").exists() else lef, folder)
+        if code == 0 or "CURRENT DENSITY FAILED" not in output or message not in output:
+            print(f"{name}: not caught (exit {code}, expected '{message}'):\n{output}")
+            failures += 1
+        else:
+            print(f"{name}: fails as expected")
+
+    if failures:
+        print(f"CURRENT DENSITY FAULTS: {failures} not caught")
+        return 1
+    print(f"CURRENT DENSITY FAULTS: all {len(FAULTS)} caught")
+    return 0
+
+
+sys.exit(main())
