@@ -1162,9 +1162,7 @@ are the first four of the west side from the south-west corner, for the
 process monitor that is placed in the keep-out at tape-out. I/O filler closes
 every gap in the ring.
 
-The supply counts are plan figures until the static IR drop and the current
-limits of pads and rings are checked against the technology LEF. The limit is
-2.5% per rail.
+The supply counts are derived in "Supply pads" below.
 
 Macros
 ~~~~~~
@@ -1266,11 +1264,157 @@ Power grid
      - 2.2, ring 10
      - 75.6
 
-The two rings run 4.5 um outside the core, 2 um apart, and take the supply
-pads' core-side pins. The rails join TopMetal1 through via stacks, and the
-macro straps join the macros' Metal4 pins and TopMetal1. Signals route on
-Metal2 to Metal5, with Metal1 left to cell pins and rails, which keeps within
-the specification's Metal1 to Metal5.
+The two rings run 4.5 um outside the core, 2 um apart, with VDD outside, and
+meet the pads only through the supply pad straps described below. The rails
+join TopMetal1 through via stacks, and the macro straps join the macros'
+Metal4 pins and TopMetal1. Signals route on Metal2 to Metal5, with Metal1 left
+to cell pins and rails, which keeps within the specification's Metal1 to
+Metal5.
+
+Supply pads
+~~~~~~~~~~~
+
+The core takes its supply through nine VDD and nine VSS pads
+(``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``), and the pad ring takes its own
+through four IOVDD and four IOVSS pads. The pad ring's rails run through every
+pad cell by abutment, so each of the four nets is one rail around the die.
+Inside the ring, each core supply pad has its own 10 um strap to its core ring,
+and no other pad is tied to the rings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Net
+     - Sides
+     - Strap
+   * - VDD
+     - north, south
+     - TopMetal2 from the outer ring onto the pad's TopMetal2 pin
+   * - VDD
+     - east, west
+     - TopMetal2 onto the pad's TopMetal2 pin, 25 TopVia2 cuts to the ring
+   * - VSS
+     - north, south
+     - TopMetal1 under the VDD ring onto the pad's TopMetal1 rail, 25 TopVia2
+       cuts to the inner ring
+   * - VSS
+     - east, west
+     - TopMetal2 over the VDD ring, 25 TopVia2 cuts at the ring and 25 on the
+       pad's TopMetal1 rail
+
+``flow/grid.tcl`` draws the straps after pdngen. We do not use pdngen's
+``-connect_to_pads`` because it reaches only the pads of the east and west
+sides, and there it ties the rings to whichever pad cell lies in front of them.
+
+Static IR drop is judged with each core net fed only at the pad ends of its
+nine straps (the sources of the sign-off power settings, written by
+``flow/supply_sources.py`` from the grid database).
+
+The limits are the specification's 2.5% of the supply per net (30 mV at
+1.2 V) and the technology LEF's DC current limits. The LEF gives a bare value
+for each cut layer, which we read as a limit per cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer
+     - Limit
+     - Supply use
+   * - Metal1
+     - 1 mA/um
+     - rails, 0.44 um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - via stacks, macro straps
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - via stacks
+   * - TopVia1
+     - 1.4 mA a cut
+     - via stacks
+   * - TopMetal1
+     - 15 mA/um
+     - straps, ring, VSS pad straps
+   * - TopVia2
+     - 10 mA a cut
+     - strap crossings (one cut), ring and pad joints
+   * - TopMetal2
+     - 16 mA/um
+     - straps, ring, pad straps
+
+The kit states no current rating for its supply pad cells (their Liberty,
+their LEF and the I/O library's documentation have none), so a pad is judged
+by its strap. A 10 um TopMetal2 strap carries 160 mA, a TopMetal1 strap
+150 mA and a 25-cut TopVia2 joint 250 mA. ``make current-density`` checks every
+segment and via of the sign-off current tables against these limits and
+prints the current at each feed point.
+
+We sized the counts on the grid of the placed design before routing
+(run ``supply_grid_pads``), because sign-off cannot measure power on a
+database without routed nets. The estimate solves the TopMetal1 and TopMetal2
+mesh with its rings, pad straps and TopVia2 joints, and loads it evenly
+outside the keep-out. It leaves out the pad ring's own rails, so no current
+passes along the ring from one pad to another, which makes it pessimistic. The
+drop and the currents scale with the core current, so the table gives them at
+100 mA (120 mW at 1.2 V):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pads a net
+     - VDD drop (mV)
+     - VSS drop (mV)
+     - Largest pad current (mA)
+     - Worst top-metal density (mA/um)
+   * - 9 (the ring)
+     - 10.5
+     - 10.3
+     - 15.1
+     - 1.5
+   * - 5
+     - 13.4
+     - 15.3
+     - 25.4
+     - 2.5
+   * - 3
+     - 25.1
+     - 24.7
+     - 40.2
+     - 4.0
+
+The rails and the via stacks from Metal1 to TopMetal1 add about 0.3 mV at
+100 mA (some 6,300 stacks of about 18 ohm, and 38 um of rail on each side of
+a stack). With nine pads a net, the 30 mV limit is therefore reached near
+280 mA of core current, or about 330 mW. Every current stays below 30% of its
+limit there, so the pad count is set by the drop and not by the pads or
+straps. Five pads would hold the limit only to about 190 mA, and three to
+about 120 mA.
+
+The I/O supply counts are not measured. Sign-off leaves the pads' own current
+out of power and IR drop, and the kit gives no rating for the I/O supply pads
+either. The east side carries eleven 16 mA outputs on two IOVDD and two IOVSS
+pads, which is the densest group.
+
+The measured figures come from the sign-off run on the routed database and
+are entered here when it exists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Routed run
+   * - Power by group (mW)
+     - to be measured
+   * - IR drop, VDD and VSS (mV, %)
+     - to be measured
+   * - Worst current density by layer
+     - to be measured
+   * - Current at each supply pad (mA)
+     - to be measured
 
 Open items and weaknesses
 -------------------------
@@ -1304,3 +1448,6 @@ Open items and weaknesses
    * - Not yet measured
      - clock insertion and skew, scan chains and lockup latches, static IR
        drop, supply pad currents and the south-west fill density.
+   * - I/O supply pads
+     - Four IOVDD and four IOVSS pads are a plan figure. No run measures the
+       pads' own current, and the kit rates none of its supply pads.

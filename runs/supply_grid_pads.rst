@@ -1,0 +1,82 @@
+Core grid tied to no supply pad
+===============================
+
+Preparing the sign-off power and IR drop on the repaired placement of the flow
+at 7967855, we found that the core grid reached none of the 18 core supply
+pads. ``connect_by_abutment`` in the pad stage gives each abutted rail of the
+pad ring a new net unless a pin on it is already connected, and nothing was
+connected then. All 64 pads and the I/O fill therefore sat on four nets of
+their own, and ``global_connect`` in the grid stage does not move a pin that
+already has a net::
+
+    ('sg13g2_IOPadVdd', 'vdd', 'IO_CORNER_NORTH_WEST_INST.vdd_RING') 9
+    ('sg13g2_IOPadVss', 'vss', 'IO_CORNER_NORTH_WEST_INST.vss_RING') 9
+    VDD extent 336.38 336.38 2385.22 2385.22 far outside core: {}
+
+With the rails joined to VDD and VSS, pdngen's ``-connect_to_pads`` still tied
+the rings only to pads of the east and west sides, with 30 straps for VDD and
+92 for VSS (I/O fill included). None of the VDD straps ended on a VDD pad,
+and the seven VDD and seven VSS pads of the north and south sides had no
+strap at all.
+
+The pad stage now joins the pad pins to VDD, VSS, IOVDD and IOVSS before
+``connect_by_abutment``, and the grid stage draws one 10 um strap from each
+core supply pad to its ring in place of ``-connect_to_pads`` (f2af638). The
+floorplan check passes on the repaired placement with the new grid (ring nets
+reconnected and the grid rebuilt on a copy)::
+
+    FLOORPLAN CHECK PASSED
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Core supply pads on VDD or VSS
+     - 0 of 18
+     - 18 of 18
+   * - Core supply pads with a strap to their ring
+     - 0 of 18
+     - 18 of 18
+   * - Other pads and fill tied to the rings
+     - none (122 straps once the rails were joined)
+     - none
+
+Sign-off's power and IR drop could not be tried on the placement. With the
+sources at the pad ends of the straps (``flow/supply_sources.py``) and the
+workload window from the bench's new figures, both stop after the gate-level
+workload has run, 22 minutes in::
+
+    ERROR power        0 of 1 items passed, 1341 s
+            error run: extraction found no routed net
+
+The gate-level run did find the window, from 3,243,541 ns to 3,643,484 ns.
+Vectorless power from OpenSTA on the placement was no substitute either. It
+gives infinite internal power for the scan flops and 44 W (after the clock
+tree) to 89 W (placement) for one SRAM.
+
+The supply counts in "Olivinex-PE plan", section "Supply pads", are therefore
+an estimate from the grid of the clock-tree database of the same flow, rebuilt
+with the new straps. ``runs/supply_grid_estimate.py`` solves the TopMetal1 and
+TopMetal2 mesh with its rings, pad straps and TopVia2 joints under an even load
+of 100 mA, with the pads as sources::
+
+    openroad -python runs/supply_grid_estimate.py 8_cts_padgrid.odb signoff/olivinex_pe.toml 100
+
+    VDD, 9 pads (every pad), 100.0 mA over 660 nodes:
+      worst drop 10.54 mV
+      pad currents (mA): 9.2 11.6 13.1 10.4 9.9 10.9 10.9 8.8 15.0
+      TopMetal1 worst 0.869 mA/um, limit 15.0
+      TopMetal2 worst 1.501 mA/um, limit 16.0
+      TopVia2 at strap crossings worst 0.433 mA a cut, limit 10.0
+    VSS, 9 pads (every pad), 100.0 mA over 704 nodes:
+      worst drop 10.32 mV
+      pad currents (mA): 8.9 12.4 9.6 9.2 12.0 11.7 12.3 15.1 8.8
+
+Not checked here: the new straps against the DRC deck and in the router's
+check, which need the routed database. The routed sign-off run must still give
+the measured power, drop and current tables, and ``make current-density`` has
+only read its sample tables so far, whose column names are our assumption of
+the sign-off format. IOVDD and IOVSS have pad pins and no wires, and we have
+not seen how the grid check treats such a net.
