@@ -1303,7 +1303,9 @@ and no other pad is tied to the rings:
      - TopMetal2 over the VDD ring, 25 TopVia2 cuts at the ring and 25 on the
        pad's TopMetal1 rail
 
-``flow/grid.tcl`` draws the straps after pdngen. We do not use pdngen's
+``flow/grid.tcl`` draws the straps after pdngen, each from the pad's middle
+or, where the other net's core straps run out to the outer ring, moved along
+the pad until it keeps its spacing from them. We do not use pdngen's
 ``-connect_to_pads`` because it reaches only the pads of the east and west
 sides, and there it ties the rings to whichever pad cell lies in front of them.
 
@@ -1372,7 +1374,7 @@ drop and the currents scale with the core current, so the table gives them at
    * - 9 (the ring)
      - 10.5
      - 10.3
-     - 15.1
+     - 15.0
      - 1.5
    * - 5
      - 13.4

@@ -110,11 +110,30 @@ if {$ring_via eq {}} {
   error "no ring corner via to copy"
 }
 
+# A strap box on one layer keeps the layer's spacing from every shape of the other net.
+proc clear_of {block net_name layer_name box} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set gap [$layer getSpacing]
+  lassign $box x0 y0 x1 y1
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+        continue
+      }
+      if {[$shape xMin] < $x1 + $gap && $x0 - $gap < [$shape xMax] &&
+          [$shape yMin] < $y1 + $gap && $y0 - $gap < [$shape yMax]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set pad_straps 0
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
-    sg13g2_IOPadVdd { set net_name VDD; set pin vdd; set pad_layer TopMetal2 }
-    sg13g2_IOPadVss { set net_name VSS; set pin vss; set pad_layer TopMetal1 }
+    sg13g2_IOPadVdd { set net_name VDD; set other_net VSS; set pin vdd; set pad_layer TopMetal2 }
+    sg13g2_IOPadVss { set net_name VSS; set other_net VDD; set pin vss; set pad_layer TopMetal1 }
     default { continue }
   }
   set net [$block findNet $net_name]
@@ -124,8 +143,6 @@ foreach inst [$block getInsts] {
   set ring [ring_segment $net $ring_layer $side $core]
   lassign [pad_rail $inst $pin $pad_layer $side] rail_x0 rail_y0 rail_x1 rail_y1
   set pad_box [$inst getBBox]
-  set middle_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
-  set middle_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
   set ring_x [expr {([$ring xMin] + [$ring xMax]) / 2}]
   set ring_y [expr {([$ring yMin] + [$ring yMax]) / 2}]
   set rail_x [expr {($rail_x0 + $rail_x1) / 2}]
@@ -133,11 +150,28 @@ foreach inst [$block getInsts] {
 
   # VSS on the north and south sides runs on TopMetal1 under the VDD ring; all else on TopMetal2.
   set strap_layer [expr {$net_name eq "VSS" && $vertical ? "TopMetal1" : "TopMetal2"}]
-  switch $side {
-    north { set box [list [expr {$middle_x - $strap_half}] [$ring yMin] [expr {$middle_x + $strap_half}] $rail_y1] }
-    south { set box [list [expr {$middle_x - $strap_half}] $rail_y0 [expr {$middle_x + $strap_half}] [$ring yMax]] }
-    east { set box [list [$ring xMin] [expr {$middle_y - $strap_half}] $rail_x1 [expr {$middle_y + $strap_half}]] }
-    west { set box [list $rail_x0 [expr {$middle_y - $strap_half}] [$ring xMax] [expr {$middle_y + $strap_half}]] }
+
+  # The strap starts at the pad's middle and moves along the pad, by up to 25 um in 0.5 um steps,
+  # until it clears the other net's core straps, which run out to the outer ring.
+  set middle [expr {$vertical ? ([$pad_box xMin] + [$pad_box xMax]) / 2 : ([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set box {}
+  for {set index 0} {$index <= 100 && $box eq {}} {incr index} {
+    set step [expr {($index + 1) / 2 * ($index % 2 ? 1 : -1)}]
+    set centre [expr {$middle + $step * [$block micronsToDbu 0.5]}]
+    set low [expr {$centre - $strap_half}]
+    set high [expr {$centre + $strap_half}]
+    switch $side {
+      north { set candidate [list $low [$ring yMin] $high $rail_y1] }
+      south { set candidate [list $low $rail_y0 $high [$ring yMax]] }
+      east { set candidate [list [$ring xMin] $low $rail_x1 $high] }
+      west { set candidate [list $rail_x0 $low [$ring xMax] $high] }
+    }
+    if {[clear_of $block $other_net $strap_layer $candidate]} {
+      set box $candidate
+    }
+  }
+  if {$box eq {}} {
+    error "no clear place for the strap of [$inst getName]"
   }
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $strap_layer] {*}$box STRIPE
@@ -145,16 +179,16 @@ foreach inst [$block getInsts] {
   # vias where the strap changes layer
   if {$strap_layer ne $ring_layer} {
     if {$vertical} {
-      odb::dbSBox_create $swire $ring_via $middle_x $ring_y STRIPE
+      odb::dbSBox_create $swire $ring_via $centre $ring_y STRIPE
     } else {
-      odb::dbSBox_create $swire $ring_via $ring_x $middle_y STRIPE
+      odb::dbSBox_create $swire $ring_via $ring_x $centre STRIPE
     }
   }
   if {$strap_layer ne $pad_layer} {
     if {$vertical} {
-      odb::dbSBox_create $swire $ring_via $middle_x $rail_y STRIPE
+      odb::dbSBox_create $swire $ring_via $centre $rail_y STRIPE
     } else {
-      odb::dbSBox_create $swire $ring_via $rail_x $middle_y STRIPE
+      odb::dbSBox_create $swire $ring_via $rail_x $centre STRIPE
     }
   }
   incr pad_straps

@@ -43,6 +43,17 @@ reconnected and the grid rebuilt on a copy)::
      - none (122 straps once the rails were joined)
      - none
 
+The first straps sat at the pads' middles. A spacing scan of the rebuilt grid
+against the other net's shapes on TopMetal1 and TopMetal2 found four VSS straps
+too close to VDD core straps, which run out to the outer ring, and one of them
+(``u_pad_s_vss_1``) overlapped a VDD strap, which is a short. Each strap now
+moves along its pad in 0.5 um steps until it clears the other net, and the same
+scan then finds nothing::
+
+    VSS ('TopMetal1', 1545000, 300000, 1555000, 358380) too close to VDD ('TopMetal1', 1547180, 336380, 1549380, 2385220)
+    pad strap conflicts: 4      (first straps)
+    pad strap conflicts: 0      (moved straps)
+
 Sign-off's power and IR drop could not be tried on the placement. With the
 sources at the pad ends of the straps (``flow/supply_sources.py``) and the
 workload window from the bench's new figures, both stop after the gate-level
@@ -71,8 +82,8 @@ of 100 mA, with the pads as sources::
       TopMetal2 worst 1.501 mA/um, limit 16.0
       TopVia2 at strap crossings worst 0.433 mA a cut, limit 10.0
     VSS, 9 pads (every pad), 100.0 mA over 704 nodes:
-      worst drop 10.32 mV
-      pad currents (mA): 8.9 12.4 9.6 9.2 12.0 11.7 12.3 15.1 8.8
+      worst drop 10.30 mV
+      pad currents (mA): 8.9 12.4 9.6 9.2 12.0 11.8 12.3 15.0 8.8
 
 Not checked here: the new straps against the DRC deck and in the router's
 check, which need the routed database. The routed sign-off run must still give

@@ -168,10 +168,10 @@ sources.VSS = [
   ["TopMetal1", 534.000, 2412.000],  # u_pad_n_vss_0
   ["TopMetal1", 1423.000, 2412.000],  # u_pad_n_vss_1
   ["TopMetal1", 2058.000, 2412.000],  # u_pad_n_vss_2
-  ["TopMetal1", 2312.000, 2412.000],  # u_pad_n_vss_3
+  ["TopMetal1", 2312.500, 2412.000],  # u_pad_n_vss_3
   ["TopMetal1", 1042.000, 309.000],  # u_pad_s_vss_0
-  ["TopMetal1", 1550.000, 309.000],  # u_pad_s_vss_1
-  ["TopMetal1", 2312.000, 309.000],  # u_pad_s_vss_2
+  ["TopMetal1", 1556.500, 309.000],  # u_pad_s_vss_1
+  ["TopMetal1", 2312.500, 309.000],  # u_pad_s_vss_2
   ["TopMetal2", 309.000, 915.000],  # u_pad_w_vss_0
-  ["TopMetal2", 309.000, 2312.000],  # u_pad_w_vss_1
+  ["TopMetal2", 309.000, 2312.500],  # u_pad_w_vss_1
 ]
