@@ -11,9 +11,11 @@ source [file join [file dirname [info script]] clock_muxes.sdc]
 source [file join [file dirname [info script]] board.sdc]
 source [file join [file dirname [info script]] functional_ports.sdc]
 
-# Scan pins, timed against the core clock like the shift paths
+# Scan inputs, timed against the core clock like the shift paths
 set scan_clock [at_mean_arrival core_clk]
 set_input_delay {*}$scan_clock -max 0.0 [get_ports {scan_in_i[*] scan_en_i}]
 set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in_i[*] scan_en_i}]
-set_output_delay {*}$scan_clock -max 0.0 [get_ports {scan_out_o[*]}]
-set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out_o[*]}]
+
+# The chain outputs carry data only in shift, where the shift constraints time them
+# against the 40 ns scan clock. A 4 mA pad into the board load takes 9 ns, so here
+# they are left unconstrained instead of being held to one core period.

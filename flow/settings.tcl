@@ -34,8 +34,8 @@ set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_cluster_diameter 100
+set clock_buffer_distance 200
 set setup_margin 0.05
 set hold_margin 0.05
 
