@@ -68,9 +68,7 @@
       "+test=workload +seed=1",
       "+test=movers +seed=2",
       "+test=frames +seed=3",
-      "+test=shadow +seed=4",
       "+test=bist +seed=5",
-      "+test=resets +seed=6",
       "+test=reset_sweep +seed=7",
       "+test=spi +seed=8"
     ]

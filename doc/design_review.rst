@@ -52,9 +52,9 @@ second reading of the plan against the requirements.
      - Settings and the mover table are shadowed at the swap; memory accesses
        run only while the fit engine is idle; frame-buffer reads return the
        last accepted frame.
-     - bench run test=shadow (tables, settings and slots written during
-       fits, checked against the model with the old values and then the new
-       ones)
+     - bench run test=workload, in its shadow case after the workload frames
+       (tables, settings and slots written during fits, checked against the
+       model with the old values and then the new ones)
    * - R5
      - With four movers a window-sized reach found two or three other movers
        in reach of one sensor, with no tie rule.
@@ -107,9 +107,9 @@ second reading of the plan against the requirements.
      - high
      - Each slot has a ``LOAD`` bit written last. At a swap a set bit loads the
        whole slot and clears; otherwise the fitted pose is kept.
-     - bench run test=shadow (slot 3 written across a swap with ``LOAD``
-       last, slot 2 staged without ``LOAD``, ``LOAD`` read back before and
-       after each swap)
+     - bench run test=workload, shadow case (slot 3 written across a swap
+       with ``LOAD`` last, slot 2 staged without ``LOAD``, ``LOAD`` read back
+       before and after each swap)
    * - C3
      - A receiver reset during a fit could let the restarted frame timer
        complete a frame while the fit was running, swapping buffers and

@@ -665,9 +665,11 @@ receiver row.
 The field model latency used here is 45, 42 and 44 cycles at 5, 6 and 9
 columns, which gives pass lengths L of 705, 595 and 383 cycles. The receiver
 row is the worst latency that the top-level testbench measures at five
-columns, 8,958 cycles in the shadow run, less the model's 8,945. The workload
-run measures 8,954 to 8,957 cycles, depending on the sensor clock's phase, and
-sign-off reports its worst frame as ``bench_latency_cycles`` (8,957).
+columns, 8,958 cycles in the shadow case, less the model's 8,945. The workload
+frames measure 8,954 to 8,957 cycles, depending on the sensor clock's phase, and
+sign-off reports their worst as ``bench_latency_cycles`` (8,957). The workload
+run goes on with the shadow case after a chip reset, but prints its figures
+before that.
 
 Every cycle of ``PASS_SETUP`` or ``FM_LATENCY`` counts twelve times, once per
 pass, while the solve counts once. All three column counts meet the target,

@@ -60,7 +60,7 @@ output_pct = [0.0, 40.0]
 scheme = "other"
 from = ["rst_n_i"]
 to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.shift_out", "u_core.u_spi_slave.spi_miso"]
-reason = "The SPI shift logic is held in reset by rst_n_i or a high chip select and leaves it only at the falling chip select, which must come with SCK low and at least 50 ns before the first SCK edge, so no SCK edge meets the release. The bench starts a transfer as rst_n_i rises (resets run) and sweeps the reset over a transfer (reset_sweep run)."
+reason = "The SPI shift logic is held in reset by rst_n_i or a high chip select and leaves it only at the falling chip select, which must come with SCK low and at least 50 ns before the first SCK edge, so no SCK edge meets the release. The bench starts a transfer as rst_n_i rises (resets case of the frames run) and sweeps the reset over a transfer (reset_sweep run)."
 
 [[crossing]]
 scheme = "reset"
@@ -71,7 +71,7 @@ reason = "Chip reset, asserted at once and released through a two-flop synchroni
 scheme = "other"
 from = ["u_core.u_clock_reset.core_reset_sync.synced"]
 to = ["u_core.u_spi_slave.command", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle", "u_core.u_spi_slave.reg_wdata", "u_core.u_spi_slave.u_sync_ack.first_stage", "u_core.u_spi_slave.u_sync_ack.data_o"]
-reason = "The SPI-side handshake registers share the core's synchronized reset, so they stay in step with the core side of the toggles. It releases two or three core cycles after rst_n_i, inside the 50 ns between the falling chip select and the first SCK edge of a transfer started then, and SCK is idle otherwise. The bench reads ID in a transfer started as rst_n_i rises (resets and reset_sweep runs)."
+reason = "The SPI-side handshake registers share the core's synchronized reset, so they stay in step with the core side of the toggles. It releases two or three core cycles after rst_n_i, inside the 50 ns between the falling chip select and the first SCK edge of a transfer started then, and SCK is idle otherwise. The bench reads ID in a transfer started as rst_n_i rises (frames and reset_sweep runs)."
 
 # receiver reset request, core to sensor
 [[crossing]]

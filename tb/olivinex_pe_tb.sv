@@ -873,8 +873,11 @@ module olivinex_pe_tb;
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-up");
   endtask
 
+  bit figures_printed = 1'b0;
+
   task automatic print_figures();
     real mean;
+    figures_printed = 1'b1;
     if (frames_completed > 0) begin
       $display("FIGURE latency_cycles %0d", max_latency);
     end
@@ -929,7 +932,8 @@ module olivinex_pe_tb;
     stop_timer();
   endtask
 
-  // Back-to-back frames of four movers with the frame timer at FRAME_PERIOD = 5000.
+  // Back-to-back frames of four movers with the frame timer at FRAME_PERIOD = 5000. The figures come from these
+  // frames alone, and the run goes on with the writes during fits on the same tables.
   task automatic test_workload();
     load_case("quad", "full");
     power_up();
@@ -954,6 +958,8 @@ module olivinex_pe_tb;
     check_status("STATUS after the workload");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing");
     check_slot_status(case_steps - 1);
+    print_figures();
+    test_shadow();
   endtask
 
   // One, two and four movers, edge, corner, spacing and tie; then an overrun and the limit cases.
@@ -1013,7 +1019,7 @@ module olivinex_pe_tb;
     check_status("STATUS after the limit cases");
   endtask
 
-  // Frame alignment: receiver resets, short and long frames, stray strobes.
+  // Frame alignment: receiver resets, short and long frames, stray strobes. The resets follow on the same tables.
   task automatic test_frames();
     frame_job_t job;
     load_case("single", "single");
@@ -1113,6 +1119,7 @@ module olivinex_pe_tb;
     wait_frames(7, 200.0);
     check_status("STATUS after a strobe inside a word");
     clear_status(RX_ERROR);
+    test_resets();
   endtask
 
   // A memory access written during a fit waits, and a second one is refused.
@@ -1148,12 +1155,24 @@ module olivinex_pe_tb;
     end
   endtask
 
-  // Table and mover-table writes during fits take effect at the next frame.
+  // A second case in the same run starts from a chip reset. The tables survive it, so they are loaded once.
+  task automatic reset_between_cases();
+    rst_n_i = 1'b0;
+    forget_chip_state();
+    #(300.0);
+    rst_n_i = 1'b1;
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the chip reset between cases");
+  endtask
+
+  // Table and mover-table writes during fits take effect at the next frame, after the workload's frames.
   task automatic test_shadow();
     logic [31:0] value;
+    int jobs_before;
+    int frames_before;
     load_case("shadow", "full");
-    power_up();
-    apply_tables();
+    reset_between_cases();
+    jobs_before = board_jobs_done;
+    frames_before = frames_completed;
     apply_step_writes(0);
     ctrl_write(CTRL_IRQ_EN);
     for (int step = 0; step < case_steps; step++) begin
@@ -1161,14 +1180,14 @@ module olivinex_pe_tb;
     end
     start_timer(6000);
     for (int step = 1; step < case_steps; step++) begin
-      wait_board_done(step);
+      wait_board_done(jobs_before + step);
       reg_read(REG_STATUS, value);
       if (value[2] !== 1'b1) begin
         fail("STATUS.FIT_BUSY is 0 during a four-slot fit");
       end
       apply_writes_during_fit(step);
       check_loads(step_loads(step), 1'b1, "before the swap");
-      if (board_jobs_done > step) begin
+      if (board_jobs_done > jobs_before + step) begin
         fail("bench timing: the writes of a step ended after the next swap");
       end
       if (step == case_steps - 1) begin
@@ -1177,11 +1196,11 @@ module olivinex_pe_tb;
         end
         stop_timer();
       end
-      wait_frames(step, 300.0);
+      wait_frames(frames_before + step, 300.0);
       check_loads(step_loads(step - 1) & ~step_loads(step), 1'b0, "after the swap");
       clear_irq();
     end
-    wait_frames(case_steps, 300.0);
+    wait_frames(frames_before + case_steps, 300.0);
     check_status("STATUS after writes during fits");
     clear_status(MEM_ERROR);
     reg_expect(REG_MEM_ADDR, auto_address + 32'h1, 32'hFFFF_FFFF, "MEM_ADDR after a refused AUTO write");
@@ -1253,16 +1272,19 @@ module olivinex_pe_tb;
     longint record_delay;
     longint mark;
     realtime target;
+    int jobs_before;
+    int frames_before;
     load_case("reload", "single");
-    power_up();
-    apply_tables();
+    reset_between_cases();
+    jobs_before = board_jobs_done;
+    frames_before = frames_completed;
     apply_step_writes(0);
     ctrl_write(CTRL_IRQ_EN);
 
     // The first frame shows where the records of a one-slot frame start.
     job_queue.push_back(good_frame(0));
     run_timer_frames(MIN_FRAME_PERIOD);
-    wait_frames(1, 200.0);
+    wait_frames(frames_before + 1, 200.0);
     record_delay = first_byte_cycle - board_mark_cycle;
     clear_irq();
 
@@ -1270,7 +1292,7 @@ module olivinex_pe_tb;
     apply_step_writes(1);
     job_queue.push_back(good_frame(1));
     run_timer_frames(MIN_FRAME_PERIOD);
-    wait_board_done(2);
+    wait_board_done(jobs_before + 2);
     mark = board_mark_cycle;
     target = $realtime + (mark + record_delay + 32 - core_cycle) * core_period - 47.0 * 2.0 * SPI_HALF - SPI_HALF;
     wait_until(target);
@@ -1307,7 +1329,7 @@ module olivinex_pe_tb;
     if (board_mark_cycle <= mark) begin
       fail("bench timing: the fit reset ended after the swap");
     end
-    wait_frames(2, 200.0);
+    wait_frames(frames_before + 2, 200.0);
     clear_irq();
 
     // chip reset in a record, in a frame and in a transfer
@@ -1361,7 +1383,7 @@ module olivinex_pe_tb;
     ctrl_write(ctrl_value | CTRL_FIT_RESET);
     ctrl_write(ctrl_value & ~CTRL_FIT_RESET);
     stop_timer();
-    wait_frames(3, 200.0);
+    wait_frames(frames_before + 3, 200.0);
     check_status("STATUS after the resets");
   endtask
 
@@ -1705,9 +1727,7 @@ module olivinex_pe_tb;
       "workload": test_workload();
       "movers": test_movers();
       "frames": test_frames();
-      "shadow": test_shadow();
       "bist": test_bist();
-      "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "spi": test_spi();
       default: fail({"unknown test ", test_name});
@@ -1721,7 +1741,9 @@ module olivinex_pe_tb;
     if (job_queue.size() != 0) begin
       fail($sformatf("%0d planned frames never started", job_queue.size()));
     end
-    print_figures();
+    if (!figures_printed) begin
+      print_figures();
+    end
     finish_run();
   end
 
