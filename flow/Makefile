@@ -16,7 +16,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair cts route final ci check-design check-floorplan early reports image clean \
+.PHONY: all synth floorplan pads grid global_place place repair cts route final ci check-design check-floorplan early scan-sim reports image clean \
   clock-report clock-report-faults utilization utilization-faults pad-paths pad-paths-faults io-budget
 .DELETE_ON_ERROR:
 
@@ -54,7 +54,7 @@ $(BUILD_DIR)/3_pads.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/pads.tcl $(PAD
 $(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/3_pads.odb $(FLOW_DIR)/grid.tcl $(COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/4_grid.log $(FLOW_DIR)/grid.tcl
 
-$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_grid.odb $(FLOW_DIR)/global_place.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_grid.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/5_global_place.log $(FLOW_DIR)/global_place.tcl
 
 $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb $(FLOW_DIR)/place.tcl $(COMMON) $(CONSTRAINTS)
@@ -94,6 +94,13 @@ check-floorplan: $(BUILD_DIR)/5_global_place.odb
 
 early: $(BUILD_DIR)/5_global_place.odb
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb -j $(NUM_CORES)
+
+# Scan shift and capture through every chain, in Verilator; SCAN_DB=FILE for another database
+SCAN_DB ?= $(BUILD_DIR)/final.odb
+SCAN_CHAINS ?= $(dir $(SCAN_DB))scan_chains.json
+
+scan-sim: $(SCAN_DB)
+	cd $(PROJECT_ROOT) && SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(BUILD_DIR)/scan sh tests/scan/run.sh
 
 # Reports and the layout picture of the repaired placement
 reports: $(BUILD_DIR)/7_repair.odb
