@@ -16,7 +16,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair cts route final ci check-design check-floorplan early scan-sim reports image clean \
+.PHONY: all synth floorplan pads grid global_place place repair cts route final gds ci check-design check-floorplan check-gds early scan-sim reports image clean \
   clock-report clock-report-faults utilization utilization-faults pad-paths pad-paths-faults io-budget
 .DELETE_ON_ERROR:
 
@@ -71,6 +71,45 @@ $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_cts.odb $(FLOW_DIR)/route.tcl $(COMMON)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_route.odb $(FLOW_DIR)/eco.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/10_eco.log $(FLOW_DIR)/eco.tcl
+
+# GDS
+# The seal ring runs in KLayout with the kit's technology, for its device library.
+# Stream, fill and check read the layouts through Python's klayout module.
+PYTHON ?= python3
+GDS_WORK = $(BUILD_DIR)/gds
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2
+KIT_KLAYOUT = $(KIT_DIR)/libs.tech/klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(KIT_DIR)/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+STREAM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(KIT_DIR)/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+              $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+STREAM_GDS = $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(KIT_DIR)/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+             $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/write_def.tcl $(FLOW_DIR)/stream.py $(FLOW_DIR)/fill.py $(FLOW_DIR)/settings.tcl
+	rm -rf $(GDS_WORK)
+	mkdir -p $(GDS_WORK)
+	GDS_DB=$< GDS_WORK=$(GDS_WORK) $(OPENROAD) -log $(GDS_WORK)/def.log $(FLOW_DIR)/write_def.tcl
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$(jq -r '.die[2] - .die[0]' $(GDS_WORK)/outline.json) \
+	  -rd height=$$(jq -r '.die[3] - .die[1]' $(GDS_WORK)/outline.json) \
+	  -rd offset_x=$$(jq -r '.die[0]' $(GDS_WORK)/outline.json) -rd offset_y=$$(jq -r '.die[1]' $(GDS_WORK)/outline.json) \
+	  -rd output=$(GDS_WORK)/sealring.gds
+	$(PYTHON) $(FLOW_DIR)/stream.py --def $(GDS_WORK)/final.def --outline $(GDS_WORK)/outline.json \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(STREAM_LEFS) \
+	  --gds $(STREAM_GDS) --seal $(GDS_WORK)/sealring.gds --out $(GDS_WORK)/merged.gds
+	$(PYTHON) $(FLOW_DIR)/fill.py --gds $(GDS_WORK)/merged.gds --outline $(GDS_WORK)/outline.json \
+	  --out $@
+
+# Keep-out and density of the GDS, and the faults that the check must catch
+check-gds: $(BUILD_DIR)/final.gds
+	$(PYTHON) $(FLOW_DIR)/check_gds_faults.py $(BUILD_DIR)/gds_faults
+	$(PYTHON) $(FLOW_DIR)/check_gds.py $< $(GDS_WORK)/outline.json
 
 # Checks run by CI on the globally placed design
 ci: check-design check-floorplan early

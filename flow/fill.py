@@ -1,0 +1,120 @@
+"""Metal, Activ and GatPoly fill in the top cell of the streamed layout."""
+
+import argparse
+import json
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--outline", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+outline = json.load(open(args.outline))
+
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.cell(outline["top"])
+dbu = layout.dbu
+
+
+def to_dbu(value):
+    return int(round(value / dbu))
+
+
+def box(left, bottom, right, top_edge):
+    return db.Box(to_dbu(left), to_dbu(bottom), to_dbu(right), to_dbu(top_edge))
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+# Fill patterns: shapes of one tile and the tile's footprint, in um
+# Squares of 3 um on a 4.2 um pitch keep the metals near 50% where they are free,
+# below the 5 um width limit of metal fill. The top metals follow the kit's filler
+# spacing of 3 um. Activ and GatPoly share one tile, so their 1.1 um spacing holds
+# inside it and across its edges.
+METAL = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
+TOP_METAL = [(126, "TopMetal1"), (134, "TopMetal2")]
+patterns = []
+for number, name in METAL:
+    patterns.append((name, [number], 1.0, (4.2, 4.2), [(number, (0.6, 0.6, 3.6, 3.6))]))
+for number, name in TOP_METAL:
+    patterns.append((name, [number], 3.0, (8.0, 8.0), [(number, (1.5, 1.5, 6.5, 6.5))]))
+DEVICE_LAYERS = [1, 5, 6, 7, 14, 28, 31, 46]
+patterns.append(("Activ_GatPoly", DEVICE_LAYERS, 1.5, (10.6, 5.0), [
+    (1, (0.55, 0.8, 3.95, 4.2)),
+    (5, (5.05, 0.55, 10.05, 1.95)),
+    (5, (5.05, 3.05, 10.05, 4.45))]))
+
+# Area inside the seal ring
+seal = db.Region(top.shapes(layer(39)))
+seal.merge()
+inside = seal.holes()
+if inside.is_empty():
+    raise SystemExit("fill: no seal ring on EdgeSeal in the top cell")
+
+# South-west keep-out, closed to every layer below TopMetal2
+keepout = db.Region(box(*outline["keepout"]))
+
+# Placed cells and the layers that each one draws
+library_cells = [cell for cell in layout.each_cell()
+                 if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_")]
+drawn = {}
+for cell in library_cells:
+    drawn[cell.cell_index()] = {layout.get_info(index).layer for index in layout.layer_indexes()
+                                if not cell.bbox(index).empty()}
+cell_boxes = {}
+for instance in top.each_inst():
+    index = instance.cell_index
+    if index in drawn:
+        for number in drawn[index]:
+            cell_boxes.setdefault(number, db.Region()).insert(instance.bbox())
+all_cells = db.Region()
+for region in cell_boxes.values():
+    all_cells += region
+all_cells.merge()
+
+
+def wiring(number):
+    # Top-level shapes only: the cells' own shapes lie inside their boxes.
+    shapes = db.Region()
+    for datatype in (0, 2, 22, 23):
+        if layout.find_layer(number, datatype) is None:
+            continue
+        iterator = top.begin_shapes_rec(layer(number, datatype))
+        iterator.unselect_cells([cell.cell_index() for cell in library_cells])
+        shapes.insert(iterator)
+    return shapes
+
+
+report = []
+for name, blockers, space, pitch, shapes in patterns:
+    start = time.time()
+    fill_cell = layout.create_cell(f"fill_{name}")
+    for number, (left, bottom, right, upper) in shapes:
+        fill_cell.shapes(layer(number, 22)).insert(box(left, bottom, right, upper))
+
+    # Free area of this pattern
+    blocked = db.Region()
+    for number in blockers:
+        blocked += wiring(number)
+    if name == "Activ_GatPoly":
+        blocked += all_cells
+    else:
+        for number in blockers:
+            blocked += cell_boxes.get(number, db.Region())
+    blocked = blocked.sized(to_dbu(space))
+    free = inside - blocked
+    if name != "TopMetal2":
+        free -= keepout
+
+    footprint = db.Box(0, 0, to_dbu(pitch[0]), to_dbu(pitch[1]))
+    before = top.child_instances()
+    top.fill_region(free, fill_cell.cell_index(), footprint, db.Point(0, 0))
+    report.append(f"fill: {name} {top.child_instances() - before} tiles in {time.time() - start:.1f} s")
+    print(report[-1], flush=True)
+
+layout.write(args.out)
