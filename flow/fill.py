@@ -90,7 +90,6 @@ def wiring(number):
     return shapes
 
 
-report = []
 for name, blockers, space, pitch, shapes in patterns:
     start = time.time()
     fill_cell = layout.create_cell(f"fill_{name}")
@@ -112,9 +111,8 @@ for name, blockers, space, pitch, shapes in patterns:
         free -= keepout
 
     footprint = db.Box(0, 0, to_dbu(pitch[0]), to_dbu(pitch[1]))
-    before = top.child_instances()
     top.fill_region(free, fill_cell.cell_index(), footprint, db.Point(0, 0))
-    report.append(f"fill: {name} {top.child_instances() - before} tiles in {time.time() - start:.1f} s")
-    print(report[-1], flush=True)
+    placed = sum(parent.inst().size() for parent in fill_cell.each_parent_inst())
+    print(f"fill: {name} {placed} tiles in {time.time() - start:.1f} s", flush=True)
 
 layout.write(args.out)
