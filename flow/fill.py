@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import re
 import time
 
 import klayout.db as db
@@ -31,7 +32,7 @@ def layer(number, datatype=0):
     return layout.layer(number, datatype)
 
 
-# Fill patterns: shapes of one tile and the tile's footprint, in um
+# Fill patterns: blocking layers, spacing to them, footprint and shapes of one tile, in um
 # Squares of 3 um on a 4.2 um pitch keep the metals near 50% where they are free,
 # below the 5 um width limit of metal fill. The top metals follow the kit's filler
 # spacing of 3 um. Activ and GatPoly share one tile, so their 1.1 um spacing holds
@@ -49,6 +50,17 @@ patterns.append(("Activ_GatPoly", DEVICE_LAYERS, 1.5, (10.6, 5.0), [
     (5, (5.05, 0.55, 10.05, 1.95)),
     (5, (5.05, 3.05, 10.05, 4.45))]))
 
+# Second pass on the metals
+# Squares of 1.2 um at the kit's least spacing of 0.42 um fit between the supply
+# rails of a cell row, where the first pass finds no room. Placed with no common
+# origin, each free strip takes as many as fit.
+FINE_SPACE = 0.42
+FINE_PITCH = (2.0, 2.0)
+FINE_SQUARE = (0.4, 0.4, 1.6, 1.6)
+
+# Filler cells draw only their supply rails on Metal1, so metal fill may cover them
+FILLER = re.compile(r"sg13g2_fill_\d+$")
+
 # Area inside the seal ring
 seal = db.Region(top.shapes(layer(39)))
 seal.merge()
@@ -62,20 +74,34 @@ keepout = db.Region(box(*outline["keepout"]))
 # Placed cells and the layers that each one draws
 library_cells = [cell for cell in layout.each_cell()
                  if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_")]
+fillers = [cell.cell_index() for cell in library_cells if FILLER.match(cell.name)]
 drawn = {}
 for cell in library_cells:
     drawn[cell.cell_index()] = {layout.get_info(index).layer for index in layout.layer_indexes()
                                 if not cell.bbox(index).empty()}
+all_cells = db.Region()
 cell_boxes = {}
 for instance in top.each_inst():
     index = instance.cell_index
-    if index in drawn:
-        for number in drawn[index]:
-            cell_boxes.setdefault(number, db.Region()).insert(instance.bbox())
-all_cells = db.Region()
-for region in cell_boxes.values():
-    all_cells += region
+    if index not in drawn:
+        continue
+    all_cells.insert(instance.bbox())
+    if index in fillers:
+        continue
+    for number in drawn[index]:
+        cell_boxes.setdefault(number, db.Region()).insert(instance.bbox())
 all_cells.merge()
+
+
+def filler_shapes(number):
+    shapes = db.Region()
+    index = layout.find_layer(number, 0)
+    if index is not None and fillers:
+        iterator = top.begin_shapes_rec(index)
+        iterator.unselect_all_cells()
+        iterator.select_cells(fillers)
+        shapes.insert(iterator)
+    return shapes
 
 
 def wiring(number):
@@ -104,15 +130,25 @@ for name, blockers, space, pitch, shapes in patterns:
         blocked += all_cells
     else:
         for number in blockers:
-            blocked += cell_boxes.get(number, db.Region())
-    blocked = blocked.sized(to_dbu(space))
-    free = inside - blocked
-    if name != "TopMetal2":
-        free -= keepout
+            blocked += cell_boxes.get(number, db.Region()) + filler_shapes(number)
+    closed = db.Region() if name == "TopMetal2" else keepout
+    free = inside - blocked.sized(to_dbu(space)) - closed
 
     footprint = db.Box(0, 0, to_dbu(pitch[0]), to_dbu(pitch[1]))
-    top.fill_region(free, fill_cell.cell_index(), footprint, db.Point(0, 0))
+    left_over = db.Region()
+    top.fill_region(free, fill_cell.cell_index(), footprint, db.Point(0, 0), left_over)
     placed = sum(parent.inst().size() for parent in fill_cell.each_parent_inst())
-    print(f"fill: {name} {placed} tiles in {time.time() - start:.1f} s", flush=True)
+    message = f"fill: {name} {placed} tiles"
+
+    if name in dict((name, number) for number, name in METAL):
+        fine_cell = layout.create_cell(f"fill_{name}_fine")
+        fine_cell.shapes(layer(blockers[0], 22)).insert(box(*FINE_SQUARE))
+        covered = free - left_over
+        fine_free = inside - blocked.sized(to_dbu(FINE_SPACE)) - closed - covered
+        fine_footprint = db.Box(0, 0, to_dbu(FINE_PITCH[0]), to_dbu(FINE_PITCH[1]))
+        top.fill_region(fine_free, fine_cell.cell_index(), fine_footprint, None)
+        fine = sum(parent.inst().size() for parent in fine_cell.each_parent_inst())
+        message += f" and {fine} fine squares"
+    print(f"{message} in {time.time() - start:.1f} s", flush=True)
 
 layout.write(args.out)
