@@ -180,7 +180,14 @@ set skew [expr {$late - $early}]
 puts [format "  insertion %.3f ns (limit %.1f), skew among flops and macros %.3f ns (limit %.1f)" \
   $insertion $core_insertion_limit $skew $core_skew_limit]
 if {$insertion > $core_insertion_limit} {
-  fail [format "core insertion %.3f ns at %s is above %.1f ns" $insertion [lindex $core_sinks end 1] $core_insertion_limit]
+  set late_count 0
+  foreach sink $core_sinks {
+    if {[lindex $sink 0] > $core_insertion_limit} {
+      incr late_count
+    }
+  }
+  fail [format "core insertion %.3f ns at %s is above %.1f ns, at %d of %d sinks" $insertion \
+    [lindex $core_sinks end 1] $core_insertion_limit $late_count [llength $core_sinks]]
 }
 if {$skew > $core_skew_limit} {
   fail [format "core skew %.3f ns is above %.1f ns" $skew $core_skew_limit]
