@@ -1,10 +1,11 @@
-# Prints the [power] sources of the core supply nets: one point per supply pad, where its strap meets the pad's pin
+# Prints the [power] sources of the supply nets: one point per supply pad
 
 import sys
 
 import odb
 
-PADS = {"sg13g2_IOPadVdd": ("VDD", "vdd"), "sg13g2_IOPadVss": ("VSS", "vss")}
+PADS = {"sg13g2_IOPadVdd": ("VDD", "vdd"), "sg13g2_IOPadVss": ("VSS", "vss"),
+        "sg13g2_IOPadIOVdd": ("IOVDD", "iovdd"), "sg13g2_IOPadIOVss": ("IOVSS", "iovss")}
 
 
 def overlap(first, second):
@@ -52,6 +53,18 @@ def pad_point(block, inst, net_name, pin_name):
     return points[0]
 
 
+# The pad ring's own nets have no wires, so they are fed on the pin where the bond pad joins the pad.
+def bond_point(block, inst, pin_name):
+    die = block.getDieArea()
+    centre = ((die.xMin() + die.xMax()) / 2, (die.yMin() + die.yMax()) / 2)
+    shapes = [rect for layer, rect in inst.findITerm(pin_name).getGeometries() if layer.getName() == "TopMetal2"]
+    if not shapes:
+        sys.exit(f"{inst.getName()}: no TopMetal2 shape on pin {pin_name}")
+    rect = max(shapes, key=lambda r: max(abs((r.xMin() + r.xMax()) / 2 - centre[0]),
+                                         abs((r.yMin() + r.yMax()) / 2 - centre[1])))
+    return ("TopMetal2", (rect.xMin() + rect.xMax()) / 2, (rect.yMin() + rect.yMax()) / 2)
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: supply_sources.py DATABASE")
@@ -60,13 +73,16 @@ def main():
     block = database.getChip().getBlock()
     scale = block.getDbUnitsPerMicron()
 
-    sources = {"VDD": [], "VSS": []}
+    sources = {"VDD": [], "VSS": [], "IOVDD": [], "IOVSS": []}
     for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
         master = inst.getMaster().getName()
         if master not in PADS:
             continue
         net_name, pin_name = PADS[master]
-        layer, x, y = pad_point(block, inst, net_name, pin_name)
+        if net_name in ("VDD", "VSS"):
+            layer, x, y = pad_point(block, inst, net_name, pin_name)
+        else:
+            layer, x, y = bond_point(block, inst, pin_name)
         sources[net_name].append((inst.getName(), layer, x / scale, y / scale))
 
     for net_name, points in sources.items():

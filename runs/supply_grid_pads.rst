@@ -89,5 +89,16 @@ Not checked here: the new straps against the DRC deck and in the router's
 check, which need the routed database. The routed sign-off run must still give
 the measured power, drop and current tables, and ``make current-density`` has
 only read its sample tables so far, whose column names are our assumption of
-the sign-off format. IOVDD and IOVSS have pad pins and no wires, and we have
-not seen how the grid check treats such a net.
+the sign-off format.
+
+Sign-off's grid check on the rebuilt clock-tree database first failed on the
+pad ring's nets, which have pad pins and no wires::
+
+    FAIL  grid         9 of 11 items passed, 176 s
+            fail fed/IOVSS: has no block pin (define_pdn_grid -pins) and no power.sources
+            fail fed/IOVDD: has no block pin (define_pdn_grid -pins) and no power.sources
+
+With IOVDD and IOVSS fed where the bond pad joins each of their pads it
+passes (``PASS grid 11 of 11 items passed``). Whether the IR check accepts a
+feed point on a pad pin rather than on a wire is not known until the routed
+run.

@@ -145,8 +145,9 @@ names = ["scan_lockup_*"]
 reason = "Lockup latches of the scan chains, one wherever a chain passes from one clock tree to another. Each is open while the launching flop's clock is low, and feeds only the next flop's scan data pin."
 
 # Power on the sustained workload, from the first frame's end record to the last one's
-# The sources are the pad ends of the 18 core supply straps, written by flow/supply_sources.py
-# from the grid database. Each net is fed there and nowhere else.
+# The sources are written by flow/supply_sources.py from the grid database. VDD and VSS are
+# fed at the pad ends of their 18 supply straps and nowhere else. IOVDD and IOVSS have no
+# wires, so they are fed where the bond pad joins each of their eight pads.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "steady_start_ns"
@@ -174,4 +175,16 @@ sources.VSS = [
   ["TopMetal1", 2312.500, 309.000],  # u_pad_s_vss_2
   ["TopMetal2", 309.000, 915.000],  # u_pad_w_vss_0
   ["TopMetal2", 309.000, 2312.500],  # u_pad_w_vss_1
+]
+sources.IOVDD = [
+  ["TopMetal2", 2579.500, 661.000],  # u_pad_e_iovdd_0
+  ["TopMetal2", 2579.500, 2058.000],  # u_pad_e_iovdd_1
+  ["TopMetal2", 1677.000, 2579.500],  # u_pad_n_iovdd_0
+  ["TopMetal2", 141.500, 2058.000],  # u_pad_w_iovdd_0
+]
+sources.IOVSS = [
+  ["TopMetal2", 2579.500, 534.000],  # u_pad_e_iovss_0
+  ["TopMetal2", 2579.500, 2185.000],  # u_pad_e_iovss_1
+  ["TopMetal2", 1804.000, 2579.500],  # u_pad_n_iovss_0
+  ["TopMetal2", 141.500, 1931.000],  # u_pad_w_iovss_0
 ]
