@@ -27,6 +27,11 @@ PORT_SIDES = [
     (r"^(test_mode_i|scan_)", "south"),
 ]
 RESERVED_PAD = "sg13g2_IOPadAnalog"
+
+# Pad ring rails and the core supply pads
+SUPPLY_PINS = {"vdd": "VDD", "vss": "VSS", "iovdd": "IOVDD", "iovss": "IOVSS"}
+CORE_SUPPLY_PADS = {"sg13g2_IOPadVdd": ("vdd", "VDD"), "sg13g2_IOPadVss": ("vss", "VSS")}
+CORE_SUPPLY_PAIRS = 9
 RESERVED_SIDE = "west"
 
 # Scan chains: one from each scan_in_i pad to the scan_out_o pad of the same number
@@ -204,6 +209,53 @@ def check_pads(check, block):
     first = {inst.getName() for inst in row[:4]}
     if len(reserved) != 4 or first != reserved:
         check.fail(f"the {RESERVED_SIDE} side starts with {sorted(first)}, not the four reserved pads")
+
+
+def check_supplies(check, block):
+    # Every rail pin of the pad ring is on the chip's net of its name, not on a net of abutment.
+    stray = {}
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            expected = SUPPLY_PINS.get(iterm.getMTerm().getName())
+            if expected is None or iterm.getMTerm().getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            actual = net.getName() if net else "no net"
+            if actual != expected:
+                stray.setdefault((expected, actual), []).append(inst.getName())
+    for (expected, actual), names in sorted(stray.items()):
+        check.fail(f"{len(names)} pad ring pins that belong on {expected} are on {actual} (first {names[0]})")
+
+    # Each core supply pad carries a strap of its net on its pin, so the core grid is fed there.
+    core = block.getCoreArea()
+    outer = {}
+    for net_name in ("VDD", "VSS"):
+        outer[net_name] = []
+        for swire in block.findNet(net_name).getSWires():
+            for shape in swire.getWires():
+                if (shape.xMin() >= core.xMin() and shape.yMin() >= core.yMin()
+                        and shape.xMax() <= core.xMax() and shape.yMax() <= core.yMax()):
+                    continue
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getBlockVia()
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()} if via else set()
+                else:
+                    layers = {shape.getTechLayer().getName()}
+                outer[net_name].append((layers, shape))
+    counts = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() not in CORE_SUPPLY_PADS:
+            continue
+        pin, net_name = CORE_SUPPLY_PADS[inst.getMaster().getName()]
+        counts[net_name] = counts.get(net_name, 0) + 1
+        pins = [(layer.getName(), rect) for layer, rect in inst.findITerm(pin).getGeometries()]
+        landed = any(layer in layers and overlaps(shape, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                     for layers, shape in outer[net_name] for layer, rect in pins)
+        if not landed:
+            check.fail(f"supply pad {inst.getName()} has no {net_name} strap on its pin")
+    for net_name in ("VDD", "VSS"):
+        if counts.get(net_name, 0) != CORE_SUPPLY_PAIRS:
+            check.fail(f"{counts.get(net_name, 0)} {net_name} pads, the plan has {CORE_SUPPLY_PAIRS}")
 
 
 def check_macros(check, block, tech, settings, keepout):
@@ -512,6 +564,7 @@ def main():
     check_utilization(check, block, settings, keepout)
     check_keepout(check, block, tech, settings, keepout)
     check_pads(check, block)
+    check_supplies(check, block)
     check_macros(check, block, tech, settings, keepout)
     check_layers(check, block, tech, settings, limits)
     check_scan(check, block)

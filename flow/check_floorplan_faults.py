@@ -166,6 +166,25 @@ def enable_off(db, block):
     flop.findITerm("SCE").disconnect()
 
 
+def rail_on_own_net(db, block):
+    net = odb.dbNet_create(block, "fault_vdd_RING")
+    net.setSpecial()
+    net.setSigType("POWER")
+    find_pad(block, "u_pad_w_sensor_clk").findITerm("vdd").connect(net)
+
+
+def pad_strap_removed(db, block):
+    pad = find_pad(block, "u_pad_n_vdd_2")
+    box = pad.getBBox()
+    for swire in block.findNet("VDD").getSWires():
+        shapes = [shape for shape in swire.getWires() if not shape.isVia()]
+        if any(shape.xMin() < box.xMax() and shape.xMax() > box.xMin() and shape.yMin() < box.yMax()
+               and shape.yMax() > box.yMin() for shape in shapes):
+            odb.dbSWire_destroy(swire)
+            return
+    raise RuntimeError("no VDD strap on u_pad_n_vdd_2")
+
+
 # name, damage to the database or the settings, what the check must say
 FAULTS = [
     ("cell_in_keepout", cell_in_keepout, None, "lies in the keep-out"),
@@ -175,6 +194,8 @@ FAULTS = [
     ("macro_moved", macro_moved, None, "channel between u_fb0 and u_fb1"),
     ("pad_on_wrong_side", pad_on_wrong_side, None, "port sensor_conv_o is on the east side"),
     ("reserved_pad_moved", reserved_pad_moved, None, "not the four reserved pads"),
+    ("rail_on_own_net", rail_on_own_net, None, "1 pad ring pins that belong on VDD are on fault_vdd_RING"),
+    ("pad_strap_removed", pad_strap_removed, None, "supply pad u_pad_n_vdd_2 has no VDD strap on its pin"),
     ("plain_flop", plain_flop, None, "flop fault_plain_flop (sg13g2_dfrbpq_1) is not a scan flop"),
     ("flop_off_chain", flop_off_chain, None, "is on no scan chain"),
     ("unbalanced", unbalanced, None, "scan chains are unbalanced"),

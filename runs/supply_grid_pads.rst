@@ -22,6 +22,12 @@ strap at all.
 The pad stage now joins the pad pins to VDD, VSS, IOVDD and IOVSS before
 ``connect_by_abutment``, and the grid stage draws one 10 um strap from each
 core supply pad to its ring in place of ``-connect_to_pads`` (f2af638). The
+floorplan check now fails when a pin of the pad ring's rails is off its net or
+a core supply pad has no strap on its pin. On the old clock-tree database it
+reports both::
+
+    FAIL 344 pad ring pins that belong on VDD are on IO_CORNER_NORTH_WEST_INST.vdd_RING (first IO_FILL_IO_WEST_16_47)
+    FAIL supply pad u_pad_n_vdd_0 has no VDD strap on its pin The
 floorplan check passes on the repaired placement with the new grid (ring nets
 reconnected and the grid rebuilt on a copy)::
 
