@@ -16,7 +16,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair cts route final gds ci check-design check-floorplan check-gds early scan-sim reports image clean \
+.PHONY: all synth floorplan pads grid global_place place repair cts route final gds ci check-design check-floorplan check-sources check-gds early scan-sim reports image clean \
   clock-report clock-report-faults utilization utilization-faults pad-paths pad-paths-faults io-budget
 .DELETE_ON_ERROR:
 
@@ -130,6 +130,15 @@ check-mode-%: $(BUILD_DIR)/5_global_place.odb
 check-floorplan: $(BUILD_DIR)/5_global_place.odb
 	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan.py $<
 	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan_faults.py $< $(BUILD_DIR)/floorplan_faults
+	$(MAKE) -f $(FLOW_DIR)/Makefile check-sources
+
+# The sign-off sources must sit on the grid's pad straps; a copy with one point moved must fail.
+check-sources: $(BUILD_DIR)/5_global_place.odb
+	openroad -no_init -exit -python $(FLOW_DIR)/supply_sources.py $< --check $(SIGNOFF_CONFIG)
+	sed '0,/^  \["TopMetal2", \([0-9.]*\), /s//  ["TopMetal2", 1.000, /' $(SIGNOFF_CONFIG) > $(BUILD_DIR)/sources_fault.toml
+	! openroad -no_init -exit -python $(FLOW_DIR)/supply_sources.py $< --check $(BUILD_DIR)/sources_fault.toml \
+	  > $(BUILD_DIR)/sources_fault.log 2>&1
+	grep -q "SUPPLY SOURCES STALE" $(BUILD_DIR)/sources_fault.log
 
 early: $(BUILD_DIR)/5_global_place.odb
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb -j $(NUM_CORES)

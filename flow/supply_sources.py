@@ -1,6 +1,7 @@
 # Prints the [power] sources of the supply nets: one point per supply pad
 
 import sys
+import tomllib
 
 import odb
 
@@ -66,8 +67,8 @@ def bond_point(block, inst, pin_name):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: supply_sources.py DATABASE")
+    if len(sys.argv) not in (2, 4) or (len(sys.argv) == 4 and sys.argv[2] != "--check"):
+        sys.exit("usage: supply_sources.py DATABASE [--check CONFIG]")
     database = odb.dbDatabase.create()
     odb.read_db(database, sys.argv[1])
     block = database.getChip().getBlock()
@@ -83,11 +84,31 @@ def main():
             layer, x, y = pad_point(block, inst, net_name, pin_name)
         else:
             layer, x, y = bond_point(block, inst, pin_name)
-        sources[net_name].append((inst.getName(), layer, x / scale, y / scale))
-
+        sources[net_name].append((inst.getName(), layer, round(x / scale, 3), round(y / scale, 3)))
     for net_name, points in sources.items():
         if not points:
             sys.exit(f"no supply pad of {net_name}")
+
+    # Compare with the configuration's sources, so that a change of the grid cannot leave them behind.
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "rb") as handle:
+            configured = tomllib.load(handle).get("power", {}).get("sources", {})
+        stale = 0
+        for net_name, points in sources.items():
+            wanted = [[layer, x, y] for _, layer, x, y in points]
+            have = [[point[0], round(float(point[1]), 3), round(float(point[2]), 3)] for point in configured.get(net_name, [])]
+            if sorted(wanted) != sorted(have):
+                stale += 1
+                print(f"sources of {net_name} differ from the grid: {sorted(have)} against {sorted(wanted)}")
+        if set(configured) - set(sources):
+            stale += 1
+            print(f"sources for nets without supply pads: {sorted(set(configured) - set(sources))}")
+        if stale:
+            sys.exit(f"SUPPLY SOURCES STALE in {sys.argv[3]}; write them again with supply_sources.py")
+        print("SUPPLY SOURCES MATCH THE GRID")
+        return
+
+    for net_name, points in sources.items():
         print(f"sources.{net_name} = [")
         for name, layer, x, y in points:
             print(f'  ["{layer}", {x:.3f}, {y:.3f}],  # {name}')
