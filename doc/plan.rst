@@ -1313,7 +1313,8 @@ sides, and there it ties the rings to whichever pad cell lies in front of them.
 
 Static IR drop is judged with each core net fed only at the pad ends of its
 nine straps (the sources of the sign-off power settings, written by
-``flow/supply_sources.py`` from the grid database). IOVDD and IOVSS have no
+``flow/supply_sources.py`` from the grid database, and checked against the
+grid by ``check-floorplan``). IOVDD and IOVSS have no
 wires of their own, so they are fed where the bond pad joins each of their
 pads.
 
