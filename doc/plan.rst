@@ -1314,9 +1314,8 @@ sides, and there it ties the rings to whichever pad cell lies in front of them.
 Static IR drop is judged with each core net fed only at the pad ends of its
 nine straps (the sources of the sign-off power settings, written by
 ``flow/supply_sources.py`` from the grid database, and checked against the
-grid by ``check-floorplan``). IOVDD and IOVSS have no
-wires of their own, so they are fed where the bond pad joins each of their
-pads.
+grid by ``check-floorplan``). IOVDD and IOVSS have no wires of their own, so
+they are fed where the bond pad joins each of their pads.
 
 The limits are the specification's 2.5% of the supply per net (30 mV at
 1.2 V) and the technology LEF's DC current limits. The LEF gives a bare value
