@@ -1402,7 +1402,11 @@ about 120 mA.
 The I/O supply counts are not measured. Sign-off leaves the pads' own current
 out of power and IR drop, and the kit gives no rating for the I/O supply pads
 either. The east side carries eleven 16 mA outputs on two IOVDD and two IOVSS
-pads, which is the densest group.
+pads, which is the densest group. Its average current follows from the board
+load. The pose clock charges 10 pF to 3.3 V at 35 MHz, which is 1.2 mA, and a
+data or valid line at most half of that, so the side draws about 6.5 mA. What
+sets the I/O count is therefore the peak when all eleven switch together (up to
+176 mA), and that simultaneous switching is not analysed here.
 
 The measured figures come from the sign-off run on the routed database and
 are entered here when it exists:
