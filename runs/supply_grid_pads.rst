@@ -105,6 +105,9 @@ pad ring's nets, which have pad pins and no wires::
             fail fed/IOVDD: has no block pin (define_pdn_grid -pins) and no power.sources
 
 With IOVDD and IOVSS fed where the bond pad joins each of their pads it
-passes (``PASS grid 11 of 11 items passed``). Whether the IR check accepts a
+passes (``PASS grid 11 of 11 items passed``). It passes as well on the global
+placement that the flow then built with the moved straps of db11b8d, where the
+floorplan check passes, the sources match the grid and the spacing scan finds
+no conflict. Whether the IR check accepts a
 feed point on a pad pin rather than on a wire is not known until the routed
 run.
