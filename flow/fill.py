@@ -36,7 +36,8 @@ def layer(number, datatype=0):
 # Squares of 3 um on a 4.2 um pitch keep the metals near 50% where they are free,
 # below the 5 um width limit of metal fill. The top metals follow the kit's filler
 # spacing of 3 um. Activ and GatPoly share one tile, so their 1.1 um spacing holds
-# inside it and across its edges.
+# inside it and across its edges. Activ is 4 um tall, 1 um apart, since the global
+# Activ minimum is the tightest of the kit's density rules here.
 METAL = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
 TOP_METAL = [(126, "TopMetal1"), (134, "TopMetal2")]
 patterns = []
@@ -46,7 +47,7 @@ for number, name in TOP_METAL:
     patterns.append((name, [number], 3.0, (8.0, 8.0), [(number, (1.5, 1.5, 6.5, 6.5))]))
 DEVICE_LAYERS = [1, 5, 6, 7, 14, 28, 31, 46]
 patterns.append(("Activ_GatPoly", DEVICE_LAYERS, 1.5, (10.6, 5.0), [
-    (1, (0.55, 0.8, 3.95, 4.2)),
+    (1, (0.55, 0.5, 3.95, 4.5)),
     (5, (5.05, 0.55, 10.05, 1.95)),
     (5, (5.05, 3.05, 10.05, 4.45))]))
 
