@@ -1397,7 +1397,9 @@ a stack). With nine pads a net, the 30 mV limit is therefore reached near
 280 mA of core current, or about 330 mW. Every current stays below 30% of its
 limit there, so the pad count is set by the drop and not by the pads or
 straps. Five pads would hold the limit only to about 190 mA, and three to
-about 120 mA.
+about 120 mA. Fed all along its ring instead, the mesh alone drops 5.4 mV
+(VDD) and 5.0 mV (VSS) per 100 mA, so about half of the drop with nine pads
+lies in the rings between the pads and half in the mesh.
 
 The I/O supply counts are not measured. Sign-off leaves the pads' own current
 out of power and IR drop, and the kit gives no rating for the I/O supply pads
@@ -1458,6 +1460,12 @@ Open items and weaknesses
    * - Not yet measured
      - clock insertion and skew, scan chains and lockup latches, static IR
        drop, supply pad currents and the south-west fill density.
+   * - Core power against the grid
+     - The grid keeps the drop within 2.5% up to about 330 mW of core power
+       (estimate of run ``supply_grid_pads``). A vectorless estimate of the
+       placed design gives 456 mW in the core, which would drop about 41 mV.
+       The sign-off workload decides. If it comes near, the core straps
+       (2.2 um every 75.6 um) are widened first.
    * - I/O supply pads
      - Four IOVDD and four IOVSS pads are a plan figure. No run measures the
        pads' own current, and the kit rates none of its supply pads.

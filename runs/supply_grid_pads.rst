@@ -69,9 +69,22 @@ workload has run, 22 minutes in::
             error run: extraction found no routed net
 
 The gate-level run did find the window, from 3,243,541 ns to 3,643,484 ns.
-Vectorless power from OpenSTA on the placement was no substitute either. It
-gives infinite internal power for the scan flops and 44 W (after the clock
-tree) to 89 W (placement) for one SRAM.
+Vectorless power from OpenSTA on the placement was no substitute either. With
+the functional constraints it gives infinite internal power for the scan flops
+and 44 W (after the clock tree) to 89 W (placement) for one SRAM. With only
+the three clocks declared and propagated, 10% activity on the inputs and
+placement parasitics, it gives finite figures on the clock-tree database::
+
+    Sequential           1.4355e-01 8.1890e-03 9.6945e-06 1.5174e-01  32.4%
+    Combinational        9.0389e-02 1.4656e-01 1.1309e-05 2.3696e-01  50.6%
+    Clock                3.8335e-02 1.8343e-02 5.9424e-06 5.6684e-02  12.1%
+    Macro                1.0727e-02 0.0000e+00 9.9008e-07 1.0728e-02   2.3%
+    Pad                  7.4781e-03 4.7101e-03 2.9459e-08 1.2188e-02   2.6%
+    Total                2.9048e-01 1.7780e-01 2.7965e-05 4.6831e-01 100.0%
+
+That is 456 mW in the core. Vectorless activity is no measure of the workload,
+but the figure is above the 330 mW that the grid holds within 2.5% by the
+estimate below, so the routed run's power matters.
 
 The supply counts in "Olivinex-PE plan", section "Supply pads", are therefore
 an estimate from the grid of the clock-tree database of the same flow, rebuilt
@@ -90,6 +103,9 @@ of 100 mA, with the pads as sources::
     VSS, 9 pads (every pad), 100.0 mA over 704 nodes:
       worst drop 10.30 mV
       pad currents (mA): 8.9 12.4 9.6 9.2 12.0 11.8 12.3 15.0 8.8
+
+The same solve with the rings fed at 164 points all around them gives 5.43 mV
+on VDD and 5.03 mV on VSS, the drop of the mesh alone.
 
 Not checked here: the new straps against the DRC deck and in the router's
 check, which need the routed database. The routed sign-off run must still give
