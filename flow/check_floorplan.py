@@ -426,18 +426,31 @@ def scan_loads(net, tails, depth=0):
 def check_chains(check, block):
     flops = [inst for inst in block.getInsts() if is_scan_flop(inst.getMaster())]
     enable = pad_pin(block, "scan_en_i", "p2c")
-    enable_net = enable.getNet() if enable else None
-    if enable_net is None:
+    if enable is None or enable.getNet() is None:
         check.fail("the scan enable pad drives no net")
         return
+
+    # Repair buffers the scan enable and the pad nets, so both are followed through buffers.
+    enable_nets = set()
+    pending = [enable.getNet()]
+    while pending:
+        net = pending.pop()
+        enable_nets.add(net.getName())
+        for iterm in net.getITerms():
+            output = iterm.getInst().findITerm("X")
+            if not iterm.isOutputSignal() and is_buffer(iterm.getInst().getMaster()) and output.getNet() is not None:
+                pending.append(output.getNet())
 
     # Each scan_out_o pad is driven through a gate with the scan enable on one input.
     tails = {}
     for number in range(SCAN_CHAINS):
         pin = pad_pin(block, f"scan_out_o[{number}]", "c2p")
         gate = driver(pin.getNet()) if pin and pin.getNet() else None
+        while gate is not None and is_buffer(gate.getInst().getMaster()):
+            gate = driver(gate.getInst().findITerm("A").getNet())
         inputs = [item for item in gate.getInst().getITerms() if item.isInputSignal()] if gate else []
-        if gate is None or len(inputs) != 2 or enable_net not in [item.getNet() for item in inputs]:
+        if gate is None or len(inputs) != 2 or not any(item.getNet() and item.getNet().getName() in enable_nets
+                                                       for item in inputs):
             check.fail(f"scan_out_o[{number}] is not driven by a gate with the scan enable")
             continue
         tails[gate.getInst().getName()] = number
@@ -453,7 +466,7 @@ def check_chains(check, block):
             check.fail(f"flop {inst.getName()} is clocked from {port or 'no port'}")
             continue
         clocks[inst.getName()] = (CLOCK_TREES[port], "fall" if inverted else "rise")
-        if inst.findITerm("SCE").getNet() != enable_net:
+        if inst.findITerm("SCE").getNet() is None or inst.findITerm("SCE").getNet().getName() not in enable_nets:
             check.fail(f"flop {inst.getName()} has its SCE off the scan enable")
 
     on_chain = set()
