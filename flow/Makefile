@@ -63,7 +63,7 @@ $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb $(FLOW_DIR)/place.tcl 
 $(BUILD_DIR)/7_repair.odb: $(BUILD_DIR)/6_place.odb $(FLOW_DIR)/repair.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/7_repair.log $(FLOW_DIR)/repair.tcl
 
-$(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_repair.odb $(FLOW_DIR)/cts.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_repair.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/8_cts.log $(FLOW_DIR)/cts.tcl
 
 $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_cts.odb $(FLOW_DIR)/route.tcl $(COMMON) $(CONSTRAINTS)

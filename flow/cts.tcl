@@ -24,6 +24,10 @@ detailed_placement
 # read again before any repair.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+
+source $::env(FLOW_DIR)/clock_balance.tcl
+detailed_placement
+read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
 estimate_parasitics -placement
 
 report_clock_skew
