@@ -108,6 +108,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/write_def.tcl $(FLOW_
 
 # Keep-out and density of the GDS, and the faults that the check must catch
 check-gds: $(BUILD_DIR)/final.gds
+	$(PYTHON) $(FLOW_DIR)/stream_faults.py $(BUILD_DIR)/stream_faults $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 	$(PYTHON) $(FLOW_DIR)/check_gds_faults.py $(BUILD_DIR)/gds_faults
 	$(PYTHON) $(FLOW_DIR)/check_gds.py $< $(GDS_WORK)/outline.json
 

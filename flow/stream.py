@@ -76,6 +76,30 @@ for index in seal.layer_indexes():
     if not shapes.is_empty():
         stream_top.shapes(stream.layer(seal.get_info(index))).insert(shapes)
 
+# Vias
+# A via whose definition is not found is dropped with only a warning, so every via
+# placed in the DEF's wiring must come out as a via cell in the top. In the wiring a
+# via is the name that follows a point.
+NOT_VIA = {"(", ";", "+", "NEW", "MASK", "RECT", "VIRTUAL", "DO"}
+text = open(args.def_file).read()
+def_vias = 0
+for name in ("SPECIALNETS", "NETS"):
+    section = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.MULTILINE | re.DOTALL)
+    tokens = section.group(1).split() if section else []
+    for position in range(1, len(tokens) - 1):
+        token = tokens[position]
+        if tokens[position - 1] != ")" or token in NOT_VIA or re.fullmatch(r"[-\d.*]+", token):
+            continue
+        if tokens[position + 1] == "DO":
+            def_vias += int(tokens[position + 2]) * int(tokens[position + 4])
+        else:
+            def_vias += 1
+gds_vias = sum(instance.size() for instance in stream_top.each_inst() if instance.cell.name.startswith("VIA_"))
+print(f"stream: {def_vias} vias in the DEF, {gds_vias} in the GDS")
+if def_vias != gds_vias:
+    print("stream: vias lost in streaming")
+    errors += 1
+
 if errors:
     sys.exit(f"stream: {errors} errors")
 stream.write(args.out)
