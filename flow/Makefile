@@ -57,7 +57,7 @@ $(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/3_pads.odb $(FLOW_DIR)/grid.tcl $(COMMON)
 $(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_grid.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/5_global_place.log $(FLOW_DIR)/global_place.tcl
 
-$(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb $(FLOW_DIR)/place.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_enable_tree.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/6_place.log $(FLOW_DIR)/place.tcl
 
 $(BUILD_DIR)/7_repair.odb: $(BUILD_DIR)/6_place.odb $(FLOW_DIR)/repair.tcl $(COMMON) $(CONSTRAINTS)

@@ -10,6 +10,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
 estimate_parasitics -placement
 # The kit allows 2.5 ns slews, so weak gates were left driving long wires at
 # 0.6 to 1.2 ns slew, which cost up to 1 ns on the worst paths. A tenth of the
