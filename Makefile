@@ -9,7 +9,7 @@ UNIT_BENCHES = $(sort $(wildcard tests/unit/*/run.sh))
 export PYTHON NUM_CORES
 
 .PHONY: ci cases check-cases unit bench mutants flow placed reset-x early check-floorplan current-density-faults \
-  signoff current-density clean
+  signoff own-checks current-density clean
 
 # What CI runs on every landing
 ci: check-cases unit bench placed reset-x early check-floorplan current-density-faults
@@ -54,8 +54,18 @@ check-floorplan: placed
 reset-x:
 	sh tests/reset_x/run.sh
 
-signoff: flow
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/olivinex_pe -j $(NUM_CORES)
+# Every stage to GDS, the sign-off run, then our own checks on its results. A failure
+# of one does not stop the rest, and any failure fails the target.
+signoff:
+	$(MAKE) -f flow/Makefile final gds
+	@status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/olivinex_pe -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: reset-x current-density
+	$(MAKE) -k -f flow/Makefile scan-sim clock-report utilization pad-paths check-gds \
+	  CLOCK_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/olivinex_pe/parasitics/slow_1p08V_125C.spef
 
 # Supply grid current density, from the currents of the last sign-off run
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
