@@ -11,12 +11,21 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
 
+# Clock nets route on the default rule. With the tree's wider rule, global routing
+# that still overflowed at the end of its iterations took the rule off one clock net
+# at a time and started the iterations again, without end.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global routing
 # Metal2 and Metal3 keep the most room free, since crowding them slows detailed routing.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -25,7 +34,11 @@ report_worst_slack -min
 report_tns
 
 # Antennas
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+# Each round of antenna repair routes the design again, which took over ten minutes a
+# round while the west macro column overflowed, so the rounds are a setting.
+if {$antenna_rounds > 0} {
+  repair_antennas $antenna_cell -iterations $antenna_rounds -ratio_margin 30
+}
 check_antennas
 
 # Fill
@@ -39,7 +52,7 @@ write_db $::env(BUILD_DIR)/9_global_route.odb
 # Detailed routing
 set_thread_count $route_threads
 detailed_route -output_drc $::env(BUILD_DIR)/9_route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+  -top_routing_layer Metal5 -droute_end_iter $route_end_iterations -verbose 1
 
 check_antennas
 write_db $::env(BUILD_DIR)/9_route.odb

@@ -43,3 +43,8 @@ set hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
+# Bounded while the west macro column overflows global routing (about 750 after 30
+# rounds), so that a first pass reaches GDS
+set route_congestion_iterations 15
+set antenna_rounds 0
+set route_end_iterations 20
