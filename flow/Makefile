@@ -16,7 +16,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair cts route final gds ci check-design check-floorplan check-sources check-gds early scan-sim reports image clean \
+.PHONY: all synth floorplan pads grid global_place place repair cts global_route route final gds ci check-design check-floorplan check-sources check-gds early scan-sim reports image clean \
   clock-report clock-report-faults utilization utilization-faults pad-paths pad-paths-faults io-budget
 .DELETE_ON_ERROR:
 
@@ -30,6 +30,7 @@ global_place: $(BUILD_DIR)/5_global_place.odb
 place: $(BUILD_DIR)/6_place.odb
 repair: $(BUILD_DIR)/7_repair.odb
 cts: $(BUILD_DIR)/8_cts.odb
+global_route: $(BUILD_DIR)/9_global_route.odb
 route: $(BUILD_DIR)/9_route.odb
 final: $(BUILD_DIR)/final.odb
 
@@ -66,8 +67,11 @@ $(BUILD_DIR)/7_repair.odb: $(BUILD_DIR)/6_place.odb $(FLOW_DIR)/repair.tcl $(COM
 $(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_repair.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/8_cts.log $(FLOW_DIR)/cts.tcl
 
-$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_cts.odb $(FLOW_DIR)/route.tcl $(COMMON) $(CONSTRAINTS)
-	$(OPENROAD) -log $(BUILD_DIR)/9_route.log $(FLOW_DIR)/route.tcl
+$(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/8_cts.odb $(FLOW_DIR)/global_route.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/9_global_route.log $(FLOW_DIR)/global_route.tcl
+
+$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_global_route.odb $(FLOW_DIR)/detail_route.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/9_route.log $(FLOW_DIR)/detail_route.tcl
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_route.odb $(FLOW_DIR)/eco.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/10_eco.log $(FLOW_DIR)/eco.tcl

@@ -31,8 +31,17 @@ report_worst_slack -min
 report_tns
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+puts [format "ECO: setup %.3f ns, hold %.3f ns, %d failing endpoints" $setup_slack $hold_slack $failing]
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# An ECO mends the last few paths. Larger misses go back to the stage that caused them,
+# since sizing and buffering a routed database for them would move most of its cells.
+set mendable [expr {$setup_slack >= -$eco_max_miss && $hold_slack >= -$eco_max_miss && $failing <= $eco_max_endpoints}]
+if {($setup_slack < 0 || $hold_slack < 0) && !$mendable} {
+  puts "ECO: beyond an ECO's reach (limits $eco_max_miss ns, $eco_max_endpoints endpoints); the database is kept as routed"
+}
+
+if {($setup_slack < 0 || $hold_slack < 0) && $mendable} {
   # Cells as routed
   set before {}
   foreach inst [$block getInsts] {
@@ -70,8 +79,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -end_incremental
   repair_antennas $antenna_cell -iterations 3 -ratio_margin 30
   set_thread_count $route_threads
-  detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt \
+    -droute_end_iter $route_end_iterations -verbose 1
   filler_placement $fill_cells
   global_connect
   check_antennas

@@ -48,3 +48,7 @@ set route_threads 8
 set route_congestion_iterations 15
 set antenna_rounds 0
 set route_end_iterations 20
+
+# ECO on the routed database
+set eco_max_miss 0.3
+set eco_max_endpoints 200

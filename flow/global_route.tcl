@@ -1,4 +1,4 @@
-# Global routing, antenna repair, fill and detailed routing
+# Global routing, antenna repair and fill
 
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/settings.tcl
@@ -48,11 +48,3 @@ check_placement -verbose
 global_connect
 
 write_db $::env(BUILD_DIR)/9_global_route.odb
-
-# Detailed routing
-set_thread_count $route_threads
-detailed_route -output_drc $::env(BUILD_DIR)/9_route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 -droute_end_iter $route_end_iterations -verbose 1
-
-check_antennas
-write_db $::env(BUILD_DIR)/9_route.odb

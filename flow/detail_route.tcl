@@ -1,0 +1,33 @@
+# Detailed routing
+
+source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/settings.tcl
+
+read_db $::env(BUILD_DIR)/9_global_route.odb
+read_libraries
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# The detailed router takes one pin a port (DRT-0302). The pad stage leaves each port
+# a pin on its pad cell's edge and one over its bond pad, and the bond pad's stays.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set pins {}
+  foreach pin [$bterm getBPins] {
+    set area 0
+    foreach box [$pin getBoxes] {
+      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    lappend pins [list $area $pin]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $pins] 1 end] {
+    odb::dbBPin_destroy [lindex $entry 1]
+  }
+}
+
+set_thread_count $route_threads
+detailed_route -output_drc $::env(BUILD_DIR)/9_route_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+
+check_antennas
+write_db $::env(BUILD_DIR)/9_route.odb
