@@ -1027,7 +1027,19 @@ kind of mux and a short tree, because MISO leaves on the falling edge and has
 only half a period. The pad and register budgets of every port are derived
 in "I/O budget". Register banks with a load enable are clocked through
 ``olv_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is ``scan_en_i``.
-The tree figures are plan figures until the clock tree is built.
+
+The tree builder puts the 146 clock gates and the SRAMs on one tree and the
+ungated flops on another, and it does not balance the gated subtrees (two to
+five buffer levels) against the rest. Its first tree spread the flops over
+0.85 ns. The clock tree stage therefore measures the mean latency behind each
+clock gate, at the root of the ungated tree and at each SRAM clock pin, and
+delays the early ones with delay cells (``flow/clock_balance.tcl``), keeping
+the SRAMs about 0.4 ns ahead of the flops. In the first full pass (run
+``first_full_pass``) this took 305 delay cells, and at the slow corner with
+placement parasitics the core clock reached its flops 2.83 to 3.23 ns after
+the pad, with a skew of 0.595 ns among flops and SRAM clock pins. Two SRAMs,
+``u_coef`` and ``u_fb0``, were still clocked 0.18 and 0.05 ns after their
+earliest read register. The sensor capture flops were 0.89 ns after the mux.
 
 The pose clock is bit 1 of a two-bit counter in the core domain, driven out
 through ``u_pad_e_pose_clk`` between the pose data pads. The pose data, valid
@@ -1090,14 +1102,24 @@ Scan
 ~~~~
 
 The floorplan stage swaps every flop for its scan twin before the outline is
-sized (12,658 ``sg13g2_sdfrbpq_1`` in the current netlist). The flops go into
-four chains, balanced within 10%, which is about 3,200 flops each. The chains
-are stitched after placement, with their heads at the ``scan_in_i`` pads and
-their tails at the ``scan_out_o`` pads on the south side. At 25 MHz one load takes
-about 3,200 x 40 ns = 128 us. A lockup latch is placed wherever a chain
-passes between the core tree and the sensor or SPI tree, since those trees
-hang off the test muxes with a different insertion delay. Chain stitching is
-not yet in the flow, so the chain lengths are plan figures.
+sized, and the global placement stage stitches them (``flow/scan_stitch.tcl``)
+into four chains by location, each over one quarter of the core in a column
+that it runs up and back down. The frozen netlist has 13,416 flops: 12,975 on
+the core tree, 327 on the sensor tree and 114 on the SPI tree (one of them,
+``spi_miso``, on the falling edge). Each chain holds 3,354 flops. Each tree is
+one unbroken run of its chain, sensor first, then SPI, then core, and a lockup
+latch (``sg13g2_dllrq_1``, open while the launching clock is low) sits at each
+change of tree, four in all in chains 0 and 1. The falling-edge flop heads its
+chain, so chain 0 shifts out after 3,353 clocks. No chain ends on the first
+stage of a synchronizer. The tails reach the ``scan_out_o`` pads through an
+AND with the scan enable, so the pads stay low in operation. At 25 MHz one
+load takes 3,354 x 40 ns = 134 us.
+
+The scan enable reaches its 13,416 scan pins through a tree of 1,919 buffers
+that the placement stage builds by location, eight loads a buffer
+(``flow/scan_enable_tree.tcl``), since the repair of so wide a net took over
+20 minutes. The chains are checked on every placed database by the floorplan
+check and shifted through in simulation by ``make -f flow/Makefile scan-sim``.
 
 Floorplan
 ---------
@@ -1120,8 +1142,12 @@ netlist of the five-column placement run ``placement_slew_bound`` has
     sqrt(1,997,479 / 0.53 + 122,500) = 1,972.7 um  ->  1,995.84 um core
     die = 2 x 362.88 + 1,995.84 = 2,721.60 um
 
-These figures move with synthesis until RTL freeze, when the 53% fixes the
-outline.
+The outline is now fixed at these figures (RTL freeze): a die of 2,721.60 x
+2,721.60 um (7,406,907 um^2) and a core of 1,995.84 x 1,995.84 um
+(3,983,377 um^2, 3,860,877 um^2 less the keep-out). The frozen netlist fills
+51.7% of the core less the keep-out at synthesis, since the next step of the
+grid down, 1,965.60 um, would give 53.4%. The floorplan stage fails if a later
+netlist needs a larger core at 53%.
 
 Pad ring
 ~~~~~~~~

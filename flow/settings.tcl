@@ -47,7 +47,7 @@ set route_threads 8
 # rounds), so that a first pass reaches GDS
 set route_congestion_iterations 15
 set antenna_rounds 0
-set route_end_iterations 20
+set route_end_iterations 6
 
 # ECO on the routed database
 set eco_max_miss 0.3
