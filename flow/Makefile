@@ -20,7 +20,7 @@ SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
   clock-report clock-report-faults utilization utilization-faults pad-paths pad-paths-faults io-budget
 .DELETE_ON_ERROR:
 
-all: repair
+all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb

@@ -79,17 +79,22 @@ for index in seal.layer_indexes():
 # Vias
 # A via whose definition is not found is dropped with only a warning, so every via
 # placed in the DEF's wiring must come out as a via cell in the top. In the wiring a
-# via is the name that follows a point.
+# via is the name that follows a point, and the router writes a stack as several names
+# after one point.
 NOT_VIA = {"(", ";", "+", "NEW", "MASK", "RECT", "VIRTUAL", "DO"}
 text = open(args.def_file).read()
 def_vias = 0
 for name in ("SPECIALNETS", "NETS"):
     section = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.MULTILINE | re.DOTALL)
     tokens = section.group(1).split() if section else []
+    after_via = False
     for position in range(1, len(tokens) - 1):
         token = tokens[position]
-        if tokens[position - 1] != ")" or token in NOT_VIA or re.fullmatch(r"[-\d.*]+", token):
+        after_point = tokens[position - 1] == ")" or after_via
+        after_via = False
+        if not after_point or token in NOT_VIA or re.fullmatch(r"[-\d.*]+", token):
             continue
+        after_via = tokens[position + 1] != "DO"
         if tokens[position + 1] == "DO":
             def_vias += int(tokens[position + 2]) * int(tokens[position + 4])
         else:
