@@ -13,6 +13,10 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# Extraction drops the router's patches from the database, so the database is written
+# before it, and again before the last extraction when a repair round has run.
+write_db $::env(BUILD_DIR)/final.odb
+
 # Extracted parasitics
 proc extract {name} {
   global platform_dir
@@ -29,8 +33,9 @@ extract 10_eco_before
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+# The timer gives seconds.
+set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]
+set hold_slack [expr {1e9 * [sta::worst_slack_cmd min]}]
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 puts [format "ECO: setup %.3f ns, hold %.3f ns, %d failing endpoints" $setup_slack $hold_slack $failing]
 
@@ -84,11 +89,10 @@ if {($setup_slack < 0 || $hold_slack < 0) && $mendable} {
   filler_placement $fill_cells
   global_connect
   check_antennas
+  write_db $::env(BUILD_DIR)/final.odb
 
   extract 10_eco_after
   report_worst_slack -max
   report_worst_slack -min
   report_tns
 }
-
-write_db $::env(BUILD_DIR)/final.odb
