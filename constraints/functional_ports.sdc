@@ -1,7 +1,10 @@
 # Port budgets and crossings of the func and mbist modes
 
+# The sensor and SPI budgets are the board's, taken at the clock pad, so they count
+# from the clock's edge at its pin and the timer adds the tree's latency.
+
 # Sensor port
-set sensor_clock [at_mean_arrival sensor_clk]
+set sensor_clock [list -clock sensor_clk]
 set sensor_inputs [get_ports {sensor_data_i[*] sensor_strobe_i}]
 set_input_delay {*}$sensor_clock -max 9.0 $sensor_inputs
 set_input_delay {*}$sensor_clock -min 2.0 $sensor_inputs
@@ -24,7 +27,7 @@ set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to [get_clocks 
 set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to [get_clocks pose_clk]
 
 # SPI, mode 0
-set spi_clock [at_mean_arrival spi_clk]
+set spi_clock [list -clock spi_clk]
 set spi_inputs [get_ports {spi_mosi_i spi_cs_n_i}]
 set_input_delay {*}$spi_clock -max 40.0 $spi_inputs
 set_input_delay {*}$spi_clock -min 0.0 $spi_inputs

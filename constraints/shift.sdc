@@ -16,7 +16,8 @@ set_case_analysis 1 [get_ports test_mode_i]
 source [file join [file dirname [info script]] board.sdc]
 
 # Scan pins
-set scan_clock [at_mean_arrival scan_clk]
+# The tester's window counts from the clock's edge at clk_i.
+set scan_clock [list -clock scan_clk]
 set tester_window [expr {0.4 * $scan_period}]
 set_input_delay {*}$scan_clock -max $tester_window [get_ports {scan_in_i[*] scan_en_i}]
 set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in_i[*] scan_en_i}]
