@@ -11,18 +11,16 @@ from pathlib import Path
 
 NETS = ("VDD", "VSS")
 
-# Column names accepted for each field of a current table
-COLUMNS = {
-    "layer": ("layer",),
-    "current": ("current_a", "current"),
-    "width": ("width_um", "width"),
-    "cuts": ("cuts", "cut_count"),
-    "x0": ("x0_um", "x0", "x_um", "x"),
-    "y0": ("y0_um", "y0", "y_um", "y"),
-    "x1": ("x1_um", "x1"),
-    "y1": ("y1_um", "y1"),
-}
-
+# The sign-off writes each segment and via of the supply network as two nodes and
+# the current between them, without widths or cut counts. We judge each segment at
+# the narrowest supply wire that the grid draws on its layer (flow/settings.tcl), or
+# at the layer's minimum width where the grid draws none, and each via as one cut, so
+# the densities are upper bounds.
+HEADER = ["node0 layer", "node0 x location", "node0 y location",
+          "node1 layer", "node1 x location", "node1 y location", "current"]
+GRID_WIDTHS = {"Metal1": 0.44, "Metal5": 2.0, "TopMetal1": 2.2, "TopMetal2": 2.2}
+STACK = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4",
+         "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 class CheckError(Exception):
     pass
@@ -33,6 +31,7 @@ def read_limits(lef_path):
     if not lef_path.is_file():
         raise CheckError(f"technology LEF {lef_path} is missing")
     limits = {}
+    widths = {}
     layer = None
     kind = None
     for number, raw in enumerate(lef_path.read_text().splitlines(), 1):
@@ -46,6 +45,8 @@ def read_limits(lef_path):
             layer = None
         elif layer and words[0] == "TYPE":
             kind = words[1].rstrip(";")
+        elif layer and kind == "ROUTING" and re.fullmatch(r"WIDTH\s+([0-9.]+)\s*;", line):
+            widths[layer] = float(words[1])
         elif layer and words[0] == "DCCURRENTDENSITY":
             match = re.fullmatch(r"DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)\s*;", line)
             if not match:
@@ -55,16 +56,7 @@ def read_limits(lef_path):
             limits[layer] = (kind, float(match.group(1)))
     if not limits:
         raise CheckError(f"{lef_path} states no DC current limit")
-    return limits
-
-
-def column_index(header, field, path, required=True):
-    for name in COLUMNS[field]:
-        if name in header:
-            return header.index(name)
-    if required:
-        raise CheckError(f"{path}: no {field} column in header {','.join(header)}")
-    return None
+    return limits, widths
 
 
 def read_currents(path):
@@ -76,38 +68,40 @@ def read_currents(path):
         header = [name.strip().lower() for name in next(reader, [])]
         if not header:
             raise CheckError(f"{path} is empty")
-        index = {field: column_index(header, field, path, field in ("layer", "current"))
-                 for field in COLUMNS}
-        if index["width"] is None and index["cuts"] is None:
-            raise CheckError(f"{path}: neither a width nor a cut column in header {','.join(header)}")
+        if header != HEADER:
+            raise CheckError(f"{path}: unknown header {','.join(header)}")
         for number, fields in enumerate(reader, 2):
-            if len(fields) != len(header):
-                raise CheckError(f"{path}:{number}: {len(fields)} fields, header has {len(header)}")
-            row = {"line": number, "layer": fields[index["layer"]].strip()}
-            for field in ("current", "width", "cuts", "x0", "y0", "x1", "y1"):
-                if index[field] is None:
-                    row[field] = None
-                    continue
-                text = fields[index[field]].strip()
-                if text == "":
-                    row[field] = None
-                    continue
+            if len(fields) != len(HEADER):
+                raise CheckError(f"{path}:{number}: {len(fields)} fields, header has {len(HEADER)}")
+            values = []
+            for text in fields[1:3] + fields[4:7]:
                 try:
                     value = float(text)
                 except ValueError:
-                    raise CheckError(f"{path}:{number}: {field} '{text}' is not a number") from None
+                    raise CheckError(f"{path}:{number}: '{text}' is not a number") from None
                 if not math.isfinite(value):
-                    raise CheckError(f"{path}:{number}: {field} is {text}")
-                row[field] = value
-            if row["current"] is None:
-                raise CheckError(f"{path}:{number}: no current")
-            rows.append(row)
+                    raise CheckError(f"{path}:{number}: {text} is not finite")
+                values.append(value)
+            x0, y0, x1, y1, current = values
+            layers = (fields[0].strip(), fields[3].strip())
+            for name in layers:
+                if name not in STACK:
+                    raise CheckError(f"{path}:{number}: layer {name} is not in the supply stack")
+            if layers[0] == layers[1]:
+                layer = layers[0]
+            else:
+                low, high = sorted(STACK.index(name) for name in layers)
+                if high - low != 2:
+                    raise CheckError(f"{path}:{number}: {layers[0]} and {layers[1]} are not adjacent")
+                layer = STACK[low + 1]
+            rows.append({"line": number, "layer": layer, "current": current,
+                         "x0": x0, "y0": y0, "x1": x1, "y1": y1})
     if not rows:
         raise CheckError(f"{path} has a header and no rows")
     return rows
 
 
-def judge(rows, limits, path):
+def judge(rows, limits, widths, path):
     """Each row's use of its limit; returns (row, used fraction, density, unit)."""
     results = []
     for row in rows:
@@ -116,14 +110,13 @@ def judge(rows, limits, path):
         kind, limit = limits[row["layer"]]
         current_ma = abs(row["current"]) * 1000.0
         if kind == "ROUTING":
-            if not row["width"] or row["width"] <= 0:
-                raise CheckError(f"{path}:{row['line']}: {row['layer']} segment without a width")
-            density = current_ma / row["width"]
+            width = GRID_WIDTHS.get(row["layer"], widths.get(row["layer"]))
+            if not width:
+                raise CheckError(f"{path}:{row['line']}: no width for {row['layer']}")
+            density = current_ma / width
             unit = "mA/um"
         else:
-            if not row["cuts"] or row["cuts"] < 1:
-                raise CheckError(f"{path}:{row['line']}: {row['layer']} via without a cut count")
-            density = current_ma / row["cuts"]
+            density = current_ma
             unit = "mA/cut"
         results.append((row, density / limit, density, unit))
     return results
@@ -141,18 +134,16 @@ def read_sources(config_path):
     return sources
 
 
-def pad_current(rows, layer, x, y):
-    """Largest current of the segments that carry a source point, in mA."""
+def pad_current(rows, layer, x, y, reach=10.0):
+    """Largest current of the segments on the layer that end within reach of a source point, in mA."""
     best = None
     for row in rows:
-        if row["layer"] != layer or None in (row["x0"], row["y0"], row["x1"], row["y1"]):
+        if row["layer"] != layer:
             continue
-        half = (row["width"] or 0.0) / 2
-        x_low, x_high = sorted((row["x0"], row["x1"]))
-        y_low, y_high = sorted((row["y0"], row["y1"]))
-        if x_low - half <= x <= x_high + half and y_low - half <= y <= y_high + half:
-            current = abs(row["current"]) * 1000.0
-            best = current if best is None else max(best, current)
+        if min(math.hypot(row["x0"] - x, row["y0"] - y), math.hypot(row["x1"] - x, row["y1"] - y)) > reach:
+            continue
+        current = abs(row["current"]) * 1000.0
+        best = current if best is None else max(best, current)
     return best
 
 
@@ -164,13 +155,13 @@ def main():
     args = parser.parse_args()
 
     try:
-        limits = read_limits(args.lef)
+        limits, widths = read_limits(args.lef)
         sources = read_sources(args.config)
         failed = 0
         for net in NETS:
             path = args.ir / f"{net}.current.csv"
             rows = read_currents(path)
-            results = judge(rows, limits, path)
+            results = judge(rows, limits, widths, path)
 
             print(f"{net}: {len(rows)} segments and vias")
             worst = {}
@@ -179,7 +170,8 @@ def main():
                     worst[row["layer"]] = (row, used, density, unit)
             for layer in sorted(worst, key=lambda name: list(limits).index(name)):
                 row, used, density, unit = worst[layer]
-                print(f"  {layer:10s} worst {density:9.4f} {unit:6s} {100 * used:6.1f}% of the limit (line {row['line']})")
+                print(f"  {layer:10s} worst {density:9.4f} {unit:6s} {100 * used:6.1f}% of the limit "
+                      f"(line {row['line']}, bound)")
             for row, used, density, unit in results:
                 if used > 1.0:
                     failed += 1
