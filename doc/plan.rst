@@ -1436,8 +1436,11 @@ data or valid line at most half of that, so the side draws about 6.5 mA. What
 sets the I/O count is therefore the peak when all eleven switch together (up to
 176 mA), and that simultaneous switching is not analysed here.
 
-The measured figures come from the sign-off run on the routed database and
-are entered here when it exists:
+The measured figures come from the sign-off run on the routed database of
+run ``first_full_pass``, with the workload's steady window, and from our
+current-density check on its current tables (``make current-density``), which
+takes each wire at the narrowest width that the grid draws on its layer and
+each via as one cut, so its densities are upper bounds:
 
 .. list-table::
    :header-rows: 1
@@ -1445,14 +1448,17 @@ are entered here when it exists:
 
    * - Figure
      - Routed run
-   * - Power by group (mW)
-     - to be measured
+   * - Power (mW)
+     - 136 in all: 70.7 internal, 65.3 switching, 0.03 leakage (sum of the
+       run's instance table)
    * - IR drop, VDD and VSS (mV, %)
-     - to be measured
+     - 9.0 mV (0.75%) and 9.2 mV (0.76%), against 30 mV (2.5%)
    * - Worst current density by layer
-     - to be measured
+     - 62% of the limit on Metal4 (SRAM supply pins), 42% on TopVia2, 41% on
+       the Metal1 rails, 33% on TopMetal2, 31% on TopMetal1, at most 22% on
+       the other layers
    * - Current at each supply pad (mA)
-     - to be measured
+     - VDD 6.6 to 11.6, VSS 7.3 to 11.4
 
 Open items and weaknesses
 -------------------------
@@ -1483,15 +1489,16 @@ Open items and weaknesses
    * - Singularity rule
      - Cannot trip at the reset values of damping and threshold, except
        through rounding.
-   * - Not yet measured
-     - clock insertion and skew, scan chains and lockup latches, static IR
-       drop, supply pad currents and the south-west fill density.
+   * - First full pass
+     - Run ``first_full_pass`` reached GDS and the full sign-off, with the
+       misses listed in the sign-off's pending list: congestion at the west
+       SRAM column and the timing, routing and antenna faults that follow
+       from it, clock skew of 1.02 ns after routing, and metal density under
+       25% in the windows beside the keep-out.
    * - Core power against the grid
-     - The grid keeps the drop within 2.5% up to about 330 mW of core power
-       (estimate of run ``supply_grid_pads``). A vectorless estimate of the
-       placed design gives 456 mW in the core, which would drop about 41 mV.
-       The sign-off workload decides. If it comes near, the core straps
-       (2.2 um every 75.6 um) are widened first.
+     - The workload's 136 mW drops 9 mV, well inside 2.5%, so nine VDD and
+       nine VSS pads hold with room. The vectorless estimate of 456 mW was
+       far above the workload.
    * - I/O supply pads
      - Four IOVDD and four IOVSS pads are a plan figure. No run measures the
        pads' own current, and the kit rates none of its supply pads.
