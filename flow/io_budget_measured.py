@@ -49,7 +49,8 @@ def read_reports(paths):
                 if parasitics != "extracted" or clocks != "propagated":
                     fail(f"{path} was timed with {parasitics} parasitics and {clocks} clocks")
                 continue
-            if line.startswith("PAD PATHS PASSED"):
+            # A session that ran to its end gives figures, whether its paths met their budgets or not.
+            if line.startswith("PAD PATHS PASSED") or re.match(r"^PAD PATHS FAILED: \d+ problems", line):
                 sessions.add((mode, corner))
                 continue
             if " | " not in line or line.startswith("group |"):
@@ -71,7 +72,7 @@ def read_reports(paths):
             rows.append(row)
     wanted = {(mode, corner) for mode in ("func", "shift", "mbist") for corner in ("slow", "fast")}
     if sessions != wanted:
-        fail(f"passed sessions {sorted(sessions)}, not every mode at both corners")
+        fail(f"finished sessions {sorted(sessions)}, not every mode at both corners")
     return rows
 
 

@@ -84,6 +84,11 @@ proc clock_pin_arrival {cell clock side edge_time} {
   if {$clocks ne "propagated"} {
     return $edge_time
   }
+  # A path from an input port (the scan enable into a gated scan output) is launched
+  # at the port's clock edge, and the top instance stands for its cell.
+  if {[catch {get_full_name $cell}]} {
+    return $edge_time
+  }
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   if {[llength $pin] != 1} {
     stop "[get_full_name $cell] has no single clock pin"
@@ -103,9 +108,13 @@ proc clock_pin_arrival {cell clock side edge_time} {
   return [ns [tcl::mathfunc::$side {*}$found]]
 }
 
+# A top-level port gives the top instance, which has no cell name and is no pad.
 proc is_pad {pin} {
   set cell [get_cells -quiet -of_objects $pin]
-  return [expr {[llength $cell] == 1 && [string match sg13g2_IOPad* [get_property $cell ref_name]]}]
+  if {[llength $cell] != 1 || [catch {get_property $cell ref_name} master]} {
+    return 0
+  }
+  return [string match sg13g2_IOPad* $master]
 }
 
 # Mean register arrival of each clock, which the port delays count from
