@@ -175,9 +175,38 @@ the routed database, with twelve jobs. These lines are its own::
     PASS  mutants      2 of 2 items passed
     PASS  power        5 of 5 items passed
 
-The routing, ir, drc, lvs and rtl checks and the project group had not
-reported when this section was written; their lines follow in an update of
-this record.
+    FAIL  routing      3 of 10 items passed
+    FAIL  rtl          5 of 6 items passed
+    PASS  ir           2 of 2 items passed
+
+The drc and lvs checks and the project group had not reported when this
+record was committed.
+
+The routing check finds the router's 244 faults (213 Metal4 shorts, 41 of them
+to the supply) and, beyond them, 34 port nets on TopMetal2, where the pad stage
+puts each port's pin over its bond pad while the limits allow signals up to
+Metal5 only. The rtl check found 300 registers whose next states differ from
+the RTL over its random cycles (``committed[1]``, ``committed[2]`` and
+``slot_pose`` in the fit sequencer, and the reciprocal's leading-zero count),
+with 19 points undecided. Equivalence from synthesis to the final netlist
+passes and the bench passes on both netlists, so the difference lies between
+the RTL and synthesis; it is not diagnosed yet. IR drop is 9.0 mV on VDD and
+9.2 mV on VSS (0.75% and 0.76%) at the workload's 136 mW.
+
+After this run the sensor, SPI and scan port budgets were changed to count
+from the clock's edge at its pad (ea8bd0a), since the sign-off judges pad
+ports against the pin edge. The timing groups, run again on the same database
+(``--only sdc,slack,clocks,constrained,exceptions``), then pass ``sdc`` 31 of
+31 and show the hold misses at the inputs that the old budgets hid::
+
+    hold/func/slow_1p08V_125C: -1.321 ns, spi_mosi_i to u_core.u_spi_slave.reg_wdata[0]$_DFF_PN0_/D; 65 of 27043 endpoints miss
+    hold/shift/slow_1p08V_125C: -3.562 ns, sensor_data_i[2] to u_core.u_receiver.data_q[2]$_DFF_PN0_/D; 13490 of 41348 endpoints miss
+    output_setup/shift/slow_1p08V_125C: -6.4986 ns, u_core.u_spi_slave.spi_miso$_DFF_NN0_/Q to spi_miso_o; 5 of 17 endpoints miss
+    removal/func/fast_1p32V_m40C: -0.12718 ns, spi_cs_n_i to u_core.u_spi_slave.shift_in[8]$_DFF_PN0_/RESET_B; 5 of 7214 endpoints miss
+
+In shift most of the hold misses are the scan enable and scan inputs, which
+reach their flops before the 3 ns core tree does; the flow repairs hold only
+against its own constraints, which still timed them from the mean arrival.
 
 The worst setup and hold paths of each mode, from its slack items::
 
@@ -216,11 +245,16 @@ Our own checks on the same results:
   0.002 ns and ``u_offset``'s BIST clock 0.043 ns after their earliest read
   registers.
 * Utilization 60.8% (limit 59%).
+* Current density (``make current-density``, upper bounds): worst 62% of the
+  Metal4 limit at the SRAM supply pins, 42% on TopVia2; the core supply pads
+  carry 6.6 to 11.6 mA each.
 * GDS check: the keep-out is free of every layer below TopMetal2, but Metal2 to
   Metal5 fall to 15.1% to 24.1% in four south-west windows against the 25%
   minimum, since fill may not enter the keep-out.
-* Pad-path report: ``func`` and ``mbist`` pass at the slow corner; the other
-  sessions had not finished when this section was written.
+* Pad-path report with the pin-edge budgets: ``func`` and ``mbist`` at the
+  slow corner each find 7 ports over budget (the SPI and sensor input holds).
+  In ``shift`` the report stops with STA-2204, where a path starts at an input
+  port, so the I/O budget's measured columns stay unfilled.
 
 Before and after
 ----------------
@@ -265,7 +299,9 @@ What failed or went unchecked
   edges was not run either.
 * The ECO stage made no repair, since the misses were far beyond what an ECO
   mends.
-* The pad-path report and the I/O budget's measured columns come from this
-  sign-off run only where the report below says so.
+* The I/O budget's measured columns are not filled, since the pad-path report
+  stops in ``shift``.
+* The four-state reset simulation ran on the synthesized netlist and the RTL,
+  not on the routed netlist.
 * The buffer-8 clock tree and the floorplan changes for the west column were
   tried only up to the clock tree and the placement stage.
