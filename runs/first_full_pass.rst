@@ -180,7 +180,12 @@ the routed database, with twelve jobs. These lines are its own::
     PASS  ir           2 of 2 items passed
 
 The drc and lvs checks and the project group had not reported when this
-record was committed.
+record was committed. The decks that had finished by then show the kit's
+density deck marking Metal2 to Metal5 over their maximum in 46 windows of the
+routed core (``M2Fil.h`` to ``M5Fil.h``) and Metal2 over the die (``M2.j``),
+because the tile fill does not allow for the routing beneath it, and the wells
+deck marking 194 ``NW.b1`` inside the SRAM ``u_fb0``. The front-end deck and
+five of the extra decks found nothing.
 
 The routing check finds the router's 244 faults (213 Metal4 shorts, 41 of them
 to the supply) and, beyond them, 34 port nets on TopMetal2, where the pad stage
