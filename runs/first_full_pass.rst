@@ -179,13 +179,18 @@ the routed database, with twelve jobs. These lines are its own::
     FAIL  rtl          5 of 6 items passed
     PASS  ir           2 of 2 items passed
 
-The drc and lvs checks and the project group had not reported when this
-record was committed. The decks that had finished by then show the kit's
-density deck marking Metal2 to Metal5 over their maximum in 46 windows of the
-routed core (``M2Fil.h`` to ``M5Fil.h``) and Metal2 over the die (``M2.j``),
-because the tile fill does not allow for the routing beneath it, and the wells
-deck marking 194 ``NW.b1`` inside the SRAM ``u_fb0``. The front-end deck and
-five of the extra decks found nothing.
+    FAIL  lvs          24 of 25 items passed
+    FAIL  drc          3 of 14 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF FAIL olivinex_pe (not signed off): 20 passed; failed: rtl, routing, antenna, drc, lvs, slack, clocks, electrical, sdc
+
+DRC finds Metal2 to Metal5 coverage with fill under the 25% minimum in 46
+windows of the routed core (``M2Fil.h`` to ``M5Fil.h``) and Metal2 under its
+35% global minimum (``M2.j``), because the tile fill keeps clear of the routing
+and leaves too little, three Metal2 spacing faults of the router, and 194
+``NW.b1`` inside the SRAM ``u_fb0``. LVS finds the router's 7 shorts. The
+run took 2 h 50 min, most of it in the DRC decks, and wrote its figures to
+``runs/signoff.csv``.
 
 The routing check finds the router's 244 faults (213 Metal4 shorts, 41 of them
 to the supply) and, beyond them, 34 port nets on TopMetal2, where the pad stage
