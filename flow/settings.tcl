@@ -83,7 +83,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 set route_congestion_iterations 30
 set antenna_rounds 3
-set route_end_iterations 6
+# The router stops as soon as no violation is left, so the bound costs time only on a
+# database that does not converge: run third_pass still had 121 after seven iterations.
+set route_end_iterations 16
 
 # ECO on the routed database
 # Hold buffers go in up to these limits. Setup is mended by sizing alone, which moves no
