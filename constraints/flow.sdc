@@ -11,6 +11,15 @@ source [file join [file dirname [info script]] clock_muxes.sdc]
 source [file join [file dirname [info script]] board.sdc]
 source [file join [file dirname [info script]] functional_ports.sdc]
 
+# Signal slews
+# The kit allows 2.5 ns, so weak gates were left driving long wires at 0.6 to 1.2 ns of
+# slew, which cost up to 1 ns on the worst paths (run placement_slew_bound). The bound
+# was set in the placement stage alone, and every later stage lost it when it read these
+# constraints again: after repair at global routing in run third_pass, an sg13g2_xnor2_1
+# (the kit's only size) drove 92 fF at 1.19 ns of slew on the worst path. A tenth of
+# the period makes repair_design buffer or size such drivers in every stage.
+set_max_transition 0.7 [current_design]
+
 # Scan inputs
 # They are timed against the core clock like the shift paths, from the clock's edge at
 # clk_i as the shift constraints count them, so their hold is seen here.

@@ -73,9 +73,13 @@ dict for {head next} $next_rebuffer {
   }
 }
 puts "rebuffer chains: [llength $chained] cells removed"
+# Taking a chain out leaves its net long again, so repair_design buffers the nets that
+# now break the slew bound before sizing repairs the rest (run third_pass had no such
+# step, and its worst path ran through an sg13g2_xnor2_1 at 1.19 ns of slew).
 if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   estimate_parasitics -global_routing
+  repair_design -cap_margin 20 -slew_margin 20
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin

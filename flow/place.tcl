@@ -13,10 +13,8 @@ set_dont_use $dont_use
 
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 estimate_parasitics -placement
-# The kit allows 2.5 ns slews, so weak gates were left driving long wires at
-# 0.6 to 1.2 ns slew, which cost up to 1 ns on the worst paths. A tenth of the
-# period makes repair_design size or buffer those drivers.
-set_max_transition 0.7 [current_design]
+# The flow's constraints bound signal slews at 0.7 ns, so repair_design buffers or
+# sizes weak drivers of long wires.
 repair_design
 
 set_placement_padding -global -left 0 -right 0
