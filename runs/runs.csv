@@ -15,4 +15,4 @@ clock_tree_rework,ce32742,8_cts,-0.10,-0.26,-0.37,,,2256803
 second_pass,fb75203,final,-0.96,-4.12,-0.105,0,0,2378638
 second_pass_rtl,9b994f6,final,-0.08,,-0.07,0,0,2378638
 third_pass,aa91e99,9_global_route,-0.75,-48.49,-0.93,0,,2315282
-fourth_pass,9b13fac,9_global_route,-0.60,-81.89,-0.08,0,,2315282
+fourth_pass,9b13fac,9_global_route,-0.60,-81.89,-0.08,0,,2318038
