@@ -39,6 +39,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 
+# Generic ABC pass without dc2, which turned the carry trees into ripple chains
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth_adders.tcl
+
 # ABC takes input pads for buffers unless they are barred
 export DONT_USE_CELLS += sg13g2_IOPad*
 
