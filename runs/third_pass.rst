@@ -120,5 +120,11 @@ after it, and writes the database as first routed before the rounds
 with that script, and had not ended when this record was written, so nothing
 from detailed routing on is reported here, and the sign-off has not run.
 
+That routing ended with the session, still in track assignment. It was
+started once more on 90ce5c8, with up to 17 iterations, and reached its third
+iteration (47,121 violations after the first, 12,003 during the third). It
+was stopped there, since run ``fourth_pass`` had reached global routing from
+the same tree with 0.15 ns less setup miss, and that run is routed instead.
+
 Not checked on this run: everything after global routing, our clock report
 and utilization check, and the sign-off.
