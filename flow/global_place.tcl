@@ -14,7 +14,10 @@ set_dont_use $dont_use
 repair_tie_fanout -separation 5.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5.0 sg13g2_tiehi/L_HI
 
-global_placement -timing_driven -density $place_density
+# One timing-driven reweight only. On the netlist with prefix-tree adders the second one,
+# at 19% overflow, stopped twice in the rebuffering of its resizer pass with an
+# assertion inside the required-time search (RequiredCmp::requiredsSave, signal 6).
+global_placement -timing_driven -timing_driven_net_reweight_overflow {64} -density $place_density
 source $::env(FLOW_DIR)/macro_regions.tcl
 
 # Scan chains
