@@ -1,0 +1,66 @@
+Fifth pass
+==========
+
+Run ``fifth_pass`` is the whole flow from synthesis on the netlist whose
+adders keep their prefix trees (run record "Carry trees in synthesis"). Its
+synthesis ran on 0f6ca39 and every later stage on the scripts of 4d664eb,
+with eight threads.
+
+Global placement stopped twice at its second timing-driven reweight, at 19%
+overflow, with an assertion inside the required-time search of its resizer
+pass::
+
+    Assertion '__n < this->size()' failed.
+    sta::RequiredCmp::requiredsSave(sta::Vertex*, sta::StaState const*)
+    rsz::Rebuffer::fullyRebuffer(sta::Pin*)
+    gpl::TimingBase::executeTimingDriven(bool)
+
+The stage now asks for one reweight only, at 64% overflow, where the first
+one had passed (4d664eb).
+
+Results
+-------
+
+Setup is at the slow corner with maximum RC, hold at the fast corner with
+minimum RC, as each stage reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - fourth_pass (ripple adders)
+     - fifth_pass (prefix adders)
+   * - Repair after placement, setup (ns)
+     - -0.01 (third_pass's placement)
+     - +0.10
+   * - Clock tree, after repair, setup and hold (ns)
+     - -0.38 and -0.80 (third_pass's tree)
+     - +0.01 and +0.05
+   * - Global routing, before repair (ns)
+     - -1.14 (TNS -398)
+     - -1.00 (TNS -213)
+   * - Global routing, after repair and rerouting (ns)
+     - -0.60 (TNS -81.9, 513 endpoints)
+     - -0.21 (TNS -6.3, 116 endpoints)
+   * - Hold at global routing (ns)
+     - -0.08
+     - -0.02
+   * - Overflow
+     - 0
+     - 0
+   * - Design area (um^2, OpenROAD's utilization)
+     - 2,318,038 (58%)
+     - 2,344,890 (59%)
+
+At global routing the misses left are 97 held values (-0.21 ns), the
+window gather's distance registers (-0.10 ns) and a few single registers
+within 0.05 ns. The BIST data inputs and ``committed`` no longer miss.
+
+Repair on the stale routes read -0.156 ns before the rebuffer chains were
+taken out (147 cells) and -0.565 ns after, with sizing alone. Routed again, the
+same placement reads -0.21 ns, so the estimate on stale routes misleads in
+both directions.
+
+Setup at global routing is within the 0.36 ns that we allow before detailed
+routing, with no overflow, so this database is routed. Not yet checked:
+everything after global routing.
