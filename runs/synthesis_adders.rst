@@ -215,8 +215,19 @@ both sides by name, registers included, and ``equiv_simple -seq 2`` and then
 as AND gates and every register steps on every clock, so the check covers the
 logic between registers and the gate enables, not the gating itself.
 
-For the field model, ``equiv_make`` paired 6,833 nets. The proof had not
-finished when this record was written, so the module is not yet proven.
+The field model is not proven. ``equiv_make`` paired 6,833 nets, and
+``equiv_simple`` was stopped after 2 h 32 min with 5,652 pairs proven, 3
+unproven at two steps (two bits of ``combined`` and one of ``product``, left
+for ``equiv_induct``) and 1,178 not yet tried. It slowed down on the operand
+holds of the multipliers (``g_unit[*].hold_a``). Every held value (502 pairs),
+every output (``row_j``, ``row_r``, the table read ports) and 1,147 of the
+1,149 ``combined`` nets were among the proven pairs. A second run over the
+gradient, column, residual, decay and sine nets alone proved 647 of its 970
+pairs in 53 min, with 6 sine unit bits (``u_sincos.slope_3``, ``value``)
+unproven at two steps. Each pair is proven on the assumption that all others
+hold, so these counts show no mismatch but prove nothing until every pair is
+done. ABC's ``dsec`` on the two designs (the RTL after a generic techmap, and
+the netlist) gave no answer within 40 min.
 
 The gradient test netlist passed too (60 of 60 pairs). With one NAND2 of it
 turned into a NOR2 (``synthesis_adders.sh fault``), 20 pairs stayed unproven
@@ -232,8 +243,9 @@ multiplexers (``at`` into ``g_unit[*].hold_b``), which ``repair_design``
 without placement buffers differently in each netlist. In the chip it reads
 9.564 ns with the new setting because one NAND3 was left driving the net at
 4.3 ns, against 6.976 ns before. The next placement run has to show that
-placement and repair close it as before. ABC's speed script and ``synth -booth``
-were not tried with the new generic pass.
+placement and repair close it as before. The equivalence of the field model
+netlist is open, as said above. ABC's speed script and ``synth -booth`` were
+not tried with the new generic pass.
 
 Commands, from the repository root::
 
