@@ -100,3 +100,83 @@ low in the register tree.
 
 Not checked at this stage: everything after global routing. Detailed routing
 started on 9b13fac and is recorded below when it ends.
+
+Routing and sign-off
+--------------------
+
+Detailed routing of this run was stopped once by mistake in its first
+iteration and started again. It ended with no violation, and check_antennas
+then found 50 nets over the ratio. Its antenna rounds were stopped in favour
+of run ``fifth_pass``, which needed the threads, so the sign-off below judged
+the database as first routed (``9_route_first.odb``), without the antenna
+rounds and the ECO stage, and its GDS (fill and seal ring) made from it by
+the GDS stage of 9b13fac. Groups were run with ``signoff run --only`` in two
+folders: ``equiv,rtl,structure,crossings,placement,macros,grid,routing,
+antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions,goals`` and ``drc,lvs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equiv, structure, crossings, placement, macros, grid, parasitics,
+       corners
+     - pass
+   * - electrical
+     - every limit met; it fails only because its pending row is no longer
+       needed
+   * - slack
+     - setup -0.216 ns in ``func`` and ``mbist`` (27 endpoints, the held
+       values); shift: ``scan_en_i`` to ``scan_out_o[0]`` -2.81 ns (4
+       outputs) and hold -0.23 ns at the slow corner (27 endpoints, the
+       receiver FIFO's write pointer into its synchronizer's first stage)
+   * - routing
+     - 4 shorts, each a reserved pad's bond pad pin with no net touching the
+       pad's own net
+   * - antenna
+     - 50 nets over the ratio (no antenna round ran)
+   * - power, ir
+     - error: the workload bench does not build
+   * - clocks
+     - 24 of 27 items; one clock pin at 154.75 ps of slew against 150 ps
+       at the typical corner, in each mode
+   * - sdc, constrained, exceptions
+     - pass
+
+Setup reads 0.38 ns better extracted than at global routing (-0.216
+against -0.60 ns), on the same worst path.
+
+The power and IR checks stop before any analysis. Their workload bench is a
+flat netlist that the sign-off writes, and Verilator refuses it::
+
+    %Error: .../activity/flat.sv:155952:19: Wire inputs its own output,
+            creating circular logic (wire x=x)
+    assign n_so113552 = n_so113552;  // u_pad_w_reserved_0
+
+The kit's model of ``sg13g2_IOPadAnalog`` joins ``pad`` and ``padres`` in
+both directions, and the flattening writes that join as a net driving itself
+once ``pad`` carries a net. The reserved pads' pad pins got their nets after
+run ``second_pass`` (whose power check passed without them) to clear an LVS
+short. On a copy of this database with ``padres`` on a net of its own as
+well, the power check failed the same way. The netlist is legal and the
+check cannot read it, so power and IR drop are a ``tool:`` row.
+
+The four routing shorts are the same pads seen from the other side: at every
+signal pad the bond pad's pin is on the port's net, and at a reserved pad it
+has none. On a copy of run ``fifth_pass``'s placement with each reserved bond
+pad joined to its pad's net (and the net's type set to ANALOG), the early
+check failed instead::
+
+    FAIL  constrained  25 of 26 items passed
+            fail views: 1 cells or macros on signal nets have no Liberty view: bondpad_70x70
+
+So each way of wiring a bonded pad without a signal fails one check or
+another, and the reserved pads stand as a ``tool:`` row.
+
+The shift hold misses come from the receiver FIFO's write pointer, whose
+Gray code goes straight into the core domain's synchronizer. In shift every
+domain runs on ``scan_clk``, and the sensor domain's registers are clocked
+about 0.5 ns before the core's, so the first stage misses hold. The flow
+repairs hold under its own constraints only, where the sensor clock is a
+clock of its own and this path is a crossing.
