@@ -120,9 +120,12 @@ exceptions,goals`` and ``drc,lvs``.
 
    * - Check
      - Result
-   * - equiv, structure, crossings, placement, macros, grid, parasitics,
-       corners
-     - pass
+   * - equiv, rtl, structure, crossings, placement, macros, grid,
+       parasitics, corners
+     - pass (rtl: 7 of 7 items)
+   * - goals
+     - the die area goal passes; the two bench goals need the bench group,
+       which was not in this run
    * - electrical
      - every limit met; it fails only because its pending row is no longer
        needed
