@@ -183,3 +183,7 @@ domain runs on ``scan_clk``, and the sensor domain's registers are clocked
 about 0.5 ns before the core's, so the first stage misses hold. The flow
 repairs hold under its own constraints only, where the sensor clock is a
 clock of its own and this path is a crossing.
+
+The routed layout of this database, whole and at the south-west corner, is
+in ``fourth_pass_routed.png`` and ``fourth_pass_southwest.png``
+(``flow/routed_image.tcl``).
