@@ -141,6 +141,8 @@ exceptions,goals`` and ``drc,lvs``.
      - 50 nets over the ratio (no antenna round ran)
    * - power, ir
      - error: the workload bench does not build
+   * - drc, lvs
+     - not ended when this record was written
    * - clocks
      - 24 of 27 items; one clock pin at 154.75 ps of slew against 150 ps
        at the typical corner, in each mode
