@@ -141,7 +141,9 @@ exceptions,goals`` and ``drc,lvs``.
      - 50 nets over the ratio (no antenna round ran)
    * - power, ir
      - error: the workload bench does not build
-   * - drc, lvs
+   * - lvs
+     - 23 of 24 items; the 24th finds the same 4 reserved-pad shorts
+   * - drc
      - not ended when this record was written
    * - clocks
      - 24 of 27 items; one clock pin at 154.75 ps of slew against 150 ps
