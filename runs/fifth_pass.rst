@@ -64,3 +64,49 @@ both directions.
 Setup at global routing is within the 0.36 ns that we allow before detailed
 routing, with no overflow, so this database is routed. Not yet checked:
 everything after global routing.
+
+Routing and sign-off
+--------------------
+
+Detailed routing ran its 17 iterations and ended with 2 Metal2 shorts, which
+the antenna rounds' routing then works on. The database as first routed
+(``9_route_first.odb``) was judged by ``signoff run --only
+slack,electrical,clocks`` while those rounds ran, without the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - fourth_pass (first routed)
+     - fifth_pass (first routed)
+   * - Setup, func and mbist, slow (ns)
+     - -0.216 (27 endpoints, held values)
+     - -0.337 (23 endpoints, operand select)
+   * - Hold, func and mbist (ns)
+     - met
+     - -0.048 (4 endpoints, ``u_fb1`` data inputs at the fast corner)
+   * - Hold, shift, slow (ns)
+     - -0.23 (27 endpoints)
+     - -0.25 (12 endpoints, SPI write toggle into its synchronizer)
+   * - ``scan_en_i`` to ``scan_out_o`` (ns)
+     - -2.81
+     - -2.60
+   * - Electrical
+     - met
+     - SRAM data input slews up to 0.84 ns against 0.595 ns (5 pins) and
+       ``u_coef`` outputs at 68.5 fF against 64 fF (2 pins)
+
+The held values no longer miss. The worst path is now the one that the
+synthesis study warned of: the field model's sensor timeline (``at``) into
+the operand multiplexers' select, whose fanout tree from ``repair_design``
+is six stages of ``sg13g2_buf_1`` and ``buf_2`` (about 2.3 ns)::
+
+    u_field.at[22]/Q              3.484
+    place23494 .. place23486      5.198 .. 6.993  (buf_1 and buf_2)
+    g_unit[2].hold_b[13]/D       10.151   slack -0.337
+
+Sizing those buffers up is within the ECO stage's reach, which has not run on
+this database. The SRAM pin slews and loads are new misses of the same kind,
+long nets into the macro pins that the repair before routing left weak.
+Not checked on this database: the clocks group (not ended when this was
+written), the layout groups, DRC, LVS and our own reports.
