@@ -108,5 +108,6 @@ is six stages of ``sg13g2_buf_1`` and ``buf_2`` (about 2.3 ns)::
 Sizing those buffers up is within the ECO stage's reach, which has not run on
 this database. The SRAM pin slews and loads are new misses of the same kind,
 long nets into the macro pins that the repair before routing left weak.
-Not checked on this database: the clocks group (not ended when this was
-written), the layout groups, DRC, LVS and our own reports.
+The clocks group passes every item on this database (insertion, slew and the
+registers at ports near their mean arrival, in every mode). Not checked on
+this database: the layout groups, DRC, LVS and our own reports.
