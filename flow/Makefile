@@ -25,7 +25,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/corner_rc.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair cts global_route route final gds ci check-design check-floorplan check-sources check-gds check-wells early scan-sim reports image clean \
+.PHONY: all synth floorplan pads grid global_place place repair cts shift_hold global_route route final gds ci check-design check-floorplan check-sources check-gds check-wells early scan-sim reports image clean \
   macro-orientation clock-report clock-report-faults utilization utilization-faults pad-path-logs pad-paths pad-paths-faults io-budget \
   paths timing-reports views views-source-check pad-ring-table
 .DELETE_ON_ERROR:
@@ -40,6 +40,7 @@ global_place: $(BUILD_DIR)/5_global_place.odb
 place: $(BUILD_DIR)/6_place.odb
 repair: $(BUILD_DIR)/7_repair.odb
 cts: $(BUILD_DIR)/8_cts.odb
+shift_hold: $(BUILD_DIR)/8_shift.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
 route: $(BUILD_DIR)/9_route.odb
 final: $(BUILD_DIR)/final.odb
@@ -88,7 +89,11 @@ $(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_repair.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR
 	$(OPENROAD) -log $(BUILD_DIR)/8_cts.log $(FLOW_DIR)/cts.tcl
 	$(RECORD) $@ $^
 
-$(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/8_cts.odb $(FLOW_DIR)/global_route.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/8_shift.odb: $(BUILD_DIR)/8_cts.odb $(FLOW_DIR)/shift_hold.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(BUILD_DIR)/8_shift.log $(FLOW_DIR)/shift_hold.tcl
+	$(RECORD) $@ $^
+
+$(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/8_shift.odb $(FLOW_DIR)/global_route.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) -log $(BUILD_DIR)/9_global_route.log $(FLOW_DIR)/global_route.tcl
 	$(RECORD) $@ $^
 

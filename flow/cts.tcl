@@ -64,6 +64,29 @@ detailed_placement
 
 # Port hold
 source $::env(FLOW_DIR)/port_delay.tcl
+
+# Scan output gates on the enable's pad net
+# The path from scan_en_i to scan_out_o carries both tester windows, and 8 ns remain
+# for two pads, the gate and the wire (I/O budget sheet, "Scan"). Behind the port delay
+# chain and the enable tree it missed by 2.60 ns on run fifth_pass. The gates need no
+# hold delay, since their paths end at pads whose hold window the output pad covers.
+set enable_pad [$block findInst u_pad_s_scan_en]
+if {$enable_pad eq "NULL"} {
+  error "no scan enable pad u_pad_s_scan_en"
+}
+set enable_pad_net [[$enable_pad findITerm p2c] getNet]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match scan_out_gate_* [$inst getName]]} {
+    set pin [$inst findITerm B]
+    $pin disconnect
+    $pin connect $enable_pad_net
+    incr gates
+  }
+}
+if {$gates != 4} {
+  error "expected 4 scan output gates, found $gates"
+}
 detailed_placement
 
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc

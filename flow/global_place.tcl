@@ -22,6 +22,7 @@ source $::env(FLOW_DIR)/macro_regions.tcl
 
 # Scan chains
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/tie_share.tcl
 
 # The timing-driven pass leaves its buffers where their drivers sit, some of them on the
 # keep-out edge, and the rail check needs cells on rows, so the stage ends legalized.

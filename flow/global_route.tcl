@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
-read_db $::env(BUILD_DIR)/8_cts.odb
+read_db $::env(BUILD_DIR)/8_shift.odb
 read_libraries
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc

@@ -2,9 +2,12 @@
 #
 # repair_design takes over 20 minutes on the scan enable's 13,000 loads, so we build
 # the tree here: loads are grouped by location, eight to a buffer, level by level,
-# until the pad drives eight or fewer.
+# until the pad drives eight or fewer. The scan output gates stay on the pad's net (see
+# the tree stage). Leaves drive eight scan enable pins within a few tens of um, which an
+# sg13g2_buf_2 does within the slew bound, at two thirds of the area of an sg13g2_buf_4.
 
 set enable_fanout 8
+set enable_leaf_buffer sg13g2_buf_2
 
 proc scan_enable_net {} {
   set block [ord::get_db_block]
@@ -23,7 +26,7 @@ set level 0
 while {1} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match scan_out_gate_* [[$iterm getInst] getName]]} {
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
@@ -56,7 +59,7 @@ while {1} {
       }
       set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
       set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
-      insert_buffer -buffer_cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] -load_pins $pins \
+      insert_buffer -buffer_cell [expr {$level == 0 ? $enable_leaf_buffer : "sg13g2_buf_8"}] -load_pins $pins \
         -location [list $x $y] -buffer_name scan_enable_${level}_$index -net_name scan_enable_net_${level}_$index
       incr index
     }
