@@ -1274,16 +1274,27 @@ latch (``sg13g2_dllrq_1``, open while the launching clock is low) sits at each
 change of tree, four in all in chains 0 and 1. The falling-edge flop heads its
 chain, so chain 0 shifts out after 3,353 clocks. No chain ends on the first
 stage of a synchronizer. The tails reach the ``scan_out_o`` pads through an
-AND with the scan enable, so the pads stay low in operation. The ECO stage
-connects each AND to the scan enable's pad net, ahead of the enable's hold
-delay and buffer tree, since the path from ``scan_en_i`` to ``scan_out_o``
-carries both tester windows (I/O budget, "Scan"). At 25 MHz one
-load takes 3,354 x 40 ns = 134 us.
+AND with the scan enable, so the pads stay low in operation. Each AND takes
+the enable from its pad net, ahead of the enable's hold delay and buffer
+tree, since the path from ``scan_en_i`` to ``scan_out_o`` carries both
+tester windows (I/O budget, "Scan"). The tree stage connects them there
+after it puts in the port delay chains, and the ECO stage checks it again.
+At 25 MHz one load takes 3,354 x 40 ns = 134 us.
 
 The scan enable reaches its 13,416 scan pins through a tree of 1,919 buffers
 that the placement stage builds by location, eight loads a buffer
 (``flow/scan_enable_tree.tcl``), since the repair of so wide a net took over
-20 minutes. The chains are checked on every placed database by the floorplan
+20 minutes. The leaves are ``sg13g2_buf_2``, since each drives eight pins
+a few tens of um apart, and the upper levels ``sg13g2_buf_8``.
+
+Shift and capture time every tree from one clock, and each tree has its own
+insertion, so the first stage of a synchronizer between two functional
+domains can miss hold there, while the flow's own constraints treat that
+crossing as asynchronous (run ``fifth_pass``: -0.25 ns at 12 endpoints after
+routing). A stage of its own after the clock trees (``flow/shift_hold.tcl``)
+repairs hold under the ``shift`` constraints, with the 0.05 ns margin of the
+other stages. On the trees of run ``fifth_pass`` it found -0.312 ns at 81
+endpoints and put in 115 buffers. The chains are checked on every placed database by the floorplan
 check and shifted through in simulation by ``make -f flow/Makefile scan-sim``.
 
 Floorplan
@@ -1313,6 +1324,19 @@ The outline is now fixed at these figures (RTL freeze): a die of 2,721.60 x
 51.7% of the core less the keep-out at synthesis, since the next step of the
 grid down, 1,965.60 um, would give 53.4%. The floorplan stage fails if a later
 netlist needs a larger core at 53%.
+
+Placement, the clock trees and repair add cells to the synthesized netlist.
+The floorplan check holds every placed database between 51% and 59%, and the
+utilization check (``make -f flow/Makefile utilization``) holds the routed
+one to the same 59%, so the outline keeps room for the detailed placer and the
+router. On run ``fifth_pass`` the additions came to 9 points after routing
+(60.8%), more than the band allows. Their largest parts were the tie cells
+(6,803 of them, one for each flop without a reset and each tied macro pin,
+49,400 um^2), the clock trees (57,000 um^2), the fanout buffers of the
+placement's timing repair (80,500 um^2 of ``sg13g2_buf_1``) and the scan
+enable tree (30,200 um^2). Tied pins in each 50 um square now share one tie
+cell, up to the kit's fanout limit of 8 (``flow/tie_share.tcl``), which
+took that placement's ties to 1,164 (-40,900 um^2).
 
 Pad ring
 ~~~~~~~~
@@ -1905,7 +1929,7 @@ The margins of the repairs are set by stage:
    * - setup after global routing
      - 0.05 ns
      - the last repair before routing
-   * - hold, every stage
+   * - hold, every stage, and in ``shift`` after the clock trees
      - 0.05 ns
      - kept small, since every hold buffer adds area
    * - hold at the input ports
@@ -1927,11 +1951,10 @@ in three OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   minimum RC, in a session of its own, since extraction drops the router's
   patches from the wires in memory.
 * The shift session reads the ``shift`` constraints that the sign-off uses.
-  It connects the scan output gates to the scan enable's pad net ("Scan")
-  and repairs hold, since the flow's own constraints treat the crossings
-  between the functional domains as asynchronous, while in shift one clock
-  drives every tree. It places its cells and lists the nets that it
-  changed, and routes nothing.
+  It checks that the scan output gates take the scan enable from its pad
+  net ("Scan") and repairs what routing left of shift hold, up to the
+  operation session's limits. It places its cells and lists the nets that
+  it changed, and routes nothing.
 * The operation session repairs slew and load (``repair_design``), setup by
   sizing alone at up to 1,000 endpoints, and then hold up to 0.3 ns at up to
   200 endpoints. It puts in the diodes for the first routing's antenna

@@ -11,7 +11,7 @@ FLOW_DIR = Path(__file__).resolve().parent
 PROJECT_ROOT = FLOW_DIR.parent
 
 # The outline is sized for the target on the synthesized cells. Placement then adds
-# buffers and a tie cell for every flop without a reset, some 4 points in all.
+# buffers, clock and scan enable trees and tie cells, some 6 points in all (plan, "Outline").
 UTILIZATION_BAND = (-0.02, 0.06)
 TOLERANCE = 0.5
 
