@@ -175,3 +175,15 @@ had four threads: design 16 s, bench 190 s, coverage 212 s and mutants 940 s
 by the sign-off's own figures. The mutants are still the longest step, and
 CI is still over the 20 minutes that it aims at. The threads were not
 reallocated between the streams.
+
+Every core of the runner
+------------------------
+
+CI on ff87660 passed in 1,559 s (26 minutes) by the CI system's own figure,
+still with eight threads. Since both streams scale with their threads and the
+runner has 15 cores, ``.ci/run`` now gives ``make ci`` all of them
+(``nproc``), seven to the sources stream and eight to the flow stream. By the
+four-thread figures above the mutants alone would fall from about 940 s to
+about 540 s. This has not been timed yet: the machine was routing on sixteen
+threads when the change was made.
+
