@@ -1958,7 +1958,10 @@ in three OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
 * The operation session repairs slew and load (``repair_design``), setup by
   sizing alone at up to 1,000 endpoints, and then hold up to 0.3 ns at up to
   200 endpoints. It puts in the diodes for the first routing's antenna
-  misses and the fillers, runs pin access and stops if a standard cell's
+  misses, a diode on each standard-cell input that an SRAM output drives
+  (``flow/macro_diodes.tcl``, since the SRAMs' LEFs carry no antenna values
+  and ``check_antennas`` cannot judge those nets; 382 on run ``fifth_pass``),
+  and the fillers, runs pin access and stops if a standard cell's
   signal pin has no access point. With ``eco_route_all`` set (the flow's
   setting) every net is then routed anew from its global route; otherwise
   only the nets of new, resized or moved cells, of the shift session's list,

@@ -102,7 +102,7 @@ $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_global_route.odb $(FLOW_DIR)/detail_rou
 	$(RECORD) $@ $^
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_route.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco.tcl \
-  $(FLOW_DIR)/supply_notches.tcl $(COMMON) $(CONSTRAINTS)
+  $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/supply_notches.tcl $(COMMON) $(CONSTRAINTS)
 	ECO_EXTRACT_DB=$(BUILD_DIR)/9_route.odb ECO_EXTRACT_SPEF=$(BUILD_DIR)/10_eco_before \
 	  $(OPENROAD) -log $(BUILD_DIR)/10_eco_extract.log $(FLOW_DIR)/eco_extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/10_eco_shift.log $(FLOW_DIR)/eco_shift.tcl

@@ -6,6 +6,7 @@
 
 source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 
 read_db $::env(BUILD_DIR)/10_eco_shift.odb
 read_libraries
@@ -118,6 +119,7 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
   if {$hold_slack >= -$eco_max_miss && $hold_failing <= $eco_max_endpoints} {
     repair_timing -hold -hold_margin 0.02
   }
+  puts "ECO: [macro_output_diodes $block $antenna_cell] diodes at gates that the SRAMs drive"
 
   detailed_placement
   check_placement -verbose
