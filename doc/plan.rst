@@ -1961,7 +1961,9 @@ in three OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   misses, a diode on each standard-cell input that an SRAM output drives
   (``flow/macro_diodes.tcl``, since the SRAMs' LEFs carry no antenna values
   and ``check_antennas`` cannot judge those nets; 382 on run ``fifth_pass``),
-  and the fillers, runs pin access and stops if a standard cell's
+  and the fillers. Its legalization moves only new and resized cells, the
+  others being locked for it (on a trial with 300 cells resized on run
+  ``fifth_pass``'s global route, 186 moved and no other). It runs pin access and stops if a standard cell's
   signal pin has no access point. With ``eco_route_all`` set (the flow's
   setting) every net is then routed anew from its global route; otherwise
   only the nets of new, resized or moved cells, of the shift session's list,

@@ -121,7 +121,20 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
   }
   puts "ECO: [macro_output_diodes $block $antenna_cell] diodes at gates that the SRAMs drive"
 
+  # Only new and resized cells move, so that their neighbours keep their wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Nets of new, resized or moved cells lose their wires and are routed again.
