@@ -1963,8 +1963,8 @@ in three OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   and ``check_antennas`` cannot judge those nets; 382 on run ``fifth_pass``),
   and the fillers. Its legalization moves only new and resized cells, the
   others being locked for it (on a trial with 300 cells resized on run
-  ``fifth_pass``'s global route, 186 moved and no other). It runs pin access and stops if a standard cell's
-  signal pin has no access point. With ``eco_route_all`` set (the flow's
+  ``fifth_pass``'s global route, 186 moved and no other). It runs pin
+  access and stops if a standard cell's signal pin has no access point. With ``eco_route_all`` set (the flow's
   setting) every net is then routed anew from its global route; otherwise
   only the nets of new, resized or moved cells, of the shift session's list,
   of pins whose access point moved and of the pins listed in
