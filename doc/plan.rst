@@ -1972,7 +1972,14 @@ in three OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   ``fifth_pass``: the router stopped on pins of unchanged cells (DRT-1231)
   or piled up violations (run record "Fifth pass"). No antenna round follows
   (``eco_antenna_rounds``), since each is another pass of the router over
-  the die. Last, it fills two shapes of one supply net that stand closer
+  the die. Before routing every net anew, the stage therefore puts in
+  diodes for the new global routes at a 50% ratio margin, since routing
+  broke the ratio on 51 nets of ``fifth_pass`` that the global stage's 30%
+  had passed, and on 24 more after the ECO's own routing. The clock rule's
+  double spacing is taken off Metal2, where clock nets only reach their
+  pins, because both routings of ``fifth_pass`` ended on a Metal2 marker
+  between a clock net and a signal beside a pin. The ECO's routing may run
+  24 iterations. Last, it fills two shapes of one supply net that stand closer
   than their layer's spacing (a pad strap beside a core strap gave one TM1.b
   and one TM2.b marker on run ``fourth_pass``).
 

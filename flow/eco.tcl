@@ -177,6 +177,42 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
   if {[check_antennas]} {
     repair_antennas $antenna_cell -ratio_margin 10
   }
+
+  # Routing anew
+  # On fifth_pass the routing of the changed nets alone read 64,430 violations at 80% of
+  # its 0th pass and stopped on yet another pin (DRT-1231). With eco_route_all every
+  # signal and clock net loses its wires and is routed from its global route, as at the
+  # first routing.
+  if {$eco_route_all} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "ECO: every net routed anew, $cleared more nets lose their wires"
+
+    # Antennas of the new routing, judged on its global routes
+    # The new routing breaks the ratio on nets of its own (fifth_pass: 24 nets, after the
+    # 51 of the first routing had their diodes), and a round after it is another whole
+    # routing. The global route's estimate reads low against the routed
+    # wires, since the global stage's repair at a 30% margin left none and routing then
+    # broke 51, so the margin here is wider.
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 50
+    check_placement -verbose
+  }
+
+  # Clock nets' double spacing on Metal2
+  # Both routings of fifth_pass ended on a Metal2 marker between a clock net and a signal
+  # beside a pin (a short, then a spacing). Clock nets reach Metal2 only at their pins,
+  # so the rule keeps its double spacing on the clock layers alone.
+  set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+  set clock_rule [$block findNonDefaultRule clock_double_spacing]
+  if {$clock_rule ne "NULL" && [$clock_rule getLayerRule $metal2] ne "NULL"} {
+    [$clock_rule getLayerRule $metal2] setSpacing [$metal2 getSpacing]
+  }
+
   # Fillers go in before the router computes pin access, as they stood at the first
   # routing. Without them two sg13g2_a22oi_1 of fifth_pass, unchanged and each a site away
   # from its neighbour where a filler had stood, had an input that the router could not
@@ -217,21 +253,6 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
   }
   puts "ECO: $rerouted nets of the listed pins routed anew, $missing pins not in the database"
 
-  # Routing anew
-  # On fifth_pass the routing of the changed nets alone read 64,430 violations at 80% of
-  # its 0th pass and stopped on yet another pin (DRT-1231). With eco_route_all every
-  # signal and clock net loses its wires and is routed from its global route, as at the
-  # first routing.
-  if {$eco_route_all} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "ECO: every net routed anew, $cleared more nets lose their wires"
-  }
   # A pin without any access point stops the router after its pin access, so it is
   # reported here with its row neighbours, ahead of the routing.
   set blocked 0
@@ -262,8 +283,11 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
     error "ECO: $blocked pins without an access point"
   }
 
+  # Both routings of fifth_pass ended with 2 markers after 16 iterations, the last few
+  # taking seconds each, so this one may run longer.
+  set eco_route_end_iterations 24
   detailed_route -no_pin_access -output_drc $::env(BUILD_DIR)/10_eco_drc.rpt \
-    -droute_end_iter $route_end_iterations -verbose 1
+    -droute_end_iter $eco_route_end_iterations -verbose 1
   for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round} {
     remove_fillers
     repair_antennas $antenna_cell -ratio_margin 10
