@@ -195,7 +195,18 @@ about 20 minutes (extraction and the shift session were not repeated):
      - every net loses its wires (119,401 more) and is routed from its
        global route; no antenna round after it
      - 48,031 violations after the 0th pass (35 minutes), 13,451 after the
-       1st (30 minutes); still routing at landing
+       1st (30 minutes); stopped at the session's end
+   * - ff87660 (the same ECO scripts, run again from the start)
+     - the same, in one session of 2 h 40 min at eight threads
+     - 17 iterations, 2 Metal2 spacing markers left between the clock net
+       ``clknet_5_24__leaf_..g_load[16]..gclk_o`` and a signal beside a pin;
+       ``check_antennas`` 24 nets; this is the final database below
+   * - d04df7a
+     - the same on the shift session's database, with the unchanged cells
+       locked for legalization, a diode at each gate that an SRAM drives
+       (382), diodes for the new global routes at a 50% margin (454), the
+       clock rule's double spacing off Metal2 and up to 24 iterations
+     - routing (build folder ``ecotest10``)
 
 Both ``sg13g2_a22oi_1`` cells that stopped every run are unchanged, and each
 input's access point lies within a micron of a line of the 7.2 um global

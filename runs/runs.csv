@@ -21,3 +21,4 @@ fifth_pass,4d664eb,9_global_route,-0.21,-6.26,-0.02,0,,2344890
 fourth_pass,9b13fac,9_route_first,-0.216,-2.82,-0.23,0,0,
 fifth_pass,4d664eb,9_route_first,-0.337,-2.03,-0.048,0,2,
 fifth_pass,06bf9d1,10_eco_placed,0.004,0.0,0.020,,,
+sixth_pass,7d5140b,9_global_route,-0.15,-2.03,0.01,0,,2293911
