@@ -19,6 +19,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Parasitics of the routed database, from the extraction session before this one
+# The repairs estimate the nets that they change from the placement. Without an estimate
+# they fell back on wire load models, which this kit lacks, so new buffers saw no wire:
+# on fifth_pass the ECO's repair_design put sg13g2_buf_1 cells 340 um from u_decay's
+# data pins (1.23 ns of slew once routed) and its setup estimate read +0.004 ns, where
+# sign-off found -0.112 ns.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/10_eco_before.$corner.spef
 }
