@@ -19,15 +19,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Parasitics of the routed database, from the extraction session before this one
-# The repairs estimate the nets that they change from the placement. Without an estimate
-# they fell back on wire load models, which this kit lacks, so new buffers saw no wire:
-# on fifth_pass the ECO's repair_design put sg13g2_buf_1 cells 340 um from u_decay's
-# data pins (1.23 ns of slew once routed) and its setup estimate read +0.004 ns, where
-# sign-off found -0.112 ns.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/10_eco_before.$corner.spef
+proc routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/10_eco_before.$corner.spef
+  }
 }
+routed_parasitics
 
 # Access points of every pin as routed
 # The router stores the access point that it chose for each pin. Run again, it chooses
@@ -115,6 +112,15 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
       $iterm connect $net
     }
   }
+  # The repairs estimate the nets that they change from the placement, with the routed
+  # parasitics read again over the rest. Without an estimate they fell back on wire load
+  # models, which this kit lacks, so new buffers saw no wire: on fifth_pass repair_design
+  # put sg13g2_buf_1 cells 340 um from u_decay's data pins (1.23 ns of slew once routed)
+  # and sizing read +0.004 ns of setup, where sign-off found -0.112 ns. The estimate
+  # comes after the last edit above, since the resizer refuses to start on nets changed
+  # after it (EST-0104).
+  estimate_parasitics -placement
+  routed_parasitics
   if {$mend_design} {
     repair_design -slew_margin 10 -cap_margin 10
   }

@@ -30,15 +30,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Parasitics of the routed database, from the extraction session before this one
-# The repairs estimate the nets that they change from the placement. Without an estimate
-# they fell back on wire load models, which this kit lacks, so new buffers saw no wire:
-# on fifth_pass the ECO's repair_design put sg13g2_buf_1 cells 340 um from u_decay's
-# data pins (1.23 ns of slew once routed) and its setup estimate read +0.004 ns, where
-# sign-off found -0.112 ns.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/10_eco_before.$corner.spef
+proc routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/10_eco_before.$corner.spef
+  }
 }
+routed_parasitics
 
 # Cells and connections as routed
 set before {}
@@ -87,6 +84,10 @@ set hold_failing [sta::endpoint_violation_count min]
 puts [format "ECO shift: hold %.3f ns at %d endpoints" $hold_slack $hold_failing]
 if {$hold_slack < 0 && $hold_slack >= -$eco_max_miss && $hold_failing <= $eco_max_endpoints} {
   remove_fillers
+  # The repair estimates the nets that it changes from the placement, with the routed
+  # parasitics over the rest (flow/eco.tcl).
+  estimate_parasitics -placement
+  routed_parasitics
   repair_timing -hold -hold_margin 0.02
   detailed_placement
   check_placement -verbose
