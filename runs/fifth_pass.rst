@@ -236,3 +236,71 @@ register); ``scan-sim`` passes through all four chains; the utilization check
 fails at 60.8% against 59%; the pad-path report passes in every mode at both
 corners but ``shift`` at the slow corner, where ``scan_en_i`` to
 ``scan_out_o`` misses by 2.33 to 2.60 ns on the four outputs.
+
+Final database
+--------------
+
+The ECO run of ff87660 routed every net anew and wrote the final database,
+which ``make -f flow/Makefile gds`` streamed and ``signoff run`` judged
+whole (output folder ``so_r8f``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - As first routed
+     - Final
+   * - Setup, slow corner (``func``, ``mbist``)
+     - -0.337 ns, 23 endpoints
+     - -0.112 ns, 10 endpoints
+   * - Hold, every mode and corner
+     - -0.048 ns (``func``), -0.25 ns (``shift``)
+     - met, worst +0.012 ns
+   * - ``scan_en_i`` to ``scan_out_o``, shift, slow
+     - -2.60 ns
+     - +1.24 ns
+   * - SRAM data input slew, slow corner
+     - 0.84 ns, 5 pins
+     - 1.228 ns, 10 pins
+   * - ``check_antennas``
+     - 51 nets
+     - 24 nets
+   * - Router's markers at the end
+     - 2 (Metal2 short, clock net and scan enable)
+     - 2 (Metal2 spacing, clock net and a signal)
+   * - Clock insertion and skew
+     - 3.462 and 0.557 ns
+     - 3.462 and 0.561 ns
+   * - Utilization
+     - 60.8%
+     - 60.9%
+
+The sign-off passes design, bench, coverage, size, structure, equiv,
+crossings, placement, grid, macros, parasitics, corners, constrained,
+exceptions and sdc, and every clocks item; the clocks check failed only on
+its stale pending row. Routing passes its rules (it holds nets with a
+non-default rule to the LEF's spacing, so the router's 2 markers against the
+clock rule are not counted) and fails on the reserved pads' 4 shorts; LVS
+passes 23 of 24 items, the 24th the same pads; gatesim, power and IR drop
+stop on the reserved pads as before (``tool:`` rows). Our scan shift
+simulation and clock report pass, and every pad path closes.
+
+The ECO's repairs ran with no estimate of the nets they changed, so the
+resizer fell back on wire load models (``EST-0027`` before each repair),
+which this kit lacks. Its buffers therefore saw no wire: ``sg13g2_buf_1``
+cells 340 um from ``u_decay``'s data pins (1.228 ns once routed), and an
+``sg13g2_buf_1`` fanout buffer driving 112 fF on the worst setup path. Its
+setup estimate of +0.004 ns became -0.112 ns. The ECO sessions now estimate
+changed nets from the placement and read the extracted SPEF over the rest
+(6ada0e0, 6fa9d56). The antenna nets are new ones of the ECO's own routing,
+which the ECO stage now meets with diodes for the new global routes
+(d04df7a). Neither is judged yet on a routed database.
+
+Running ``make gds`` for this database in its worktree rebuilt stages 1 to 7
+first, since their scripts had changed since 4d664eb; it was stopped before
+the clock tree stage. The rebuilt databases were byte for byte the size of
+the old ones, and the clock tree, routing and final databases were not
+touched. The GDS was then streamed with every stage database named old
+(``make -o``).
+
