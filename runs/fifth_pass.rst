@@ -299,8 +299,8 @@ which the ECO stage now meets with diodes for the new global routes
 
 Running ``make gds`` for this database in its worktree rebuilt stages 1 to 7
 first, since their scripts had changed since 4d664eb; it was stopped before
-the clock tree stage. The rebuilt databases were byte for byte the size of
-the old ones, and the clock tree, routing and final databases were not
+the clock tree stage. The rebuilt databases had the sizes of the old ones, to
+the byte, and the clock tree, routing and final databases were not
 touched. The GDS was then streamed with every stage database named old
 (``make -o``).
 

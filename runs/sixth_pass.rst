@@ -74,5 +74,15 @@ nets with more than 8 loads, which need about 8,000 buffers for a fanout of
 ``sg13g2_buf_4`` and larger ones).
 
 Setup at global routing is within the 0.36 ns that we allow before detailed
-routing, with no overflow, so this database is routed. Detailed routing
-started at 18:54 and had not ended when this was written.
+routing, with no overflow, so this database was routed: 2 h 43 min at eight
+threads, 5 markers left after 17 iterations. Its extraction reads -0.727 ns
+of setup at 22 endpoints, two of them beyond -0.2 ns (``g_unit[5].hold_a[3]``
+and ``[10]``, where an ``sg13g2_nand3_1`` behind the placement's buffer tree
+drives 90 fF at 1.23 ns of slew), and hold +0.022 ns.
+
+The ECO stage then ran on 6fa9d56. Its shift session repaired one hold
+endpoint (-0.193 ns). Its operation session, with the changed nets now
+estimated from the placement, repaired slew and load (159 cells resized, 138
+buffers on 219 nets), which took setup from -0.727 ns to -0.056 ns, and sizing
+then read +0.004 ns; 382 diodes went in at the gates that the SRAMs drive.
+Its routing of every net anew had not ended when this was written.
