@@ -1957,7 +1957,10 @@ in three OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   it changed, and routes nothing.
 * The operation session repairs slew and load (``repair_design``), setup by
   sizing alone at up to 1,000 endpoints, and then hold up to 0.3 ns at up to
-  200 endpoints. It puts in the diodes for the first routing's antenna
+  200 endpoints. Its repairs, like the shift session's, estimate the nets
+  that they change from the placement, with the extracted SPEF read over
+  the rest; with no estimate the resizer used wire load models, which this
+  kit lacks, and sized the new buffers of ``fifth_pass``'s ECO on no wire. It puts in the diodes for the first routing's antenna
   misses, a diode on each standard-cell input that an SRAM output drives
   (``flow/macro_diodes.tcl``, since the SRAMs' LEFs carry no antenna values
   and ``check_antennas`` cannot judge those nets; 382 on run ``fifth_pass``),
