@@ -206,7 +206,10 @@ about 20 minutes (extraction and the shift session were not repeated):
        locked for legalization, a diode at each gate that an SRAM drives
        (382), diodes for the new global routes at a 50% margin (454), the
        clock rule's double spacing off Metal2 and up to 24 iterations
-     - routing (build folder ``ecotest10``)
+     - ran without error into its routing (712 cells changed, 454 more
+       diodes for the global routes, none left by estimate) and was stopped
+       there, since its repairs still had no wire estimate (below), and the
+       threads went to ``sixth_pass``'s ECO
 
 Both ``sg13g2_a22oi_1`` cells that stopped every run are unchanged, and each
 input's access point lies within a micron of a line of the 7.2 um global
