@@ -32,6 +32,24 @@ routed_parasitics
 # point of a pin whose net is unchanged, and the router then stops on that pin's old
 # wire (DRT-1231): on fifth_pass 4 to 7 such pins of unchanged cells a run, in no fixed
 # relation to the changed ones.
+# Diodes in place, every other cell locked
+# The diodes' legalization moves neighbours otherwise, and once their wires are gone a
+# moved pin lies outside its net's global route: the router stopped on such a pin
+# (DRT-0222, sixth_pass's ECO).
+proc diodes_in_place {block cell args} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas $cell {*}$args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc access_points {block} {
   set points {}
   foreach inst [$block getInsts] {
@@ -187,7 +205,7 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
   # ahead of this stage, still had 3,534 violations after 50 minutes. The rounds below
   # catch what this routing breaks again.
   if {[check_antennas]} {
-    repair_antennas $antenna_cell -ratio_margin 10
+    diodes_in_place $block $antenna_cell -ratio_margin 10
   }
 
   # Routing anew
@@ -211,7 +229,7 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
     # routing. The global route's estimate reads low against the routed
     # wires, since the global stage's repair at a 30% margin left none and routing then
     # broke 51, so the margin here is wider.
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 50
+    diodes_in_place $block $antenna_cell -iterations 5 -ratio_margin 50
     check_placement -verbose
   }
 
