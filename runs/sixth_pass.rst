@@ -87,9 +87,11 @@ buffers on 219 nets), which took setup from -0.727 ns to -0.056 ns, and sizing
 then read +0.004 ns; 382 diodes went in at the gates that the SRAMs drive.
 Its routing of every net anew then stopped before its first iteration on a
 pin outside its net's global route (``DRT-0222 Pin wire38104/X is not
-visited by any guide``). ``wire38104`` is a buffer of the global routing
-stage that the ECO did not change. Its wires were gone, and the diodes that
-went in for the new global routes after the ECO's global routing had been
-legalized with every cell free to move, so a neighbour could be pushed out of
-its net's route. The diodes now go in with every other cell locked
-(5d98a12), and the ECO stage was started again on that commit.
+visited by any guide``). ``wire38104`` is a buffer from the global routing
+stage. The likely cause, not confirmed on the database: every net had lost
+its wires, and the 529 diodes that went in for the new global routes after
+the ECO's global routing were legalized with every cell free to move, which
+can push a cell out of its net's route. The d04df7a trial on ``fifth_pass``
+passed the same step without this error. The diodes now go in with every
+other cell locked (5d98a12), and the ECO stage was started again on that
+commit.
