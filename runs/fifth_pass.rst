@@ -279,10 +279,15 @@ whole (output folder ``so_r8f``):
      - 60.8%
      - 60.9%
 
-The sign-off passes design, bench, coverage, size, structure, equiv,
-crossings, placement, grid, macros, parasitics, corners, constrained,
-exceptions and sdc, and every clocks item; the clocks check failed only on
-its stale pending row. Routing passes its rules (it holds nets with a
+The sign-off passes design, bench, coverage, mutants, size, structure,
+equiv, rtl, crossings, placement, grid, macros, parasitics, corners,
+constrained, exceptions, sdc and goals, and every DRC and clocks item; those
+two checks failed only on their stale pending rows. DRC (2 h 50 min) notes
+920 Pad.fR markers where the bond pads meet their I/O cells and counts none,
+and counts none of the NW.b1 markers that its wells part reports inside the
+turned frame buffers; the TM1.b and TM2.b notches of ``fourth_pass`` are
+filled. The record check failed, since ``runs/signoff.csv`` still held the
+first full pass's figures. Routing passes its rules (it holds nets with a
 non-default rule to the LEF's spacing, so the router's 2 markers against the
 clock rule are not counted) and fails on the reserved pads' 4 shorts; LVS
 passes 23 of 24 items, the 24th the same pads; gatesim, power and IR drop
