@@ -1982,10 +1982,10 @@ in three OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   double spacing is taken off Metal2, where clock nets only reach their
   pins, because both routings of ``fifth_pass`` ended on a Metal2 marker
   between a clock net and a signal beside a pin. The ECO's routing may run
-  24 iterations. Every other cell is locked while diodes go in, since a
-  neighbour that their legalization moved after the global routing lay
-  outside its net's route and stopped the router (DRT-0222 on
-  ``sixth_pass``). Last, it fills two shapes of one supply net that stand closer
+  24 iterations. Every other cell is locked while diodes go in, so that no
+  cell leaves its net's global route after that routing. Buffers that the
+  repairs left driving nothing are removed, since the router stops on a net
+  that holds its driver alone (DRT-0222 on ``sixth_pass``). Last, it fills two shapes of one supply net that stand closer
   than their layer's spacing (a pad strap beside a core strap gave one TM1.b
   and one TM2.b marker on run ``fourth_pass``).
 

@@ -149,6 +149,29 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
   if {$hold_slack >= -$eco_max_miss && $hold_failing <= $eco_max_endpoints} {
     repair_timing -hold -hold_margin 0.02
   }
+  # Buffers left driving nothing
+  # A repair can hand every load of a buffer to another driver. The router stops on a
+  # net with its driver alone (DRT-0222 on wire38104/X in sixth_pass's ECO).
+  set dead 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr dead
+      set found 1
+    }
+  }
+  puts "ECO: $dead buffers that drove nothing removed"
   puts "ECO: [macro_output_diodes $block $antenna_cell] diodes at gates that the SRAMs drive"
 
   # Only new and resized cells move, so that their neighbours keep their wires.

@@ -87,11 +87,12 @@ buffers on 219 nets), which took setup from -0.727 ns to -0.056 ns, and sizing
 then read +0.004 ns; 382 diodes went in at the gates that the SRAMs drive.
 Its routing of every net anew then stopped before its first iteration on a
 pin outside its net's global route (``DRT-0222 Pin wire38104/X is not
-visited by any guide``). ``wire38104`` is a buffer from the global routing
-stage. The likely cause, not confirmed on the database: every net had lost
-its wires, and the 529 diodes that went in for the new global routes after
-the ECO's global routing were legalized with every cell free to move, which
-can push a cell out of its net's route. The d04df7a trial on ``fifth_pass``
-passed the same step without this error. The diodes now go in with every
-other cell locked (5d98a12), and the ECO stage was started again on that
-commit.
+visited by any guide``). We first took it for a cell moved by the diodes'
+legalization and locked every other cell while diodes go in (5d98a12), but
+the second run stopped on the same pin. A copy of the database written just
+before routing shows the cause: ``wire38104``, a buffer from the global
+routing stage, had lost every load to another driver in the ECO's repairs,
+and its net held the driver alone, whose global route no longer reached a
+second pin. The ECO stage now removes buffers that drive nothing before it
+legalizes (one on this database). The locking stays, since a moved cell
+would stop the router in the same way.
