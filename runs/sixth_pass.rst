@@ -96,3 +96,9 @@ and its net held the driver alone, whose global route no longer reached a
 second pin. The ECO stage now removes buffers that drive nothing before it
 legalizes (one on this database). The locking stays, since a moved cell
 would stop the router in the same way.
+
+Started a third time on 9b17a40, the ECO stage removed that buffer, and its
+routing ran past the point where it had stopped (5,199 violations at 40% of
+its 0th iteration). It was still routing at the end of the session, which
+stops every run, so it has to start again.
+
