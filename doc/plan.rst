@@ -1960,34 +1960,37 @@ in three OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   200 endpoints. Its repairs, like the shift session's, estimate the nets
   that they change from the placement, with the extracted SPEF read over
   the rest; with no estimate the resizer used wire load models, which this
-  kit lacks, and sized the new buffers of ``fifth_pass``'s ECO on no wire. It puts in the diodes for the first routing's antenna
-  misses, a diode on each standard-cell input that an SRAM output drives
-  (``flow/macro_diodes.tcl``, since the SRAMs' LEFs carry no antenna values
-  and ``check_antennas`` cannot judge those nets; 382 on run ``fifth_pass``),
-  and the fillers. Its legalization moves only new and resized cells, the
-  others being locked for it (on a trial with 300 cells resized on run
-  ``fifth_pass``'s global route, 186 moved and no other). It runs pin
-  access and stops if a standard cell's signal pin has no access point. With ``eco_route_all`` set (the flow's
-  setting) every net is then routed anew from its global route; otherwise
-  only the nets of new, resized or moved cells, of the shift session's list,
-  of pins whose access point moved and of the pins listed in
-  ``eco_reroute_pins``. Routing only those did not converge on run
-  ``fifth_pass``: the router stopped on pins of unchanged cells (DRT-1231)
-  or piled up violations (run record "Fifth pass"). No antenna round follows
-  (``eco_antenna_rounds``), since each is another pass of the router over
-  the die. Before routing every net anew, the stage therefore puts in
-  diodes for the new global routes at a 50% ratio margin, since routing
-  broke the ratio on 51 nets of ``fifth_pass`` that the global stage's 30%
-  had passed, and on 24 more after the ECO's own routing. The clock rule's
-  double spacing is taken off Metal2, where clock nets only reach their
-  pins, because both routings of ``fifth_pass`` ended on a Metal2 marker
-  between a clock net and a signal beside a pin. The ECO's routing may run
-  24 iterations. Every other cell is locked while diodes go in, so that no
-  cell leaves its net's global route after that routing. Buffers that the
-  repairs left driving nothing are removed, since the router stops on a net
-  that holds its driver alone (DRT-0222 on ``sixth_pass``). Last, it fills two shapes of one supply net that stand closer
-  than their layer's spacing (a pad strap beside a core strap gave one TM1.b
-  and one TM2.b marker on run ``fourth_pass``).
+  kit lacks, and sized the new buffers of ``fifth_pass``'s ECO on no wire.
+  Buffers that the repairs leave driving nothing are removed, since the
+  router stops on a net that holds its driver alone (DRT-0222 on
+  ``sixth_pass``). The session then puts in the diodes for the first
+  routing's antenna misses and a diode on each standard-cell input that an
+  SRAM output drives (``flow/macro_diodes.tcl``, 382 on run
+  ``fifth_pass``), since the SRAMs' LEFs carry no antenna values and
+  ``check_antennas`` cannot judge those nets. Its legalization moves only
+  new and resized cells, the others being locked for it (on a trial with
+  300 cells resized on run ``fifth_pass``'s global route, 186 moved and no
+  other).
+* With ``eco_route_all`` set (the flow's setting) every net is then routed
+  anew from its global route; otherwise only the nets of new, resized or
+  moved cells, of the shift session's list, of pins whose access point moved
+  and of the pins listed in ``eco_reroute_pins``. Routing only those did not
+  converge on run ``fifth_pass``: the router stopped on pins of unchanged
+  cells (DRT-1231) or piled up violations (run record "Fifth pass"). No
+  antenna round follows (``eco_antenna_rounds``), since each is another
+  pass of the router over the die. Before routing every net anew, the stage
+  therefore puts in diodes for the new global routes at a 50% ratio margin,
+  with every other cell locked so that none leaves its net's global route,
+  since routing broke the ratio on 51 nets of ``fifth_pass`` that the global
+  stage's 30% had passed, and on 24 more after the ECO's own routing. The
+  clock rule's double spacing is taken off Metal2, where clock nets only
+  reach their pins, because both routings of ``fifth_pass`` ended on a
+  Metal2 marker between a clock net and a signal beside a pin. Fillers go
+  in, pin access runs, and the stage stops if a standard cell's signal pin
+  has no access point. The routing may run 24 iterations.
+* Last, it fills two shapes of one supply net that stand closer than their
+  layer's spacing (a pad strap beside a core strap gave one TM1.b and one
+  TM2.b marker on run ``fourth_pass``).
 
 Changes after RTL freeze
 ------------------------
