@@ -187,6 +187,12 @@ four-thread figures above the mutants alone would fall from about 940 s to
 about 540 s. This has not been timed yet: the machine was routing on sixteen
 threads when the change was made.
 
+The CI system's run of the landing that ended at 84361ea, at every core of
+the runner, passed in 1,326 s (22 minutes) by its own figure. That is the
+first timing of the split at fifteen threads, still 126 s over the 20
+minutes aimed at. The CI system gives only the total, so we do not know
+which stream ended last there.
+
 
 A check at four threads
 -----------------------
