@@ -27,7 +27,7 @@ SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
 .PHONY: all synth floorplan pads grid global_place place repair cts shift_hold global_route route eco final gds ci check-design check-floorplan check-sources check-gds check-wells early scan-sim reports image clean \
   macro-orientation clock-report clock-report-faults utilization utilization-faults pad-path-logs pad-paths pad-paths-faults io-budget \
-  paths timing-reports views views-source-check pad-ring-table
+  paths timing-reports views views-source-check pad-ring-table power-estimate power-estimate-faults
 .DELETE_ON_ERROR:
 
 all: gds
@@ -339,6 +339,40 @@ paths:
 	done; done
 
 timing-reports: paths pad-path-logs
+
+# Power and static IR drop of a routed database at the typical corner, on the activity of our own
+# replay of the bench's workload run, fed at the supply pads of the sign-off's [power] sources.
+# POWER_DB and POWER_SPEF name another database and its parasitics, POWER_DIR the folder.
+POWER_DB ?= $(FINAL_DB)
+POWER_SPEF ?= $(SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef
+POWER_DIR ?= $(BUILD_DIR)/power_estimate
+POWER_LIMITS = $(PROJECT_ROOT)/signoff/olivinex_pe.limits.toml
+# supply at the typical corner
+POWER_SUPPLY_V = 1.20
+POWER_SESSION = POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_SUPPLY_V=$(POWER_SUPPLY_V) POWER_MIN_REGISTERS_PCT=90 \
+  $(OPENROAD) $(FLOW_DIR)/power_estimate.tcl
+
+power-estimate:
+	mkdir -p $(POWER_DIR)
+	cd $(PROJECT_ROOT) && sh $(FLOW_DIR)/workload_activity.sh $(POWER_DIR)/sim
+	for net in VDD VSS; do $(PYTHON) $(FLOW_DIR)/power_estimate.py sources $(SIGNOFF_CONFIG) $$net $(POWER_DIR)/$$net.sources || exit 1; done
+	rm -f $(POWER_DIR)/VDD.*.csv $(POWER_DIR)/VSS.*.csv
+	POWER_DIR=$(POWER_DIR) POWER_ACTIVITY=$(POWER_DIR)/sim/activity.txt $(POWER_SESSION) > $(POWER_DIR)/power.log 2>&1 \
+	  || { grep -v STA-1212 $(POWER_DIR)/power.log | tail -20; echo "POWER ESTIMATE FAILED: see $(POWER_DIR)/power.log"; exit 1; }
+	grep -E "^(activity|registers|Sequential|Combinational|Clock|Macro|Pad|Total|Percentage|Worstcase IR)" $(POWER_DIR)/power.log
+	$(PYTHON) $(FLOW_DIR)/power_estimate.py judge $(POWER_DIR) $(POWER_SUPPLY_V) $(POWER_LIMITS)
+
+# An activity table that names no signal of the chip must stop the estimate before the drop.
+power-estimate-faults:
+	rm -rf $(POWER_DIR)/faults
+	mkdir -p $(POWER_DIR)/faults
+	for net in VDD VSS; do $(PYTHON) $(FLOW_DIR)/power_estimate.py sources $(SIGNOFF_CONFIG) $$net $(POWER_DIR)/faults/$$net.sources || exit 1; done
+	echo "u_core.no_such_register[0] 1e6 0.5" > $(POWER_DIR)/faults/activity.txt
+	! POWER_DIR=$(POWER_DIR)/faults POWER_ACTIVITY=$(POWER_DIR)/faults/activity.txt $(POWER_SESSION) \
+	  > $(POWER_DIR)/faults/power.log 2>&1
+	grep "the activity annotates" $(POWER_DIR)/faults/power.log
+	! test -e $(POWER_DIR)/faults/VDD.voltage.csv
+	echo "caught: an activity table that matches nothing stops the estimate"
 
 # The gui draws without a display on Qt's offscreen platform.
 image: $(BUILD_DIR)/7_repair.odb
