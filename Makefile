@@ -97,11 +97,13 @@ own-checks: reset-x current-density
 views:
 	$(MAKE) -f flow/Makefile -j $(NUM_CORES) views
 
-# Supply grid current density, from the currents of the last sign-off run
+# Supply grid current density, from the currents of the last sign-off run or, with IR_DIR,
+# of another folder (the power estimate's)
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+IR_DIR ?= $(SIGNOFF_OUT)/olivinex_pe/ir
 
 current-density:
-	$(PYTHON) flow/current_density.py $(TECH_LEF) $(SIGNOFF_OUT)/olivinex_pe/ir $(CONFIG)
+	$(PYTHON) flow/current_density.py $(TECH_LEF) $(IR_DIR) $(CONFIG)
 
 current-density-faults:
 	$(PYTHON) flow/current_density_faults.py $(TECH_LEF) tests/current_density build/current_density_faults
