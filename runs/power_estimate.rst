@@ -3,8 +3,8 @@ Power and IR drop estimate
 
 The sign-off's power and IR checks have had no figure since the first full
 pass, because their workload bench does not build on the flattened netlist
-(the power and ir rows of the sign-off's pending list). Our own estimate stands in for
-them. It was run on the closing-session trial of run sixth_pass (close3),
+(the power and ir rows of the sign-off's pending list). Our own estimate
+stands in for them. It was run on the closing-session trial of run sixth_pass (close3),
 sign-off parasitics so_close3, at the typical corner (1.20 V, 25 C) in the
 func mode::
 
