@@ -45,7 +45,7 @@ module workload_replay;
 
   wire [16:0] outputs = {spi_miso_o, sensor_conv_o, pose_clk_o, pose_data_o, pose_valid_o, pose_irq_o, scan_out_o};
 
-  // Verilator 5.046 stops with an internal error when it traces a design whose initial block
+  // With tracing on, Verilator 5.046 stops with an internal error on an initial block that
   // starts with #0 or declares its own variables, so the reads share one block and the
   // variables are the module's.
   string pins_name;
