@@ -27,7 +27,7 @@ SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
 .PHONY: all synth floorplan pads grid global_place place repair cts shift_hold global_route route eco final gds ci check-design check-floorplan check-sources check-gds check-wells early scan-sim reports image clean \
   macro-orientation clock-report clock-report-faults utilization utilization-faults pad-path-logs pad-paths pad-paths-faults io-budget \
-  paths timing-reports views views-source-check pad-ring-table power-estimate power-estimate-faults
+  paths timing-reports views views-source-check pad-ring-table power-estimate power-estimate-faults supply-geometry
 .DELETE_ON_ERROR:
 
 all: gds
@@ -351,6 +351,8 @@ POWER_LIMITS = $(PROJECT_ROOT)/signoff/olivinex_pe.limits.toml
 POWER_SUPPLY_V = 1.20
 POWER_SESSION = POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_SUPPLY_V=$(POWER_SUPPLY_V) POWER_MIN_REGISTERS_PCT=90 \
   $(OPENROAD) $(FLOW_DIR)/power_estimate.tcl
+# The drawn supply geometry beside the current tables, so that make current-density can judge them by it
+POWER_GEOMETRY = openroad -no_init -exit -python $(FLOW_DIR)/supply_geometry.py $(POWER_DB) $(POWER_DIR)/supply_geometry.json
 
 power-estimate:
 	mkdir -p $(POWER_DIR)
@@ -360,7 +362,13 @@ power-estimate:
 	POWER_DIR=$(POWER_DIR) POWER_ACTIVITY=$(POWER_DIR)/sim/activity.txt $(POWER_SESSION) > $(POWER_DIR)/power.log 2>&1 \
 	  || { grep -v STA-1212 $(POWER_DIR)/power.log | tail -20; echo "POWER ESTIMATE FAILED: see $(POWER_DIR)/power.log"; exit 1; }
 	grep -E "^(activity|registers|Sequential|Combinational|Clock|Macro|Pad|Total|Percentage|Worstcase IR)" $(POWER_DIR)/power.log
+	$(POWER_GEOMETRY)
 	$(PYTHON) $(FLOW_DIR)/power_estimate.py judge $(POWER_DIR) $(POWER_SUPPLY_V) $(POWER_LIMITS)
+
+# The geometry alone, for an estimate written before it was part of the target
+supply-geometry:
+	mkdir -p $(POWER_DIR)
+	$(POWER_GEOMETRY)
 
 # An activity table that names no signal of the chip must stop the estimate before the drop.
 power-estimate-faults:
