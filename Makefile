@@ -98,12 +98,14 @@ views:
 	$(MAKE) -f flow/Makefile -j $(NUM_CORES) views
 
 # Supply grid current density, from the currents of the last sign-off run or, with IR_DIR,
-# of another folder (the power estimate's)
+# of another folder (the power estimate's). With SUPPLY_GEOMETRY (the estimate's supply_geometry.json)
+# each segment and via is judged by what is drawn, otherwise at the bound.
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 IR_DIR ?= $(SIGNOFF_OUT)/olivinex_pe/ir
+SUPPLY_GEOMETRY ?=
 
 current-density:
-	$(PYTHON) flow/current_density.py $(TECH_LEF) $(IR_DIR) $(CONFIG)
+	$(PYTHON) flow/current_density.py $(TECH_LEF) $(IR_DIR) $(CONFIG) $(if $(SUPPLY_GEOMETRY),--geometry $(SUPPLY_GEOMETRY))
 
 current-density-faults:
 	$(PYTHON) flow/current_density_faults.py $(TECH_LEF) tests/current_density build/current_density_faults

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-# The current density check must pass the sample tables and fail on each damaged copy.
+# The current density check must pass the sample tables and fail on each damaged copy,
+# with and without the sample's drawn geometry.
 # Run as: current_density_faults.py TECH_LEF SAMPLE_FOLDER WORK_FOLDER
 
+import json
 import shutil
 import subprocess
 import sys
@@ -26,6 +28,15 @@ def edit_line(folder, name, number, text):
     lines = path.read_text().splitlines()
     lines[number] = text
     path.write_text("\n".join(lines) + "\n")
+
+
+def narrow_strap(folder, lef):
+    path = folder / "geometry.json"
+    data = json.loads(path.read_text())
+    for wire in data["nets"]["VDD"]["wires"]:
+        if wire[0] == "TopMetal2" and wire[1] <= 407.0 <= wire[3] and wire[4] - wire[2] > 50.0:
+            wire[1], wire[3] = 406.85, 407.15
+    path.write_text(json.dumps(data))
 
 
 def table_limit(folder, lef):
@@ -58,10 +69,23 @@ FAULTS = [
     ("table_limit", table_limit, "unsupported current limit"),
 ]
 
+# The same, judged by the drawn geometry. The sample's VDD pad strap at x = 407 um carries
+# 5.2 mA, so at 0.3 um it is over the TopMetal2 limit of 16 mA/um.
+GEOMETRY_FAULTS = [
+    ("narrow_strap", narrow_strap, "drawn 0.3 um"),
+    ("missing_geometry", lambda folder, lef: (folder / "geometry.json").unlink(), "geometry.json is missing"),
+    ("unparsed_geometry", lambda folder, lef: (folder / "geometry.json").write_text('{"nets": {"VDD": '),
+     "is not readable JSON"),
+    ("no_net_geometry", lambda folder, lef: (folder / "geometry.json").write_text('{"via_masters": {}, "nets": {}}'),
+     "no readable geometry of VDD"),
+]
 
-def run(lef, folder):
-    result = subprocess.run([sys.executable, str(CHECK), str(lef), str(folder), str(folder / "sources.toml")],
-                            capture_output=True, text=True)
+
+def run(lef, folder, geometry=False):
+    command = [sys.executable, str(CHECK), str(lef), str(folder), str(folder / "sources.toml")]
+    if geometry:
+        command += ["--geometry", str(folder / "geometry.json")]
+    result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -72,30 +96,32 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
 
     failures = 0
-    clean = work / "clean"
-    shutil.copytree(sample, clean)
-    code, output = run(lef, clean)
-    if code != 0 or "CURRENT DENSITY PASSED" not in output:
-        print(f"the sample tables do not pass:\n{output}")
-        failures += 1
-    else:
-        print("clean: passes")
-
-    for name, damage, message in FAULTS:
-        folder = work / name
-        shutil.copytree(sample, folder)
-        damage(folder, lef)
-        code, output = run(folder / "tech.lef" if (folder / "tech.lef").exists() else lef, folder)
-        if code == 0 or "CURRENT DENSITY FAILED" not in output or message not in output:
-            print(f"{name}: not caught (exit {code}, expected '{message}'):\n{output}")
+    for geometry, faults in ((False, FAULTS), (True, GEOMETRY_FAULTS)):
+        prefix = "drawn_" if geometry else ""
+        clean = work / f"{prefix}clean"
+        shutil.copytree(sample, clean)
+        code, output = run(lef, clean, geometry)
+        if code != 0 or "CURRENT DENSITY PASSED" not in output:
+            print(f"the sample tables do not pass:\n{output}")
             failures += 1
         else:
-            print(f"{name}: fails as expected")
+            print(f"{prefix}clean: passes")
+
+        for name, damage, message in faults:
+            folder = work / name
+            shutil.copytree(sample, folder)
+            damage(folder, lef)
+            code, output = run(folder / "tech.lef" if (folder / "tech.lef").exists() else lef, folder, geometry)
+            if code == 0 or "CURRENT DENSITY FAILED" not in output or message not in output:
+                print(f"{name}: not caught (exit {code}, expected '{message}'):\n{output}")
+                failures += 1
+            else:
+                print(f"{name}: fails as expected")
 
     if failures:
         print(f"CURRENT DENSITY FAULTS: {failures} not caught")
         return 1
-    print(f"CURRENT DENSITY FAULTS: all {len(FAULTS)} caught")
+    print(f"CURRENT DENSITY FAULTS: all {len(FAULTS) + len(GEOMETRY_FAULTS)} caught")
     return 0
 
 
