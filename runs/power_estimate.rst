@@ -10,7 +10,8 @@ func mode::
 
     make -f flow/Makefile power-estimate POWER_DB=/var/cache/olivinex/close3/final.odb \
       POWER_SPEF=/var/cache/olivinex/so_close3/parasitics/typ_1p20V_25C.spef
-    make current-density IR_DIR=build/olivinex_pe/power_estimate
+    make current-density IR_DIR=build/olivinex_pe/power_estimate \
+      SUPPLY_GEOMETRY=build/olivinex_pe/power_estimate/supply_geometry.json
 
 Activity
 --------
@@ -135,29 +136,109 @@ pins, like the sign-off's, in percent of 1.20 V.
 Current density
 ---------------
 
-``make current-density IR_DIR=build/olivinex_pe/power_estimate`` fails with
-57 items over the limit, 56 on Metal4 and one on Via4, the worst at 194.8% on
-VDD and 156.6% on VSS. All 57 lie inside the outlines of the SRAMs, on their
-Metal4 supply pins and the Via4 arrays onto them. The check bounds Metal4 at
-its minimum width of 0.2 um, since the grid draws no Metal4, and a via row
-at one cut. The kit's LEF draws those pins 2.81 um wide, at which the worst
-segment (0.78 mA) would use 14% of the 2.0 mA/um limit. That figure is our
-arithmetic, not a check.
+The solver's current tables give each segment and via as two nodes and a
+current, with no width or cut count. Judged at the bound (each segment at the
+narrowest grid width of its layer or the layer's minimum width, each via row
+as one cut), ``make current-density IR_DIR=build/olivinex_pe/power_estimate``
+failed with 57 items over the limit, 56 on Metal4 and one on Via4, the worst
+at 194.8% on VDD and 156.6% on VSS. All 57 lie inside the outlines of the
+SRAMs, on their Metal4 supply pins and the Via4 arrays onto them, which the
+bound took at 0.2 um and one cut.
+
+The estimate now also writes the drawn supply geometry
+(``supply_geometry.json``, with the special wires, the vias and their cuts,
+and the pin shapes of the SRAMs, pads and cells), and the check judges each
+row by it::
+
+    make current-density IR_DIR=build/olivinex_pe/power_estimate \
+      SUPPLY_GEOMETRY=build/olivinex_pe/power_estimate/supply_geometry.json
+
+A segment takes the width across its current of the narrowest drawn shape that
+holds both of its nodes, or, where it runs on across abutting shapes such as
+the pad rails, of the narrowest shape in the widest chain that covers it. A
+via row takes the cuts of the via whose cut array holds one of its nodes. The
+solver splits a via longer than its node pitch into one row per cut and merges
+nodes that lie closer than that pitch (ten routing pitches, at most 10 um), so
+the rows that fall in one via are added and judged over all of its cuts. A row
+that no shape explains stays at the bound and is counted as such.
+
+On close3, so_close3 parasitics, the check passes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Worst in the grid's own layers
-     - Feed point currents
-   * - VDD
-     - TopVia2 75.7%, TopVia1 69.2%, TopMetal2 57.6%
-     - 12.1 to 20.3 mA
-   * - VSS
-     - TopVia2 87.6%, TopVia1 85.1%, Metal1 69.4%
-     - 9.2 to 22.1 mA
+   * - Layer
+     - VDD at the bound
+     - VDD drawn
+     - VSS at the bound
+     - VSS drawn
+   * - Metal1
+     - 54.1%
+     - 72.0% (0.26 um)
+     - 69.4%
+     - 69.4% (0.44 um)
+   * - Via1 to Via3
+     - 83.8%
+     - 16.8% (5 cuts)
+     - 84.9%
+     - 17.0% (5 cuts)
+   * - Metal4
+     - 194.8%
+     - 13.9% (2.81 um)
+     - 156.6%
+     - 11.1% (2.81 um)
+   * - Via4
+     - 103.9%
+     - 16.8% (5 cuts)
+     - 84.9%
+     - 17.0% (5 cuts)
+   * - Metal5
+     - 13.6%
+     - 13.6% (2.0 um)
+     - 16.4%
+     - 16.4% (2.0 um)
+   * - TopVia1
+     - 69.2%
+     - 34.6% (2 cuts)
+     - 85.1%
+     - 42.5% (2 cuts)
+   * - TopMetal1
+     - 37.1%
+     - 11.5% (2.2 um)
+     - 67.0%
+     - 15.1% (2.2 um)
+   * - TopVia2
+     - 75.7%
+     - 11.2% (1 cut)
+     - 87.6%
+     - 12.2% (1 cut)
+   * - TopMetal2
+     - 57.6%
+     - 26.8% (1.18 um)
+     - 51.2%
+     - 14.3% (2.2 um)
+   * - Rows at the bound
+     - all 639,531
+     - 338
+     - all 621,053
+     - 90
 
-Via1 to Via3 read 84.9% at most, also as one cut each.
+Metal2 and Metal3 stay under 1% drawn. The worst SRAM pin is VDD! of
+``u_trim`` at (2070.3, 2280.6), 0.78 mA on 2.81 um. The rows left at the
+bound are all TopVia1 and TopVia2 rows whose nodes the solver moved off every
+cut array, and they read at most 45.4% (TopVia1) and 13.7% (TopVia2) as one
+cut. Most of them lie by one-cut TopVia2 vias, where the bound is what is
+drawn.
+
+Metal1 is the one layer that reads higher drawn than at the bound. Its worst
+row (72.0%, 0.19 mA) runs along the 0.26 um Metal1 pin finger of cell
+``_242180_`` at (1468.7, 532.6), off the 0.44 um rail that the bound assumed,
+so the bound never covered the cells' own pins. The worst TopMetal2 row
+(26.8%, 5.1 mA) is pessimistic. It crosses the VDD ring's southeast corner
+diagonally and is read across its longer step, where a 1.18 um piece joins
+the ring to the first strap. Across the other step that piece is 10 um wide.
+Note that a via split into rows is judged at its mean over its cuts, so a
+single cut of it can carry more than the table shows.
 
 Faults
 ------
@@ -174,7 +255,9 @@ Run time
 The two Verilator builds took 2 min 9 s side by side on two threads each, the
 bench run 33 s and the replay 18 s. The openroad session took 5 min 35 s, of
 which the annotation and power took about one minute and each net two. The
-fault session took 47 s and ``make current-density`` 12 s.
+fault session took 47 s and ``make current-density`` 12 s. The supply
+geometry took 27 s in an openroad session of its own (``make -f
+flow/Makefile supply-geometry``), and ``make current-density`` with it 44 s.
 
 What the estimate leaves out
 ----------------------------
