@@ -133,7 +133,7 @@ def judge(rows, limits, widths, path):
 
 
 def tiles(box):
-    x0, y0, x1, y1 = box
+    x0, y0, x1, y1 = box[0] - TOLERANCE, box[1] - TOLERANCE, box[2] + TOLERANCE, box[3] + TOLERANCE
     for column in range(math.floor(x0 / TILE), math.floor(x1 / TILE) + 1):
         for row in range(math.floor(y0 / TILE), math.floor(y1 / TILE) + 1):
             yield column, row

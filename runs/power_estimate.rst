@@ -257,7 +257,9 @@ bench run 33 s and the replay 18 s. The openroad session took 5 min 35 s, of
 which the annotation and power took about one minute and each net two. The
 fault session took 47 s and ``make current-density`` 12 s. The supply
 geometry took 27 s in an openroad session of its own (``make -f
-flow/Makefile supply-geometry``), and ``make current-density`` with it 44 s.
+flow/Makefile supply-geometry``), and ``make current-density`` with it 45 s.
+The whole target, geometry included, took 8 min 55 s at a load of about 4 and
+wrote the same current tables bit for bit.
 
 What the estimate leaves out
 ----------------------------
