@@ -240,6 +240,25 @@ the ring to the first strap. Across the other step that piece is 10 um wide.
 Note that a via split into rows is judged at its mean over its cuts, so a
 single cut of it can carry more than the table shows.
 
+Release database
+----------------
+
+The release run's final database is bit for bit the database of close3
+(run record "Release 1.0"). The estimate was run on it again with the
+release sign-off's own typical parasitics, from the flow of cd0c274::
+
+    make -f flow/Makefile power-estimate POWER_DB=<release build>/final.odb \
+      SIGNOFF_RUN=<release build>/../signoff/olivinex_pe
+    python3 flow/current_density.py <technology LEF> <estimate folder> \
+      signoff/olivinex_pe.toml --geometry <estimate folder>/supply_geometry.json
+
+It gave the same figures as on close3: 13,376 of 13,421 registers annotated,
+170.71 mW, a drop of 19.08 mV on ``VDD`` and 18.95 mV on ``VSS``
+(``IR DROP ESTIMATE PASSED``), and by the drawn geometry the same worst use
+of every layer's limit (``CURRENT DENSITY PASSED``, Metal1 72.0%, TopVia1
+42.5% drawn and 45.4% at the bound). The nine ``VDD`` pads carried 12.1 to
+20.3 mA and the nine ``VSS`` pads 9.2 to 22.1 mA.
+
 Faults
 ------
 
