@@ -2055,8 +2055,9 @@ changes what the chip computes.
      - Sign-off timing of the first full pass in ``shift``: the scan outputs
        missed the tester window by up to 4.99 ns behind a 4 mA pad ("I/O
        budget", section "Scan")
-     - the budget sheet's arithmetic; sign-off timing in ``shift`` at the
-       next layout (not yet run)
+     - the budget sheet's arithmetic; flat timing in ``shift``, where every
+       scan output path closes at both corners from run ``fifth_pass`` on
+       (I/O budget sheet)
    * - ``committed`` in ``olv_fit_seq`` is a packed array
      - Sign-off check ``rtl`` of the first full pass: synthesis took the
        unpacked array for a memory, merged its words in pairs and renamed
