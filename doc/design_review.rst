@@ -140,8 +140,8 @@ first full pass, and rows from F6 on from a second reading of that floorplan.
        paths are both timed on ``scan_clk``; hold is repaired on the paths
        between the trees.
      - ``scan_en_i`` has no case value in the ``shift`` constraints; sign-off
-       timing in ``shift``, met on ``sixth_pass``'s final database (setup
-       +0.388 ns, hold +0.0097 ns at the fast corner)
+       timing in ``shift``, met on the release run's final database (setup
+       +0.520 ns, hold +0.022 ns at the fast corner)
    * - C5
      - A 145th strobe after a gap came after the swap, so a long frame could
        not always be dropped.
