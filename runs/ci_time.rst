@@ -204,3 +204,63 @@ The mutants took 2,166 s of it. This checks that CI passes on the flow of
 ``sixth_pass`` and the closing session; it is no figure against the 20
 minutes, since it ran on four threads of a loaded machine, and the run at
 every core is still untimed.
+
+Every core, timed by stream
+---------------------------
+
+``.ci/run`` on a fresh clone of 8ccdc50 (the tree of 8aae461 with the
+reserved pads' port merged), with an empty build folder and an empty home
+folder, passed in 1,694 s (28 minutes), from 12:22:09 to 12:50:23 by its
+clock, with ``nproc`` at 15 (seven threads to the sources stream, eight to
+the flow stream). The machine ran one DRC deck of a sign-off beside it. The
+times of the steps come from the dates of their logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Step
+     - From
+     - To
+   * - sources
+     - check-cases and unit
+     - 12:22
+     - 12:30
+   * - sources
+     - design, bench, coverage and mutants (the sign-off's own figures 22,
+       154, 193 and 698 s)
+     - 12:30
+     - 12:42
+   * - sources
+     - bench-starts
+     - 12:42
+     - about 12:48
+   * - flow
+     - synthesis
+     - 12:22
+     - 12:27
+   * - flow
+     - floorplan, pads and grid, then reset-x beside global placement
+     - 12:27
+     - 12:39
+   * - flow
+     - check-design
+     - 12:39
+     - 12:42
+   * - flow
+     - early, beside check-floorplan
+     - 12:42
+     - 12:45
+   * - flow
+     - check-floorplan with its faults and the supply sources' fault
+     - 12:42
+     - 12:50
+
+The flow stream ends last. Global placement took 11 minutes at eight
+threads, and the floorplan check with its damaged copies another 8 minutes
+after check-design, where the sources stream was done two minutes earlier.
+The CI system's own run at every core took 1,326 s, so this machine's run
+was slower by a quarter, and the split between the streams may differ
+there. Moving threads from the sources stream to the flow stream, or
+running the floorplan check's damaged copies beside check-design, are the
+next things to try; neither was done.
