@@ -234,7 +234,7 @@ times of the steps come from the dates of their logs:
    * - sources
      - bench-starts
      - 12:42
-     - about 12:48
+     - 12:45
    * - flow
      - synthesis
      - 12:22
@@ -258,7 +258,7 @@ times of the steps come from the dates of their logs:
 
 The flow stream ends last. Global placement took 11 minutes at eight
 threads, and the floorplan check with its damaged copies another 8 minutes
-after check-design, where the sources stream was done two minutes earlier.
+after check-design, while the sources stream was done at 12:45.
 The CI system's own run at every core took 1,326 s, so this machine's run
 was slower by a quarter, and the split between the streams may differ
 there. Moving threads from the sources stream to the flow stream, or
