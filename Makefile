@@ -89,9 +89,15 @@ signoff:
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: reset-x power-estimate
+# Each check runs whatever the others give; make -k alone skips this recipe once a
+# prerequisite fails, which left the flow's checks out of the release run.
+own-checks:
+	@status=0; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) power-estimate || status=1; \
 	$(MAKE) -k -f flow/Makefile scan-sim clock-report utilization pad-paths check-gds check-wells \
-	  CLOCK_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/olivinex_pe/parasitics/slow_1p08V_125C.spef
+	  CLOCK_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/olivinex_pe/parasitics/slow_1p08V_125C.spef || status=1; \
+	exit $$status
 
 # The sign-off's power and IR checks cannot build their workload bench on this design, so
 # our own estimate and its currents stand in for them and for the current density.
