@@ -9,11 +9,12 @@ itself. Every register, bit and timing named here is specified in
 "Olivinex-PE interface", the board windows and their split in "I/O budget",
 and the bond pads in "Olivinex-PE pad ring".
 
-The design is not signed off. The views described here were made from run
-``sixth_pass``'s final database (ECO stage at 864fa7e) and its sign-off run,
-which met setup and hold in every mode at every corner and passed DRC, and
-left open one SRAM slew and one SRAM load, 27 nets over the antenna ratio and
-the reserved pads' routing and LVS items, as listed under "Known limits".
+The design is not signed off. The views described here were made by release
+1.0, run ``release_1_0`` (``make signoff`` from an empty build folder, then
+``make views``), from its final database and its sign-off run, which met
+setup and hold in every mode at every corner, passed DRC, electrical and
+antenna, and left open the reserved pads' routing and LVS items and the
+power, IR and routed gate-level checks, as listed under "Known limits".
 
 Hand-off views
 --------------
@@ -86,10 +87,10 @@ minute.
      - None
 
 The models carry the sign-off's 5% derates, and the SRAMs' fast view is
-characterized at -55 C where the cells' is at -40 C. On ``sixth_pass`` the
+characterized at -55 C where the cells' is at -40 C. On the release run the
 views passed their own check (``make views``: 34 signal ports, 60 bonded
-pads, the four chains, and a ``clk_i`` insertion of 2.920 ns slow, 1.848 ns
-typical and 1.236 ns fast in the models).
+pads, the four chains, and a ``clk_i`` insertion of 2.879 ns slow, 1.824 ns
+typical and 1.233 ns fast in the models).
 
 Bonding
 -------
@@ -292,7 +293,7 @@ Every one of the 13,410 flops is on one of four chains of 3,352 or 3,353
 flops, from ``scan_in_i[n]`` to ``scan_out_o[n]``. Each clock tree is one
 unbroken run of its chain, the sensor flops first, then SPI, then core. A lockup latch
 (``sg13g2_dllrq_1``, open while the launching clock is low) sits at each
-change of tree, four in all. In run ``sixth_pass`` the chains run as follows.
+change of tree, four in all. In the release run the chains run as follows.
 
 .. list-table::
    :header-rows: 1
