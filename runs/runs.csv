@@ -28,3 +28,5 @@ area_recovery,864fa7e,9_global_route,-0.71,-170.02,-0.10,,,2287156
 sixth_pass,864fa7e,final,0.084,0.0,0.0097,0,0,2302522
 sixth_pass_close_trial,1d63c3b,final (copy),0.061,0.0,0.022,0,,
 sixth_pass_close_skew_trial,9d68a34,final (copy),0.061,0.0,0.022,0,,
+release_1_0,84361ea,final,0.061,0.0,0.022,0,0,2304211
+reserved_ports_trial,d212ba4,5_global_place,,,,,,
