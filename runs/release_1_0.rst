@@ -147,8 +147,8 @@ cd0c274 (run record "Power and IR drop estimate").
        within its density limits (lowest Metal2 27.9% and Activ 28.9%, next
        to the keep-out); its faults are caught
    * - Wells
-     - its two faults are caught; the kit's nwell rules on the whole GDS had
-       not ended when this record was written (see below)
+     - passes: the kit's nwell rules on the whole GDS, macros included, in
+       21 minutes; its two faults are caught
    * - Power and IR estimate
      - passes: 170.71 mW, drop 19.08 mV (1.59%) on ``VDD`` and 18.95 mV
        (1.58%) on ``VSS``
