@@ -12,7 +12,9 @@ Ports
 
 All signal ports pass through IHP pad cells. Inputs use ``sg13g2_IOPadIn``
 and every output, the scan outputs included, uses ``sg13g2_IOPadOut16mA``.
-"I/O budget" gives the reason for each choice.
+"I/O budget" gives the reason for each choice. The four reserved pads are
+``sg13g2_IOPadAnalog`` cells whose pad pins are the ``reserved_io`` port, so
+that each bond pad sits on a port's net as at every signal pad.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +114,12 @@ and every output, the scan outputs included, uses ``sg13g2_IOPadOut16mA``.
      - south
      - ``scan_clk``
      - scan chain outputs
+   * - ``reserved_io[3:0]``
+     - inout
+     - west
+     - none
+     - reserved analog pads, bonded for the process monitor and open in the
+       core
 
 Sensor port
 -----------

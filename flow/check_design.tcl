@@ -20,13 +20,23 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# The reserved pads' ports carry no signal and take no port budget, as the sign-off's
+# analog ports, so check_setup's items on them are left out too.
+set analog {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_IOPadAnalog" *] -filter "lib_pin_name == pad"] {
+  foreach port [get_ports -quiet -of_objects [get_nets -of_objects $pin]] {
+    lappend analog [get_full_name $port]
+  }
+}
+
 # Until the chains are stitched, each scan flop's SCD and SCE pins are open, so they
 # are counted apart rather than failed. Once connected, they are checked like any pin.
 set unstitched 0
 foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set items {}
   foreach item [lrange $problem 1 end] {
-    if {$item in $forwarded} {
+    if {$item in $forwarded || $item in $analog} {
       continue
     }
     set pin [sta::find_pin $item]

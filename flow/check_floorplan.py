@@ -28,7 +28,7 @@ SENSOR_GAP_PADS = ["u_pad_w_sensor_clk", "u_pad_w_sensor_strobe"]
 CLOCK_GAP_PADS = ["u_pad_n_clk"]
 
 PORT_SIDES = [
-    (r"^sensor_", "west"),
+    (r"^(sensor_|reserved_)", "west"),
     (r"^pose_", "east"),
     (r"^(clk_i|rst_n_i|spi_)", "north"),
     (r"^(test_mode_i|scan_)", "south"),

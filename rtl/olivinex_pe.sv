@@ -17,7 +17,8 @@ module olivinex_pe (
   input  wire       test_mode_i,
   input  wire       scan_en_i,
   input  wire [3:0] scan_in_i,
-  output wire [3:0] scan_out_o
+  output wire [3:0] scan_out_o,
+  inout  wire [3:0] reserved_io
 );
 
   // core side of the pads
@@ -42,10 +43,10 @@ module olivinex_pe (
   wire [3:0] core_scan_in;
 
   // west: reserved, then the sensor port (south to north)
-  (* keep *) sg13g2_IOPadAnalog u_pad_w_reserved_0 ();
-  (* keep *) sg13g2_IOPadAnalog u_pad_w_reserved_1 ();
-  (* keep *) sg13g2_IOPadAnalog u_pad_w_reserved_2 ();
-  (* keep *) sg13g2_IOPadAnalog u_pad_w_reserved_3 ();
+  (* keep *) sg13g2_IOPadAnalog u_pad_w_reserved_0 (.pad(reserved_io[0]));
+  (* keep *) sg13g2_IOPadAnalog u_pad_w_reserved_1 (.pad(reserved_io[1]));
+  (* keep *) sg13g2_IOPadAnalog u_pad_w_reserved_2 (.pad(reserved_io[2]));
+  (* keep *) sg13g2_IOPadAnalog u_pad_w_reserved_3 (.pad(reserved_io[3]));
   (* keep *) sg13g2_IOPadVss u_pad_w_vss_0 ();
   (* keep *) sg13g2_IOPadVdd u_pad_w_vdd_0 ();
   sg13g2_IOPadIn u_pad_w_sensor_data_0 (.pad(sensor_data_i[0]), .p2c(core_sensor_data[0]));

@@ -67,6 +67,11 @@ name = [
 ]
 reason = "Every output drives the board's 10 pF. The kit's output pads allow only 0.7 pF (4 mA), 2.1 pF (16 mA) or 2.6 pF (30 mA) and the library's default slew of 1.2 ns on their pad pin, although their delay and slew tables reach 30 pF. These are all the output pads, whatever their drive, and each pad pin is held to its tables' range."
 
+# reserved pads, bonded for the process monitor
+[[timing.analog_port]]
+name = ["reserved_io"]
+reason = "The four reserved analog pads are bonded for the process monitor that is placed in the south-west keep-out at tape-out. Their ports meet only the pads' pad pins, carry no digital signal and take no port budget."
+
 # chip reset
 [[crossing]]
 scheme = "other"
