@@ -8,8 +8,8 @@ set pad_layer [[ord::get_db_tech] findLayer TopMetal2]
 # A signal port's pin lies on its pad cell's pad pin at the outer edge, on a layer that
 # signal routing may use, and a supply net has a pin on one of its pads only. In this
 # session's copy, pins off the bond pads go, and each bond pad gets a pin on TopMetal2
-# over the whole pad, which is where the package bonds. The reserved pads are open and
-# stay out of the abstract.
+# over the whole pad, which is where the package bonds. The reserved pads' bond pads are
+# pins of reserved_io, as the signal pads' are of their ports.
 proc covers {box pad} {
   expr {[$box xMin] <= [$pad xMin] && [$box yMin] <= [$pad yMin] && [$box xMax] >= [$pad xMax] && [$box yMax] >= [$pad yMax]}
 }

@@ -26,6 +26,7 @@ module tb_scan;
   wire pose_valid_o;
   wire pose_irq_o;
   wire [3:0] scan_out_o;
+  wire [3:0] reserved_io;
 
   olivinex_pe dut (.*);
 
