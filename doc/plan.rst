@@ -2058,6 +2058,16 @@ changes what the chip computes.
      - the budget sheet's arithmetic; flat timing in ``shift``, where every
        scan output path closes at both corners from run ``fifth_pass`` on
        (I/O budget sheet)
+   * - ``reserved_io[3:0]`` on the reserved pads' ``pad`` pins in
+       ``olivinex_pe``
+     - Sign-off checks routing and LVS read each reserved bond pad, open on
+       its pad's own net, as a short, and the checks' netlist flattening
+       wrote ``assign n = n`` for a pad pin on an inner net, so the power, IR
+       and routed gate-level benches did not build. On a port the bond pad
+       sits on the port's net as at every signal pad.
+     - run record "Trial reserved_ports": no short in the routing check's
+       trace and the gate-level bench passing on the placed netlist;
+       routing, LVS, power and IR at the next full run (not yet run)
    * - ``committed`` in ``olv_fit_seq`` is a packed array
      - Sign-off check ``rtl`` of the first full pass: synthesis took the
        unpacked array for a memory, merged its words in pairs and renamed
