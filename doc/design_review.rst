@@ -81,7 +81,7 @@ first full pass, and rows from F6 on from a second reading of that floorplan.
      - The keep-out covers every layer below TopMetal2, fill included; density
        is checked in the south-west windows.
      - CI floorplan check on the keep-out; density in the sign-off's DRC,
-       which passes on ``sixth_pass``'s final GDS
+       which passes on the release run's GDS
    * - R8
      - A setup multicycle to the pose clock without its hold partner moved
        the hold check to the wrong edge.

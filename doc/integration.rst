@@ -336,15 +336,15 @@ as listed below.
 Known limits
 ------------
 
-* Run ``sixth_pass`` is not signed off. Its sign-off run meets setup and
-  hold in every mode at every corner and passes DRC, and every pad path
-  closes (I/O budget sheet), but ``u_decay``'s ``A_DIN[5]`` reads 0.648 ns of
-  slew against 0.595 ns and its ``A_DOUT[13]`` 65.6 fF against 64 fF, 27
-  nets are over the antenna ratio, and the reserved pads fail the routing
-  check (4 shorts) and LVS (1 of 24 items), and stop the power, IR drop and
-  routed gate-level checks (``signoff/pending``). Our own checks find the
-  core clock skew at 0.645 ns against 0.6 ns and utilization at 59.6%
-  against 59%.
+* Release 1.0 is not signed off. Its sign-off run meets setup and hold in
+  every mode at every corner and passes DRC, electrical and antenna, and
+  every pad path closes (I/O budget sheet), but the reserved pads fail the
+  routing check (4 shorts) and LVS (1 of 24 items), and stop the power, IR
+  drop and routed gate-level checks (``signoff/pending``). Their pad pins sit
+  on nets without a port. The port that clears this (``reserved_io``) came
+  after the release, so the release's views have none. Our own checks find
+  utilization at 59.7% against 59%, and our power and IR estimate stands in
+  for the sign-off's (170.7 mW, drop 1.59% and 1.58%).
 * Simultaneous switching of the outputs and the pad supply current are not
   analysed (see "Olivinex-PE pad ring").
 * Row C1 of "Olivinex-PE design review" is open. At the default reach of 4

@@ -2029,7 +2029,10 @@ in five OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   the rounds of the operation session alone; its comment in the settings,
   which leaves what ``check_antennas`` still finds to the sign-off, predates
   the closing session and is corrected at the next change of the settings,
-  which reruns every stage.
+  which reruns every stage. In the release run, the whole flow from an empty
+  build folder, the session gave the trial's database bit for bit, and the
+  sign-off found every electrical and antenna item met (run record
+  "Release 1.0").
 
 Changes after RTL freeze
 ------------------------
