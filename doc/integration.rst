@@ -341,7 +341,7 @@ Known limits
   every pad path closes (I/O budget sheet), but the reserved pads fail the
   routing check (4 shorts) and LVS (1 of 24 items), and stop the power, IR
   drop and routed gate-level checks (``signoff/pending``). Their pad pins sit
-  on nets without a port. The port that clears this (``reserved_io``) came
+  on nets without a port. The port meant to clear this (``reserved_io``) came
   after the release, so the release's views have none. Our own checks find
   utilization at 59.7% against 59%, and our power and IR estimate stands in
   for the sign-off's (170.7 mW, drop 1.59% and 1.58%).
