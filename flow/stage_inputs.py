@@ -60,8 +60,9 @@ class Hashes:
         path = os.path.abspath(path)
         self.cache[path] = [self.key(path), value]
 
+    # Makes run side by side each save the cache, so each writes its own temporary file.
     def save(self):
-        temporary = self.path + ".tmp"
+        temporary = f"{self.path}.{os.getpid()}.tmp"
         with open(temporary, "w") as handle:
             json.dump(self.cache, handle)
         os.replace(temporary, self.path)
