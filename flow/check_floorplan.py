@@ -1,5 +1,6 @@
 # Floorplan and scan rules on a placed database; run as: openroad -python check_floorplan.py DB [--settings FILE]
 import argparse
+import functools
 import re
 import sys
 import tomllib
@@ -89,14 +90,31 @@ def side_of(box, die):
     return min(distances, key=distances.get)
 
 
+# Each damaged copy runs the whole check, so what depends only on a master or on the
+# block is worked out once.
+@functools.cache
+def pin_names(master):
+    return frozenset(mterm.getName() for mterm in master.getMTerms())
+
+
+@functools.cache
+def has_rail_pins(master):
+    return any(mterm.getName() in SUPPLY_PINS and mterm.getSigType() in ("POWER", "GROUND")
+               for mterm in master.getMTerms())
+
+
+@functools.cache
+def block_macros(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
 def is_flop(master):
-    pins = {mterm.getName() for mterm in master.getMTerms()}
+    pins = pin_names(master)
     return "SCD" in pins or {"CLK", "D"} <= pins
 
 
 def is_scan_flop(master):
-    pins = {mterm.getName() for mterm in master.getMTerms()}
-    return {"SCD", "SCE", "CLK", "D"} <= pins
+    return {"SCD", "SCE", "CLK", "D"} <= pin_names(master)
 
 
 def keepout_layers(tech, supply_layer):
@@ -222,6 +240,8 @@ def check_supplies(check, block):
     # Every rail pin of the pad ring is on the chip's net of its name, not on a net of abutment.
     stray = {}
     for inst in block.getInsts():
+        if not has_rail_pins(inst.getMaster()):
+            continue
         for iterm in inst.getITerms():
             expected = SUPPLY_PINS.get(iterm.getMTerm().getName())
             if expected is None or iterm.getMTerm().getSigType() not in ("POWER", "GROUND"):
@@ -267,7 +287,7 @@ def check_supplies(check, block):
 
 def find_macro(block, name):
     pattern = re.compile(rf"(^|[./]){name}([./]|$)")
-    return [inst for inst in block.getInsts() if inst.getMaster().isBlock() and pattern.search(inst.getName())]
+    return [inst for inst in block_macros(block) if pattern.search(inst.getName())]
 
 
 # The macro edge that its signal pins hug
