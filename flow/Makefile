@@ -25,7 +25,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/corner_rc.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair cts shift_hold global_route route eco final gds ci check-design check-floorplan check-sources check-gds check-wells early scan-sim reports image clean \
+.PHONY: all synth floorplan pads grid global_place place repair cts shift_hold global_route route eco final gds ci check-design check-floorplan check-floorplan-rules check-floorplan-faults check-sources check-gds check-wells early scan-sim reports image clean \
   macro-orientation clock-report clock-report-faults utilization utilization-faults pad-path-logs pad-paths pad-paths-faults io-budget \
   paths timing-reports views views-source-check pad-ring-table power-estimate power-estimate-faults supply-geometry
 .DELETE_ON_ERROR:
@@ -187,10 +187,15 @@ check-mode-%: $(BUILD_DIR)/5_global_place.odb
 	MODE=$* CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/check_$*.log $(FLOW_DIR)/check_design.tcl
 	if grep -E "$(UNMATCHED)" $(BUILD_DIR)/check_$*.log; then echo "mode $*: a constraint matches nothing"; exit 1; fi
 
-check-floorplan: $(BUILD_DIR)/5_global_place.odb
+check-floorplan: check-floorplan-rules check-floorplan-faults check-sources
+
+check-floorplan-rules: $(BUILD_DIR)/5_global_place.odb
 	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan.py $<
-	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan_faults.py $< $(BUILD_DIR)/floorplan_faults
-	$(MAKE) -f $(FLOW_DIR)/Makefile check-sources
+
+FAULT_JOBS ?= $(NUM_CORES)
+
+check-floorplan-faults: $(BUILD_DIR)/5_global_place.odb
+	openroad -no_init -exit -python $(FLOW_DIR)/check_floorplan_faults.py $< $(BUILD_DIR)/floorplan_faults --jobs $(FAULT_JOBS)
 
 # The sign-off sources must sit on the grid's pad straps; a copy with one point moved must fail.
 check-sources: $(BUILD_DIR)/5_global_place.odb

@@ -1,7 +1,9 @@
-# The floorplan check must fail on each of these damaged copies; run as: openroad -python check_floorplan_faults.py DB FOLDER
+# The floorplan check must fail on each of these damaged copies; run as: openroad -python check_floorplan_faults.py DB FOLDER [--jobs N]
+import argparse
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import odb
@@ -249,37 +251,63 @@ FAULTS = [
 ]
 
 
+def openroad_python(*arguments):
+    return subprocess.run(["openroad", "-no_init", "-exit", "-python", *map(str, arguments)],
+                          capture_output=True, text=True, timeout=600)
+
+
+def write_damaged(database, name, damaged_db):
+    damage = next(fault[1] for fault in FAULTS if fault[0] == name)
+    db = odb.read_db(odb.dbDatabase.create(), database)
+    damage(db, db.getChip().getBlock())
+    odb.write_db(db, damaged_db)
+
+
+# Each copy is damaged in a session of its own, so that copies can be checked side by side.
+def run_fault(database, folder, fault):
+    name, damage, setting, expected = fault
+    damaged_db = database
+    settings = SETTINGS
+    if damage is not None:
+        damaged_db = str(folder / f"{name}.odb")
+        made = openroad_python(__file__, database, folder, "--damage", name)
+        if made.returncode != 0:
+            return False, f"damage {name} failed\n{made.stdout[-2000:]} {made.stderr[-2000:]}"
+    if setting is not None:
+        key, value = setting
+        text, count = re.subn(rf"^set {key} \S+$", f"set {key} {value}", SETTINGS.read_text(), flags=re.M)
+        if count != 1:
+            raise RuntimeError(f"settings have no single line for {key}")
+        settings = folder / f"{name}.tcl"
+        settings.write_text(text)
+    result = openroad_python(FLOW_DIR / "check_floorplan.py", damaged_db, "--settings", settings)
+    caught = result.returncode == 1 and expected in result.stdout and "FLOORPLAN CHECK FAILED" in result.stdout
+    if damage is not None:
+        Path(damaged_db).unlink()
+    return caught, f"{result.stdout[-2000:]} {result.stderr[-2000:]}"
+
+
 def main():
-    database, folder = sys.argv[1], Path(sys.argv[2])
-    folder.mkdir(parents=True, exist_ok=True)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--damage", metavar="NAME")
+    arguments = parser.parse_args()
+    arguments.folder.mkdir(parents=True, exist_ok=True)
+
+    if arguments.damage:
+        write_damaged(arguments.database, arguments.damage, str(arguments.folder / f"{arguments.damage}.odb"))
+        return
+
     missed = 0
-    for name, damage, setting, expected in FAULTS:
-        damaged_db = database
-        settings = SETTINGS
-        if damage is not None:
-            db = odb.read_db(odb.dbDatabase.create(), database)
-            damage(db, db.getChip().getBlock())
-            damaged_db = str(folder / f"{name}.odb")
-            odb.write_db(db, damaged_db)
-            odb.dbDatabase.destroy(db)
-        if setting is not None:
-            key, value = setting
-            text, count = re.subn(rf"^set {key} \S+$", f"set {key} {value}", SETTINGS.read_text(), flags=re.M)
-            if count != 1:
-                raise RuntimeError(f"settings have no single line for {key}")
-            settings = folder / f"{name}.tcl"
-            settings.write_text(text)
-        result = subprocess.run(
-            ["openroad", "-no_init", "-exit", "-python", str(FLOW_DIR / "check_floorplan.py"), damaged_db,
-             "--settings", str(settings)],
-            capture_output=True, text=True, timeout=600)
-        caught = result.returncode == 1 and expected in result.stdout and "FLOORPLAN CHECK FAILED" in result.stdout
-        print(f"{'caught' if caught else 'MISSED'} {name}")
-        if damage is not None:
-            Path(damaged_db).unlink()
-        if not caught:
-            missed += 1
-            print(result.stdout[-2000:], result.stderr[-2000:])
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        results = pool.map(lambda fault: run_fault(arguments.database, arguments.folder, fault), FAULTS)
+        for (name, _, _, _), (caught, output) in zip(FAULTS, results):
+            print(f"{'caught' if caught else 'MISSED'} {name}", flush=True)
+            if not caught:
+                missed += 1
+                print(output)
     print(f"the floorplan check caught {len(FAULTS) - missed} of {len(FAULTS)} damaged copies")
     sys.exit(1 if missed else 0)
 
