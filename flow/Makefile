@@ -178,14 +178,19 @@ ci: check-design check-floorplan early
 UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0441
 
 MODES = func shift mbist
+SUPPLIES = VDD VSS
+DESIGN_CHECKS = $(addprefix check-supply-,$(SUPPLIES)) $(addprefix check-mode-,$(MODES))
 
-# The modes are checked side by side, since each session is mostly single-threaded.
+# The modes and the supply nets are checked side by side, each in a single-threaded session.
 check-design: $(BUILD_DIR)/5_global_place.odb
-	$(MAKE) -f $(FLOW_DIR)/Makefile -j $(words $(MODES)) $(addprefix check-mode-,$(MODES))
+	$(MAKE) -f $(FLOW_DIR)/Makefile -j $(words $(DESIGN_CHECKS)) $(DESIGN_CHECKS)
 
 check-mode-%: $(BUILD_DIR)/5_global_place.odb
-	MODE=$* CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/check_$*.log $(FLOW_DIR)/check_design.tcl
+	MODE=$* CHECK_DB=$< NUM_CORES=1 $(OPENROAD) -log $(BUILD_DIR)/check_$*.log $(FLOW_DIR)/check_design.tcl
 	if grep -E "$(UNMATCHED)" $(BUILD_DIR)/check_$*.log; then echo "mode $*: a constraint matches nothing"; exit 1; fi
+
+check-supply-%: $(BUILD_DIR)/5_global_place.odb
+	SUPPLY_NET=$* CHECK_DB=$< NUM_CORES=1 $(OPENROAD) -log $(BUILD_DIR)/check_supply_$*.log $(FLOW_DIR)/check_supply.tcl
 
 check-floorplan: check-floorplan-rules check-floorplan-faults check-sources
 

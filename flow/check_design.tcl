@@ -1,4 +1,4 @@
-# CI checks of one mode: complete constraints, names that match, connected supplies
+# CI checks of one mode: complete constraints and names that match
 
 source $::env(FLOW_DIR)/views.tcl
 
@@ -57,27 +57,6 @@ foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
 }
 
 puts "mode $mode: $unstitched open scan pins wait for the chains"
-
-# Supplies
-# They are the same in every mode, so only func checks them.
-if {$mode eq "func"} {
-  foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -dont_require_terminals} message]} {
-      puts "supply $net: $message"
-      incr failures
-    }
-  }
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-        puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
-        incr failures
-      }
-    }
-  }
-  puts "supplies connected"
-}
 
 if {$failures > 0} {
   error "$failures problems in mode $mode"
