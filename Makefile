@@ -8,7 +8,7 @@ UNIT_NAMES = $(sort $(patsubst tests/unit/%/run.sh,%,$(wildcard tests/unit/*/run
 
 export PYTHON NUM_CORES
 
-.PHONY: ci ci-sources ci-flow cases check-cases unit bench bench-starts mutants flow placed reset-x early \
+.PHONY: ci ci-sources ci-flow placed-checks cases check-cases unit bench bench-starts mutants flow placed reset-x early \
   check-floorplan current-density-faults signoff own-checks power-estimate current-density views clean
 
 # What CI runs on every landing. The checks on the sources and the flow through global placement share nothing,
@@ -26,12 +26,15 @@ ci-sources:
 	done; \
 	exit $$status
 
-# early and check-floorplan depend on placed, so they share one make with it to check the design once.
-# Synthesis comes first, so that the netlist simulation of reset-x runs beside global placement and
-# early beside check-floorplan, with no second synthesis started by either.
+# Synthesis comes first, so that the netlist simulation of reset-x runs beside global placement
+# with no second synthesis started by it. The checks on the placed database share one make,
+# which places the design once and then runs them side by side.
 ci-flow:
 	$(MAKE) -f flow/Makefile synth NUM_CORES=$(FLOW_CORES)
-	$(MAKE) -k -j 3 placed reset-x early check-floorplan current-density-faults NUM_CORES=$(FLOW_CORES)
+	$(MAKE) -k -j 3 placed-checks reset-x current-density-faults NUM_CORES=$(FLOW_CORES)
+
+placed-checks:
+	$(MAKE) -k -j 2 -f flow/Makefile ci
 
 # Generated test inputs
 cases:

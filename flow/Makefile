@@ -25,7 +25,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 COMMON = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/corner_rc.tcl
 SIGNOFF_CONFIG = $(PROJECT_ROOT)/signoff/olivinex_pe.toml
 
-.PHONY: all synth floorplan pads grid global_place place repair cts shift_hold global_route route eco final gds ci check-design check-floorplan check-floorplan-rules check-floorplan-faults check-sources check-gds check-wells early scan-sim reports image clean \
+.PHONY: all synth floorplan pads grid global_place place repair cts shift_hold global_route route eco final gds ci ci-checks check-design check-floorplan check-floorplan-rules check-floorplan-faults check-sources check-gds check-wells early scan-sim reports image clean \
   macro-orientation clock-report clock-report-faults utilization utilization-faults pad-path-logs pad-paths pad-paths-faults io-budget \
   paths timing-reports views views-source-check pad-ring-table power-estimate power-estimate-faults supply-geometry
 .DELETE_ON_ERROR:
@@ -171,8 +171,22 @@ check-wells: $(BUILD_DIR)/final.gds
 macro-orientation:
 	$(PYTHON) $(FLOW_DIR)/macro_orientation.py $(BUILD_DIR)/macro_orientation --threads $(GDS_JOBS)
 
-# Checks run by CI on the globally placed design
-ci: check-design check-floorplan early
+# Checks run by CI on the globally placed design. The early run takes most of the threads,
+# and beside it the single-threaded checks run CHECK_JOBS sessions at a time, so that the two
+# together use one thread more than NUM_CORES.
+CHECK_JOBS = $(shell echo $$(( ($(NUM_CORES) + 2) / 3 )))
+
+ci: early ci-checks
+
+ci: EARLY_JOBS = $(shell echo $$(( $(NUM_CORES) + 1 - $(CHECK_JOBS) )))
+
+# The damaged copies come after the other checks, since their script keeps a pool of its own.
+# Both groups run even when the first fails.
+ci-checks: $(BUILD_DIR)/5_global_place.odb
+	@status=0; \
+	$(MAKE) -f $(FLOW_DIR)/Makefile -k -j $(CHECK_JOBS) $(DESIGN_CHECKS) check-floorplan-rules check-sources || status=1; \
+	$(MAKE) -f $(FLOW_DIR)/Makefile check-floorplan-faults FAULT_JOBS=$(CHECK_JOBS) || status=1; \
+	exit $$status
 
 # STA only warns about a name that matches nothing, so its messages are failures here.
 UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0441
@@ -210,8 +224,10 @@ check-sources: $(BUILD_DIR)/5_global_place.odb
 	  > $(BUILD_DIR)/sources_fault.log 2>&1
 	grep -q "SUPPLY SOURCES STALE" $(BUILD_DIR)/sources_fault.log
 
+EARLY_JOBS ?= $(NUM_CORES)
+
 early: $(BUILD_DIR)/5_global_place.odb
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb -j $(NUM_CORES)
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb -j $(EARLY_JOBS)
 
 # Scan shift and capture through every chain, in Verilator; SCAN_DB=FILE for another database
 SCAN_DB ?= $(BUILD_DIR)/final.odb
