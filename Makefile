@@ -12,9 +12,11 @@ export PYTHON NUM_CORES
   check-floorplan current-density-faults signoff own-checks power-estimate current-density views clean
 
 # What CI runs on every landing. The checks on the sources and the flow through global placement share nothing,
-# so they run side by side, each on half of the threads. A failure in one stream does not stop the other.
+# so they run side by side. A failure in one stream does not stop the other. The flow stream gets half of the
+# threads, but synthesis and most of global placement use one or two, so the sources stream also gets half of
+# the flow stream's share and the two together ask for about a quarter more threads than NUM_CORES.
 FLOW_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-SOURCE_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+SOURCE_CORES = $(shell echo $$(( $(NUM_CORES) - $(FLOW_CORES) / 2 )))
 
 ci:
 	$(MAKE) -k -j 2 ci-sources ci-flow
