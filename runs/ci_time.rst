@@ -264,3 +264,171 @@ was slower by a quarter, and the split between the streams may differ
 there. Moving threads from the sources stream to the flow stream, or
 running the floorplan check's damaged copies beside check-design, are the
 next things to try; neither was done.
+
+Flow stream, step by step
+-------------------------
+
+We ran ``make ci-flow FLOW_CORES=4`` from an empty build folder on 8ce843d
+and again on fe0dbaf, which has the changes below. The stream had four
+threads and one single-threaded job beside them (reset-x during global
+placement, or one check after it), five in all, on a machine that was
+running a flow on eight other threads and a DRC deck. The times come from
+the dates of the logs.
+
+Before, the checks after global placement took 768 s, more than global
+placement itself. check-design took 159 s, of which 130 s were the two
+supply grid checks that the func session ran after its constraints::
+
+   15:02:35 mode mbist: constraints complete
+   15:03:28 [INFO PSM-0040] All shapes on net VDD are connected.
+   15:04:45 [INFO PSM-0040] All shapes on net VSS are connected.
+
+The early run and the floorplan check waited for it, and the floorplan
+check then ran its 24 damaged copies one after the other, 574 s in all, or
+about 24 s each. Each copy was read, damaged and written (about 2 s), and a
+new openroad session read it again and ran the whole check. Reading and
+writing the placed database take 0.7 s and 0.5 s, so sharing one read among
+the copies would save little. The cost was the check itself, 16.1 s on the
+undamaged database. Much of that went to walking every instance again for
+each of 14 macro look-ups and reading each master's pins again for each flop
+test.
+
+Everything after global placement reads the placed database, since the scan
+chains are stitched in that stage, so none of it can start earlier. The
+reset simulation, which needs only the netlist, already ran beside global
+placement. Global placement took 728 s and 659 s in the two runs, and used
+1.8 threads on average (``ps`` every 20 s in the first run). From 14:53 to
+14:57, in its timing-driven repair, it used 1.1.
+
+The changes, in the order of the commits:
+
+* The floorplan check keeps each master's pins, and the block's macros,
+  once. It takes 10.0 s instead of 16.1 s on the same database, with the
+  same output.
+* The damaged copies run side by side, each damaged in an openroad session
+  of its own and checked in another, with the same verdict as before for
+  each copy. ``check-floorplan`` is split into its rules, its damaged copies
+  and the sources check, so that ``make -k`` runs all three when one fails.
+* The two supply grids are checked in sessions of their own beside the
+  three modes, each on one thread, since ``check_power_grid`` runs on one
+  (VSS took 67 s at one thread and 62 s at two). check-design alone took
+  70 s.
+* ``make -f flow/Makefile ci`` places the design once and then starts the
+  early run beside the single-threaded checks. These take a third of the
+  stream's threads, rounded up, and the early run the rest and one more.
+  The supply, mode, floorplan and sources checks come first and the
+  damaged copies after them, and a failure in either group still runs the
+  other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, four threads
+     - Before, 8ce843d
+     - After, fe0dbaf
+   * - synthesis
+     - 276 s
+     - 283 s
+   * - floorplan, pads and grid
+     - 35 s
+     - 34 s
+   * - reset-x, beside floorplan and global placement
+     - 99 s
+     - 85 s
+   * - global placement
+     - 728 s
+     - 659 s
+   * - check-design
+     - 159 s, before the rest
+     - 118 s with the floorplan rules and the sources check, two at a time
+   * - floorplan check, undamaged
+     - 24 s
+     - 10 s
+   * - damaged copies
+     - 574 s, one at a time
+     - 175 s, two at a time
+   * - early run
+     - 295 s on four threads, beside the floorplan checks
+     - 427 s on three threads, beside all the checks
+   * - after global placement
+     - 768 s
+     - 428 s
+   * - whole stream
+     - 1,807 s
+     - 1,403 s
+
+Each of the 24 damaged copies was still caught, and the log of the second
+run ends its list with::
+
+   15:47:57 caught signals_on_topmetal
+   15:48:00 caught utilization_target
+   15:48:00 the floorplan check caught 24 of 24 damaged copies
+
+At four threads the early run is now the longest branch. It ran its three
+audits at the slow corner one at a time on three threads (two at a time on
+four), 85 to 120 s each, after its nine STA sessions. In CI the flow stream
+has eight threads, which gives the early run six and the other checks three.
+
+A failure still fails the stream. With a supply net that does not exist
+(``make -f flow/Makefile ci-checks NUM_CORES=4 SUPPLIES="VDD NOSUCH"``) its
+session failed, the modes, the floorplan rules, the sources check and all
+24 damaged copies still ran, and make ended with status 2.
+
+The second run used 2,866 s of CPU (user and system) in 1,403 s, two threads
+on average of the five that it could use. Synthesis (116% by its own log)
+and most of global placement run on about one.
+
+Whole run at three threads
+--------------------------
+
+``make ci NUM_CORES=3`` on dcc9ee7, from an empty build folder and an empty
+home folder, passed in 2,542 s beside the same other work. Each stream had
+two threads, and the flow stream one more job beside them, five in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Step
+     - Time
+   * - flow
+     - synthesis
+     - 257 s
+   * - flow
+     - floorplan, pads and grid
+     - 36 s
+   * - flow
+     - global placement, on two threads
+     - 679 s
+   * - flow
+     - checks after placement: the early run on two threads (378 s) beside
+       the other checks one at a time (supplies, modes, floorplan rules and
+       sources 180 s, then the damaged copies 266 s)
+     - 446 s
+   * - sources
+     - check-cases
+     - 5 s
+   * - sources
+     - unit
+     - 774 s
+   * - sources
+     - design, bench, coverage and mutants (the sign-off's mutants figure
+       1,618 s)
+     - 1,620 s
+   * - sources
+     - bench-starts
+     - 142 s
+
+The flow stream ended after 1,418 s, and the sources stream took the whole
+2,542 s. Global placement took about as long on two threads (679 s) as on
+four (659 s and 728 s), so the flow stream gains from more threads only in
+its checks after placement, its last few minutes. The sources stream is the longer one by
+far at equal threads, so it now gets ``NUM_CORES`` less half of the flow
+stream's share, 11 of 15 threads instead of 7, while the flow stream keeps
+8 for its last checks. The two streams then ask for 19 threads on 15 cores,
+but only while the flow stream runs its checks after placement.
+
+A whole ``make ci`` at every core was not possible on this machine, which
+was running a flow on eight other threads. The new split, and the early run
+on six threads that it gives in CI, have therefore not been timed, and the
+CI system's next run will be the first figure for them.
