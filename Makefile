@@ -8,13 +8,15 @@ UNIT_NAMES = $(sort $(patsubst tests/unit/%/run.sh,%,$(wildcard tests/unit/*/run
 
 export PYTHON NUM_CORES
 
-.PHONY: ci ci-sources ci-flow cases check-cases unit bench bench-starts mutants flow placed reset-x early \
+.PHONY: ci ci-sources ci-flow placed-checks cases check-cases unit bench bench-starts mutants flow placed reset-x early \
   check-floorplan current-density-faults signoff own-checks power-estimate current-density views clean
 
 # What CI runs on every landing. The checks on the sources and the flow through global placement share nothing,
-# so they run side by side, each on half of the threads. A failure in one stream does not stop the other.
+# so they run side by side. A failure in one stream does not stop the other. The flow stream gets half of the
+# threads, but synthesis and most of global placement use one or two, so the sources stream also gets half of
+# the flow stream's share and the two together ask for about a quarter more threads than NUM_CORES.
 FLOW_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-SOURCE_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+SOURCE_CORES = $(shell echo $$(( $(NUM_CORES) - $(FLOW_CORES) / 2 )))
 
 ci:
 	$(MAKE) -k -j 2 ci-sources ci-flow
@@ -26,12 +28,15 @@ ci-sources:
 	done; \
 	exit $$status
 
-# early and check-floorplan depend on placed, so they share one make with it to check the design once.
-# Synthesis comes first, so that the netlist simulation of reset-x runs beside global placement and
-# early beside check-floorplan, with no second synthesis started by either.
+# Synthesis comes first, so that the netlist simulation of reset-x runs beside global placement
+# with no second synthesis started by it. The checks on the placed database share one make,
+# which places the design once and then runs them side by side.
 ci-flow:
 	$(MAKE) -f flow/Makefile synth NUM_CORES=$(FLOW_CORES)
-	$(MAKE) -k -j 3 placed reset-x early check-floorplan current-density-faults NUM_CORES=$(FLOW_CORES)
+	$(MAKE) -k -j 3 placed-checks reset-x current-density-faults NUM_CORES=$(FLOW_CORES)
+
+placed-checks:
+	$(MAKE) -k -j 2 -f flow/Makefile ci
 
 # Generated test inputs
 cases:
