@@ -142,13 +142,18 @@ module olivinex_pe_tb;
     end
   endtask
 
+  // The falling edge is moved to the nearest edge of clk_i. Nothing in the design acts on it, and a time step of
+  // its own costs a whole evaluation of the design, about 7% of a run. The high time stays within a quarter of a
+  // core cycle of half the period.
   task automatic run_sensor_clock();
-    longint half = 0;
+    longint cycle = 0;
     #(sensor_phase);
     forever begin
-      half++;
-      #(sensor_phase + half * sensor_period / 2.0 - $realtime);
-      sensor_clk_i = ~sensor_clk_i;
+      cycle++;
+      #(sensor_phase + (2 * cycle - 1) * sensor_period / 2.0 - $realtime);
+      sensor_clk_i = 1'b1;
+      #(nearest_core_edge(sensor_phase + cycle * sensor_period) - $realtime);
+      sensor_clk_i = 1'b0;
     end
   endtask
 
@@ -160,6 +165,12 @@ module olivinex_pe_tb;
     if (half[0] != rising) begin
       half++;
     end
+    return half * core_period / 2.0;
+  endfunction
+
+  function automatic realtime nearest_core_edge(input realtime moment);
+    longint half;
+    half = longint'(moment / (core_period / 2.0));
     return half * core_period / 2.0;
   endfunction
 
