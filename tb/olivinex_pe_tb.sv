@@ -906,15 +906,20 @@ module olivinex_pe_tb;
     return job;
   endfunction
 
+  // The board's outputs change at the edge of clk_i nearest to BOARD_DELAY after its clock rises, so that they
+  // share that edge's evaluation of the design.
+  realtime board_launch_time = 0.0;
+
   task automatic board_clock(input logic strobe, input logic [3:0] data);
     @(posedge sensor_clk_i);
+    board_launch_time = $realtime;
     if (board_mark) begin
       board_mark = 1'b0;
       board_mark_cycle = core_cycle;
       board_mark_status = status_sticky;
       -> progress;
     end
-    #(BOARD_DELAY);
+    #(nearest_core_edge($realtime + BOARD_DELAY) - $realtime);
     sensor_strobe_i = strobe;
     sensor_data_i = data;
   endtask
@@ -1955,8 +1960,9 @@ module olivinex_pe_tb;
         @(progress);
       end
 
-      // Word 0's last nibble was driven just now. Word SWEEP_WORD's is sampled 12 * SWEEP_WORD + 1 clocks later.
-      sampled = $realtime - BOARD_DELAY + (12.0 * SWEEP_WORD + 1.0) * sensor_period;
+      // Word 0's last nibble was driven just now. Word SWEEP_WORD's is sampled 12 * SWEEP_WORD + 1 clocks after
+      // the rise that launched it.
+      sampled = board_launch_time + (12.0 * SWEEP_WORD + 1.0) * sensor_period;
       target = sampled + (step * 0.9 - 8.0) * core_period + $urandom_range(0, 999) / 1000.0 * 0.9 * core_period;
       wait_until(target - 47.0 * 2.0 * SPI_HALF - SPI_HALF);
       spi_fixed_gap = 1'b1;
