@@ -1560,12 +1560,12 @@ module olivinex_pe_tb;
     reset_between_cases();
     jobs_before = board_jobs_done;
     frames_before = frames_completed;
-    apply_step_writes(0);
     ctrl_write(CTRL_IRQ_EN);
     for (int step = 0; step < case_steps; step++) begin
       job_queue.push_back(good_frame(step));
     end
-    start_timer(6000);
+    apply_step_writes_timed(0, 6000, 0);
+    check_timer_lead();
     for (int step = 1; step < case_steps; step++) begin
       wait_board_done(jobs_before + step);
       reg_read(REG_STATUS, value);
