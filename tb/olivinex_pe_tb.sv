@@ -1002,8 +1002,9 @@ module olivinex_pe_tb;
   task automatic wait_frames(input int count, input real timeout_us);
     realtime limit;
     limit = $realtime + timeout_us * 1000.0;
+    // The polls land on edges of clk_i, whose time steps are evaluated anyway.
     while (frames_completed < count && $realtime < limit) begin
-      #(100.0);
+      wait_until(nearest_core_edge($realtime + 100.0));
     end
     if (frames_completed < count) begin
       fail($sformatf("%0d frames out after %0.0f us, expected %0d", frames_completed, timeout_us, count));
