@@ -156,6 +156,236 @@ the design itself, or fewer cases, would get under the limit, and neither was
 done. The workload run is still more than half of the total, so it is also
 the slowest run for every mutant that survives.
 
+Profile by module
+-----------------
+
+The rounds above left 8.1 to 8.3 billion instructions per simulated ms, which
+they took for the design's own floor. To see where those go, we built the
+bench of 8ce843d from the command lines that the sign-off writes beside its
+logs, with ``--prof-cfuncs`` added so that every generated function is named
+after its module and line, and counted the spi and frames runs with
+callgrind. That build spreads the logic over 5,300 functions and counts 27%
+more instructions than the sign-off's (16.75 against 13.24 billion for the
+spi run), nearly all of it in the loops that call them. The shares of the
+design's parts are what the table is for.
+
+.. list-table:: Billion instructions per simulated ms in the ``--prof-cfuncs`` build of 8ce843d
+   :header-rows: 1
+
+   * - Part
+     - spi run
+     - Share
+     - frames run
+     - Share
+   * - clock gate cells (153 latches with their AND gates)
+     - 1.97
+     - 19.2%
+     - 1.99
+     - 19.3%
+   * - trigger evaluation (168 triggers, 153 of them gated clocks)
+     - 2.12
+     - 20.7%
+     - 2.14
+     - 20.6%
+   * - clock muxes and reset synchronizers
+     - 0.03
+     - 0.3%
+     - 0.03
+     - 0.3%
+   * - field model
+     - 1.65
+     - 16.0%
+     - 1.66
+     - 16.0%
+   * - MAC array
+     - 0.55
+     - 5.3%
+     - 0.56
+     - 5.4%
+   * - solver with its reciprocal
+     - 0.36
+     - 3.5%
+     - 0.36
+     - 3.5%
+   * - seven SRAM instances (kit models and wrappers)
+     - 0.10
+     - 1.0%
+     - 0.10
+     - 1.0%
+   * - rest of the design
+     - 0.68
+     - 6.6%
+     - 0.68
+     - 6.6%
+   * - design assertions
+     - 0.08
+     - 0.8%
+     - 0.08
+     - 0.8%
+   * - scheduler loops and the code inlined into them
+     - 2.38
+     - 23.2%
+     - 2.39
+     - 23.1%
+   * - bench processes and the sign-off's probe
+     - 0.08
+     - 0.8%
+     - 0.08
+     - 0.8%
+   * - Verilator's timing runtime (delays, coroutines, heap)
+     - 0.27
+     - 2.6%
+     - 0.27
+     - 2.6%
+   * - all
+     - 10.28
+     - 100%
+     - 10.35
+     - 100%
+
+The chip costs the same per ms whether it fits frames or waits for SPI. Two
+fifths of the cost is clock gating. Verilator evaluates all 153 latches in
+every time step in which a bench process wakes from a delay, and it computes
+the 168 triggers three to four times in each time step (2.3 million times in
+the spi run). The field model's multipliers are another 16%, since they are
+evaluated whether the fit engine runs or not.
+
+The seven SRAM instances cost 1%, so we wrote no model of our own for the
+``[[macro]]`` entries. A throwaway build with such a model in place of the
+kit's counted 13,237,993,320 instructions for the spi run against
+13,238,085,861 with the kit's. Verilator makes the same code of both, because
+the wrappers tie the clocks and bit masks to constants and the kit's BIST
+muxes fold away. The bench's own processes, the probe and the timing runtime
+come to 3.4%.
+
+Instructions overstate what clock gating costs in time. A sampled profile
+(``perf record -e cpu-clock``) of the sign-off's own build of 8ce843d puts 9%
+of the spi run's time into the trigger evaluation, which is 24% of its
+instructions, and 28% into the scheduler functions ``_eval_act`` and
+``_eval_nba``, which are 13% of them and run in every time step.
+
+Time steps without work
+-----------------------
+
+The profile shows what a time step costs when nothing in the design acts.
+Every wake of a bench process evaluates the latches, the triggers and the
+logic after them, about 11,000 instructions. The falling edge of the sensor
+clock alone made 50,000 such steps per simulated ms, and no flop in the
+design uses it. The bare benches of the first round toggled the sensor
+clock in the same way, so this edge was part of the floor they measured. We
+moved that edge, and other bench events whose exact time no check needs,
+onto edges of clk_i, whose time steps are evaluated anyway. The sensor
+clock's rising edges and all SPI edges keep their random phase to the core
+clock, since the crossing tests need it.
+
+* The sensor clock falls at the edge of clk_i nearest to its nominal fall
+  (53e9106), so its high time stays within 1.8 ns of 10 ns. All four runs
+  print the same lines as before, every frame time and the probe's clock
+  lines included, and count 6.7% fewer instructions.
+* The sensor board changes its outputs at the edge of clk_i nearest to 3 ns
+  after its clock rises (5b60971). We first had it wait for the sensor
+  clock's falling edge, which counted 1.2% more instructions in the frames
+  run (25.82 against 25.52 billion), because a process woken by an edge
+  inside a time step adds a pass through the triggers. A delay that ends on a
+  core clock edge wakes together with the clock's own process.
+* The shadow case starts its frame timer under the last of its first step's
+  writes, as the mover, limit, frame, BIST and reset cases already did
+  (45e6896). The run still fails if a conversion starts before those writes
+  are done. This saves 114 us of the workload run, after its figures.
+* The frame waits poll on core clock edges instead of every 100 ns
+  (2b83a64).
+
+No case, step or check was dropped, SPI runs at 10 MHz with its gaps and its
+random lead, and the workload's figures are unchanged
+(``bench_latency_cycles`` 8956, ``bench_frame_cycles`` 13999, steady window
+3,249,198 to 3,649,141 ns).
+
+The instructions below were counted by callgrind on benches built from the
+sign-off's command lines and run with the arguments of its ``.cmd`` files.
+The wall times are the sign-off's own, ``signoff run --only
+lock,design,bench -j 3``, run twice on each commit in turn with the machine
+at a load of 12 to 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated, 8ce843d
+     - Simulated, 2b83a64
+     - Instructions, 8ce843d
+     - Instructions, 2b83a64
+     - Wall, 8ce843d
+     - Wall, 2b83a64
+   * - workload
+     - 9.39 ms
+     - 9.28 ms
+     - 76.75 billion
+     - 70.00 billion
+     - 28.0 s, 24.6 s
+     - 23.9 s, 23.5 s
+   * - frames
+     - 3.34 ms
+     - 3.34 ms
+     - 27.36 billion
+     - 25.07 billion
+     - 9.5 s, 8.7 s
+     - 8.7 s, 8.1 s
+   * - reset_sweep
+     - 2.63 ms
+     - 2.63 ms
+     - 21.70 billion
+     - 19.51 billion
+     - 8.5 s, 7.3 s
+     - 7.1 s, 8.0 s
+   * - spi
+     - 1.63 ms
+     - 1.63 ms
+     - 13.24 billion
+     - 12.32 billion
+     - 5.0 s, 4.4 s
+     - 4.3 s, 4.1 s
+   * - all
+     - 16.99 ms
+     - 16.88 ms
+     - 139.05 billion
+     - 126.90 billion
+     - 51 s, 45 s
+     - 44 s, 44 s
+
+The four runs count 8.7% fewer instructions, and the sign-off's runs took
+44 s against 45 to 51 s::
+
+    PASS  bench        9 of 9 items passed, 95 s
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+
+Two sign-off runs of the same bench differ by up to 12% at this load, so the
+wall times confirm the cut only roughly. Coverage passes as before on 2b83a64 (``signoff run
+--only lock,design,bench,coverage -j 3``), with 1953 of 1953 lines and 703 of
+703 branches, and the mutants give MUTANTS_RESULT.
+
+Not done, and not reached
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs are still 4 s over the limit at this load. What is left is the
+design's evaluation at the core clock's 280,000 edges per ms, the sensor
+clock's rising edges and the SPI edges at their random phase, and 16.9 ms of
+simulated time that the cases need. Only fewer gated clocks in the frozen
+RTL, other cell models than the sign-off's, or fewer cases would close the
+gap.
+
+Two more cuts were looked at and left out.
+
+* The movers, limits, shadow and reload cases write 95 registers with the
+  value they already hold, about 0.47 ms of SPI. The case generator cannot
+  tell them from writes that follow one of the bench's chip resets (step 4
+  of the reload case does), and dropping them changes the cases' stimulus.
+* ``SPI_HALF`` is exactly 14 core half periods, so a transfer that started on
+  a core clock edge would put all its SCK edges into core time steps, about
+  2% of the instructions. It would also take away the random phase of SPI to
+  the core clock that the crossing tests rely on.
+
+Gatesim and ``make bench-starts`` were not run for this round.
+
 Earlier cuts
 ------------
 

@@ -2185,6 +2185,14 @@ module olivinex_pe_tb;
     $display("test %s seed %0d core %0.6f ns sensor %0.6f ns phase %0.3f ns", test_name, seed, core_period,
              sensor_period, sensor_phase);
 
+    // The board's outputs move to the nearest core clock edge, which stays after their clock's rise only while
+    // a quarter of the core period is shorter than the board delay.
+    if (core_period >= 4.0 * BOARD_DELAY) begin
+      fail($sformatf("core period %0.3f ns is too long for the board's outputs to follow a core clock edge",
+                     core_period));
+      finish_run();
+    end
+
     fork
       run_core_clock();
       run_sensor_clock();
