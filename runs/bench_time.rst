@@ -166,8 +166,8 @@ logs, with ``--prof-cfuncs`` added so that every generated function is named
 after its module and line, and counted the spi and frames runs with
 callgrind. That build spreads the logic over 5,300 functions and counts 27%
 more instructions than the sign-off's (16.75 against 13.24 billion for the
-spi run), nearly all of it in the loops that call them. The shares of the
-design's parts are what the table is for.
+spi run), the cost of calling them one by one. The shares of the design's
+parts are what the table is for.
 
 .. list-table:: Billion instructions per simulated ms in the ``--prof-cfuncs`` build of 8ce843d
    :header-rows: 1
@@ -253,10 +253,10 @@ evaluated whether the fit engine runs or not.
 The seven SRAM instances cost 1%, so we wrote no model of our own for the
 ``[[macro]]`` entries. A throwaway build with such a model in place of the
 kit's counted 13,237,993,320 instructions for the spi run against
-13,238,085,861 with the kit's. Verilator makes the same code of both, because
-the wrappers tie the clocks and bit masks to constants and the kit's BIST
-muxes fold away. The bench's own processes, the probe and the timing runtime
-come to 3.4%.
+13,238,085,861 with the kit's. Verilator makes nearly the same code of both,
+since the kit's model is a plain memory behind its BIST muxes and the
+wrappers tie both clocks and the bit masks to constants. The bench's own
+processes, the probe and the timing runtime come to 3.4%.
 
 Instructions overstate what clock gating costs in time. A sampled profile
 (``perf record -e cpu-clock``) of the sign-off's own build of 8ce843d puts 9%
@@ -359,9 +359,18 @@ The four runs count 8.7% fewer instructions, and the sign-off's runs took
             note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
 
 Two sign-off runs of the same bench differ by up to 12% at this load, so the
-wall times confirm the cut only roughly. Coverage passes as before on 2b83a64 (``signoff run
---only lock,design,bench,coverage -j 3``), with 1953 of 1953 lines and 703 of
-703 branches, and the mutants give MUTANTS_RESULT.
+wall times confirm the cut only roughly. On 2b83a64 coverage passes as before
+(``signoff run --only lock,design,bench,coverage -j 3``), with 1953 of 1953
+lines and 703 of 703 branches. The mutants (``--only mutants -j 3``, 936 s)
+catch 29 of 30 and 18 of 20 with the same three survivors::
+
+    all pass 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Since the board's outputs now follow the nearest core clock edge, a run fails
+at once if the core period is 12 ns or longer, where that edge could fall on
+the board clock's own rise (57e3aeb). At the design's period every run prints
+the same lines as on 2b83a64, and the sign-off's runs took 43 s on 57e3aeb.
 
 Not done, and not reached
 ~~~~~~~~~~~~~~~~~~~~~~~~~
