@@ -393,7 +393,8 @@ Two more cuts were looked at and left out.
   2% of the instructions. It would also take away the random phase of SPI to
   the core clock that the crossing tests rely on.
 
-Gatesim and ``make bench-starts`` were not run for this round.
+``make bench-starts`` passes on 57e3aeb (147 s with three threads). Gatesim
+was not run, since its netlists come from the flow.
 
 Earlier cuts
 ------------
