@@ -142,13 +142,18 @@ module olivinex_pe_tb;
     end
   endtask
 
+  // The falling edge is moved to the nearest edge of clk_i. Nothing in the design acts on it, and a time step of
+  // its own costs a whole evaluation of the design, about 7% of a run. The high time stays within a quarter of a
+  // core cycle of half the period.
   task automatic run_sensor_clock();
-    longint half = 0;
+    longint cycle = 0;
     #(sensor_phase);
     forever begin
-      half++;
-      #(sensor_phase + half * sensor_period / 2.0 - $realtime);
-      sensor_clk_i = ~sensor_clk_i;
+      cycle++;
+      #(sensor_phase + (2 * cycle - 1) * sensor_period / 2.0 - $realtime);
+      sensor_clk_i = 1'b1;
+      #(nearest_core_edge(sensor_phase + cycle * sensor_period) - $realtime);
+      sensor_clk_i = 1'b0;
     end
   endtask
 
@@ -160,6 +165,12 @@ module olivinex_pe_tb;
     if (half[0] != rising) begin
       half++;
     end
+    return half * core_period / 2.0;
+  endfunction
+
+  function automatic realtime nearest_core_edge(input realtime moment);
+    longint half;
+    half = longint'(moment / (core_period / 2.0));
     return half * core_period / 2.0;
   endfunction
 
@@ -895,15 +906,20 @@ module olivinex_pe_tb;
     return job;
   endfunction
 
+  // The board's outputs change at the edge of clk_i nearest to BOARD_DELAY after its clock rises, so that they
+  // share that edge's evaluation of the design.
+  realtime board_launch_time = 0.0;
+
   task automatic board_clock(input logic strobe, input logic [3:0] data);
     @(posedge sensor_clk_i);
+    board_launch_time = $realtime;
     if (board_mark) begin
       board_mark = 1'b0;
       board_mark_cycle = core_cycle;
       board_mark_status = status_sticky;
       -> progress;
     end
-    #(BOARD_DELAY);
+    #(nearest_core_edge($realtime + BOARD_DELAY) - $realtime);
     sensor_strobe_i = strobe;
     sensor_data_i = data;
   endtask
@@ -986,8 +1002,9 @@ module olivinex_pe_tb;
   task automatic wait_frames(input int count, input real timeout_us);
     realtime limit;
     limit = $realtime + timeout_us * 1000.0;
+    // The polls land on edges of clk_i, whose time steps are evaluated anyway.
     while (frames_completed < count && $realtime < limit) begin
-      #(100.0);
+      wait_until(nearest_core_edge($realtime + 100.0));
     end
     if (frames_completed < count) begin
       fail($sformatf("%0d frames out after %0.0f us, expected %0d", frames_completed, timeout_us, count));
@@ -1544,12 +1561,12 @@ module olivinex_pe_tb;
     reset_between_cases();
     jobs_before = board_jobs_done;
     frames_before = frames_completed;
-    apply_step_writes(0);
     ctrl_write(CTRL_IRQ_EN);
     for (int step = 0; step < case_steps; step++) begin
       job_queue.push_back(good_frame(step));
     end
-    start_timer(6000);
+    apply_step_writes_timed(0, 6000, 0);
+    check_timer_lead();
     for (int step = 1; step < case_steps; step++) begin
       wait_board_done(jobs_before + step);
       reg_read(REG_STATUS, value);
@@ -1944,8 +1961,9 @@ module olivinex_pe_tb;
         @(progress);
       end
 
-      // Word 0's last nibble was driven just now. Word SWEEP_WORD's is sampled 12 * SWEEP_WORD + 1 clocks later.
-      sampled = $realtime - BOARD_DELAY + (12.0 * SWEEP_WORD + 1.0) * sensor_period;
+      // Word 0's last nibble was driven just now. Word SWEEP_WORD's is sampled 12 * SWEEP_WORD + 1 clocks after
+      // the rise that launched it.
+      sampled = board_launch_time + (12.0 * SWEEP_WORD + 1.0) * sensor_period;
       target = sampled + (step * 0.9 - 8.0) * core_period + $urandom_range(0, 999) / 1000.0 * 0.9 * core_period;
       wait_until(target - 47.0 * 2.0 * SPI_HALF - SPI_HALF);
       spi_fixed_gap = 1'b1;
@@ -2166,6 +2184,14 @@ module olivinex_pe_tb;
     sensor_phase = 1.0 + $urandom_range(0, 17_000) / 1000.0;
     $display("test %s seed %0d core %0.6f ns sensor %0.6f ns phase %0.3f ns", test_name, seed, core_period,
              sensor_period, sensor_phase);
+
+    // The board's outputs move to the nearest core clock edge, which stays after their clock's rise only while
+    // a quarter of the core period is shorter than the board delay.
+    if (core_period >= 4.0 * BOARD_DELAY) begin
+      fail($sformatf("core period %0.3f ns is too long for the board's outputs to follow a core clock edge",
+                     core_period));
+      finish_run();
+    end
 
     fork
       run_core_clock();
