@@ -2025,7 +2025,13 @@ in five OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   took the spread from 0.645 ns to 0.581 ns by the placement estimate of
   the changed nets, and after the session's routing our clock report on its
   extraction read 0.581 ns with an insertion of 3.332 ns, setup +0.061 ns
-  and hold +0.022 ns. The setting ``eco_antenna_rounds`` (0) bounds
+  and hold +0.022 ns. After its first antenna repair the session also
+  measures every SRAM input pin, as the routed cumulative ratio that
+  ``check_antennas`` gives for the pin plus the pin's own share from the
+  SRAM's LEF (``ANTENNAMAXAREACAR``), which ``check_antennas`` leaves out
+  and the kit's deck counts. A pin within 20 of the limit gets a diode beside
+  it, and its net is routed again (run record "SRAM input antennas"). The
+  setting ``eco_antenna_rounds`` (0) bounds
   the rounds of the operation session alone; its comment in the settings,
   which leaves what ``check_antennas`` still finds to the sign-off, predates
   the closing session and is corrected at the next change of the settings,

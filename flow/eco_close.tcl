@@ -146,6 +146,137 @@ proc routed_diodes {block cell} {
 remove_fillers
 routed_diodes $block $antenna_cell
 
+# Diodes at the SRAMs' inputs
+# check_antennas leaves out the SRAM's own metal behind an input pin (ANTENNAMAXAREACAR in
+# its LEF), which the kit's deck adds to the ratio of the gate inside. On release 1.0 a
+# stricter copy of that deck, which gives no credit for a diode that only a higher metal
+# joins, read two such gates at 243 and 250 against 200, and the routed ratio plus the
+# pin's share matched it within 0.4. Each pin within the margin of the limit gets a diode
+# beside it, and its net is routed again.
+set sram_antenna_margin 20
+proc sram_pin_ratios {} {
+  global sram_dir srams
+  set ratios {}
+  foreach sram $srams {
+    set channel [open $sram_dir/lef/$sram.lef]
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {ANTENNAMAXAREACAR\s+([0-9.eE+-]+)} $line -> value]} {
+        if {![dict exists $ratios $sram/$pin] || [dict get $ratios $sram/$pin] < $value} {
+          dict set ratios $sram/$pin $value
+        }
+      }
+    }
+    close $channel
+  }
+  return $ratios
+}
+proc pin_ratio_excess {net pin_name own report} {
+  check_antennas -net [$net getName] -verbose -report_file $report
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set inside 0
+  set ratio ""
+  set worst ""
+  foreach line $lines {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set inside [expr {$name eq $pin_name}]
+    } elseif {$inside && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {$inside && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      if {$limit > 0 && $ratio ne ""} {
+        set excess [expr {$ratio + $own - $limit}]
+        if {$worst eq "" || $excess > $worst} {
+          set worst $excess
+        }
+      }
+    }
+  }
+  return $worst
+}
+proc sram_inputs_near_limit {block margin} {
+  set ratios [sram_pin_ratios]
+  set report $::env(BUILD_DIR)/10_close_sram_antenna.rpt
+  set near {}
+  set checked 0
+  # The check of each net would use up the ANT messages' print limit, and the session's
+  # last check then prints no count.
+  suppress_message ANT 1
+  suppress_message ANT 2
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set key $master/[[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"
+          || ![dict exists $ratios $key]} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set excess [pin_ratio_excess $net $pin_name [dict get $ratios $key] $report]
+      if {$excess eq ""} {
+        error "no cumulative ratio for $pin_name in $report"
+      }
+      incr checked
+      if {$excess > -$margin} {
+        lappend near [list $excess $pin_name $iterm]
+        puts [format "close: %s on %s at %.1f of the limit" $pin_name [$net getName] $excess]
+      }
+    }
+  }
+  unsuppress_message ANT 1
+  unsuppress_message ANT 2
+  puts "close: [llength $near] of $checked SRAM inputs within $margin of the antenna limit"
+  return $near
+}
+proc sram_input_diodes {block cell margin} {
+  set near [sram_inputs_near_limit $block $margin]
+  if {[llength $near] == 0} {
+    return
+  }
+  set master [[ord::get_db] findMaster $cell]
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set index 0
+  set nets {}
+  foreach entry $near {
+    set iterm [lindex $entry 2]
+    while {[$block findInst sram_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master sram_diode_$index]
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  puts "close: [llength $near] diodes at SRAM inputs, [dict size $nets] nets routed again"
+}
+sram_input_diodes $block $antenna_cell $sram_antenna_margin
+
 # Slews and loads on the extracted wires
 set slew_failing [sta::max_slew_violation_count]
 set cap_failing [sta::max_capacitance_violation_count]
@@ -260,5 +391,6 @@ for {set round 0} {$round < $close_antenna_rounds && [check_antennas]} {incr rou
 }
 global_connect
 check_antennas
+sram_inputs_near_limit $block $sram_antenna_margin
 
 write_db $::env(BUILD_DIR)/final.odb
