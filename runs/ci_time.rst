@@ -432,3 +432,7 @@ A whole ``make ci`` at every core was not possible on this machine, which
 was running a flow on eight other threads. The new split, and the early run
 on six threads that it gives in CI, have therefore not been timed, and the
 CI system's next run will be the first figure for them.
+
+The CI system's run of the landing that ended at 8ce843d, before these
+changes, passed in 1,505 s by its own figure, again with fifteen threads
+split seven and eight.

@@ -30,3 +30,4 @@ sixth_pass_close_trial,1d63c3b,final (copy),0.061,0.0,0.022,0,,
 sixth_pass_close_skew_trial,9d68a34,final (copy),0.061,0.0,0.022,0,,
 release_1_0,84361ea,final,0.061,0.0,0.022,0,0,2304211
 reserved_ports_trial,d212ba4,5_global_place,,,,,,
+sram_antennas,60fa1eb,final (copy),,,,,0,
