@@ -345,6 +345,12 @@ Known limits
   after the release, so the release's views have none. Our own checks find
   utilization at 59.7% against 59%, and our power and IR estimate stands in
   for the sign-off's (170.7 mW, drop 1.59% and 1.58%).
+* Two gates inside the SRAMs of release 1.0 stand over the antenna ratio by
+  a stricter copy of the kit's deck (``u_coef`` at 250 and ``u_decay`` at
+  243 against 200), on address nets whose routed metal reaches its driver
+  only through Metal5. Neither the kit's own deck nor the sign-off counts
+  them. The closing session now puts a diode beside such pins, which has not
+  yet run in a full flow.
 * Simultaneous switching of the outputs and the pad supply current are not
   analysed (see "Olivinex-PE pad ring").
 * Row C1 of "Olivinex-PE design review" is open. At the default reach of 4
