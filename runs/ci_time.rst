@@ -436,3 +436,15 @@ CI system's next run will be the first figure for them.
 The CI system's run of the landing that ended at 8ce843d, before these
 changes, passed in 1,505 s by its own figure, again with fifteen threads
 split seven and eight.
+
+Merged tree at four threads
+---------------------------
+
+``make ci NUM_CORES=4`` on a fresh clone of 2b29e43, where these changes
+and the bench's shorter runs (run record "Bench run time") are merged,
+passed in 1,881 s from an empty build folder, beside a flow routing on
+eight threads and a DRC deck on one. The sources stream had three threads
+and ended last: the sign-off's own figures were design 16 s, bench 203 s,
+coverage 215 s and mutants 1,143 s. The floorplan check caught 24 of 24
+damaged copies. This confirms that the merged CI passes; it is no figure
+against the 20 minutes.
