@@ -142,8 +142,10 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
   if {$mend_design} {
     repair_design -slew_margin 10 -cap_margin 10
   }
+  # Removing a buffer joins two nets, which the incremental router could not do on run
+  # r11: the first move stopped with GRT-0703, no routed segment at the pin position.
   if {$mend_setup} {
-    repair_timing -setup -setup_margin 0.0 -skip_buffering
+    repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal
   }
   # Hold comes last, since sizing for slew and setup speeds some short paths up.
   if {$hold_slack >= -$eco_max_miss && $hold_failing <= $eco_max_endpoints} {

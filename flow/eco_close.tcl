@@ -304,7 +304,7 @@ if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict siz
   # get fanout buffers here: on sixth_pass 37 of them, one of which (an sg13g2_buf_2 on
   # 162 fF) took setup to -0.167 ns. Sizing then mends setup, as in the ECO, and hold
   # comes last.
-  repair_timing -setup -setup_margin 0.0 -skip_buffering
+  repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal
   repair_timing -hold -hold_margin 0.02
   # Buffers left driving nothing stop the router (DRT-0222), as in the ECO.
   set dead 0
