@@ -50,7 +50,7 @@ address or data pin, and one is a standard-cell gate.
      - 200.1
      - 189.9
      - 9.8
-   * - standard cell at (1670.8, 837.5)
+   * - scan flop at (1670.8, 837.5)
      - not traced
      - 200.1
      -
@@ -111,13 +111,18 @@ The eight pins were the four above and four data inputs of ``u_fb0`` and
 pins in legalization. The measure prints every net's antenna report into
 the session's log (about 300,000 lines for each pass over the pins).
 
+The stricter deck on the trial's GDS (streamed and filled by the flow's GDS
+recipe with its final database pointed at the trial, 1 h 04 min) marked
+only the standard-cell gate, at 200.1 as before, on its four layers from
+Metal4 up. The four SRAM gates are gone.
+
 Not checked here
 ----------------
 
-* The stricter deck on the trial's GDS (written afterwards with
-  ``make -f flow/Makefile`` and its final database pointed at the trial).
-* The standard-cell gate at 200.1, which ``check_antennas`` passes and
-  which the new step does not touch.
+* The standard-cell gate at 200.1, inside the scan flop
+  ``held_value[4]`` of the field model's ``g_value[64]``, which
+  ``check_antennas`` passes and which the new step does not touch. Its pin
+  and net were not traced.
 * The head of ``flow/macro_diodes.tcl`` and run record "Fourth pass" say
   that the SRAMs' LEFs carry no antenna values. They carry gate areas and
   their own metal on every input and a diffusion area on every output. The
