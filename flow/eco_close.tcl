@@ -280,7 +280,8 @@ sram_input_diodes $block $antenna_cell $sram_antenna_margin
 # Slews and loads on the extracted wires
 set slew_failing [sta::max_slew_violation_count]
 set cap_failing [sta::max_capacitance_violation_count]
-if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict size $upsized] > 0} {
+if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict size $upsized] > 0
+    || [sta::worst_slack_cmd max] < 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -305,6 +306,12 @@ if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict siz
   # 162 fF) took setup to -0.167 ns. Sizing then mends setup, as in the ECO, and hold
   # comes last.
   repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal
+  # Without buffer removal, sizing left run r11's ECO at -0.215 ns on 30 field-model
+  # endpoints (weak gates at 0.4 to 0.57 ns of slew, and the launch clock 0.34 ns late),
+  # so what sizing leaves may be buffered.
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+  }
   repair_timing -hold -hold_margin 0.02
   # Buffers left driving nothing stop the router (DRT-0222), as in the ECO.
   set dead 0
