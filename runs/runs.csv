@@ -31,3 +31,4 @@ sixth_pass_close_skew_trial,9d68a34,final (copy),0.061,0.0,0.022,0,,
 release_1_0,84361ea,final,0.061,0.0,0.022,0,0,2304211
 reserved_ports_trial,d212ba4,5_global_place,,,,,,
 sram_antennas,60fa1eb,final (copy),,,,,0,
+r11,8ce843d,9_route,-0.373,-9.81,0.025,0,0,2300403
