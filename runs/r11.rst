@@ -81,8 +81,42 @@ on it (``sg13g2_o21ai_1``, ``sg13g2_nand2b_2`` on 97 fF, ``sg13g2_xnor2_1``)
 show 0.41 to 0.57 ns of slew. The closing session now repairs whenever setup
 fails, and may buffer what sizing leaves (646f331).
 
+ECO routing and the clock tree
+------------------------------
+
+The ECO stage routed every net anew with no marker (10_eco.odb at 20:09).
+On its extracted wires the closing session read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner, extracted
+     - Release 1.0
+     - r11
+   * - setup
+     - +0.084 ns (before the closing session)
+     - -0.298 ns
+   * - core clock at its sinks
+     - 2.730 to 3.375 ns (skew 0.645 ns)
+     - 3.121 to 3.855 ns (skew 0.734 ns)
+   * - flops given a delay cell, clock buffers sized up
+     - 4 and 53
+     - 9 and 480
+   * - SRAM inputs within 20 of the antenna limit
+     - 8 on the final database
+     - 4
+
+The core clock comes about 0.4 ns later than on the release, so its
+insertion is over the 3.5 ns that our clock report allows before the
+closing session's repairs. The difference starts in the tree stage: the
+targets of the SRAMs' clock taps, which follow the register tree, were
+2.80 to 2.93 ns against 2.58 to 2.65 ns on the release, from the same
+scripts and settings. The launch clock of the worst setup path above is
+late for the same reason. We have not yet found why the tree came out
+deeper; a fix there reruns every stage from the tree on.
+
 Still to come
 -------------
 
-The closing session, GDS, the sign-off and our own checks had not run when
-this record was written.
+The closing session (started 20:12 on 646f331), GDS, the sign-off and our
+own checks had not ended when this record was written.

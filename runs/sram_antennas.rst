@@ -130,3 +130,11 @@ Not checked here
   ``u_coef``, two of ``u_fb0``) may well have been these input gates; that
   GDS is no longer kept, so this was not settled. The comment is corrected
   at the next change of that stage, since a change reruns it.
+
+A whole closing session with the step, on the release run's ECO database
+at four router threads (trial ``close_sram_antennas``, 646f331), made the
+same repairs as the release's (157 cells changed, 297 nets routed again,
+setup +0.084 ns after sizing) with the 8 diodes ahead of them, and routed
+with no marker. It had not ended its antenna round (4 nets) when this was
+written. Run r11's closing session measured 4 SRAM inputs within 20 of the
+limit and gave each a diode.
