@@ -112,8 +112,20 @@ closing session's repairs. The difference starts in the tree stage: the
 targets of the SRAMs' clock taps, which follow the register tree, were
 2.80 to 2.93 ns against 2.58 to 2.65 ns on the release, from the same
 scripts and settings. The launch clock of the worst setup path above is
-late for the same reason. We have not yet found why the tree came out
-deeper; a fix there reruns every stage from the tree on.
+late for the same reason.
+
+The cause is our own balancing after the tree (``flow/clock_balance.tcl``).
+It delays every group of flops, those behind each clock gate and those on
+the ungated tree, to the latest group's mean latency. That target was
+3.639 ns on r11 against 3.194 ns on the release, so the ungated register
+tree got an ``sg13g2_dlygate4sd1_1`` (0.725 ns) and an
+``sg13g2_dlygate4sd2_1`` (0.297 ns) ahead of its root where the release had
+two ``sg13g2_buf_2`` (0.762 ns together), and every other group followed.
+The tree builder's own report already put the field model's ``g_load[18]``
+gate 0.41 ns later on r11 (target latency -2.41 ns against -2.00 ns), so one
+late gated group set the target for the whole chip. The fix belongs in the
+balancing, which should speed up a group far above the others rather than
+delay the rest to it, and it reruns every stage from the tree on.
 
 Still to come
 -------------
