@@ -127,8 +127,23 @@ late gated group set the target for the whole chip. The fix belongs in the
 balancing, which should speed up a group far above the others rather than
 delay the rest to it, and it reruns every stage from the tree on.
 
+Closing session
+---------------
+
+The closing session (646f331) found setup at 59 endpoints on the new
+routing's wires. Sizing left 10, and the buffering added for that case then
+ran. It put in 4 diodes at SRAM inputs, delay cells at 9 flops' clock pins
+and sized up 480 clock buffers, and changed 600 cells and 890 nets in all.
+By its placement estimate the core clock then spread from 3.121 to
+3.817 ns (0.696 ns). After its routing and one antenna round no net was
+over the antenna ratio and no SRAM input was within 20 of the limit. The
+final database and GDS were written at 21:24 and 21:30. Since the core
+clock is still over our clock report's 3.5 ns and 0.6 ns by estimate, r11
+cannot close that item, but its sign-off is still wanted for the reserved
+pads' items, which do not depend on the clock.
+
 Still to come
 -------------
 
-The closing session (started 20:12 on 646f331), GDS, the sign-off and our
-own checks had not ended when this record was written.
+The sign-off and our own checks had not ended when this record was
+written.
