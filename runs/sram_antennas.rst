@@ -135,6 +135,7 @@ A whole closing session with the step, on the release run's ECO database
 at four router threads (trial ``close_sram_antennas``, 646f331), made the
 same repairs as the release's (157 cells changed, 297 nets routed again,
 setup +0.084 ns after sizing) with the 8 diodes ahead of them, and routed
-with no marker. It had not ended its antenna round (4 nets) when this was
-written. Run r11's closing session measured 4 SRAM inputs within 20 of the
+with no marker. Its antenna round then mended the 4 nets that the routing
+left over the ratio, and at its end no net was over the ratio and no SRAM
+input was within 20 of the limit (1,462 measured). Run r11's closing session measured 4 SRAM inputs within 20 of the
 limit and gave each a diode.
