@@ -127,9 +127,10 @@ late gated group set the target for the whole chip. The fix belongs in the
 balancing, which should speed up a group far above the others rather than
 delay the rest to it, and it reruns every stage from the tree on. A first
 version, which feeds each gate more than 0.35 ns after the median group
-from an earlier tap of the tree, lowered the target from 3.639 to 3.309 ns
-on r11's placement, with setup at global routing at -0.22 ns against r11's
--0.10 ns. It is still on trial and not in the flow.
+from an earlier tap of the tree, lowered the balancing's target from
+3.639 to 3.309 ns on r11's placement, but the late groups measured as late
+as before once the stage had ended, since two of the taps hung on the
+ungated tree, which the balancing then delayed. It is not in the flow.
 
 Closing session
 ---------------
