@@ -1,7 +1,19 @@
 # Board load, drivers and derates, shared by every mode
 
-set_load 10.0 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The board's load and drivers are those of the digital ports. The reserved ports
+# (reserved_io) meet only the analog pads' pad pins and carry no digital signal: the
+# process monitor's instrument, not a digital driver or 10 pF, is on them at test.
+proc digital_ports {ports} {
+  set found {}
+  foreach port $ports {
+    if {![string match reserved_io* [get_full_name $port]]} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+set_load 10.0 [digital_ports [all_outputs]]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [digital_ports [all_inputs]]
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
