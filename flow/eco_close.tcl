@@ -277,6 +277,70 @@ proc sram_input_diodes {block cell margin} {
 }
 sram_input_diodes $block $antenna_cell $sram_antenna_margin
 
+# SRAM outputs on long wires
+# The resizer places its repeaters by its own estimate of a net's wire, and leaves a net
+# that the estimate finds within its limits. On run r11 u_offset's A_DOUT[30] reached its
+# first buffer 253 um away, and its routed wire read 114 fF against the pin's 64 fF, which
+# repair_design left as it was. An SRAM output over its limit on the extracted wires gets
+# a buffer close to the pin that takes every load of the net.
+proc macro_output_overloads {block} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set found "$inst_name/$pin_name" $iterm
+    }
+  }
+  return [dict values $found]
+}
+set macro_output_cell sg13g2_buf_4
+set macro_output_step 8.0
+proc macro_output_buffers {iterms cell step} {
+  set count 0
+  foreach iterm $iterms {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || [$load isOutputSignal]} {
+        continue
+      }
+      lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      lassign [$load getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    # One step from the pin towards the loads' centre, into the rows that face the pins
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set dx [expr {$sum_x / [llength $loads] - $pin_x}]
+    set dy [expr {$sum_y / [llength $loads] - $pin_y}]
+    set length [expr {max(1.0, hypot($dx, $dy))}]
+    set reach [expr {min(1.0, [ord::microns_to_dbu $step] / $length)}]
+    set at_x [ord::dbu_to_microns [expr {round($pin_x + $dx * $reach)}]]
+    set at_y [ord::dbu_to_microns [expr {round($pin_y + $dy * $reach)}]]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $at_x $at_y] -buffer_name macro_output_
+    incr count
+    puts [format "close: %s/%s over its load limit, buffer at (%.1f, %.1f) for %d loads" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $at_x $at_y [llength $loads]]
+  }
+  return $count
+}
+set macro_overloads [macro_output_overloads $block]
+puts "close: [llength $macro_overloads] SRAM outputs over their load limit"
+
 # Slews and loads on the extracted wires
 set slew_failing [sta::max_slew_violation_count]
 set cap_failing [sta::max_capacitance_violation_count]
@@ -296,6 +360,7 @@ if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict siz
   dict for {name master} $upsized {
     replace_cell [get_cells $name] $master
   }
+  macro_output_buffers $macro_overloads $macro_output_cell $macro_output_step
   # The resizer refuses nets changed after the last estimate (EST-0104), so the estimate
   # comes after the diodes, and the routed parasitics are read again over it.
   estimate_parasitics -placement

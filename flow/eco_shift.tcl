@@ -82,13 +82,18 @@ report_worst_slack -min
 set hold_slack [expr {1e9 * [sta::worst_slack_cmd min]}]
 set hold_failing [sta::endpoint_violation_count min]
 puts [format "ECO shift: hold %.3f ns at %d endpoints" $hold_slack $hold_failing]
-if {$hold_slack < 0 && $hold_slack >= -$eco_max_miss && $hold_failing <= $eco_max_endpoints} {
+# The ECO stage then routes every net anew and the closing session routes its own changes,
+# and neither times shift: on run r11 that took the SPI write data into the register file
+# from +0.02 ns here to -0.013 ns at the fast corner at sign-off. Shift hold is repaired
+# here to a margin that covers it.
+set shift_hold_margin 0.06
+if {$hold_slack < $shift_hold_margin && $hold_slack >= -$eco_max_miss && $hold_failing <= $eco_max_endpoints} {
   remove_fillers
   # The repair estimates the nets that it changes from the placement, with the routed
   # parasitics over the rest (flow/eco.tcl).
   estimate_parasitics -placement
   routed_parasitics
-  repair_timing -hold -hold_margin 0.02
+  repair_timing -hold -hold_margin $shift_hold_margin
   detailed_placement
   check_placement -verbose
   report_worst_slack -min
