@@ -448,3 +448,10 @@ and ended last: the sign-off's own figures were design 16 s, bench 203 s,
 coverage 215 s and mutants 1,143 s. The floorplan check caught 24 of 24
 damaged copies. This confirms that the merged CI passes; it is no figure
 against the 20 minutes.
+
+CI system, after the split
+--------------------------
+
+The CI system's run of the landing that ended at aa5950c, the first with the
+checks after placement side by side and the sources stream's larger share,
+passed in 911 s by its own figure, within the 20 minutes that CI aims at.

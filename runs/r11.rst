@@ -147,8 +147,68 @@ clock is still over our clock report's 3.5 ns and 0.6 ns by estimate, r11
 cannot close that item, but its sign-off is still wanted for the reserved
 pads' items, which do not depend on the clock.
 
-Still to come
--------------
+Sign-off
+--------
 
-The sign-off and our own checks had not ended when this record was
-written.
+``signoff run`` (1.6d) on r11's final database, started at 22:04 from a
+checkout of aa5950c (the commits after 646f331 change only records), in a
+worktree with no ``../shared``, so the lock item was not compared there.
+The items that release 1.0 missed at its reserved pads now pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - r11
+   * - routing
+     - 4 shorts at the reserved bond pads (5 of 6 items)
+     - every item passes; only the pending row is left to remove
+   * - lvs
+     - the same 4 pads (23 of 24 items)
+     - every item passes; only the pending row is left
+   * - power
+     - the workload bench did not build (``assign n = n``)
+     - passes; only the pending row is left
+   * - ir
+     - stopped with the power check
+     - passes; only the pending row is left
+   * - gatesim
+     - the routed netlist's bench did not build
+     - 8 of 8 items pass; only the pending row is left
+
+These rows are removed from ``signoff/pending``. New misses:
+
+- **electrical**: the reserved ports read as an input driven by the board's
+  ``sg13g2_buf_4`` and an output into 10 pF (150 ns and 11 pF against
+  2.507 ns and 1.2 pF), since the board constraints took every input and
+  output. The board's load and driver now go to the digital ports only
+  (f6d418a); ``signoff run --only sdc,electrical`` on the same database
+  with those constraints passed the SDC items and left one miss:
+  u_offset's ``A_DOUT[30]`` at 113.7 fF against 64 fF (slow corner). Its
+  first load, a buffer from the placement's repair, stands 253 um away,
+  and the closing session's ``repair_design`` judges that net by its own
+  wire estimate and left it. The closing session now buffers an SRAM output
+  over its limit on the extracted wires next to the pin (2bba0b7); a trial
+  of the step on r11's final database put one buffer 8 um from that pin.
+- **slack**: setup -0.081 ns at 12 endpoints in ``func`` and ``mbist`` at
+  the slow corner (``u_field.at[24]`` to ``g_unit[2].hold_b[10]``), where the
+  closing session's own estimate after its repairs read +0.010 ns on the
+  rerouted nets; and hold -0.013 ns at one endpoint in ``shift`` at the
+  fast corner, the SPI write data into the register file
+  (``reg_wdata[3]`` to ``mem_wdata_lo[3]``), which the ECO stage had repaired
+  to +0.02 ns before it and the closing session routed nets anew without
+  timing shift. Shift hold is now repaired to 0.06 ns in the ECO stage
+  (2bba0b7).
+- **clocks**: two flops behind the field model's ``g_load[18]`` gate read
+  192 ps of clock slew at the typical corner against 150 ps. Their leaf, an
+  ``sg13g2_buf_16``, drove six flops up to 966 um apart (half the perimeter
+  of their box), with eight antenna diodes on its wire. Leaves that spread
+  over more than 400 um are now split (run record "Late clock gates").
+- **record**: ``runs/signoff.csv`` still held the release's figures.
+
+The strict antenna deck (run record "SRAM input antennas") on r11's GDS
+found no gate inside an SRAM; it marked two standard-cell gates at
+(546.2, 969.0) and (1098.5, 2171.5) um, at cumulative ratios of 200.6 and
+200.1 against 200 on the layers from Metal3 and Metal4 up, within the 220
+that may stand (1 h 14 min, one thread).
