@@ -212,3 +212,32 @@ found no gate inside an SRAM; it marked two standard-cell gates at
 (546.2, 969.0) and (1098.5, 2171.5) um, at cumulative ratios of 200.6 and
 200.1 against 200 on the layers from Metal3 and Metal4 up, within the 220
 that may stand (1 h 14 min, one thread).
+
+Our checks
+----------
+
+``make signoff``'s own checks on r11's final database (aa5950c): the
+four-state reset simulation, our power and IR estimate (172 mW; drop
+1.66% on VDD and 1.60% on VSS against 2.5%, where the sign-off read
+0.66%), the current density of its currents, the scan shift simulation
+(4 chains of 3,352 and 3,353 flops) and the pad-path reports of every mode
+at both corners pass, each with its damaged inputs caught. Two fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r11
+     - Limit
+   * - clock report: core clock insertion from the pad
+     - 3.813 ns (12,054 of 13,129 sinks over 3.5 ns)
+     - 3.5 ns
+   * - clock report: skew among flops and SRAM clock pins
+     - 0.697 ns (flops 3.313 to 3.813 ns, SRAM pins 3.116 to 3.265 ns)
+     - 0.6 ns
+   * - utilization
+     - 60.0%
+     - 59%
+
+Every SRAM is clocked 0.19 to 0.35 ns ahead of its earliest read register.
+The sensor capture tree is 0.686 ns after its mux (limit 1.5 ns).
