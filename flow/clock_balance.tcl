@@ -313,10 +313,50 @@ proc balance_rounds {label} {
   }
 }
 
+# Late gated groups
+# Every group is delayed to the latest one, so a single gate whose flops spread widely
+# sets the clock for the whole chip. On run r11 u_gather's capture gate (176 flops over
+# 1.5 by 0.8 mm) came at 3.639 ns against a median group of 2.910 ns, every flop was
+# delayed to it, and the core clock reached 3.86 ns after routing. A gate whose group
+# comes more than the margin after the median takes its clock from a tap that is early
+# by the excess.
+set clock_late_margin 0.35
+proc retap_late_gates {groups} {
+  global clock_late_margin
+  set ranked {}
+  dict for {point latencies} $groups {
+    lappend ranked [list $point [mean $latencies] [llength $latencies]]
+  }
+  set ranked [lsort -real -index 1 $ranked]
+  set median [lindex $ranked [expr {[llength $ranked] / 2}] 1]
+  set bound [expr {$median + $clock_late_margin}]
+  set count 0
+  foreach entry [lreverse $ranked] {
+    lassign $entry point latency samples
+    set inst [$point getInst]
+    puts [format "clock balance, group behind %s: %.3f ns over %d samples" [$inst getName] $latency $samples]
+    if {$latency <= $bound} {
+      break
+    }
+    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [slow_latency [iterm_name $point]]
+    tap [list $point] [expr {$arrival - ($latency - $bound)}] clock_late_[incr count]
+  }
+  puts [format "clock balance: median group %.3f ns, %d gates later than %.3f ns taken earlier" $median $count $bound]
+  return $count
+}
+
 # Flop groups
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set sinks [sample_sinks]
+if {[retap_late_gates [flop_groups]] > 0} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sinks [sample_sinks]
+}
 set flop_target [group_target [flop_groups]]
 set sram_points {}
 set leg_points {}
