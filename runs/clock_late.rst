@@ -63,8 +63,20 @@ Trial
      - 58%
      - 58%
 
-The target falls by 0.33 ns, still 0.12 ns above the release's, and setup
-at global routing is 0.12 ns worse than r11's, though within the 0.36 ns
-that we allow before detailed routing. Which groups set the new target, the
-clock spread after global routing and the cause of the setup loss were not
-looked at yet, and the trial was not routed.
+The balancing's target fell by 0.33 ns, but the groups did not follow it.
+Measured again on the trial's tree stage database (same sampling, slow
+corner, by estimate), the latest groups were still ``u_solve_pose_gate``
+at 3.669 ns, ``u_capture_gate`` at 3.614 ns and ``u_field.u_word0_gate``
+at 3.606 ns, three of the seven gates taken earlier, against a median of
+3.132 ns and an earliest group at 2.751 ns. Their taps had been placed by
+estimate, two of them on the ungated tree (``clknet_1_0_0_core_clk_regs``,
+``clknet_3_1_0_core_clk_regs``), whose root the balancing then delays with
+the rest of that group, and they were legalized afterwards. So this
+version does not yet lower the core clock. A tap for a late gate should
+come from the gates' own tree, which the balancing does not delay, and be
+measured again after legalization.
+
+Setup at global routing is 0.12 ns worse than r11's, though within the
+0.36 ns that we allow before detailed routing. The clock spread after
+global routing and the cause of the setup loss were not looked at, and the
+trial was not routed.
