@@ -124,8 +124,9 @@ proc group_target {groups} {
 }
 
 # Tap sources: nets of the core tree above every clock gate, with room for one more
-# load, as {net x y ns}
-proc tap_sources {} {
+# load, as {net x y ns}. Nets below a point in avoid are left out, since a delay cell
+# at that point would move the tap with it.
+proc tap_sources {{avoid {}}} {
   global clock_max_fanout clock_buffers
   set sources {}
   foreach net [clock_nets] {
@@ -138,7 +139,7 @@ proc tap_sources {} {
       continue
     }
     set point [balance_point [$inst findITerm A]]
-    if {$point eq "" || [string match *lgcp* [[[$point getInst] getMaster] getName]]} {
+    if {$point eq "" || [string match *lgcp* [[[$point getInst] getMaster] getName]] || $point in $avoid} {
       continue
     }
     set latency [slow_latency [iterm_name $driver]]
@@ -153,14 +154,14 @@ proc tap_sources {} {
 
 # A chain of buffers from the nearest source that arrives early enough to the sinks,
 # one buffer every tap segment along an L-shaped path
-proc tap {sinks target name} {
+proc tap {sinks target name {avoid {}}} {
   global clock_tap_buffer clock_tap_segment clock_tap_stage
   set block [ord::get_db_block]
   lassign [iterm_location [lindex $sinks 0]] sink_x sink_y
   set segment [ord::microns_to_dbu $clock_tap_segment]
   set best ""
   set earliest ""
-  foreach source [tap_sources] {
+  foreach source [tap_sources $avoid] {
     lassign $source net x y latency
     set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
     set stages [expr {max(1, int(ceil(double($distance) / $segment)))}]
@@ -275,17 +276,48 @@ proc balance_points {} {
   return $points
 }
 
-proc balance_rounds {label} {
+# In a settling round the cells are legalized first, since a delay cell or tap placed
+# by estimate can move far in a full row, and a point that now comes late by more than
+# the tolerance has its nearest delay cell changed for a smaller one.
+proc balance_rounds {label {settle 0}} {
   global balance_rounds balance_tolerance delay_estimate inserted flop_target
   set block [ord::get_db_block]
   for {set round 1} {$round <= $balance_rounds} {incr round} {
+    if {$settle} {
+      detailed_placement
+    }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set points [balance_points]
     set short 0
+    set smaller 0
     dict for {point values} $points {
       lassign $values pins latency target
       set missing [expr {$target - $latency}]
+      if {$settle && -$missing > $balance_tolerance} {
+        set driver [net_driver [[lindex $pins 0] getNet]]
+        if {$driver eq "" || ![string match clock_balance_* [[$driver getInst] getName]]} {
+          continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $delay_estimate $master]} {
+          continue
+        }
+        set current [dict get $delay_estimate $master]
+        set cell ""
+        dict for {candidate delay} $delay_estimate {
+          if {$delay < $current && $current - $delay <= -$missing + $balance_tolerance} {
+            set cell $candidate
+            break
+          }
+        }
+        if {$cell ne ""} {
+          replace_cell [$inst getName] $cell
+          incr smaller
+        }
+        continue
+      }
       if {$missing <= $balance_tolerance} {
         continue
       }
@@ -305,11 +337,28 @@ proc balance_rounds {label} {
       [[lindex $pins 0] getNet] setSigType CLOCK
       incr inserted
     }
-    puts [format "clock balance, %s, round %d: target %.3f ns, %d of %d points short, %s" \
-      $label $round $flop_target $short [dict size $points] [clock format [clock seconds] -format %T]]
-    if {$short == 0} {
+    puts [format "clock balance, %s, round %d: target %.3f ns, %d of %d points short, %d made smaller, %s" \
+      $label $round $flop_target $short [dict size $points] $smaller [clock format [clock seconds] -format %T]]
+    if {$short == 0 && $smaller == 0} {
       break
     }
+  }
+}
+
+# The flop groups' spread, for the log: the latest groups, the median and the earliest
+proc report_groups {label} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set ranked {}
+  dict for {point latencies} [flop_groups] {
+    lappend ranked [list [mean $latencies] [[$point getInst] getName]]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set count [llength $ranked]
+  puts [format "clock groups, %s: earliest %.3f ns, median %.3f ns, latest %.3f ns over %d groups" $label \
+    [lindex $ranked 0 0] [lindex $ranked [expr {$count / 2}] 0] [lindex $ranked end 0] $count]
+  foreach entry [lrange [lreverse $ranked] 0 2] {
+    puts [format "clock groups, %s: %.3f ns behind %s" $label {*}$entry]
   }
 }
 
@@ -330,6 +379,15 @@ proc retap_late_gates {groups} {
   set ranked [lsort -real -index 1 $ranked]
   set median [lindex $ranked [expr {[llength $ranked] / 2}] 1]
   set bound [expr {$median + $clock_late_margin}]
+  # The ungated tree gets its delay cells at its own point, so a late gate's tap comes
+  # from the gates' tree, which no delay cell precedes.
+  set ungated {}
+  foreach entry $ranked {
+    set point [lindex $entry 0]
+    if {![string match *lgcp* [[[$point getInst] getMaster] getName]]} {
+      lappend ungated $point
+    }
+  }
   set count 0
   foreach entry [lreverse $ranked] {
     lassign $entry point latency samples
@@ -342,34 +400,30 @@ proc retap_late_gates {groups} {
       continue
     }
     set arrival [slow_latency [iterm_name $point]]
-    tap [list $point] [expr {$arrival - ($latency - $bound)}] clock_late_[incr count]
+    tap [list $point] [expr {$arrival - ($latency - $bound)}] clock_late_[incr count] $ungated
   }
   puts [format "clock balance: median group %.3f ns, %d gates later than %.3f ns taken earlier" $median $count $bound]
   return $count
 }
 
-# Flop groups
+# Leaf trims
+# Within a group the leaves spread by up to half a nanosecond, from the tree's uneven
+# wires and the leaf sizes. A leaf buffer (one that drives only sinks) whose flops come
+# early against its group's mean gets a delay cell at its input, and one whose flops come
+# late the next larger size. This comes before the groups are balanced, since the larger
+# leaves and the trunk sized up behind them make every group earlier, each by its own
+# amount: on r11's placement by 0.5 ns at the median, which spread the balanced groups
+# over 0.56 ns again.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set sinks [sample_sinks]
-if {[retap_late_gates [flop_groups]] > 0} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set sinks [sample_sinks]
-}
-set flop_target [group_target [flop_groups]]
-set sram_points {}
-set leg_points {}
-balance_rounds flops
-
-# Leaf trims
-# Within a group the leaves still spread by up to half a nanosecond, from the tree's
-# uneven wires and the leaf sizes. A leaf buffer (one that drives only sinks) whose
-# flops come early gets a delay cell at its input, and one whose flops come late the
-# next larger size.
 proc leaf_points {} {
-  global flop_target
+  set means {}
+  dict for {point latencies} [flop_groups] {
+    dict set means $point [mean $latencies]
+  }
   set leaves {}
+  set targets {}
   set pure {}
   foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -389,17 +443,20 @@ proc leaf_points {} {
       }
       dict set pure [$driver getInst] $only_sinks
     }
-    if {![dict get $pure [$driver getInst]] || [balance_point $iterm] eq ""} {
+    set point [balance_point $iterm]
+    if {![dict get $pure [$driver getInst]] || $point eq "" || ![dict exists $means $point]} {
       continue
     }
     set latency [slow_latency [iterm_name $iterm]]
     if {$latency ne ""} {
-      dict lappend leaves [[$driver getInst] findITerm A] $latency
+      set leaf [[$driver getInst] findITerm A]
+      dict lappend leaves $leaf $latency
+      dict set targets $leaf [dict get $means $point]
     }
   }
   set points {}
   dict for {point latencies} $leaves {
-    dict set points $point [list [list $point] [mean $latencies] $flop_target]
+    dict set points $point [list [list $point] [mean $latencies] [dict get $targets $point]]
   }
   return $points
 }
@@ -440,8 +497,8 @@ for {set round 1} {$round <= 3} {incr round} {
     incr inserted
   }
   incr upsized [expr {[llength $larger] / 2}]
-  puts [format "clock balance, leaves, round %d: target %.3f ns, %d leaves trimmed, %d larger, %s" \
-    $round $flop_target [expr {[llength $trims] / 2}] [expr {[llength $larger] / 2}] \
+  puts [format "clock balance, leaves, round %d: %d leaves trimmed, %d larger, %s" \
+    $round [expr {[llength $trims] / 2}] [expr {[llength $larger] / 2}] \
     [clock format [clock seconds] -format %T]]
   if {[llength $trims] == 0 && [llength $larger] == 0} {
     break
@@ -450,6 +507,22 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Leaves made larger load their parents more.
 size_clock_buffers 0
+report_groups "leaves trimmed"
+
+# Flop groups
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+if {[retap_late_gates [flop_groups]] > 0} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sinks [sample_sinks]
+}
+set flop_target [group_target [flop_groups]]
+set sram_points {}
+set leg_points {}
+report_groups "late gates taken earlier"
+balance_rounds flops
+report_groups "flops balanced"
 
 # SRAM taps
 # Taps are made once the flops are balanced, so that no later delay cell at the ungated
@@ -521,7 +594,11 @@ foreach inst [$block getInsts] {
   dict set leg_points $test_leg [list $output $target]
 }
 
+report_groups "SRAM and test leg taps made"
 balance_rounds "SRAMs and test legs"
+report_groups "SRAMs and test legs balanced"
+balance_rounds "legalized" 1
+report_groups "legalized"
 
 dict for {point leg} $leg_points {
   set name [[$point getInst] getName]

@@ -108,6 +108,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+report_groups "tree stage end"
 
 # Clock routing rule
 # Clock nets keep twice the minimum spacing on the routing layers, so that coupling
