@@ -125,6 +125,68 @@ foreach net [clock_nets] {
 }
 puts "clock fanout: $split_count buffers added"
 
+# Spread leaves
+# The tree builder clusters sinks within 100 um, but a gated group with few, scattered
+# flops can end on one leaf that spans half a millimetre: on run r11 an sg13g2_buf_16
+# behind the field model's g_load[18] gate drove six flops up to 600 um apart, and two of
+# them read 192 ps of clock slew at the typical corner against the sign-off's 150 ps.
+# A leaf net whose sinks spread further than the span (half the perimeter of their box)
+# is split by location under new leaf buffers, each within the span. On r11's tree 23 of
+# 2,389 leaf nets spanned more than 400 um, and 266 more than 200 um.
+proc split_by_span {loads span} {
+  if {[llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span} {
+    return [list $loads]
+  }
+  set halves [split_by_location $loads [expr {([llength $loads] + 1) / 2}]]
+  set groups {}
+  foreach half $halves {
+    lappend groups {*}[split_by_span $half $span]
+  }
+  return $groups
+}
+set clock_leaf_span 400.0
+set spread_count 0
+foreach net [clock_nets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set loads [net_loads $net]
+  set sinks_only 1
+  foreach load $loads {
+    if {[[[$load getInst] getMaster] getName] in $clock_buffers} {
+      set sinks_only 0
+    }
+  }
+  if {!$sinks_only || [llength $loads] < 2} {
+    continue
+  }
+  set groups [split_by_span $loads [ord::microns_to_dbu $clock_leaf_span]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  foreach group $groups {
+    set pins [lmap iterm $group {sta::find_pin [iterm_name $iterm]}]
+    insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins -location [center_of $group] \
+      -buffer_name clock_spread_$spread_count -net_name clock_spread_net_$spread_count
+    [[lindex $group 0] getNet] setSigType CLOCK
+    incr spread_count
+  }
+}
+puts "clock spread leaves: $spread_count buffers added"
+
 # Buffer sizes
 # The slew at a buffer's output grows with its load at about the Liberty slope of each
 # size (slow corner, ns/pF, with the slew at no load), so the load is taken from the
