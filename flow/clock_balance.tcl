@@ -276,16 +276,14 @@ proc balance_points {} {
   return $points
 }
 
-# In a settling round the cells are legalized first, since a delay cell or tap placed
-# by estimate can move far in a full row, and a point that now comes late by more than
-# the tolerance has its nearest delay cell changed for a smaller one.
+# In a settling round a point that comes late by more than the tolerance has its nearest
+# delay cell changed for a smaller one. The cells are not legalized between rounds, since
+# the estimate then stops on its own state (EST-0104); legalizing the tree stage's cells
+# moved them 0.1 um on average and 41 um at most on r11's placement.
 proc balance_rounds {label {settle 0}} {
   global balance_rounds balance_tolerance delay_estimate inserted flop_target
   set block [ord::get_db_block]
   for {set round 1} {$round <= $balance_rounds} {incr round} {
-    if {$settle} {
-      detailed_placement
-    }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set points [balance_points]
@@ -597,8 +595,8 @@ foreach inst [$block getInsts] {
 report_groups "SRAM and test leg taps made"
 balance_rounds "SRAMs and test legs"
 report_groups "SRAMs and test legs balanced"
-balance_rounds "legalized" 1
-report_groups "legalized"
+balance_rounds "settling" 1
+report_groups "settled"
 
 dict for {point leg} $leg_points {
   set name [[$point getInst] getName]
