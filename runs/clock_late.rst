@@ -80,3 +80,104 @@ Setup at global routing is 0.12 ns worse than r11's, though within the
 0.36 ns that we allow before detailed routing. The clock spread after
 global routing and the cause of the setup loss were not looked at, and the
 trial was not routed.
+
+Second trial: where the spread comes back
+-----------------------------------------
+
+The balancing now prints the groups' spread after each of its steps
+(``clock groups`` lines of the tree stage's log, slow corner, by estimate,
+sampled sinks). A second trial on r11's placement (``clock_late2``, six
+threads; taps for late gates from the gates' own tree only) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Earliest group
+     - Median
+     - Latest
+   * - late gates taken earlier (7 gates)
+     - 2.166 ns
+     - 2.976 ns
+     - 3.372 ns
+   * - flops balanced to 3.372 ns
+     - 3.313 ns
+     - 3.356 ns
+     - 3.404 ns
+   * - leaf trims and the sizing after them
+     - 2.602 ns
+     - 2.863 ns
+     - 3.159 ns
+   * - SRAM and test leg taps
+     - 2.652 ns
+     - 2.913 ns
+     - 3.263 ns
+   * - SRAMs and test legs balanced, again to 3.372 ns
+     - 3.313 ns
+     - 3.358 ns
+     - 3.406 ns
+
+The late gates no longer set the target, but the leaf trims that follow the
+balancing undo it: the larger leaves, and the trunk buffers sized up behind
+them, make every group earlier, each by its own amount, by 0.5 ns at the
+median. The second balancing then delays every group back to the first
+target, 0.2 ns above the latest group as it then stood. The trial's
+settling round, which legalized the cells before each estimate, stopped
+with EST-0104 (inconsistent parasitics state), so the trial did not reach
+the end of the stage.
+
+The balancing now trims the leaves first, each against its own group's
+mean, then takes late gates earlier, and then balances the groups to the
+latest one as it stands. A settling round at the end changes a delay cell
+for a smaller one where a point has come late, without legalizing between
+rounds (the tree stage's own legalization afterwards moved cells by 0.1 um
+on average and 41 um at most in the trial). A leaf whose flops spread over
+more than 400 um is also split by location (23 of 2,389 leaf nets on r11's
+tree; one of them, behind the field model's ``g_load[18]`` gate, spanned
+966 um and gave its flops 192 ps of clock slew at the typical corner in
+r11's sign-off, against 150 ps).
+
+Run r12's tree stage
+--------------------
+
+Run r12 (run record "Run r12") used this balancing from its own placement.
+Its tree stage took 13 late gates earlier and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Earliest group
+     - Median
+     - Latest
+   * - leaf trims (174 delay cells, 283 leaves larger, 60 leaves split)
+     - 2.108 ns
+     - 2.654 ns
+     - 3.476 ns (``u_capture_gate``)
+   * - late gates taken earlier (13 gates)
+     - 2.127 ns
+     - 2.719 ns
+     - 3.176 ns
+   * - flops balanced to 3.176 ns
+     - 3.119 ns
+     - 3.166 ns
+     - 3.210 ns
+   * - SRAM and test leg taps
+     - 3.120 ns
+     - 3.210 ns
+     - 3.370 ns
+   * - settled (3 delay cells made smaller)
+     - 3.120 ns
+     - 3.207 ns
+     - 3.370 ns
+   * - end of the stage, after timing repair
+     - 3.124 ns
+     - 3.233 ns
+     - 3.404 ns
+
+Measured the same way, r11's tree stage ended at 3.503 to 4.104 ns (median
+3.667 ns). The groups that come late after the taps are solver word gates
+below ``clknet_2_1_0_core_clk``, from which four late-gate taps and the SPI
+test leg's tap were taken; their nearest delay cell is a buffer that has no
+smaller step, so the settling round could not take them back. The closing
+session's skew repair is left to mend that after routing.

@@ -1,0 +1,59 @@
+Run r12
+=======
+
+Run r12 is a whole ``make signoff`` at eight threads (``NUM_CORES=8``),
+started on r12's branch at 1508c6e from r11's synthesis (whose inputs had
+not changed) with every later stage run anew, since the constraints had
+changed. It carries the fixes for what run r11 and its sign-off found:
+
+- the board's load and driver on the digital ports only (the reserved
+  analog ports had read as a buffer into 11 pF);
+- the clock balancing of run record "Late clock gates": leaves trimmed
+  against their group's mean before the groups are balanced, late gates
+  fed from the gates' own tree, a settling round, and leaves split where
+  their flops spread over more than 400 um;
+- shift hold repaired to 0.06 ns in the ECO stage, and the closing session
+  buffering an SRAM output that is over its load limit on the extracted
+  wires.
+
+Up to global routing
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - r11
+     - r12
+   * - core clock groups at the end of the tree stage, by estimate
+     - not measured
+     - 3.503 to 4.104 ns
+     - 3.124 to 3.404 ns
+   * - setup after the tree, by estimate
+     - -0.02 ns
+     - -0.21 ns
+     - -0.23 ns (TNS -3.69 ns)
+   * - hold after the tree
+     - not recorded
+     - not recorded
+     - +0.05 ns
+   * - setup after global routing, by estimate
+     - -0.15 ns
+     - -0.10 ns (TNS -0.44 ns)
+     - -0.13 ns (TNS -1.51 ns)
+   * - hold after global routing
+     - +0.01 ns
+     - +0.00 ns
+     - +0.02 ns
+   * - global routing overflow
+     - 0
+     - 0
+     - 0
+   * - utilization after global routing
+     - 58%
+     - 58%
+     - 58% (2,298,467 um^2)
+
+Both criteria for detailed routing held (no overflow, setup within 0.36 ns
+of zero), and detailed routing started at 00:20.
