@@ -134,8 +134,9 @@ proc tap_sources {{avoid {}}} {
     if {$driver eq "" || [llength [net_loads $net]] >= $clock_max_fanout} {
       continue
     }
+    # A late gate's own tap would come later with every load hung on it.
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ni $clock_buffers} {
+    if {[[$inst getMaster] getName] ni $clock_buffers || [string match clock_late_* [$inst getName]]} {
       continue
     }
     set point [balance_point [$inst findITerm A]]
@@ -179,8 +180,11 @@ proc tap {sinks target name {avoid {}}} {
   lassign $best source distance stages arrival
   lassign $source net x y latency
   set master [[ord::get_db] findMaster $clock_tap_buffer]
+  # The first buffer stands at the source, so that the source net takes one short load
+  # and not the tap's wire: on run r12 the taps' wires made three solver groups 0.16 ns
+  # later than the rest after balancing. Each buffer drives one segment.
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set along [expr {$distance * $stage / $stages}]
+    set along [expr {$distance * ($stage - 1) / $stages}]
     set run [expr {abs($sink_x - $x)}]
     if {$along <= $run} {
       set at_x [expr {$x + ($sink_x >= $x ? $along : -$along)}]
@@ -293,24 +297,37 @@ proc balance_rounds {label {settle 0}} {
       lassign $values pins latency target
       set missing [expr {$target - $latency}]
       if {$settle && -$missing > $balance_tolerance} {
-        set driver [net_driver [[lindex $pins 0] getNet]]
-        if {$driver eq "" || ![string match clock_balance_* [[$driver getInst] getName]]} {
-          continue
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $delay_estimate $master]} {
-          continue
-        }
-        set current [dict get $delay_estimate $master]
-        set cell ""
-        dict for {candidate delay} $delay_estimate {
-          if {$delay < $current && $current - $delay <= -$missing + $balance_tolerance} {
-            set cell $candidate
+        # The point's own chain of delay cells, nearest first; the cell and size that
+        # take back the most without coming early by more than the tolerance
+        set chain {}
+        set net [[lindex $pins 0] getNet]
+        while {1} {
+          set driver [net_driver $net]
+          if {$driver eq ""} {
             break
           }
+          set inst [$driver getInst]
+          if {![string match clock_balance_* [$inst getName]]
+              || ![dict exists $delay_estimate [[$inst getMaster] getName]]} {
+            break
+          }
+          lappend chain $inst
+          set net [[$inst findITerm A] getNet]
         }
-        if {$cell ne ""} {
+        set best ""
+        set best_cut 0.0
+        foreach inst $chain {
+          set current [dict get $delay_estimate [[$inst getMaster] getName]]
+          dict for {candidate delay} $delay_estimate {
+            set cut [expr {$current - $delay}]
+            if {$cut > $best_cut && $cut <= -$missing + $balance_tolerance} {
+              set best [list $inst $candidate]
+              set best_cut $cut
+            }
+          }
+        }
+        if {$best ne ""} {
+          lassign $best inst cell
           replace_cell [$inst getName] $cell
           incr smaller
         }
