@@ -181,3 +181,43 @@ below ``clknet_2_1_0_core_clk``, from which four late-gate taps and the SPI
 test leg's tap were taken; their nearest delay cell is a buffer that has no
 smaller step, so the settling round could not take them back. The closing
 session's skew repair is left to mend that after routing.
+
+Third and fourth trials: the taps' own wires
+--------------------------------------------
+
+The three solver groups that came late after the SRAM and test leg taps had
+no delay cell of their own, so no settling could take them back. Two more
+trials on r12's own placement (its 7_repair database, six threads) changed
+one thing each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Groups after the SRAM and test leg taps
+     - After settling
+   * - r12's tree stage
+     - (as in run r12)
+     - 3.120 to 3.370 ns
+     - 3.120 to 3.370 ns
+   * - ``clock_late4``
+     - settling may make any delay cell of a late point's chain smaller;
+       no tap from a late gate's own tap
+     - 3.120 to 3.370 ns
+     - 3.120 to 3.370 ns (29 cells made smaller)
+   * - ``clock_late5``
+     - as ``clock_late4``, and each tap starts with a buffer at its source
+     - 2.989 to 3.115 ns
+     - 2.989 to 3.115 ns
+
+A tap had its first buffer at the far end of its first segment, so its
+source net carried up to 400 um of new wire, which made every group below
+that net later. With the first buffer at the source, the late gates' taps
+are faster too: the balancing target fell from 3.176 to 3.045 ns, and the
+flops balanced at 2.985 to 3.081 ns. The fourth trial was stopped after the
+balancing (worst setup -0.59 ns before the stage's repair, against -1.02 ns
+on r12), since run r13 repeats it in full.
+
+Run r13 starts from r12's placement (its stages to 7_repair copied, with
+unchanged inputs) with this balancing, at six threads beside r12.
