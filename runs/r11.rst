@@ -205,7 +205,11 @@ These rows are removed from ``signoff/pending``. New misses:
   ``sg13g2_buf_16``, drove six flops up to 966 um apart (half the perimeter
   of their box), with eight antenna diodes on its wire. Leaves that spread
   over more than 400 um are now split (run record "Late clock gates").
-- **record**: ``runs/signoff.csv`` still held the release's figures.
+- **record**: ``runs/signoff.csv`` still held the first full pass's power
+  (136 mW against 121 mW). The record was written again from r11's final
+  database with the constraints of 1416836 (``signoff run --only
+  bench,size,placement,routing,parasitics,slack,constrained,exceptions,power,record
+  --record``, 18 figures; power passed, slack failed as above).
 
 The strict antenna deck (run record "SRAM input antennas") on r11's GDS
 found no gate inside an SRAM; it marked two standard-cell gates at
