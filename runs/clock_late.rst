@@ -221,3 +221,13 @@ on r12), since run r13 repeats it in full.
 
 Run r13 starts from r12's placement (its stages to 7_repair copied, with
 unchanged inputs) with this balancing, at six threads beside r12.
+
+Run r13 to global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r13's tree stage (1fb313e, six threads, r12's placement) ended with the
+groups at 3.003 to 3.146 ns by estimate (median 3.071 ns), setup -0.35 ns
+(TNS -5.71 ns) and hold +0.05 ns after its repair, against r12's -0.23 ns
+and +0.05 ns. Global routing left no overflow, setup -0.18 ns (TNS
+-4.18 ns), hold +0.03 ns and 58% utilization (2,294,335 um^2), within the
+0.36 ns that we allow before detailed routing, which started at 02:35.
