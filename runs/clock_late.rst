@@ -130,8 +130,8 @@ The balancing now trims the leaves first, each against its own group's
 mean, then takes late gates earlier, and then balances the groups to the
 latest one as it stands. A settling round at the end changes a delay cell
 for a smaller one where a point has come late, without legalizing between
-rounds (the tree stage's own legalization afterwards moved cells by 0.1 um
-on average and 41 um at most in the trial). A leaf whose flops spread over
+rounds (in trial ``clock_late2`` the legalization ahead of its first
+settling round moved cells by 0.1 um on average and 41 um at most). A leaf whose flops spread over
 more than 400 um is also split by location (23 of 2,389 leaf nets on r11's
 tree; one of them, behind the field model's ``g_load[18]`` gate, spanned
 966 um and gave its flops 192 ps of clock slew at the typical corner in
@@ -215,7 +215,7 @@ A tap had its first buffer at the far end of its first segment, so its
 source net carried up to 400 um of new wire, which made every group below
 that net later. With the first buffer at the source, the late gates' taps
 are faster too: the balancing target fell from 3.176 to 3.045 ns, and the
-flops balanced at 2.985 to 3.081 ns. The fourth trial was stopped after the
+flops balanced at 2.985 to 3.081 ns. Trial ``clock_late5`` was stopped after the
 balancing (worst setup -0.59 ns before the stage's repair, against -1.02 ns
 on r12), since run r13 repeats it in full.
 

@@ -22,7 +22,9 @@ Sittings
    * - 2b29e43, b5b9a33
      - the ECO stage, started again on b5b9a33 after the failure below
    * - 646f331
-     - the closing session, GDS, sign-off and our checks (to come)
+     - the closing session and GDS
+   * - aa5950c
+     - sign-off and our checks, with every stage kept
 
 The commits between 8ce843d and 646f331 change no input of synthesis,
 placement, the tree, routing or the ECO stage but the ECO stage's setup
@@ -51,7 +53,7 @@ Up to detailed routing
      - 0
    * - setup on the routed wires (slow corner, ECO's extraction)
      - -0.727 ns at 22 endpoints
-     - -0.373 ns at 46 endpoints
+     - -0.373 ns (36 endpoints by the ECO's count)
    * - cells after global routing
      - 113,912
      - 114,248
@@ -151,8 +153,9 @@ Sign-off
 --------
 
 ``signoff run`` (1.6d) on r11's final database, started at 22:04 from a
-checkout of aa5950c (the commits after 646f331 change only records), in a
-worktree with no ``../shared``, so the lock item was not compared there.
+checkout of aa5950c (the commits after 646f331 change only records). The
+lock item compared nothing in that checkout, which had no locked limits
+beside it.
 The items that release 1.0 missed at its reserved pads now pass:
 
 .. list-table::
@@ -163,21 +166,22 @@ The items that release 1.0 missed at its reserved pads now pass:
      - r11
    * - routing
      - 4 shorts at the reserved bond pads (5 of 6 items)
-     - every item passes; only the pending row is left to remove
+     - every item passes
    * - lvs
      - the same 4 pads (23 of 24 items)
-     - every item passes; only the pending row is left
+     - every item passes
    * - power
      - the workload bench did not build (``assign n = n``)
-     - passes; only the pending row is left
+     - passes
    * - ir
      - stopped with the power check
-     - passes; only the pending row is left
+     - passes
    * - gatesim
      - the routed netlist's bench did not build
-     - 8 of 8 items pass; only the pending row is left
+     - 8 of 8 items pass
 
-These rows are removed from ``signoff/pending``. New misses:
+Their rows are removed from ``signoff/pending``, where each item was still
+listed. New misses:
 
 - **electrical**: the reserved ports read as an input driven by the board's
   ``sg13g2_buf_4`` and an output into 10 pF (150 ns and 11 pF against
@@ -190,7 +194,8 @@ These rows are removed from ``signoff/pending``. New misses:
   and the closing session's ``repair_design`` judges that net by its own
   wire estimate and left it. The closing session now buffers an SRAM output
   over its limit on the extracted wires next to the pin (2bba0b7); a trial
-  of the step on r11's final database put one buffer 8 um from that pin.
+  of the step alone on r11's final database (trial ``macro_output``,
+  2bba0b7, not routed) put one buffer 8 um from that pin.
 - **slack**: setup -0.081 ns at 12 endpoints in ``func`` and ``mbist`` at
   the slow corner (``u_field.at[24]`` to ``g_unit[2].hold_b[10]``), where the
   closing session's own estimate after its repairs read +0.010 ns on the

@@ -50,7 +50,8 @@ Up to global routing
      - 0
      - 0
      - 0
-   * - utilization after global routing
+   * - utilization after global routing, as the flow reports it (over
+       the whole core; ``flow/utilization.py`` gives about 1.5 points more)
      - 58%
      - 58%
      - 58% (2,298,467 um^2)
