@@ -53,7 +53,7 @@ Up to detailed routing
      - 0
    * - setup on the routed wires (slow corner, ECO's extraction)
      - -0.727 ns at 22 endpoints
-     - -0.373 ns (36 endpoints by the ECO's count)
+     - -0.373 ns at 46 endpoints
    * - cells after global routing
      - 113,912
      - 114,248

@@ -58,3 +58,32 @@ Up to global routing
 
 Both criteria for detailed routing held (no overflow, setup within 0.36 ns
 of zero), and detailed routing started at 00:20.
+
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing ended with no marker (the router's count fell from 45,813
+to 0 over its iterations, 00:20 to about 03:30, beside run r13 and a
+partial sign-off). On the routed wires, extracted, the ECO stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - r11
+     - r12
+   * - setup, slow corner
+     - -0.373 ns at 46 endpoints
+     - -0.510 ns at 36 endpoints
+   * - hold
+     - +0.025 ns
+     - +0.038 ns
+   * - slew and capacitance misses before the ECO's repair
+     - 504 and 24
+     - 475 and 21
+   * - shift hold before and after the ECO stage's repair to 0.06 ns
+     - -0.119 ns, then +0.02 ns
+     - +0.029 ns, then +0.05 ns
+
+The ECO stage was still running when this record was written.
+

@@ -35,3 +35,4 @@ r11,8ce843d,9_route,-0.373,-9.81,0.025,0,0,2300403
 r11,aa5950c,final (sign-off),-0.081,-0.41,-0.013,0,0,
 r12,1508c6e,9_global_route,-0.13,-1.51,0.02,0,,2298467
 r13,1fb313e,9_global_route,-0.18,-4.18,0.03,0,,2294335
+r12,1508c6e,9_route,-0.510,,0.038,0,0,
