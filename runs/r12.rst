@@ -85,5 +85,15 @@ partial sign-off). On the routed wires, extracted, the ECO stage read:
      - -0.119 ns, then +0.02 ns
      - +0.029 ns, then +0.05 ns
 
+The worst path, timed on r12's routed database with those parasitics
+(``report_checks`` at the slow corner), runs from ``u_field.at[20]`` to
+``g_unit[0].hold_a[4]``. Its launch clock (3.058 ns) is 0.237 ns later than
+its capture clock, of which the timer credits 0.183 ns back as common path,
+so it is nearly all data path: 16 cells through the field model, where an
+``sg13g2_nand3_1`` and an ``sg13g2_a22oi_1`` switch with 0.81 and 0.73 ns of
+slew and an ``sg13g2_buf_2`` from placement drives 170 fF. The ungated flops
+are clocked at about 3.06 ns, against 3.6 ns on r11. Sizing in the ECO stage
+took r11's routed setup from -0.373 to -0.215 ns.
+
 The ECO stage was still running when this record was written.
 
