@@ -95,5 +95,9 @@ slew and an ``sg13g2_buf_2`` from placement drives 170 fF. The ungated flops
 are clocked at about 3.06 ns, against 3.6 ns on r11. Sizing in the ECO stage
 took r11's routed setup from -0.373 to -0.215 ns.
 
-The ECO stage was still running when this record was written.
+In the ECO stage, repair_design resized 167 cells and put in 128 buffers on
+211 nets for the slew and load misses, which left 13 endpoints under setup,
+and sizing then reached +0.012 ns by its estimate (r11: -0.215 ns). The
+stage then routed every net anew, and was doing so when this record was
+written.
 
