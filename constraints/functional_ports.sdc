@@ -49,7 +49,8 @@ set_false_path -hold -from [get_ports rst_n_i]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks core_clk]
 # Hold across the same crossing is cut because the capture is synchronized.
 set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks core_clk]
-# The frame period and timer enable go the other way as held, synchronized data.
+# The frame period crosses the other way by a toggle handshake that holds it, and
+# the timer enable as a synchronized level.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sensor_clk]
 # Hold on that held data is cut for the same reason.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sensor_clk]

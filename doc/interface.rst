@@ -129,7 +129,8 @@ it for 4 sensor clocks every ``FRAME_PERIOD`` sensor clocks while
 ``CTRL.TIMER_EN`` is 1. The first rise comes ``FRAME_PERIOD`` clocks after
 ``TIMER_EN`` is set. The period is taken when the timer starts (``TIMER_EN``
 rising, or a receiver reset ending), so a write while the timer runs takes
-effect at the next start. The sensor board then sends the 144 sensor words of one
+effect at the next start. A ``FRAME_PERIOD`` write reaches the timer whole
+within 100 ns, and a start in that time takes the old or the new period. The sensor board then sends the 144 sensor words of one
 frame in index order, index = 12 x row + column, row and column 0 to 11. A word
 is 48 bits in 12 sensor clocks, most significant nibble first. In the first
 clock of a word ``sensor_strobe_i`` is 1, ``sensor_data_i[3]`` carries bit 47
@@ -405,7 +406,8 @@ Access rules
        1 from the command until the access is done. A swap that comes while
        an access is running waits for the access (at most 4 core cycles).
    * - ``MEM_CMD`` while ``MEM_BUSY`` is 1
-     - ignored
+     - ignored, and a write command (``MEM_CMD`` = 2) also sets
+       ``STATUS.MEM_ERROR``
    * - Frame-buffer read
      - returns the last accepted frame; the receiving buffer is never read or
        written over SPI. Frame-buffer writes are ignored.

@@ -1214,9 +1214,11 @@ change in no other cycle.
 
 The sensor and SPI domains cross to the core through two-flop synchronizers
 (``olv_sync``), a Gray-pointer FIFO for the sensor words, and held data with
-toggle requests for SPI transfers. These crossings are bounded by one core
-period and their hold checks are cut, with the reasons given in the
-constraints.
+toggle requests for SPI transfers and for the frame period. The frame period
+needs its handshake because the end of a BIST restarts the timer in a core
+cycle that the host does not see, so a FRAME_PERIOD write can come exactly as
+the timer takes the period. These crossings are bounded by one core period and
+their hold checks are cut, with the reasons given in the constraints.
 
 Resets
 ~~~~~~
@@ -2091,6 +2093,21 @@ changes what the chip computes.
        states reach those codes
      - the same run; both modules are proved equal to the frozen RTL with
        yosys ``equiv_induct``
+
+   * - A ``MEM_CMD`` = 2 that comes while ``MEM_BUSY`` is 1 sets
+       ``STATUS.MEM_ERROR`` in ``olv_regfile``, as a refused AUTO write does
+     - "Olivinex-PE interface", section "Table loading": a write while
+       ``MEM_BUSY`` is 1 is not carried out and sets ``MEM_ERROR``, and the
+       loading routine of the integration notes finds lost writes by it
+     - the bench's repeated command during a fit
+   * - The frame period crosses to the sensor domain by a toggle handshake in
+       ``olv_receiver``
+     - "Olivinex-PE interface", section "Sensor port": the timer takes a
+       whole written period. The end of a BIST restarts the timer in a core
+       cycle that the host does not see, and the sensor domain took
+       ``FRAME_PERIOD`` straight from the register
+     - the bench's frame period write at the end of a BIST, under an
+       assertion that the value taken is steady around its capture
 
 The two ``rtl`` causes leave the function unchanged, since no input reaches
 ``leading`` codes above 38 and the memory held the same values as the

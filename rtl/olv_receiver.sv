@@ -63,6 +63,16 @@ module olv_receiver (
   logic        timer_start;
   logic        conv_start;
   logic [15:0] period_hold;
+  logic        period_load;
+  logic        period_source_clk;
+  logic [15:0] period_source;
+  logic        period_request;
+  logic        period_request_synced;
+  logic        period_ack;
+  logic        period_ack_synced;
+  logic        period_take;
+  logic        period_sensor_clk;
+  logic [15:0] period_sensor;
   logic [15:0] elapsed;
   logic [1:0]  conv_count;
   logic        period_clk;
@@ -132,9 +142,66 @@ module olv_receiver (
   assign timer_start = timer_enable_synced & ~timer_running;
   assign conv_start = timer_enable_synced & timer_running & (elapsed == period_hold);
 
-  // FRAME_PERIOD is held by the core while the timer starts, because SPI
-  // writes to CTRL and FRAME_PERIOD are a whole transfer apart. It is taken
-  // only at the start, so a new period applies from the next start.
+  // period handover
+  // A receiver reset can end in any core cycle, also in the one that writes
+  // FRAME_PERIOD, so the period crosses by a toggle handshake. The core holds
+  // period_source from the request until the acknowledge returns, and the sensor
+  // side takes it only on the synchronized request. Both ends reset with the
+  // chip only, so the last period survives a receiver reset.
+  assign period_load = (period_request == period_ack_synced) && (frame_period != period_source);
+
+  olv_clock_gate period_source_gate (
+    .clk_i(clk),
+    .enable_i(period_load),
+    .test_enable_i(test_enable),
+    .gclk_o(period_source_clk)
+  );
+
+  always_ff @(posedge period_source_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_source <= 16'd5000;
+      period_request <= 1'b0;
+    end else begin
+      period_source <= frame_period;
+      period_request <= ~period_request;
+    end
+  end
+
+  olv_sync period_request_sync (
+    .clk(sensor_clk),
+    .rst_n(sensor_rst_n),
+    .data_i(period_request),
+    .data_o(period_request_synced)
+  );
+
+  assign period_take = period_request_synced != period_ack;
+
+  olv_clock_gate period_sensor_gate (
+    .clk_i(sensor_clk),
+    .enable_i(period_take),
+    .test_enable_i(test_enable),
+    .gclk_o(period_sensor_clk)
+  );
+
+  always_ff @(posedge period_sensor_clk or negedge sensor_rst_n) begin
+    if (!sensor_rst_n) begin
+      period_sensor <= 16'd5000;
+      period_ack <= 1'b0;
+    end else begin
+      period_sensor <= period_source;
+      period_ack <= period_request_synced;
+    end
+  end
+
+  olv_sync period_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .data_i(period_ack),
+    .data_o(period_ack_synced)
+  );
+
+  // The timer takes the period only at its start, so a new period applies
+  // from the next start.
   olv_clock_gate period_gate (
     .clk_i(sensor_clk),
     .enable_i(timer_start),
@@ -143,7 +210,7 @@ module olv_receiver (
   );
 
   always_ff @(posedge period_clk) begin
-    period_hold <= frame_period;
+    period_hold <= period_sensor;
   end
 
   // Starting at 3 puts the first conversion start FRAME_PERIOD clocks after

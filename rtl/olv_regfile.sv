@@ -199,7 +199,7 @@ module olv_regfile
   assign mem_auto_write = write_select[ADDR_MEM_WDATA_LO] && mem_auto;
   assign mem_blocked = mem_busy || bist_busy;
   assign mem_start = (mem_command_read || mem_command_write || mem_auto_write) && !mem_blocked;
-  assign mem_error_set = mem_auto_write && mem_blocked;
+  assign mem_error_set = (mem_command_write || mem_auto_write) && mem_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -116,10 +116,21 @@ gated_by = ["u_core.u_receiver.rx_reset_sync.synced"]
 reason = "CTRL.TIMER_EN, a level, through a two-flop synchronizer cleared by the receiver reset."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_receiver.period_request"]
+reason = "The frame period's handover request toggles once a FRAME_PERIOD write and reaches the sensor domain through a two-flop synchronizer reset with the chip."
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_core.u_regfile.frame_period"]
-to = ["u_core.u_receiver.period_hold"]
-reason = "FRAME_PERIOD is taken into the sensor domain only in the clock in which the synchronized TIMER_EN starts the timer, a whole SPI transfer after any write to it."
+from = ["u_core.u_receiver.period_source"]
+to = ["u_core.u_receiver.period_sensor"]
+reason = "The core holds the frame period from the toggle of the handover request until the acknowledge has come back, and the sensor domain takes it only in the clock after the synchronized request toggles."
+
+# sensor to core: frame period acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_receiver.period_ack"]
+reason = "The sensor domain's acknowledge of the frame period's handover toggles once a handover and reaches the core through a two-flop synchronizer."
 
 # SPI transfer handshake
 [[crossing]]
