@@ -126,8 +126,10 @@ Sensor port
 
 A frame starts when the chip raises ``sensor_conv_o``. The frame timer raises
 it for 4 sensor clocks every ``FRAME_PERIOD`` sensor clocks while
-``CTRL.TIMER_EN`` is 1. The first rise comes ``FRAME_PERIOD`` clocks after
-``TIMER_EN`` is set. The period is taken when the timer starts (``TIMER_EN``
+``CTRL.TIMER_EN`` is 1. The first rise comes ``FRAME_PERIOD`` + 1 to
+``FRAME_PERIOD`` + 3 sensor clocks after the 48th rising SCK edge of the write
+that sets ``TIMER_EN``. Clearing ``TIMER_EN`` lets a pulse in progress
+complete. The period is taken when the timer starts (``TIMER_EN``
 rising, or a receiver reset ending), so a write while the timer runs takes
 effect at the next start. The sensor board then sends the 144 sensor words of one
 frame in index order, index = 12 x row + column, row and column 0 to 11. A word
@@ -161,7 +163,8 @@ Words that arrive after an accepted frame and before the next conversion start
 are discarded and set ``STATUS.RX_ERROR``; the accepted frame stands. A
 conversion period with no words counts as a short frame. Words that come
 before the first conversion start after a reset are discarded without an
-error. The frame number counts accepted frames from 1 and is kept through a
+error. The frame number counts the frames that swap the buffers, from 1, so
+a frame dropped with ``RX_OVERRUN`` is not counted. It is kept through a
 receiver reset.
 
 Pose port
@@ -177,9 +180,11 @@ gaps while the queue holds data.
 After the last iteration of a slot, its pose record joins the output queue.
 Records go out in the order in which the slots finish. After the last pose
 record of a frame (or at once, with no active slot) the end record goes out.
-``pose_irq_o`` goes high in the pose clock after the last byte of the end record
-and stays high until ``IRQ_STATUS`` is cleared over SPI, when ``CTRL.IRQ_EN`` is
-1.
+Every end record sets ``IRQ_STATUS``, whatever ``CTRL.IRQ_EN``.
+``pose_irq_o`` is the AND of ``IRQ_STATUS`` and ``IRQ_EN``. With ``IRQ_EN`` at
+1 it goes high in the pose clock after the last byte of the end record and
+stays high until ``IRQ_STATUS`` is cleared over SPI. Setting ``IRQ_EN`` while
+``IRQ_STATUS`` is 1 raises it at the next pose clock.
 
 Pose record, 20 bytes, most significant byte of each field first:
 
@@ -205,9 +210,10 @@ Pose record, 20 bytes, most significant byte of each field first:
    * - 17 to 19
      - pitch (tilt about y), 24 bits, Q8.16 rad
 
-End record, 4 bytes: ``0xE0``, frame number (8 bits, counts accepted
-frames), receiver status (``STATUS[7:0]`` at the time of the swap), active slot
-mask (bits 3:0).
+End record, 4 bytes: ``0xE0``, frame number (8 bits), receiver status
+(``STATUS[7:0]`` at the swap, where ``FIT_BUSY`` is always 0), active slot
+mask (bits 3:0). An ``RX_ERROR`` raised in a frame's last word, or by a word
+after it, may or may not be in that frame's end record.
 
 SPI
 ---
@@ -229,6 +235,7 @@ Registers
 ---------
 
 All registers are 32 bits. Bits not listed read 0 and ignore writes.
+Addresses 0x30 to 0x7F read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -301,12 +308,12 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes.
      - ``MEM_RDATA_LO``
      - R
      - 0
-     - read data bits 31:0
+     - read data bits 31:0 (bits above the memory's width read 0)
    * - 0x0C
      - ``MEM_RDATA_HI``
      - R
      - 0
-     - read data bits 63:32
+     - read data bits 63:32 (bits above the memory's width read 0)
    * - 0x0D
      - ``MEM_CMD``
      - W
@@ -327,8 +334,9 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes.
      - ``SLOT_CTRL``
      - RW
      - 0
-     - bit 0 enable, bits 13:8 mover number, bit 16 ``LOAD`` (write 1, reads back
-       pending)
+     - bit 0 enable, bits 13:8 mover number, bit 16 ``LOAD`` (write 1, reads
+       back pending; a write with ``LOAD`` = 0 leaves it pending, and the load
+       takes the latest enable and mover)
    * - 0x11 + 8s
      - ``SLOT_X``
      - RW
@@ -364,8 +372,10 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes.
      - R
      - 0
      - bit 0 singular (an update was refused), bit 1 spacing (a sensor was
-       in reach of two other movers), bit 2 tie (the two at equal distance), bit 3 clipped (the window left the tile); bits 23:16 the
-       current pose's frame number
+       in reach of two other movers), bit 2 tie (the two at equal distance), bit 3 clipped (the window left the tile); bits 23:16 frame
+       number. Bits 3:0 clear at each swap and collect the running fit's
+       bits. Bits 23:16 take the frame number when the fit ends, for enabled
+       slots only. Read the register while ``FIT_BUSY`` is 0.
 
 ``s`` is the slot number, 0 to 3. Slot registers at 0x11 to 0x16 hold the
 host's staged pose. Reads return the staged value. ``SLOT_CTRL`` with
@@ -383,7 +393,8 @@ With ``MEM_ADDR.AUTO`` = 1, a write to ``MEM_WDATA_LO`` also writes
 {``MEM_WDATA_HI``, ``MEM_WDATA_LO``} to the memory word at ``MEM_ADDR``, as
 ``MEM_CMD`` = 2 would, and every memory access increments the word address
 (255 wraps to 0). A table of 32-bit words therefore loads with one SPI write
-a word, and ``MEM_WDATA_HI`` is written only where it changes. Tables are
+a word, and ``MEM_WDATA_HI`` is written only where it changes. A write to the
+frame buffer is ignored, and with ``AUTO`` it still steps the address. Tables are
 loaded while the fit engine is idle (for example with ``TIMER_EN`` = 0); a write
 that comes while ``MEM_BUSY`` is 1 is not carried out and sets
 ``STATUS.MEM_ERROR`` (bit 7).
@@ -402,16 +413,21 @@ Access rules
    * - ``MEM_CMD`` during a fit
      - The access waits until the fit engine is idle (after the end record
        has been queued and before the next swap), then runs. ``MEM_BUSY`` is
-       1 from the command until the access is done. A swap that comes while
+       1 from the command until the access is done. The access keeps the
+       ``MEM_ADDR`` and ``MEM_WDATA`` of its command. A swap that comes while
        an access is running waits for the access (at most 4 core cycles).
    * - ``MEM_CMD`` while ``MEM_BUSY`` is 1
      - ignored
    * - Frame-buffer read
      - returns the last accepted frame; the receiving buffer is never read or
-       written over SPI. Frame-buffer writes are ignored.
+       written over SPI. Until a frame has been accepted after ``rst_n_i``,
+       the data are undefined.
    * - Frame arriving during a fit
      - it is received into the idle buffer; when it is complete and the fit is
        still running it is dropped with ``RX_OVERRUN``.
+   * - Frame completed while ``CTRL.FIT_RESET`` is 1
+     - the buffers swap, the frame is counted and pending loads are taken,
+       but it is not fitted and no record is sent.
    * - Mover-table write during a frame
      - staged; takes effect at the next swap only if ``LOAD`` was written.
    * - ``BIST_CTRL`` start during traffic
@@ -437,7 +453,8 @@ Resets
      - 200 ns, with ``clk_i`` and ``sensor_clk_i`` running
    * - ``CTRL.RX_RESET`` = 1
      - the receiver's sensor-domain logic, its FIFO and frame control. The frame
-       in progress is dropped with ``RX_ERROR``. The frame timer restarts its
+       in progress is dropped with ``RX_ERROR``, also when its conversion
+       start has come and no word yet. The frame timer restarts its
        period when the reset ends.
      - one SPI write (4.8 us at 10 MHz)
    * - ``CTRL.FIT_RESET`` = 1
