@@ -205,7 +205,9 @@ Other movers in reach
 ~~~~~~~~~~~~~~~~~~~~~
 
 For every sensor the gatherer also measures its distance to each other active
-slot's predicted position. Each separation is clamped to 16 bits of magnitude
+slot's position. A pass uses each slot's pose as committed at the pass start,
+its own for the window and the model, and each other slot's for the reach test
+and the subtracted field. Each separation is clamped to 16 bits of magnitude
 and squared, and a slot is in reach when dx^2 + dy^2 < r^2, with r the reach
 radius (``FIT_REACH``). The field model then subtracts the field of the
 nearest slot in reach.
@@ -227,8 +229,11 @@ tie bit on an exact tie). The other mover's field stays in the residuals. The
 worst legal case is three movers on a triangle with 6-pitch sides, where
 sensor (6, 6) of the lower mover's window is 3.72 pitches from both upper
 movers. The model fits it with a residual bias of up to 0.021 pitch and
-0.018 rad (the three-mover row of the accuracy table), and every slot gets the
-spacing bit.
+0.018 rad (the three-mover row of the accuracy table). Whether a slot gets
+the spacing bit follows the rule above and so depends on the exact placement.
+At this placement all three get it, but with every mover moved by
+(+0.024, +0.032) pitch the third mover's window holds no sensor in reach of
+both others, and its status is clipped only.
 
 A table that breaks the spacing is handled by the same rule. For example,
 take slot 0 at (3, 5), slot 1 at (7, 5), which are only 4 pitches apart, and
@@ -311,7 +316,8 @@ turns, which gives the slope terms, and the field vector turns with the
 mover, which gives (-By, Bx, 0).
 
 The residual of each axis is the measurement less the modelled field of the
-primary mover and, when one is in reach, of the other mover at its own pose.
+primary mover and, when one is in reach, of the other mover at its pose as
+committed at the pass start.
 Only the field of the other mover is evaluated, not its derivatives, since its
 pose is held fixed in this pass.
 
@@ -843,7 +849,7 @@ columns.
      - 0.00848
      - 0.00994
      - 0.01846
-     - spacing on all three, third clipped
+     - spacing on all three at this placement, third clipped
    * - three movers, 6-pitch triangle
      - 4
      - 0.01183
@@ -852,7 +858,7 @@ columns.
      - 0.00844
      - 0.01000
      - 0.01832
-     - spacing on all three, third clipped
+     - spacing on all three at this placement, third clipped
 
 A single mover is fitted to within 0.0008 pitch and 0.0005 rad with noise,
 at the centre, at an edge and in a corner. The synthetic frames cut each
