@@ -101,7 +101,10 @@ first full pass, and rows from F6 on from a second reading of that floorplan.
      - medium
      - Partly fixed, and open. The reset value of ``FIT_REACH`` is 0x4000
        (4 pitches), where the modelled field is negligible, and two movers at
-       the minimum spacing are now within 0.0021 pitch and 0.0011 rad. Where
+       the minimum spacing are now within 0.032 pitch and 0.037 rad over
+       4,800 model frames of placements, tables and noise, with a median of
+       0.0043 pitch against 0.031 at a reach of 3 pitches (plan, "Fit
+       accuracy"). Where
        two other movers are in reach, the nearer is subtracted, the lower slot
        wins a tie and the spacing bit is set. The remaining bias is up to
        0.021 pitch and 0.018 rad on the 6-pitch triangle. Removing it needs a

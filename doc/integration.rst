@@ -357,7 +357,9 @@ Known limits
   pitches a sensor can be in reach of two other movers while the spacing is
   kept, and the field of the one not subtracted biases the poses by up to
   0.021 pitch and 0.018 rad (three movers on a 6-pitch triangle). Two movers
-  at the minimum spacing keep 0.0021 pitch and 0.0011 rad.
+  at the minimum spacing keep up to 0.032 pitch and 0.037 rad, the worst of
+  4,800 model frames over placements, tables and noise ("Olivinex-PE plan",
+  section "Fit accuracy").
 * If the host breaks the spacing rule, a sensor can be in reach of two other
   movers. Only the nearer one is subtracted (the lower slot on a tie), and the
   slot's spacing bit marks the frame.

@@ -213,11 +213,14 @@ radius (``FIT_REACH``). The field model then subtracts the field of the
 nearest slot in reach.
 
 The reach radius is the distance beyond which a mover's field is taken as
-negligible. The spacing study in "Fit accuracy" puts it at 4 pitches: with
-fields ending there, a reach of 4 pitches brings two movers 6 pitches apart
-to within 0.0021 pitch and 0.0011 rad, where a reach of 3 pitches left up to
-0.045 pitch and 0.039 rad. The reset value of ``FIT_REACH`` is therefore
-0x4000.
+negligible. The spacing study in "Fit accuracy" puts it at 4 pitches. With
+fields ending there, two movers 6 pitches apart are fitted with a median
+error of 0.0043 pitch at a reach of 4 pitches, against 0.031 pitch at a reach
+of 3 pitches, over 4,800 frames of placements, tables and noise. The reset
+value of ``FIT_REACH`` is therefore 0x4000. The worst of those frames is still
+0.032 pitch and 0.037 rad, because a sensor near 4 pitches from the
+neighbour is subtracted or not depending on the neighbour's small estimation
+error.
 
 The minimum mover spacing s is 6 pitches, the width of a window, so that
 neighbouring windows can touch but a mover's centre never lies inside another
@@ -734,8 +737,10 @@ engine. The calibration tables are random within realistic ranges, the
 predictions are off by (0.08, -0.06, 0.03) pitch and (0.02, 0.004, -0.004)
 rad, and the settings are the reset values at five columns. The table gives
 the worst error over the movers of each case, in pitch for x, y and z and in
-rad for the angles, from ``python3 -m model.reference``. The noise is Gaussian
-per sample, in sensor LSB rms. The MAC array sums exactly, so the column
+rad for the angles, from ``python3 -m model.reference``. Each row is one
+frame whose tables and noise come from seed 1, so the figures are those of
+that frame and not bounds. The noise is Gaussian per sample, in sensor LSB
+rms. The MAC array sums exactly, so the column
 count changes only the schedule, and the figures are the same as at six
 columns.
 
@@ -860,18 +865,83 @@ columns.
      - 0.01832
      - spacing on all three at this placement, third clipped
 
-A single mover is fitted to within 0.0008 pitch and 0.0005 rad with noise,
-at the centre, at an edge and in a corner. The synthetic frames cut each
+The synthetic frames cut each
 mover's field at 4 pitches from its centre whenever more than one mover is
 present, the distance of the default reach, while the field model describes an
-unbounded array. Two and four movers at the minimum spacing are then fitted to
+unbounded array. Four movers at the minimum spacing are then fitted to
 within about 0.002 pitch and 0.0012 rad. The three movers on a 6-pitch
 triangle put two other movers in reach of one sensor, and the field of the one
 that is not subtracted biases the poses by up to 0.021 pitch and 0.018 rad,
 with and without noise.
 
+The next table gives bounds over many frames, with the median and the worst
+of each set, where a frame's error is the
+largest over its movers and over x, y and z in pitch, or over the three
+angles in rad. Each seed from 1 to 100 (one mover) or 1 to 10 (two movers)
+draws both the tables and the noise. A single mover is fitted at the
+centre, edge and corner poses of the accuracy table and at each of them moved
+by -0.3 or +0.3 pitch along x, y or both, which gives nine placements each.
+The two movers are 6 pitches apart. They are the table's pair moved by -0.8
+to +0.8 pitch along x and -0.5 to +0.6 pitch along y in steps of 0.1 pitch
+(204 placements), and the same pair centred at (5.75, 5.75), turned 30, 45,
+60 or 90 degrees from x and moved by -0.3, 0 or +0.3 pitch along x and y
+(36 placements). Each two-mover set runs with and without noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reach
+     - Noise
+     - Frames
+     - Median, pitch
+     - Median, rad
+     - Worst, pitch
+     - Worst, rad
+   * - one mover
+     - 4
+     - 0
+     - 2,700
+     - 0.00015
+     - 0.00004
+     - 0.00039
+     - 0.00016
+   * - one mover
+     - 4
+     - 4
+     - 2,700
+     - 0.00049
+     - 0.00022
+     - 0.00178
+     - 0.00104
+   * - two movers
+     - 4
+     - 0 and 4
+     - 4,800
+     - 0.00430
+     - 0.00217
+     - 0.03159
+     - 0.03659
+   * - two movers
+     - 3
+     - 0 and 4
+     - 4,800
+     - 0.03067
+     - 0.02316
+     - 0.05279
+     - 0.04898
+
+A single mover is therefore fitted to within 0.00178 pitch and 0.00104 rad
+with 4 LSB of noise, and the corner is the worst placement. With two movers
+the field ends at the reach radius, so a sensor near 4 pitches from the
+neighbour is subtracted or not depending on the neighbour's small estimation
+error. The error then depends on the placement and the tables, and two
+movers at the minimum spacing are fitted to within 0.032 pitch and 0.037 rad
+over these frames.
+
 ``python3 -m model.reference --spacing`` fits two movers side by side at
-several spacings, without noise. The runs take the first plan's reach of
+several spacings, without noise, in the table's two-mover frame (seed 1)
+with the second mover moved along x. The runs take the first plan's reach of
 3 pitches and the default of 4 pitches, with fields that end at 4 pitches or
 at 5 pitches, one pitch beyond the default reach.
 
@@ -998,10 +1068,13 @@ at 5 pitches, one pitch beyond the default reach.
 
 With fields ending at 4 pitches and the old reach of 3 pitches, the
 neighbour's field between 3 and 4 pitches from it was in reach of no slot at
-spacings of 5 and 6 pitches, and it biased both poses by up to 0.045 pitch and
-0.039 rad. The default reach of 4 pitches subtracts it, and at the minimum
-spacing of 6 pitches the bias drops to 0.0021 pitch and 0.0011 rad. At
-5 pitches, below the minimum spacing, 0.020 pitch remains. If the real field
+spacings of 5 and 6 pitches, and it biased both poses of this frame by up to
+0.045 pitch and 0.039 rad. The default reach of 4 pitches subtracts it, and
+at the minimum spacing of 6 pitches this frame's bias drops to 0.0021 pitch
+and 0.0011 rad. Over the 4,800 two-mover frames above, the larger reach
+lowers the median error from 0.031 to 0.0043 pitch and the worst from 0.053
+to 0.032 pitch. At 5 pitches, below the minimum spacing, 0.020 pitch
+remains. If the real field
 reaches a pitch further than the reach radius, the bias comes back (up to
 0.043 pitch at 6 pitches), so the reset value suits magnets whose field is
 negligible beyond 4 pitches, and the host raises ``FIT_REACH`` for others. In
@@ -2120,7 +2193,9 @@ Open items and weaknesses
        can be in reach of two other movers while the spacing is kept, and the
        field of the one not subtracted biases the poses by up to 0.021 pitch
        and 0.018 rad (three movers on a 6-pitch triangle). Two movers at the
-       minimum spacing keep 0.0021 pitch and 0.0011 rad.
+       minimum spacing keep up to 0.032 pitch and 0.037 rad, the worst of
+       4,800 model frames over placements, tables and noise ("Fit
+       accuracy").
    * - Mover field edge inside the window
      - The unbounded magnet model biases z by about 0.11 pitch when the
        real field ends 3 pitches from the centre.
