@@ -8,6 +8,8 @@ NAME_frames.hex   the 144 sensor words of each step's frame
 NAME_expect.hex   pose record bytes (1bb) of each step, then 2mm with the active slot mask, 3ff at the end
 NAME_times.hex    cycle, from frame_start, in which each record's first byte reaches the pose port with the pose
                   clock divider at 0 then, FFFE after a step, FFFF at the end
+NAME_true.hex     for cases whose poses are also judged against the frame's true poses: 1s000000 for slot s,
+                  then its six pose words, FE000000 after a step, FF000000 at the end
 A table set has SET_tables.hex, the SPI writes that load the tables (FF00000000 at the end).
 """
 
@@ -22,7 +24,7 @@ sys.path.insert(0, ROOT)
 
 from model import engine
 from model.gen_decay_table import table as decay_table
-from model.reference import FREQUENCY, MAC_COLUMNS, make_tables, pack16, pose_words, synthetic_frame
+from model.reference import FREQUENCY, MAC_COLUMNS, MOVERS, make_tables, pack16, pose_words, synthetic_frame
 
 NOISE = 4.0
 
@@ -104,6 +106,7 @@ class Case:
         self.frames = []
         self.expect = []
         self.times = []
+        self.truth = []
         self.step_writes = []
 
     def write(self, address, data):
@@ -153,10 +156,11 @@ class Case:
             self.write(REG_MEM_CMD, 2)
         self.tables[memory][address] = word
 
-    def frame(self, movers, tables_before=None, override=None):
+    def frame(self, movers, tables_before=None, override=None, noise=NOISE, truth=None):
         """Close the step: the frame of the true movers and the records that the model expects.
 
-        override(words) may change the sensor words before the model sees them."""
+        override(words) may change the sensor words before the model sees them. truth, a list of
+        (slot, float pose), is written to NAME_true.hex for the bench to judge the records against."""
         for slot in range(4):
             if self.pending[slot]:
                 self.slots[slot] = dict(enable=self.staged[slot]["enable"], mover=self.staged[slot]["mover"],
@@ -164,7 +168,7 @@ class Case:
                 self.pending[slot] = False
         for table in self.tables.values():
             table.on = False
-        words = synthetic_frame(self.tables, movers, NOISE, self.rng)
+        words = synthetic_frame(self.tables, movers, noise, self.rng)
         for table in self.tables.values():
             table.on = True
         if override is not None:
@@ -179,6 +183,9 @@ class Case:
         self.expect.append(0x200 | records[-1])
         byte_cycles = engine.pose_byte_cycles(result["queue_cycles"], 0)
         self.times += byte_cycles[0:len(records) - 4:20] + [byte_cycles[-4], 0xFFFE]
+        for slot, pose in truth or []:
+            self.truth += [0x1000_0000 | slot << 24] + pose_words(pose)
+        self.truth.append(0xFE00_0000)
         self.frames += words
         self.writes += self.step_writes + [(0xFE, 0)]
         self.step_writes = []
@@ -200,6 +207,11 @@ class Case:
             header(handle)
             for token in self.times + [0xFFFF]:
                 handle.write(f"{token:04x}\n")
+        if any(token < 0xFE00_0000 for token in self.truth):
+            with open(f"{folder}/{self.name}_true.hex", "w") as handle:
+                header(handle)
+                for token in self.truth + [0xFF00_0000]:
+                    handle.write(f"{token:08x}\n")
 
 
 def predicted(pose):
@@ -336,6 +348,37 @@ EDGE_STEPS = {
 }
 
 
+# Three movers on a triangle with 6-pitch sides. Sensor (6, 6) lies in slot 0's window, 3.9 pitches from both
+# upper movers, and both their fields reach it. We keep slot 0 at y = 3.3 rather than 3.1, where a corner of
+# its window lies 4.1 pitches from its centre. The frame has no field there but the model's unbounded field
+# does, and that alone biases the fit by about 0.01 pitch, whatever is subtracted.
+TRIANGLE_MOVERS = {
+    50: dict(first=(5600, 5500, 6600), third=(-320, -300, -420), phase=(400, -200)),
+    51: dict(first=(6400, 6200, 7200), third=(-800, -760, -950), phase=(-1500, 800)),
+    52: dict(first=(6900, 6700, 7500), third=(-1200, -1150, -1500), phase=(2500, -1800)),
+}
+TRIANGLE_HEIGHT = 3 * math.sqrt(3)
+TRIANGLE = [(50, (6.06, 3.30, 0.50, 0.10, 0.006, -0.004)),
+            (51, (3.06, 3.30 + TRIANGLE_HEIGHT, 0.55, -0.20, 0.008, 0.004)),
+            (52, (9.06, 3.30 + TRIANGLE_HEIGHT, 0.46, 0.30, -0.005, -0.008))]
+TRIANGLE_ERROR = (0.08, -0.06, 0.03, 0.02, 0.004, -0.004)
+
+# The triangle's movers join the model's own, so that make_tables and synthetic_frame give them their
+# coefficient words and fields.
+MOVERS.update(TRIANGLE_MOVERS)
+
+
+def triangle_case(tables):
+    """Two noiseless frames of the stationary triangle, from predictions off by TRIANGLE_ERROR."""
+    case = Case("triangle", tables, 17)
+    for slot, (mover, pose) in enumerate(TRIANGLE):
+        case.load_slot(slot, mover, tuple(value + error for value, error in zip(pose, TRIANGLE_ERROR)))
+    truth = [(slot, pose) for slot, (_, pose) in enumerate(TRIANGLE)]
+    for _ in range(2):
+        case.frame(TRIANGLE, noise=0.0, truth=truth)
+    return case
+
+
 def limits_case(tables, missing_decay):
     case = Case("limits", tables, 16)
     mover, pose = SINGLE
@@ -436,7 +479,7 @@ def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
     full = make_tables(3)
     full["trim"][12 * 6 + 6] = 0
-    cases = [quad_case("quad", full, 5, 11), movers_case(full), shadow_case(full)]
+    cases = [quad_case("quad", full, 5, 11), movers_case(full), shadow_case(full), triangle_case(full)]
     full_reads = merged_reads(cases)
     full_writes = table_writes(full, full_reads)
 
