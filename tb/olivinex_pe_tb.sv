@@ -344,6 +344,8 @@ module olivinex_pe_tb;
   int step_time_start [0:63];
   int case_steps = 0;
   string case_name = "";
+  logic [31:0] truth_tokens [0:255];
+  int step_truth_start [0:63];
 
   task automatic load_case(input string name, input string tables);
     int step;
@@ -399,6 +401,30 @@ module olivinex_pe_tb;
       fail($sformatf("case %s has %0d steps of record times for %0d steps of records", name, step, case_steps));
     end
     $display("case %s: %0d steps", name, case_steps);
+  endtask
+
+  // True poses of a case, for the cases whose records are also judged against them.
+  task automatic load_truth(input string name);
+    int step;
+    for (int index = 0; index < 256; index++) begin
+      truth_tokens[index] = 32'hFD00_0000;
+    end
+    $readmemh({"tests/cases/", name, "_true.hex"}, truth_tokens);
+    if (truth_tokens[0][31:24] == 8'hFD) begin
+      fail($sformatf("true poses of case %s are missing from tests/cases", name));
+      finish_run();
+    end
+    step = 0;
+    step_truth_start[0] = 0;
+    for (int index = 0; index < 256 && truth_tokens[index][31:24] != 8'hFF; index++) begin
+      if (truth_tokens[index][31:24] == 8'hFE) begin
+        step++;
+        step_truth_start[step] = index + 1;
+      end
+    end
+    if (step != case_steps) begin
+      fail($sformatf("case %s has true poses for %0d steps of %0d", name, step, case_steps));
+    end
   endtask
 
   task automatic apply_tables();
@@ -549,6 +575,9 @@ module olivinex_pe_tb;
   longint pose_quiet_after = 0;
   int pose_quiet_byte = 0;
   longint first_byte_cycle = 0;
+  logic [1:0] record_slot = 2'd0;
+  logic [23:0] pin_pose [4][6];
+  int pin_pose_frame [4] = '{-1, -1, -1, -1};
 
   task automatic push_expected(input int step, input longint sample_cycle, input logic [7:0] status);
     int index = step_expect_start[step];
@@ -703,6 +732,16 @@ module olivinex_pe_tb;
         if (pose_data_o !== expected) begin
           fail($sformatf("frame %0d, byte %0d of its records: 0x%02h, expected 0x%02h",
                          frames_completed + 1, frame_byte, pose_data_o, expected));
+        end
+      end
+      if (record_length == 20) begin
+        if (record_position == 0) begin
+          record_slot = pose_data_o[1:0];
+        end else if (record_position >= 2) begin
+          pin_pose[record_slot][(record_position - 2) / 3][8 * (2 - (record_position - 2) % 3) +: 8] = pose_data_o;
+        end
+        if (record_position == 19) begin
+          pin_pose_frame[record_slot] = frames_completed + 1;
         end
       end
       frame_byte++;
@@ -1298,6 +1337,7 @@ module olivinex_pe_tb;
     check_slot_status(case_steps - 1);
     print_figures();
     test_shadow();
+    test_triangle();
     test_movers(1'b1);
   endtask
 
@@ -1591,6 +1631,72 @@ module olivinex_pe_tb;
     clear_status(MEM_ERROR);
     reg_expect(REG_MEM_ADDR, auto_address + 32'h1, 32'hFFFF_FFFF, "MEM_ADDR after a refused AUTO write");
     restore_tables();
+  endtask
+
+  // Pose records of a step at the pins against its true poses, in pitch and rad. Yaw is wrapped to half a turn.
+  function automatic real pose_error(input int component, input logic [23:0] fitted, input logic [23:0] truth);
+    logic [23:0] difference;
+    real error;
+    difference = fitted - truth;
+    error = real'(signed'(difference)) / 65536.0;
+    if (component == 3) begin
+      error = real'(signed'(difference)) / 16777216.0 * 2.0 * 3.14159265358979;
+    end
+    return (error < 0.0) ? -error : error;
+  endfunction
+
+  task automatic check_true_poses(input int step, input real limit, input bit judge);
+    string names [6] = '{"x", "y", "z", "yaw", "roll", "pitch"};
+    string units [6] = '{"pitch", "pitch", "pitch", "rad", "rad", "rad"};
+    int slot;
+    real error;
+    real worst;
+    worst = 0.0;
+    for (int index = step_truth_start[step]; truth_tokens[index][31:28] == 4'h1; index += 7) begin
+      slot = int'(truth_tokens[index][25:24]);
+      if (pin_pose_frame[slot] != frames_completed) begin
+        fail($sformatf("%s step %0d: no pose record of slot %0d in the last frame", case_name, step, slot));
+        continue;
+      end
+      for (int component = 0; component < 6; component++) begin
+        error = pose_error(component, pin_pose[slot][component], truth_tokens[index + 1 + component][23:0]);
+        worst = (error > worst) ? error : worst;
+        if (judge && error > limit) begin
+          fail($sformatf("%s step %0d: slot %0d %s is %0.4f %s off its true pose, limit %0.4f", case_name, step,
+                         slot, names[component], error, units[component], limit));
+        end
+      end
+    end
+    $display("%s step %0d: poses within %0.4f of the true poses", case_name, step, worst);
+  endtask
+
+  // Three movers on a 6-pitch triangle, where sensor (6, 6) of slot 0's window is within reach of both others.
+  // The second fit of the stationary triangle is judged against the true poses, in pitch and rad. The limit is
+  // five times the plan's two-mover figure (0.002 pitch), and subtracting only the nearer mover leaves 0.025 pitch
+  // and 0.021 rad. The first fit starts from predictions 0.08 pitch off, so it is only reported.
+  localparam real TRIANGLE_LIMIT = 0.01;
+
+  task automatic test_triangle();
+    int first;
+    load_case("triangle", "full");
+    load_truth("triangle");
+    reset_between_cases();
+    first = frames_completed;
+    ctrl_write(CTRL_IRQ_EN);
+    job_queue.push_back(good_frame(0));
+    job_queue.push_back(good_frame(1));
+    apply_step_writes_timed(0, 5000, 0);
+    check_timer_lead();
+    wait_frames(first + 1, 300.0);
+    check_true_poses(0, TRIANGLE_LIMIT, 1'b0);
+    clear_irq();
+    wait_jobs_started();
+    stop_timer();
+    wait_frames(first + 2, 300.0);
+    check_true_poses(1, TRIANGLE_LIMIT, 1'b1);
+    clear_irq();
+
+    check_status("STATUS after the triangle");
   endtask
 
   // BIST started while a frame comes in, then tables loaded and a clean frame.
