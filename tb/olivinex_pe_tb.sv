@@ -1676,17 +1676,47 @@ module olivinex_pe_tb;
   // and 0.021 rad. The first fit starts from predictions 0.08 pitch off, so it is only reported.
   localparam real TRIANGLE_LIMIT = 0.01;
 
+  // A memory write during the first fit, then a second MEM_CMD = 2 while the first waits. The address has
+  // AUTO set, so a second write that was carried out would leave MEM_ADDR two words on.
+  localparam logic [63:0] DOUBLE_WRITE_WORD = 64'h4000_0ACE_1357_2468;
+  localparam logic [31:0] DOUBLE_WRITE_ADDRESS = MEM_AUTO | 32'h0000_04F0;
+
   task automatic test_triangle();
+    logic [31:0] value;
+    logic [63:0] word;
+    longint mark;
     int first;
     load_case("triangle", "full");
     load_truth("triangle");
     reset_between_cases();
     first = frames_completed;
     ctrl_write(CTRL_IRQ_EN);
+    reg_write(REG_MEM_WDATA_HI, DOUBLE_WRITE_WORD[63:32]);
+    reg_write(REG_MEM_WDATA_LO, DOUBLE_WRITE_WORD[31:0]);
+    reg_write(REG_MEM_ADDR, DOUBLE_WRITE_ADDRESS);
+    mark = board_mark_cycle;
     job_queue.push_back(good_frame(0));
     job_queue.push_back(good_frame(1));
     apply_step_writes_timed(0, 5000, 0);
     check_timer_lead();
+
+    // double write
+    wait_board_mark(mark);
+    reg_write(REG_MEM_CMD, 32'h2);
+    reg_read(REG_STATUS, value);
+    if ((value[7:0] & (FIT_BUSY | MEM_BUSY)) != (FIT_BUSY | MEM_BUSY)) begin
+      fail($sformatf("bench timing: STATUS 0x%08h after MEM_CMD = 2, expected FIT_BUSY and MEM_BUSY", value));
+    end
+    reg_write(REG_MEM_CMD, 32'h2);
+    reg_read(REG_STATUS, value);
+    status_sticky |= MEM_ERROR;
+    if (value[7] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h after a second MEM_CMD = 2 while MEM_BUSY, expected MEM_ERROR", value));
+    end
+    if (value[3] !== 1'b1) begin
+      fail($sformatf("bench timing: STATUS 0x%08h, the first write no longer waits for the fit", value));
+    end
+
     wait_frames(first + 1, 300.0);
     check_true_poses(0, TRIANGLE_LIMIT, 1'b0);
     clear_irq();
@@ -1696,7 +1726,16 @@ module olivinex_pe_tb;
     check_true_poses(1, TRIANGLE_LIMIT, 1'b1);
     clear_irq();
 
+    reg_expect(REG_MEM_ADDR, DOUBLE_WRITE_ADDRESS + 32'h1, 32'hFFFF_FFFF,
+               "MEM_ADDR after a MEM_CMD refused while MEM_BUSY");
+    mem_read(3'd4, DOUBLE_WRITE_ADDRESS[7:0], word);
+    if (word !== DOUBLE_WRITE_WORD) begin
+      fail($sformatf("coefficient word %0d reads 0x%016h after the write during the fit, written 0x%016h",
+                     DOUBLE_WRITE_ADDRESS[7:0], word, DOUBLE_WRITE_WORD));
+    end
+    reg_write(REG_MEM_ADDR, 32'h0);
     check_status("STATUS after the triangle");
+    clear_status(MEM_ERROR);
   endtask
 
   // BIST started while a frame comes in, then tables loaded and a clean frame.
