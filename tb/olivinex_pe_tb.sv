@@ -861,6 +861,7 @@ module olivinex_pe_tb;
 
   // conversion start
   longint conv_rise_cycle = 0;
+  realtime conv_rise_time = 0.0;
   int conv_rises = 0;
   int conv_high = 0;
   logic conv_last = 1'b0;
@@ -884,6 +885,7 @@ module olivinex_pe_tb;
                        sensor_cycle - conv_rise_cycle, timer_period));
       end
       conv_rise_cycle = sensor_cycle;
+      conv_rise_time = $realtime;
       conv_rises++;
       -> progress;
       note($sformatf("conversion start %0d", conv_rises));
@@ -2283,6 +2285,132 @@ module olivinex_pe_tb;
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test mode");
   endtask
 
+`ifdef PERIOD_CAPTURE_CHECK
+  // FRAME_PERIOD must be steady at the receiver's capture into the sensor domain, from two core cycles before
+  // the capturing sensor clock edge to two after. That covers the capture flop's setup and hold with the
+  // insertion delay of either clock tree (under 4 ns) and the register's update, which moves by a core cycle
+  // with the SPI handshake. The netlists have no such names, so the sign-off build leaves this out.
+  localparam real CAPTURE_MARGIN_CYCLES = 2.0;
+  realtime period_changed = -1.0e9;
+  realtime period_taken = -1.0e9;
+  int period_captures = 0;
+
+  always @(dut.u_core.u_receiver.period_source) begin
+    if ($realtime - period_taken < CAPTURE_MARGIN_CYCLES * core_period) begin
+      fail($sformatf("FRAME_PERIOD capture: period_source changed to %0d, %0.2f ns after the sensor domain took it",
+                     dut.u_core.u_receiver.period_source, $realtime - period_taken));
+    end
+    period_changed = $realtime;
+  end
+
+  always @(posedge sensor_clk_i) begin
+    if (dut.u_core.u_receiver.period_take === 1'b1) begin
+      period_captures++;
+      note($sformatf("period %0d taken", dut.u_core.u_receiver.period_source));
+      if ($realtime - period_changed < CAPTURE_MARGIN_CYCLES * core_period) begin
+        fail($sformatf("FRAME_PERIOD capture: period_source changed %0.2f ns before the sensor domain took %0d",
+                       $realtime - period_changed, dut.u_core.u_receiver.period_source));
+      end
+      period_taken = $realtime;
+    end
+  end
+`endif
+
+  // Timer restarts at the end of BISTs, each with a FRAME_PERIOD write during the BIST that is aimed at the
+  // receiver's capture of the period. A first BIST with the timer at 2000 gives the capture time, one sensor
+  // clock less than FRAME_PERIOD before the next conversion start as the bench sees it. Every later BIST starts
+  // a whole number of sensor clocks after that one, so that its capture falls on the same phase, and the
+  // register updates, which follow the last SCK edge by about four core cycles, step across the capture.
+  localparam int BIST_PERIOD_OLD = 5000;
+  localparam int BIST_PERIOD_NEW = 2500;
+  localparam int PERIOD_SWEEP_STEPS = 9;
+  localparam real PERIOD_SWEEP_CYCLES = 1.5;
+  localparam real PERIOD_WRITE_LEAD_CYCLES = 4.0;
+  localparam real TRANSFER_LAST_EDGE_NS = 47.0 * 2.0 * SPI_HALF + SPI_HALF;
+
+  task automatic test_bist_period();
+    realtime bist_edge;
+    realtime bist_capture;
+    realtime start;
+    realtime target;
+    longint first_rise;
+    int written;
+    int rises;
+    int frames_before;
+    if (ctrl_value[2]) begin
+      stop_timer();
+    end
+    timer_steady = 1'b0;
+    timer_start_cycle = -1;
+    frames_before = frames_completed;
+
+    // calibration, with a frame that the next BIST cuts
+    if (frame_period_value != MIN_FRAME_PERIOD) begin
+      reg_write(REG_FRAME_PERIOD, MIN_FRAME_PERIOD);
+    end
+    ctrl_write(ctrl_value | CTRL_TIMER_EN);
+    rises = conv_rises;
+    job_queue.push_back(random_frame(1'b0));
+    reg_write(REG_BIST_CTRL, 32'h1);
+    bist_edge = spi_last_edge;
+    status_sticky |= BIST_DONE;
+    while (conv_rises == rises) begin
+      @(progress);
+    end
+    bist_capture = conv_rise_time - (MIN_FRAME_PERIOD - 1) * sensor_period - bist_edge;
+    reg_write(REG_FRAME_PERIOD, BIST_PERIOD_OLD);
+    written = BIST_PERIOD_OLD;
+
+    // sweep
+    spi_fixed_gap = 1'b1;
+    for (int step = 0; step < PERIOD_SWEEP_STEPS; step++) begin
+      start = bist_edge + sensor_period *
+              $ceil(($realtime + TRANSFER_LAST_EDGE_NS + 10.0 - bist_edge) / sensor_period);
+      wait_until(start - TRANSFER_LAST_EDGE_NS);
+      reg_write(REG_BIST_CTRL, 32'h1);
+      written = (written == BIST_PERIOD_OLD) ? BIST_PERIOD_NEW : BIST_PERIOD_OLD;
+      target = start + bist_capture - PERIOD_WRITE_LEAD_CYCLES * core_period +
+               (step - (PERIOD_SWEEP_STEPS - 1) / 2) * PERIOD_SWEEP_CYCLES * core_period;
+      wait_until(target - TRANSFER_LAST_EDGE_NS);
+      reg_write(REG_FRAME_PERIOD, written);
+      note($sformatf("FRAME_PERIOD %0d written %0.2f ns from the estimated capture", written,
+                     spi_last_edge - start - bist_capture));
+      wait_until(start + bist_capture + 1000.0);
+    end
+    spi_fixed_gap = 1'b0;
+    frame_period_value = written;
+    clear_status(RX_ERROR);
+
+    // The timer must run with one of the last two written periods.
+    rises = conv_rises;
+    job_queue.push_back(random_frame(1'b1));
+    job_queue.push_back(random_frame(1'b1));
+    while (conv_rises == rises) begin
+      @(progress);
+    end
+    first_rise = conv_rise_cycle;
+    while (conv_rises == rises + 1) begin
+      @(progress);
+    end
+    stop_timer();
+    if (conv_rise_cycle - first_rise != BIST_PERIOD_OLD && conv_rise_cycle - first_rise != BIST_PERIOD_NEW) begin
+      fail($sformatf("conversion starts %0d sensor clocks apart after FRAME_PERIOD writes of %0d and %0d during BIST",
+                     conv_rise_cycle - first_rise, BIST_PERIOD_OLD, BIST_PERIOD_NEW));
+    end
+    $display("timer restarted by BIST with a period of %0d", conv_rise_cycle - first_rise);
+    wait_frames(frames_before + 2, 300.0);
+    clear_irq();
+    reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after the BISTs");
+    check_status("STATUS after the BISTs");
+    clear_status(BIST_DONE);
+`ifdef PERIOD_CAPTURE_CHECK
+    if (period_captures == 0) begin
+      fail("FRAME_PERIOD capture: the receiver never took the period");
+    end
+    $display("FRAME_PERIOD taken %0d times", period_captures);
+`endif
+  endtask
+
   // Test mode clocks the SPI logic from clk_i, as in scan capture, so a transfer can be shifted at the core
   // clock. Chip select stays high, because test mode alone keeps the SPI logic out of reset. MOSI changes after
   // each falling edge and MISO is sampled on each rising edge, as in mode 0.
@@ -2359,7 +2487,15 @@ module olivinex_pe_tb;
       end
       "bist": test_bist();
       "reset_sweep": test_reset_sweep();
-      "spi": test_spi();
+      "spi": begin
+        test_spi();
+        test_bist_period();
+      end
+      "bist_period": begin
+        power_up();
+        ctrl_write(CTRL_IRQ_EN);
+        test_bist_period();
+      end
       default: fail({"unknown test ", test_name});
     endcase
 
