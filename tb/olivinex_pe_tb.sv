@@ -344,6 +344,8 @@ module olivinex_pe_tb;
   int step_time_start [0:63];
   int case_steps = 0;
   string case_name = "";
+  logic [31:0] truth_tokens [0:255];
+  int step_truth_start [0:63];
 
   task automatic load_case(input string name, input string tables);
     int step;
@@ -399,6 +401,30 @@ module olivinex_pe_tb;
       fail($sformatf("case %s has %0d steps of record times for %0d steps of records", name, step, case_steps));
     end
     $display("case %s: %0d steps", name, case_steps);
+  endtask
+
+  // True poses of a case, for the cases whose records are also judged against them.
+  task automatic load_truth(input string name);
+    int step;
+    for (int index = 0; index < 256; index++) begin
+      truth_tokens[index] = 32'hFD00_0000;
+    end
+    $readmemh({"tests/cases/", name, "_true.hex"}, truth_tokens);
+    if (truth_tokens[0][31:24] == 8'hFD) begin
+      fail($sformatf("true poses of case %s are missing from tests/cases", name));
+      finish_run();
+    end
+    step = 0;
+    step_truth_start[0] = 0;
+    for (int index = 0; index < 256 && truth_tokens[index][31:24] != 8'hFF; index++) begin
+      if (truth_tokens[index][31:24] == 8'hFE) begin
+        step++;
+        step_truth_start[step] = index + 1;
+      end
+    end
+    if (step != case_steps) begin
+      fail($sformatf("case %s has true poses for %0d steps of %0d", name, step, case_steps));
+    end
   endtask
 
   task automatic apply_tables();
@@ -549,6 +575,9 @@ module olivinex_pe_tb;
   longint pose_quiet_after = 0;
   int pose_quiet_byte = 0;
   longint first_byte_cycle = 0;
+  logic [1:0] record_slot = 2'd0;
+  logic [23:0] pin_pose [4][6];
+  int pin_pose_frame [4] = '{-1, -1, -1, -1};
 
   task automatic push_expected(input int step, input longint sample_cycle, input logic [7:0] status);
     int index = step_expect_start[step];
@@ -705,6 +734,16 @@ module olivinex_pe_tb;
                          frames_completed + 1, frame_byte, pose_data_o, expected));
         end
       end
+      if (record_length == 20) begin
+        if (record_position == 0) begin
+          record_slot = pose_data_o[1:0];
+        end else if (record_position >= 2) begin
+          pin_pose[record_slot][(record_position - 2) / 3][8 * (2 - (record_position - 2) % 3) +: 8] = pose_data_o;
+        end
+        if (record_position == 19) begin
+          pin_pose_frame[record_slot] = frames_completed + 1;
+        end
+      end
       frame_byte++;
       record_position++;
       if (record_position == record_length) begin
@@ -822,6 +861,7 @@ module olivinex_pe_tb;
 
   // conversion start
   longint conv_rise_cycle = 0;
+  realtime conv_rise_time = 0.0;
   int conv_rises = 0;
   int conv_high = 0;
   logic conv_last = 1'b0;
@@ -845,6 +885,7 @@ module olivinex_pe_tb;
                        sensor_cycle - conv_rise_cycle, timer_period));
       end
       conv_rise_cycle = sensor_cycle;
+      conv_rise_time = $realtime;
       conv_rises++;
       -> progress;
       note($sformatf("conversion start %0d", conv_rises));
@@ -1298,6 +1339,7 @@ module olivinex_pe_tb;
     check_slot_status(case_steps - 1);
     print_figures();
     test_shadow();
+    test_triangle();
     test_movers(1'b1);
   endtask
 
@@ -1591,6 +1633,111 @@ module olivinex_pe_tb;
     clear_status(MEM_ERROR);
     reg_expect(REG_MEM_ADDR, auto_address + 32'h1, 32'hFFFF_FFFF, "MEM_ADDR after a refused AUTO write");
     restore_tables();
+  endtask
+
+  // Pose records of a step at the pins against its true poses, in pitch and rad. Yaw is wrapped to half a turn.
+  function automatic real pose_error(input int component, input logic [23:0] fitted, input logic [23:0] truth);
+    logic [23:0] difference;
+    real error;
+    difference = fitted - truth;
+    error = real'(signed'(difference)) / 65536.0;
+    if (component == 3) begin
+      error = real'(signed'(difference)) / 16777216.0 * 2.0 * 3.14159265358979;
+    end
+    return (error < 0.0) ? -error : error;
+  endfunction
+
+  task automatic check_true_poses(input int step, input real limit, input bit judge);
+    string names [6] = '{"x", "y", "z", "yaw", "roll", "pitch"};
+    string units [6] = '{"pitch", "pitch", "pitch", "rad", "rad", "rad"};
+    int slot;
+    real error;
+    real worst;
+    worst = 0.0;
+    for (int index = step_truth_start[step]; truth_tokens[index][31:28] == 4'h1; index += 7) begin
+      slot = int'(truth_tokens[index][25:24]);
+      if (pin_pose_frame[slot] != frames_completed) begin
+        fail($sformatf("%s step %0d: no pose record of slot %0d in the last frame", case_name, step, slot));
+        continue;
+      end
+      for (int component = 0; component < 6; component++) begin
+        error = pose_error(component, pin_pose[slot][component], truth_tokens[index + 1 + component][23:0]);
+        worst = (error > worst) ? error : worst;
+        if (judge && error > limit) begin
+          fail($sformatf("%s step %0d: slot %0d %s is %0.4f %s off its true pose, limit %0.4f", case_name, step,
+                         slot, names[component], error, units[component], limit));
+        end
+      end
+    end
+    $display("%s step %0d: poses within %0.4f of the true poses", case_name, step, worst);
+  endtask
+
+  // Three movers on a 6-pitch triangle, where sensor (6, 6) of slot 0's window is within reach of both others.
+  // The second fit of the stationary triangle is judged against the true poses, in pitch and rad. The limit is
+  // five times the plan's two-mover figure (0.002 pitch), and subtracting only the nearer mover leaves 0.025 pitch
+  // and 0.021 rad. The first fit starts from predictions 0.08 pitch off, so it is only reported.
+  localparam real TRIANGLE_LIMIT = 0.01;
+
+  // A memory write during the first fit, then a second MEM_CMD = 2 while the first waits. The address has
+  // AUTO set, so a second write that was carried out would leave MEM_ADDR two words on.
+  localparam logic [63:0] DOUBLE_WRITE_WORD = 64'h4000_0ACE_1357_2468;
+  localparam logic [31:0] DOUBLE_WRITE_ADDRESS = MEM_AUTO | 32'h0000_04F0;
+
+  task automatic test_triangle();
+    logic [31:0] value;
+    logic [63:0] word;
+    longint mark;
+    int first;
+    load_case("triangle", "full");
+    load_truth("triangle");
+    reset_between_cases();
+    first = frames_completed;
+    ctrl_write(CTRL_IRQ_EN);
+    reg_write(REG_MEM_WDATA_HI, DOUBLE_WRITE_WORD[63:32]);
+    reg_write(REG_MEM_WDATA_LO, DOUBLE_WRITE_WORD[31:0]);
+    reg_write(REG_MEM_ADDR, DOUBLE_WRITE_ADDRESS);
+    mark = board_mark_cycle;
+    job_queue.push_back(good_frame(0));
+    job_queue.push_back(good_frame(1));
+    apply_step_writes_timed(0, 5000, 0);
+    check_timer_lead();
+
+    // double write
+    wait_board_mark(mark);
+    reg_write(REG_MEM_CMD, 32'h2);
+    reg_read(REG_STATUS, value);
+    if ((value[7:0] & (FIT_BUSY | MEM_BUSY)) != (FIT_BUSY | MEM_BUSY)) begin
+      fail($sformatf("bench timing: STATUS 0x%08h after MEM_CMD = 2, expected FIT_BUSY and MEM_BUSY", value));
+    end
+    reg_write(REG_MEM_CMD, 32'h2);
+    reg_read(REG_STATUS, value);
+    status_sticky |= MEM_ERROR;
+    if (value[7] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h after a second MEM_CMD = 2 while MEM_BUSY, expected MEM_ERROR", value));
+    end
+    if (value[3] !== 1'b1) begin
+      fail($sformatf("bench timing: STATUS 0x%08h, the first write no longer waits for the fit", value));
+    end
+
+    wait_frames(first + 1, 300.0);
+    check_true_poses(0, TRIANGLE_LIMIT, 1'b0);
+    clear_irq();
+    wait_jobs_started();
+    stop_timer();
+    wait_frames(first + 2, 300.0);
+    check_true_poses(1, TRIANGLE_LIMIT, 1'b1);
+    clear_irq();
+
+    reg_expect(REG_MEM_ADDR, DOUBLE_WRITE_ADDRESS + 32'h1, 32'hFFFF_FFFF,
+               "MEM_ADDR after a MEM_CMD refused while MEM_BUSY");
+    mem_read(3'd4, DOUBLE_WRITE_ADDRESS[7:0], word);
+    if (word !== DOUBLE_WRITE_WORD) begin
+      fail($sformatf("coefficient word %0d reads 0x%016h after the write during the fit, written 0x%016h",
+                     DOUBLE_WRITE_ADDRESS[7:0], word, DOUBLE_WRITE_WORD));
+    end
+    reg_write(REG_MEM_ADDR, 32'h0);
+    check_status("STATUS after the triangle");
+    clear_status(MEM_ERROR);
   endtask
 
   // BIST started while a frame comes in, then tables loaded and a clean frame.
@@ -2138,6 +2285,132 @@ module olivinex_pe_tb;
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test mode");
   endtask
 
+`ifdef PERIOD_CAPTURE_CHECK
+  // FRAME_PERIOD must be steady at the receiver's capture into the sensor domain, from two core cycles before
+  // the capturing sensor clock edge to two after. That covers the capture flop's setup and hold with the
+  // insertion delay of either clock tree (under 4 ns) and the register's update, which moves by a core cycle
+  // with the SPI handshake. The netlists have no such names, so the sign-off build leaves this out.
+  localparam real CAPTURE_MARGIN_CYCLES = 2.0;
+  realtime period_changed = -1.0e9;
+  realtime period_taken = -1.0e9;
+  int period_captures = 0;
+
+  always @(dut.u_core.u_receiver.period_source) begin
+    if ($realtime - period_taken < CAPTURE_MARGIN_CYCLES * core_period) begin
+      fail($sformatf("FRAME_PERIOD capture: period_source changed to %0d, %0.2f ns after the sensor domain took it",
+                     dut.u_core.u_receiver.period_source, $realtime - period_taken));
+    end
+    period_changed = $realtime;
+  end
+
+  always @(posedge sensor_clk_i) begin
+    if (dut.u_core.u_receiver.period_take === 1'b1) begin
+      period_captures++;
+      note($sformatf("period %0d taken", dut.u_core.u_receiver.period_source));
+      if ($realtime - period_changed < CAPTURE_MARGIN_CYCLES * core_period) begin
+        fail($sformatf("FRAME_PERIOD capture: period_source changed %0.2f ns before the sensor domain took %0d",
+                       $realtime - period_changed, dut.u_core.u_receiver.period_source));
+      end
+      period_taken = $realtime;
+    end
+  end
+`endif
+
+  // Timer restarts at the end of BISTs, each with a FRAME_PERIOD write during the BIST that is aimed at the
+  // receiver's capture of the period. A first BIST with the timer at 2000 gives the capture time, one sensor
+  // clock less than FRAME_PERIOD before the next conversion start as the bench sees it. Every later BIST starts
+  // a whole number of sensor clocks after that one, so that its capture falls on the same phase, and the
+  // register updates, which follow the last SCK edge by about four core cycles, step across the capture.
+  localparam int BIST_PERIOD_OLD = 5000;
+  localparam int BIST_PERIOD_NEW = 2500;
+  localparam int PERIOD_SWEEP_STEPS = 9;
+  localparam real PERIOD_SWEEP_CYCLES = 1.5;
+  localparam real PERIOD_WRITE_LEAD_CYCLES = 4.0;
+  localparam real TRANSFER_LAST_EDGE_NS = 47.0 * 2.0 * SPI_HALF + SPI_HALF;
+
+  task automatic test_bist_period();
+    realtime bist_edge;
+    realtime bist_capture;
+    realtime start;
+    realtime target;
+    longint first_rise;
+    int written;
+    int rises;
+    int frames_before;
+    if (ctrl_value[2]) begin
+      stop_timer();
+    end
+    timer_steady = 1'b0;
+    timer_start_cycle = -1;
+    frames_before = frames_completed;
+
+    // calibration, with a frame that the next BIST cuts
+    if (frame_period_value != MIN_FRAME_PERIOD) begin
+      reg_write(REG_FRAME_PERIOD, MIN_FRAME_PERIOD);
+    end
+    ctrl_write(ctrl_value | CTRL_TIMER_EN);
+    rises = conv_rises;
+    job_queue.push_back(random_frame(1'b0));
+    reg_write(REG_BIST_CTRL, 32'h1);
+    bist_edge = spi_last_edge;
+    status_sticky |= BIST_DONE;
+    while (conv_rises == rises) begin
+      @(progress);
+    end
+    bist_capture = conv_rise_time - (MIN_FRAME_PERIOD - 1) * sensor_period - bist_edge;
+    reg_write(REG_FRAME_PERIOD, BIST_PERIOD_OLD);
+    written = BIST_PERIOD_OLD;
+
+    // sweep
+    spi_fixed_gap = 1'b1;
+    for (int step = 0; step < PERIOD_SWEEP_STEPS; step++) begin
+      start = bist_edge + sensor_period *
+              $ceil(($realtime + TRANSFER_LAST_EDGE_NS + 10.0 - bist_edge) / sensor_period);
+      wait_until(start - TRANSFER_LAST_EDGE_NS);
+      reg_write(REG_BIST_CTRL, 32'h1);
+      written = (written == BIST_PERIOD_OLD) ? BIST_PERIOD_NEW : BIST_PERIOD_OLD;
+      target = start + bist_capture - PERIOD_WRITE_LEAD_CYCLES * core_period +
+               (step - (PERIOD_SWEEP_STEPS - 1) / 2) * PERIOD_SWEEP_CYCLES * core_period;
+      wait_until(target - TRANSFER_LAST_EDGE_NS);
+      reg_write(REG_FRAME_PERIOD, written);
+      note($sformatf("FRAME_PERIOD %0d written %0.2f ns from the estimated capture", written,
+                     spi_last_edge - start - bist_capture));
+      wait_until(start + bist_capture + 1000.0);
+    end
+    spi_fixed_gap = 1'b0;
+    frame_period_value = written;
+    clear_status(RX_ERROR);
+
+    // The timer must run with one of the last two written periods.
+    rises = conv_rises;
+    job_queue.push_back(random_frame(1'b1));
+    job_queue.push_back(random_frame(1'b1));
+    while (conv_rises == rises) begin
+      @(progress);
+    end
+    first_rise = conv_rise_cycle;
+    while (conv_rises == rises + 1) begin
+      @(progress);
+    end
+    stop_timer();
+    if (conv_rise_cycle - first_rise != BIST_PERIOD_OLD && conv_rise_cycle - first_rise != BIST_PERIOD_NEW) begin
+      fail($sformatf("conversion starts %0d sensor clocks apart after FRAME_PERIOD writes of %0d and %0d during BIST",
+                     conv_rise_cycle - first_rise, BIST_PERIOD_OLD, BIST_PERIOD_NEW));
+    end
+    $display("timer restarted by BIST with a period of %0d", conv_rise_cycle - first_rise);
+    wait_frames(frames_before + 2, 300.0);
+    clear_irq();
+    reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after the BISTs");
+    check_status("STATUS after the BISTs");
+    clear_status(BIST_DONE);
+`ifdef PERIOD_CAPTURE_CHECK
+    if (period_captures == 0) begin
+      fail("FRAME_PERIOD capture: the receiver never took the period");
+    end
+    $display("FRAME_PERIOD taken %0d times", period_captures);
+`endif
+  endtask
+
   // Test mode clocks the SPI logic from clk_i, as in scan capture, so a transfer can be shifted at the core
   // clock. Chip select stays high, because test mode alone keeps the SPI logic out of reset. MOSI changes after
   // each falling edge and MISO is sampled on each rising edge, as in mode 0.
@@ -2214,7 +2487,15 @@ module olivinex_pe_tb;
       end
       "bist": test_bist();
       "reset_sweep": test_reset_sweep();
-      "spi": test_spi();
+      "spi": begin
+        test_spi();
+        test_bist_period();
+      end
+      "bist_period": begin
+        power_up();
+        ctrl_write(CTRL_IRQ_EN);
+        test_bist_period();
+      end
       default: fail({"unknown test ", test_name});
     endcase
 
