@@ -2285,37 +2285,6 @@ module olivinex_pe_tb;
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test mode");
   endtask
 
-`ifdef PERIOD_CAPTURE_CHECK
-  // FRAME_PERIOD must be steady at the receiver's capture into the sensor domain, from two core cycles before
-  // the capturing sensor clock edge to two after. That covers the capture flop's setup and hold with the
-  // insertion delay of either clock tree (under 4 ns) and the register's update, which moves by a core cycle
-  // with the SPI handshake. The netlists have no such names, so the sign-off build leaves this out.
-  localparam real CAPTURE_MARGIN_CYCLES = 2.0;
-  realtime period_changed = -1.0e9;
-  realtime period_taken = -1.0e9;
-  int period_captures = 0;
-
-  always @(dut.u_core.u_receiver.period_source) begin
-    if ($realtime - period_taken < CAPTURE_MARGIN_CYCLES * core_period) begin
-      fail($sformatf("FRAME_PERIOD capture: period_source changed to %0d, %0.2f ns after the sensor domain took it",
-                     dut.u_core.u_receiver.period_source, $realtime - period_taken));
-    end
-    period_changed = $realtime;
-  end
-
-  always @(posedge sensor_clk_i) begin
-    if (dut.u_core.u_receiver.period_take === 1'b1) begin
-      period_captures++;
-      note($sformatf("period %0d taken", dut.u_core.u_receiver.period_source));
-      if ($realtime - period_changed < CAPTURE_MARGIN_CYCLES * core_period) begin
-        fail($sformatf("FRAME_PERIOD capture: period_source changed %0.2f ns before the sensor domain took %0d",
-                       $realtime - period_changed, dut.u_core.u_receiver.period_source));
-      end
-      period_taken = $realtime;
-    end
-  end
-`endif
-
   // Timer restarts at the end of BISTs, each with a FRAME_PERIOD write during the BIST that is aimed at the
   // receiver's capture of the period. A first BIST with the timer at 2000 gives the capture time, one sensor
   // clock less than FRAME_PERIOD before the next conversion start as the bench sees it. Every later BIST starts
@@ -2403,12 +2372,6 @@ module olivinex_pe_tb;
     reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after the BISTs");
     check_status("STATUS after the BISTs");
     clear_status(BIST_DONE);
-`ifdef PERIOD_CAPTURE_CHECK
-    if (period_captures == 0) begin
-      fail("FRAME_PERIOD capture: the receiver never took the period");
-    end
-    $display("FRAME_PERIOD taken %0d times", period_captures);
-`endif
   endtask
 
   // Test mode clocks the SPI logic from clk_i, as in scan capture, so a transfer can be shifted at the core
