@@ -7,6 +7,7 @@ from model.fixed import field, sat, unsigned, wrap
 from model.solver import mac, solve
 
 SLOTS = 4
+LANES = SLOTS - 1
 ITERATIONS = 3
 PARAMS = 6
 YAW = 3
@@ -21,7 +22,7 @@ GATHER_LATENCY = 15
 PASS_SETUP = WINDOW_LEAD + GATHER_LATENCY
 
 # latencies of the other units, compared with their RTL by the engine testbench
-FM_LATENCY = {5: 45, 6: 42, 7: 51, 8: 51, 9: 44}
+FM_LATENCY = {5: 46, 6: 44, 7: 51, 8: 51, 9: 44}
 SOLVE_CYCLES = 340
 ACC_READ_LATENCY = 1
 
@@ -146,7 +147,7 @@ def gather_pass(frame, tables, poses, enabled, primary, reach):
             column = first_column + window_column
             if not (0 <= row < TILE and 0 <= column < TILE):
                 flags["clipped"] = True
-                sensors.append(dict(dx=0, dy=0, meas=[0, 0, 0], zero=True, other=None))
+                sensors.append(dict(dx=0, dy=0, meas=[0, 0, 0], zero=True, others=[None] * LANES))
                 continue
             index = TILE * row + column
             word = frame[index]
@@ -164,7 +165,8 @@ def gather_pass(frame, tables, poses, enabled, primary, reach):
             dx = sat(position_x - (x >> 4), 16)
             dy = sat(position_y - (y >> 4), 16)
 
-            # nearest other mover in reach
+            # every other mover in reach, in the lane of its slot, and the nearest two for the status
+            others = [None] * LANES
             best = None
             second = None
             for slot in range(SLOTS):
@@ -175,7 +177,8 @@ def gather_pass(frame, tables, poses, enabled, primary, reach):
                 distance = min(abs(other_x), 0xFFFF) ** 2 + min(abs(other_y), 0xFFFF) ** 2
                 if distance >= reach_square:
                     continue
-                candidate = (distance, slot, sat(other_x, 16), sat(other_y, 16))
+                others[lane_of(slot, primary)] = dict(slot=slot, dx=sat(other_x, 16), dy=sat(other_y, 16))
+                candidate = (distance, slot)
                 if best is None or distance < best[0]:
                     second = best
                     best = candidate
@@ -185,11 +188,17 @@ def gather_pass(frame, tables, poses, enabled, primary, reach):
                 flags["spacing"] = True
                 if second[0] == best[0]:
                     flags["tie"] = True
-            other = None
-            if best is not None:
-                other = dict(slot=best[1], dx=best[2], dy=best[3])
-            sensors.append(dict(dx=dx, dy=dy, meas=meas, zero=False, other=other))
+            sensors.append(dict(dx=dx, dy=dy, meas=meas, zero=False, others=others))
     return sensors, flags
+
+
+def lane_of(slot, primary):
+    """Lane of another slot in a pass: the slots but the primary, in slot order."""
+    return slot - 1 if slot > primary else slot
+
+
+def lane_slot(lane, primary):
+    return lane + 1 if lane >= primary else lane
 
 
 def coefficient_words(tables, mover):
@@ -253,12 +262,13 @@ def fit_frame(frame_words, tables, slots, settings, mac_columns, field_function=
             primary = dict(coef=coefficient_words(tables, movers[slot]), pose=poses[slot])
             rows = []
             for sensor in sensors:
-                other = None
-                if sensor["other"] is not None:
-                    other_slot = sensor["other"]["slot"]
-                    other = dict(coef=coefficient_words(tables, movers[other_slot]), pose=poses[other_slot],
-                                 dx=sensor["other"]["dx"], dy=sensor["other"]["dy"])
-                rows += field_function(primary, sensor, other, tables["decay"])
+                others = []
+                for other in sensor["others"]:
+                    if other is not None:
+                        other = dict(coef=coefficient_words(tables, movers[other["slot"]]), pose=poses[other["slot"]],
+                                     dx=other["dx"], dy=other["dy"])
+                    others.append(other)
+                rows += field_function(primary, sensor, others, tables["decay"])
             delta, singular = solve(mac(rows, mac_columns), settings["damping"], settings["threshold"])
             deltas[number] = (delta, singular)
             item["sensors"] = sensors

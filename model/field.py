@@ -64,7 +64,7 @@ def _phase16(phase18):
 
 
 class _Mover:
-    """Mover-frame part shared by the primary and the second mover."""
+    """Mover-frame part shared by the primary and the other movers in reach."""
 
     def __init__(self, constants, dx, dy):
         self.k = constants
@@ -142,8 +142,23 @@ def _primary_terms(mover):
     mover.height_slope = [sat(first[9 + axis] + third[9 + axis], 20) for axis in range(AXES)]
 
 
-def field_rows(primary, sensor, other, decay_table):
-    """Three rows (J[6], r) for one sensor, exactly as olv_field_model gives them."""
+def other_field(other, decay_table):
+    """Field (x, y, z) of a mover in reach, in LSB x 8, at its own pose and with no derivatives."""
+    o = _Mover(pass_constants(other["coef"], other["pose"]), other["dx"], other["dy"])
+    o.frame()
+    o.phases(decay_table)
+    o.amplitudes(with_slope=False)
+    o.field_terms()
+    c, s = o.k["cos"], o.k["sin"]
+    r = _multiply([(c, o.b[0]), (s, o.b[1]), (s, o.b[0]), (c, o.b[1])], 14, 20)
+    return [sat(r[0] - r[1], 20), sat(r[2] + r[3], 20), o.b[2]]
+
+
+def field_rows(primary, sensor, others, decay_table):
+    """Three rows (J[6], r) for one sensor, exactly as olv_field_model gives them.
+
+    others: one entry per lane, None or dict(coef, pose, dx, dy) of the lane's slot when it is in reach.
+    """
     if sensor.get("zero"):
         return [([0] * 6, 0) for _ in range(AXES)]
     p_constants = pass_constants(primary["coef"], primary["pose"])
@@ -154,35 +169,24 @@ def field_rows(primary, sensor, other, decay_table):
     _primary_terms(p)
     c, s = p_constants["cos"], p_constants["sin"]
 
-    o = None
-    if other is not None:
-        o = _Mover(pass_constants(other["coef"], other["pose"]), other["dx"], other["dy"])
-        o.frame()
-        o.phases(decay_table)
-        o.amplitudes(with_slope=False)
-        o.field_terms()
-
     # slope rotation, field rotation and the height column
     scale = p_constants["scale"]
     pairs = [(scale, g) for g in p.gradient]
     pairs += [(c, p.b[0]), (s, p.b[1]), (s, p.b[0]), (c, p.b[1])]
-    if o is not None:
-        oc, os_ = o.k["cos"], o.k["sin"]
-        pairs += [(oc, o.b[0]), (os_, o.b[1]), (os_, o.b[0]), (oc, o.b[1])]
-    else:
-        pairs += [(0, 0)] * 4
     pairs += [(c, p.height_slope[0]), (s, p.height_slope[1]), (s, p.height_slope[0]), (c, p.height_slope[1])]
     r = _multiply(pairs, 14, 20)
     slope_u = [r[0], r[2], r[4]]
     slope_v = [r[1], r[3], r[5]]
     field_p = [sat(r[6] - r[7], 20), sat(r[8] + r[9], 20), p.b[2]]
-    field_o = [sat(r[10] - r[11], 20), sat(r[12] + r[13], 20), o.b[2] if o else 0]
-    column_w = [sat(r[14] - r[15], 20), sat(r[16] + r[17], 20), p.height_slope[2]]
+    column_w = [sat(r[10] - r[11], 20), sat(r[12] + r[13], 20), p.height_slope[2]]
     jacobian_z = [sat(asr(value, 4), 16) for value in column_w]
-    residual = []
-    for axis in range(AXES):
-        total = field_p[axis] + (field_o[axis] if o is not None else 0)
-        residual.append(sat(sensor["meas"][axis] - asr(total + 4, 3), MEAS_BITS))
+
+    # The sum of the primary and up to three others needs 22 bits and is never saturated.
+    total = list(field_p)
+    for other in others:
+        if other is not None:
+            total = [a + b for a, b in zip(total, other_field(other, decay_table))]
+    residual = [sat(sensor["meas"][axis] - asr(total[axis] + 4, 3), MEAS_BITS) for axis in range(AXES)]
 
     # tilt terms, roll and pitch columns
     pitch13 = asr(p_constants["pitch"], 3)

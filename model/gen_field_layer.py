@@ -12,13 +12,17 @@ from dataclasses import dataclass, field
 
 PERIODS = (9, 12, 15, 18)
 ROW_CYCLES = {period: period // 3 for period in PERIODS}
-MULTIPLIERS = {9: 14, 12: 10, 15: 9, 18: 8}
-PASS_SETUP_CYCLES = 11
+MULTIPLIERS = {9: 19, 12: 14, 15: 12, 18: 10}
+SINE_PAIRS = {9: 2, 12: 2, 15: 2, 18: 1}
+PASS_SETUP_CYCLES = 14
 FIELD_BITS = 10
 MASK_BITS = 128
 
+# other movers in reach of a sensor, one lane for each slot but the primary, in slot order
+LANES = 3
+
 # cycles from issue to the combine that takes the result
-LATENCY = dict(mul=3, sine=6, decay=3, coef=2, none=0)
+LATENCY = dict(mul=3, sine=6, decay=3, none=0)
 
 # shift and saturation of each multiply mode
 MODES = dict(
@@ -31,14 +35,12 @@ MODES = dict(
     yaw=(12, 20),
 )
 
-# pass constants, the first operand sources
+# pass constants, the first operand sources: the primary's, then those of each lane's slot
+LANE_CONSTANTS = ("cos", "sin", "frequency", "roll", "pitch") + tuple(f"amplitude{i}" for i in range(6))
 CONSTANTS = (
     "cos_p", "sin_p", "scale_p", "frequency_p", "roll_p", "pitch_p", "roll13_p", "pitch13_p",
     "amplitude_p0", "amplitude_p1", "amplitude_p2", "amplitude_p3", "amplitude_p4", "amplitude_p5",
-)
-
-# operands picked by the other mover's slot at issue
-DERIVED = ("cos_o", "sin_o", "roll_o", "pitch_o")
+) + tuple(f"{name}_o{lane}" for lane in range(LANES) for name in LANE_CONSTANTS)
 
 
 @dataclass
@@ -50,7 +52,6 @@ class Op:
     mode: str = ""
     harmonic: int = 1
     cosine: bool = False
-    word: int = 0
 
 
 @dataclass
@@ -73,17 +74,13 @@ def value(name, width):
 
 
 def const(name):
-    assert name in CONSTANTS
+    assert name in CONSTANTS, name
     return ("const", name)
 
 
 def var(name):
     assert name in VALUES, name
     return ("value", name)
-
-
-def derived(name):
-    return ("derived", name)
 
 
 def mul(name, a, b, mode):
@@ -96,86 +93,122 @@ def task(name, kind, ops, writes, reads=()):
     TASKS.append(Task(name, kind, ops, list(writes), list(reads)))
 
 
+def turn(name, cos, sin, x, y, writes, minus):
+    """c x - s y (minus) or s x + c y, on two multipliers in the turn mode."""
+    first = (cos, x) if minus else (sin, x)
+    second = (sin, y) if minus else (cos, y)
+    ops = [mul(f"{name}_0", first[0], var(first[1]), "turn"), mul(f"{name}_1", second[0], var(second[1]), "turn")]
+    task(name, "mul", ops, writes)
+
+
+def lane_graph(lane):
+    """Field of the slot in one lane, without derivatives, since its pose is held in this pass."""
+    t = f"o{lane}"
+
+    def k(name):
+        return const(f"{name}_{t}")
+
+    for n in ("u", "v"):
+        value(f"{n}_{t}", 18)
+    task(f"u_{t}", "mul", [mul(f"frame_cos_dx_{t}", k("cos"), var(f"dx_{t}"), "frame"),
+                           mul(f"frame_sin_dy_{t}", k("sin"), var(f"dy_{t}"), "frame")], [f"u_{t}"])
+    task(f"v_{t}", "mul", [mul(f"frame_cos_dy_{t}", k("cos"), var(f"dy_{t}"), "frame"),
+                           mul(f"frame_sin_dx_{t}", k("sin"), var(f"dx_{t}"), "frame")], [f"v_{t}"])
+
+    value(f"height_{t}", 13)
+    for n in ("sum", "difference"):
+        value(f"{n}_{t}", 18)
+    task(f"height_{t}", "mul", [mul(f"phase_roll_v_{t}", k("roll"), var(f"v_{t}"), "phase"),
+                                mul(f"phase_pitch_u_{t}", k("pitch"), var(f"u_{t}"), "phase")], [f"height_{t}"])
+    task(f"phase_{t}", "mul", [mul(f"phase_frequency_u_{t}", k("frequency"), var(f"u_{t}"), "phase"),
+                               mul(f"phase_frequency_v_{t}", k("frequency"), var(f"v_{t}"), "phase")],
+         [f"sum_{t}", f"difference_{t}"])
+
+    for h in (1, 3):
+        value(f"decay{h}_{t}", 17)
+        task(f"decay{h}_{t}", "decay", [Op(f"read_decay{h}_{t}", "decay", var(f"height_{t}"), harmonic=h)],
+             [f"decay{h}_{t}"])
+
+    for h in (1, 3):
+        for cosine in (False, True):
+            kind = "cos" if cosine else "sin"
+            ops = [
+                Op(f"{kind}_sum{h}_{t}", "sine", var(f"sum_{t}"), harmonic=h, cosine=cosine),
+                Op(f"{kind}_difference{h}_{t}", "sine", var(f"difference_{t}"), harmonic=h, cosine=cosine),
+            ]
+            if cosine:
+                writes = [value(f"cc{h}_{t}", 17)]
+            else:
+                writes = [value(f"sc{h}_{t}", 17), value(f"cs{h}_{t}", 17)]
+            task(f"{kind}{h}_{t}", "sine", ops, writes)
+
+    for h_index, h in enumerate((1, 3)):
+        for axis in range(3):
+            i = 3 * h_index + axis
+            task(f"amplitude{i}_{t}", "mul",
+                 [mul(f"amplitude{i}_{t}", k(f"amplitude{i}"), var(f"decay{h}_{t}"), "amplitude")],
+                 [value(f"scaled{i}_{t}", 20)])
+
+    angular = ("sc", "cs", "cc")
+    for axis in range(3):
+        ops = [mul(f"term{axis}_{h}_{t}", var(f"{angular[axis]}{h}_{t}"), var(f"scaled{3 * j + axis}_{t}"), "term")
+               for j, h in enumerate((1, 3))]
+        writes = [value(f"field_z_{t}", 20)] if axis == 2 else [value(f"b{axis}_{t}", 20)]
+        task(f"b{axis}_{t}", "mul", ops, writes)
+
+    turn(f"field_x_{t}", k("cos"), k("sin"), f"b0_{t}", f"b1_{t}", [value(f"field_x_{t}", 20)], True)
+    turn(f"field_y_{t}", k("cos"), k("sin"), f"b0_{t}", f"b1_{t}", [value(f"field_y_{t}", 20)], False)
+
+
 def build_graph():
     VALUES.clear()
     TASKS.clear()
     axes = range(3)
 
-    # sensor inputs
-    inputs = [value(n, 16) for n in ("dx", "dy", "meas0", "meas1", "meas2", "other_dx", "other_dy")]
-    inputs += [value("zero", 1), value("other_valid", 1), value("other_slot", 2)]
+    # sensor inputs, then each lane's separation and reach flag
+    inputs = [value(n, 16) for n in ("dx", "dy", "meas0", "meas1", "meas2")]
+    inputs.append(value("zero", 1))
+    for lane in range(LANES):
+        inputs += [value(f"dx_o{lane}", 16), value(f"dy_o{lane}", 16), value(f"valid_o{lane}", 1)]
     task("input", "none", [], inputs)
 
-    # other mover's coefficients
-    value("phase_sum_o", 16)
-    value("phase_difference_o", 16)
-    value("frequency_o", 17)
-    for i in range(6):
-        value(f"amplitude_o{i}", 16)
-    task("coef_phase", "coef", [Op("read_phase", "coef", var("other_slot"), word=2)],
-         ["phase_sum_o", "phase_difference_o"])
-    task("coef_frequency", "coef", [Op("read_frequency", "coef", var("other_slot"), word=0)], ["frequency_o"])
-    task("coef_first", "coef", [Op("read_first", "coef", var("other_slot"), word=0)],
-         [f"amplitude_o{i}" for i in range(3)])
-    task("coef_third", "coef", [Op("read_third", "coef", var("other_slot"), word=1)],
-         [f"amplitude_o{i}" for i in range(3, 6)])
-
-    # rotation into the mover frames
-    for n in ("u", "v", "u_o", "v_o"):
+    # rotation into the mover frame
+    for n in ("u", "v"):
         value(n, 18)
     task("u", "mul", [mul("frame_cos_dx", const("cos_p"), var("dx"), "frame"),
                       mul("frame_sin_dy", const("sin_p"), var("dy"), "frame")], ["u"])
     task("v", "mul", [mul("frame_cos_dy", const("cos_p"), var("dy"), "frame"),
                       mul("frame_sin_dx", const("sin_p"), var("dx"), "frame")], ["v"])
-    task("u_o", "mul", [mul("frame_cos_dx_o", derived("cos_o"), var("other_dx"), "frame"),
-                        mul("frame_sin_dy_o", derived("sin_o"), var("other_dy"), "frame")], ["u_o"])
-    task("v_o", "mul", [mul("frame_cos_dy_o", derived("cos_o"), var("other_dy"), "frame"),
-                        mul("frame_sin_dx_o", derived("sin_o"), var("other_dx"), "frame")], ["v_o"])
 
-    # heights and phases
-    for n in ("height_p", "height_o"):
-        value(n, 13)
-    for n in ("sum_p", "difference_p", "sum_o", "difference_o"):
+    # height and phases
+    value("height_p", 13)
+    for n in ("sum_p", "difference_p"):
         value(n, 18)
     task("height_p", "mul", [mul("phase_roll_v", const("roll_p"), var("v"), "phase"),
                              mul("phase_pitch_u", const("pitch_p"), var("u"), "phase")], ["height_p"])
     task("phase_p", "mul", [mul("phase_frequency_u", const("frequency_p"), var("u"), "phase"),
                             mul("phase_frequency_v", const("frequency_p"), var("v"), "phase")],
          ["sum_p", "difference_p"])
-    task("z_o", "none", [], [value("z_o", 24)], reads=["other_slot"])
-    task("height_o", "mul", [mul("phase_roll_v_o", derived("roll_o"), var("v_o"), "phase"),
-                             mul("phase_pitch_u_o", derived("pitch_o"), var("u_o"), "phase")],
-         ["height_o"], reads=["z_o"])
-    task("phase_o", "mul", [mul("phase_frequency_u_o", var("frequency_o"), var("u_o"), "phase"),
-                            mul("phase_frequency_v_o", var("frequency_o"), var("v_o"), "phase")],
-         ["sum_o", "difference_o"], reads=["phase_sum_o", "phase_difference_o"])
 
     # decay table
-    for mover in ("p", "o"):
-        for h in (1, 3):
-            value(f"decay_{mover}{h}", 17)
-            writes = [f"decay_{mover}{h}"]
-            if mover == "p":
-                writes.append(value(f"decay_slope_{mover}{h}", 19))
-            op = Op(f"read_decay_{mover}{h}", "decay", var(f"height_{mover}"), harmonic=h)
-            task(f"decay_{mover}{h}", "decay", [op], writes)
+    for h in (1, 3):
+        value(f"decay_p{h}", 17)
+        writes = [f"decay_p{h}", value(f"decay_slope_p{h}", 19)]
+        task(f"decay_p{h}", "decay", [Op(f"read_decay_p{h}", "decay", var("height_p"), harmonic=h)], writes)
 
     # sines of the sum and difference phases
-    for mover in ("p", "o"):
-        for h in (1, 3):
-            for cosine in (False, True):
-                kind = "cos" if cosine else "sin"
-                ops = [
-                    Op(f"{kind}_sum_{mover}{h}", "sine", var(f"sum_{mover}"), harmonic=h, cosine=cosine),
-                    Op(f"{kind}_difference_{mover}{h}", "sine", var(f"difference_{mover}"), harmonic=h, cosine=cosine),
-                ]
-                if cosine:
-                    writes = [value(f"cc_{mover}{h}", 17)]
-                    if mover == "p":
-                        writes.append(value(f"ss_{mover}{h}", 17))
-                else:
-                    writes = [value(f"sc_{mover}{h}", 17), value(f"cs_{mover}{h}", 17)]
-                task(f"{kind}_{mover}{h}", "sine", ops, writes)
+    for h in (1, 3):
+        for cosine in (False, True):
+            kind = "cos" if cosine else "sin"
+            ops = [
+                Op(f"{kind}_sum_p{h}", "sine", var("sum_p"), harmonic=h, cosine=cosine),
+                Op(f"{kind}_difference_p{h}", "sine", var("difference_p"), harmonic=h, cosine=cosine),
+            ]
+            if cosine:
+                writes = [value(f"cc_p{h}", 17), value(f"ss_p{h}", 17)]
+            else:
+                writes = [value(f"sc_p{h}", 17), value(f"cs_p{h}", 17)]
+            task(f"{kind}_p{h}", "sine", ops, writes)
 
     # amplitudes times decay
     for h_index, h in enumerate((1, 3)):
@@ -186,9 +219,6 @@ def build_graph():
                  [value(f"amplitude_p{i}", 20)])
             task(f"slope_p{i}", "mul", [mul(f"slope_p{i}", amplitude, var(f"decay_slope_p{h}"), "amplitude")],
                  [value(f"slope_p{i}", 20)])
-            task(f"amplitude_o{i}", "mul",
-                 [mul(f"amplitude_o{i}", var(f"amplitude_o{i}"), var(f"decay_o{h}"), "amplitude")],
-                 [value(f"scaled_o{i}", 20)])
 
     # field and slope terms, first and third harmonic together
     angular = ("sc", "cs", "cc")
@@ -209,33 +239,14 @@ def build_graph():
         if axis == 2:
             writes.append(value("jacobian_z2", 16))
         task(f"height_slope{axis}", "mul", ops, writes)
-    for axis in axes:
-        ops = [mul(f"term_o{axis}_{h}", var(f"{angular[axis]}_o{h}"), var(f"scaled_o{3 * k + axis}"), "term")
-               for k, h in enumerate((1, 3))]
-        writes = [value("field_z_o", 20)] if axis == 2 else [value(f"b_o{axis}", 20)]
-        task(f"b_o{axis}", "mul", ops, writes)
 
-    # field of both movers and the height column turned by yaw
-    def turn(name, cos, sin, x, y, writes, minus):
-        first = (cos, x) if minus else (sin, x)
-        second = (sin, y) if minus else (cos, y)
-        ops = [mul(f"{name}_0", first[0], var(first[1]), "turn"), mul(f"{name}_1", second[0], var(second[1]), "turn")]
-        task(name, "mul", ops, writes)
-
+    # field and height column turned by yaw
     turn("field_x_p", const("cos_p"), const("sin_p"), "b0", "b1", [value("field_x_p", 20)], True)
     turn("field_y_p", const("cos_p"), const("sin_p"), "b0", "b1", [value("field_y_p", 20)], False)
-    turn("field_x_o", derived("cos_o"), derived("sin_o"), "b_o0", "b_o1", [value("field_x_o", 20)], True)
-    turn("field_y_o", derived("cos_o"), derived("sin_o"), "b_o0", "b_o1", [value("field_y_o", 20)], False)
     turn("column_w0", const("cos_p"), const("sin_p"), "height_slope0", "height_slope1",
          [value("column_w0", 20), value("jacobian_z0", 16)], True)
     turn("column_w1", const("cos_p"), const("sin_p"), "height_slope0", "height_slope1",
          [value("column_w1", 20), value("jacobian_z1", 16)], False)
-
-    # residual
-    fields = (("field_x_p", "field_x_o"), ("field_y_p", "field_y_o"), ("field_z_p", "field_z_o"))
-    for axis in axes:
-        task(f"residual{axis}", "none", [], [value(f"residual{axis}", 16)],
-             reads=[f"meas{axis}", fields[axis][0], fields[axis][1], "other_valid"])
 
     # tilt terms, roll and pitch columns
     columns = ("column_w0", "column_w1", "height_slope2")
@@ -283,6 +294,18 @@ def build_graph():
             mul(f"yaw_dx{axis}", var("dx"), var(gradient_y[axis]), "yaw"),
         ], [value(f"jacobian_yaw{axis}", 16)], reads=reads)
 
+    # the other movers, one lane after the other so that each lane's operations and values keep one stride
+    for lane in range(LANES):
+        lane_graph(lane)
+
+    # residual of the primary less every lane in reach
+    fields = ("field_x", "field_y", "field_z")
+    for axis in axes:
+        reads = [f"meas{axis}", f"{fields[axis]}_p"]
+        for lane in range(LANES):
+            reads += [f"{fields[axis]}_o{lane}", f"valid_o{lane}"]
+        task(f"residual{axis}", "none", [], [value(f"residual{axis}", 16)], reads=reads)
+
 
 def row_values(axis):
     return [f"jacobian_x{axis}", f"jacobian_y{axis}", f"jacobian_z{axis}", f"jacobian_yaw{axis}",
@@ -316,8 +339,6 @@ def _operand_values(op):
     for operand in (op.a, op.b):
         if operand and operand[0] == "value":
             names.append(operand[1])
-        if operand and operand[0] == "derived":
-            names.append("other_slot")
     return names
 
 
@@ -365,8 +386,7 @@ def _share_units(plan):
         operand = getattr(op, side)
         if operand[0] == "const":
             return operand
-        name = "other_slot" if operand[0] == "derived" else operand[1]
-        return (operand[1], (issue[op.name] - write[name] - 1) // period)
+        return (operand[1], (issue[op.name] - write[operand[1]] - 1) // period)
 
     keys = {op.name: (key(op, "a"), key(op, "b"), op.mode) for op in ops}
     counts = [[{}, {}, {}] for _ in range(multipliers)]
@@ -459,7 +479,8 @@ def _delay_tasks(period, rows, scheduled, issue, unit, write, busy):
         own = {unit[op.name] for op in t.ops} if scheduled[t.name] % period == time % period else set()
         free = [index for index in range(len(busy[kind])) if time % period not in busy[kind][index] or index in own]
         if kind == "sine":
-            return [0, 1] if 0 in free and 1 in free else None
+            pairs = [pair for pair in range(len(busy[kind]) // 2) if 2 * pair in free and 2 * pair + 1 in free]
+            return [2 * pairs[0], 2 * pairs[0] + 1] if pairs else None
         if len(free) < len(t.ops):
             return None
         return free[:len(t.ops)]
@@ -539,16 +560,14 @@ def _list_schedule(period, multipliers, seed):
     write = {}
     issue = {}
     unit = {}
-    counts = {"mul": multipliers, "sine": 2, "decay": 1, "coef": 1}
+    counts = {"mul": multipliers, "sine": 2 * SINE_PAIRS[period], "decay": 1}
     busy = {kind: [set() for _ in range(count)] for kind, count in counts.items()}
     sources = [set() for _ in range(multipliers)]
     modes = [set() for _ in range(multipliers)]
     pending = [t for t in TASKS]
     scheduled = {}
-    earliest = {"coef": 1}
-
     def ready(t):
-        time = earliest.get(t.kind, 0)
+        time = 0
         # Every operand comes from the store, a cycle after its combine, because a combine
         # feeding the operand select directly was the unit's longest path.
         for op in t.ops:
@@ -575,10 +594,12 @@ def _list_schedule(period, multipliers, seed):
             commit(t, time)
             return True
         if t.kind == "sine":
-            choice = list(enumerate(t.ops))
-            if not usable("sine", 0, time):
+            # the sum and difference phases go to the two units of a pair, in the same cycle
+            free = [pair for pair in range(SINE_PAIRS[period]) if usable("sine", 2 * pair, time)]
+            if not free:
                 return False
-        elif t.kind in ("decay", "coef"):
+            choice = [(2 * free[0] + index, op) for index, op in enumerate(t.ops)]
+        elif t.kind == "decay":
             if not usable(t.kind, 0, time):
                 return False
             choice = [(0, t.ops[0])]
@@ -670,8 +691,7 @@ def report(s):
         operand = getattr(op, side)
         if operand[0] == "const":
             return operand
-        name = "other_slot" if operand[0] == "derived" else operand[1]
-        return (operand[1], slot_of(s, name, s.issue[op.name]))
+        return (operand[1], slot_of(s, operand[1], s.issue[op.name]))
 
     ports = len({(key(op, side), side, s.unit[op.name]) for op in ops for side in "ab"})
     modes = len({(op.mode, s.unit[op.name]) for op in ops})
@@ -698,7 +718,7 @@ def write_package(path):
     kinds = {}
     for op in ops:
         kinds.setdefault(op.kind, []).append(op)
-    for kind in ("mul", "sine", "decay", "coef"):
+    for kind in ("mul", "sine", "decay"):
         for index, op in enumerate(kinds[kind]):
             lines.append(f"  localparam int {op.name.upper()} = {index};")
         lines.append(f"  localparam int {kind.upper()}_OPS = {len(kinds[kind])};")
@@ -708,12 +728,30 @@ def write_package(path):
         lines.append(f"  localparam int V_{name.upper()} = {index};")
     lines.append(f"  localparam int VALUES = {len(names)};")
     lines.append("")
-    lines.append("  // operand sources: pass constants, derived from the other slot, then the value store")
+    lines.append("  // operand sources: pass constants, then the value store")
     for index, name in enumerate(CONSTANTS):
         lines.append(f"  localparam int S_{name.upper()} = {index};")
-    for index, name in enumerate(DERIVED):
-        lines.append(f"  localparam int S_{name.upper()} = {len(CONSTANTS) + index};")
-    lines.append(f"  localparam int FIXED_SOURCES = {len(CONSTANTS) + len(DERIVED)};")
+    lines.append(f"  localparam int FIXED_SOURCES = {len(CONSTANTS)};")
+    lines.append("")
+
+    # The RTL reaches lane k's operations, values and constants as lane 0's plus k strides.
+    lines.append("  // lanes, each a stride after the one before")
+    lines.append(f"  localparam int LANES = {LANES};")
+    groups = dict(
+        LANE_MUL_OPS=[op.name for op in kinds["mul"]],
+        LANE_SINE_OPS=[op.name for op in kinds["sine"]],
+        LANE_DECAY_OPS=[op.name for op in kinds["decay"]],
+        LANE_INPUTS=[name for name in names if name in TASKS[0].writes],
+        LANE_VALUES=[name for name in names if name not in TASKS[0].writes],
+        LANE_CONSTANTS=list(CONSTANTS),
+    )
+    for label, members in groups.items():
+        first = [name for name in members if name.endswith("_o0")]
+        stride = members.index(first[0].replace("_o0", "_o1")) - members.index(first[0])
+        for name in first:
+            for lane in range(1, LANES):
+                assert members.index(name[:-3] + f"_o{lane}") == members.index(name) + lane * stride, name
+        lines.append(f"  localparam int {label} = {stride};")
     lines.append("")
     mode_names = list(MODES)
     lines.append("  // multiply modes")
@@ -754,6 +792,7 @@ def write_package(path):
     lines.append("")
     lines.append("  // per period: units, latency, rows, store")
     scalar("multipliers", lambda s: s.multipliers)
+    scalar("sine_pairs", lambda s: SINE_PAIRS[s.period])
     scalar("latency", lambda s: s.latency)
     scalar("first_row", lambda s: s.rows[0])
     scalar("span", lambda s: s.span)
@@ -767,25 +806,14 @@ def write_package(path):
             total += s.copies[name]
         return offsets
 
-    def store_source(s, name, time):
-        fixed = len(CONSTANTS) + len(DERIVED)
-        return fixed + base(s)[name] + slot_of(s, name, time)
-
     def source(s, operand, time):
         kind, name = operand
         if kind == "const":
             return CONSTANTS.index(name)
-        if kind == "derived":
-            return len(CONSTANTS) + DERIVED.index(name)
-        return store_source(s, name, time)
-
-    def derived_slot(s, op):
-        if "derived" not in (op.a[0], op.b[0]):
-            return 0
-        return store_source(s, "other_slot", s.issue[op.name])
+        return len(CONSTANTS) + base(s)[name] + slot_of(s, name, time)
 
     function("mul_unit", "op", lambda s: [(i, s.unit[op.name]) for i, op in enumerate(kinds["mul"])])
-    for kind in ("sine", "decay", "coef"):
+    for kind in ("sine", "decay"):
         group = kinds[kind]
         function(f"{kind}_issue", "op", lambda s, g=group: [(i, s.issue[op.name]) for i, op in enumerate(g)])
         if kind == "sine":
@@ -802,12 +830,10 @@ def write_package(path):
                 for op in kinds["mul"]:
                     if s.unit[op.name] != index:
                         continue
-                    operand = getattr(op, side)
-                    key = (source(s, operand, s.issue[op.name]),
-                           derived_slot(s, op) if operand[0] == "derived" else 0)
+                    key = source(s, getattr(op, side), s.issue[op.name])
                     group.setdefault(key, []).append(s.issue[op.name])
                 for key in sorted(group):
-                    found.append((index, side, key[0], key[1], group[key]))
+                    found.append((index, side, key, group[key]))
         return found
 
     def mask_function(name, body):
@@ -844,8 +870,7 @@ def write_package(path):
     scalar("ports", lambda s: len(ports(s)))
     function("port_first", "index", port_first)
     function("port_source", "port", lambda s: [(i, port[2]) for i, port in enumerate(ports(s))])
-    function("port_derived_slot", "port", lambda s: [(i, port[3]) for i, port in enumerate(ports(s))])
-    mask_function("port_cycles", lambda s: [port[4] for port in ports(s)])
+    mask_function("port_cycles", lambda s: [port[3] for port in ports(s)])
     lines.append("  // cycles in which each unit's result stage works in each mode")
     mode_names_local = list(MODES)
     mask_function("mode_cycles", lambda s: [
@@ -853,7 +878,7 @@ def write_package(path):
         for index in range(s.multipliers) for mode in mode_names_local])
 
     lines.append("  // operation constants")
-    for kind, attribute in (("sine", "harmonic"), ("sine", "cosine"), ("decay", "harmonic"), ("coef", "word")):
+    for kind, attribute in (("sine", "harmonic"), ("sine", "cosine"), ("decay", "harmonic")):
         lines.append(f"  function automatic int {kind}_{attribute}_of(input int op);")
         lines.append("    case (op)")
         for op in kinds[kind]:

@@ -1,6 +1,7 @@
 // The field model evaluator computes the modelled field of the primary mover at one sensor, its
-// Jacobian over the six pose components and the residual, with a second mover's field subtracted
-// when one is in reach. A static schedule from olv_field_layer places every product on one of a few
+// Jacobian over the six pose components and the residual, with the field of every other mover in
+// reach subtracted. Each other slot has a lane of its own, whose coefficients and pose are loaded
+// once per pass. A static schedule from olv_field_layer places every product on one of a few
 // shared multipliers at a fixed cycle after sensor_valid, and every intermediate value in its own
 // register for as long as it is needed, so each sensor takes exactly FM_LATENCY cycles.
 module olv_field_model
@@ -15,6 +16,7 @@ module olv_field_model
 
   // pass
   input  logic               pass_start,
+  input  logic        [1:0]  pass_slot,
   input  logic        [5:0]  mover,
   input  logic        [23:0] pose_z,
   input  logic        [23:0] pose_yaw,
@@ -29,10 +31,9 @@ module olv_field_model
   input  logic signed [15:0] dy,
   input  logic signed [15:0] meas [3],
   input  logic               zero,
-  input  logic               other_valid,
-  input  logic        [1:0]  other_slot,
-  input  logic signed [15:0] other_dx,
-  input  logic signed [15:0] other_dy,
+  input  logic               other_valid [LANES],
+  input  logic signed [15:0] other_dx [LANES],
+  input  logic signed [15:0] other_dy [LANES],
 
   // tables
   output logic               coef_rd_en,
@@ -57,6 +58,7 @@ module olv_field_model
   localparam int PORTS = ports(PERIOD);
   localparam int STORE = FIXED_SOURCES;
   localparam int SETUP = PASS_SETUP_CYCLES;
+  localparam int SINE_UNITS = 2 * sine_pairs(PERIOD);
 
   initial begin
     assert (ROW_CYCLES >= 3 && ROW_CYCLES <= 6);
@@ -223,13 +225,20 @@ module olv_field_model
     end
   end
 
+  // the slots but the primary, in slot order
+  logic [1:0] lane_slot [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_slot
+    assign lane_slot[lane] = 2'(lane) >= pass_slot ? 2'(lane + 1) : 2'(lane);
+  end
+
   // tilts and heights
   logic signed [23:0] z_primary;
   logic signed [15:0] roll_primary;
   logic signed [15:0] pitch_primary;
-  logic signed [23:0] z_slot [4];
-  logic signed [15:0] roll_slot [4];
-  logic signed [15:0] pitch_slot [4];
+  logic signed [23:0] z_lane [LANES];
+  logic signed [15:0] roll_lane [LANES];
+  logic signed [15:0] pitch_lane [LANES];
   logic               pose_clock;
 
   olv_clock_gate u_pose_gate (
@@ -244,41 +253,26 @@ module olv_field_model
       z_primary <= '0;
       roll_primary <= '0;
       pitch_primary <= '0;
-      for (int i = 0; i < 4; i++) begin
-        z_slot[i] <= '0;
-        roll_slot[i] <= '0;
-        pitch_slot[i] <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        z_lane[i] <= '0;
+        roll_lane[i] <= '0;
+        pitch_lane[i] <= '0;
       end
     end else begin
       z_primary <= pose_z;
       roll_primary <= sat16(28'($signed(pose_roll)));
       pitch_primary <= sat16(28'($signed(pose_pitch)));
-      for (int i = 0; i < 4; i++) begin
-        z_slot[i] <= slot_pose[i][2];
-        roll_slot[i] <= sat16(28'($signed(slot_pose[i][4])));
-        pitch_slot[i] <= sat16(28'($signed(slot_pose[i][5])));
+      for (int i = 0; i < LANES; i++) begin
+        z_lane[i] <= slot_pose[lane_slot[i]][2];
+        roll_lane[i] <= sat16(28'($signed(slot_pose[lane_slot[i]][4])));
+        pitch_lane[i] <= sat16(28'($signed(slot_pose[lane_slot[i]][5])));
       end
     end
   end
 
-  // coefficient reads, three for the pass and four for every sensor's other mover
-  logic        coef_sensor_read;
-  logic [1:0]  coef_sensor_slot;
-  logic [1:0]  coef_sensor_word;
+  // Coefficient reads, three words for the primary and then three for each lane. The table cannot
+  // change during a fit, so the lanes' words are read once per pass, not per sensor.
   logic [63:0] coef_data;
-
-  always_comb begin
-    coef_sensor_read = 1'b0;
-    coef_sensor_slot = '0;
-    coef_sensor_word = '0;
-    for (int op = 0; op < COEF_OPS; op++) begin
-      if (at[coef_issue(PERIOD, op)]) begin
-        coef_sensor_read = 1'b1;
-        coef_sensor_slot = stored[coef_source(PERIOD, op) - STORE][1:0];
-        coef_sensor_word = 2'(coef_word_of(op));
-      end
-    end
-  end
 
   always_comb begin
     coef_rd_en = 1'b0;
@@ -288,10 +282,12 @@ module olv_field_model
         coef_rd_en = 1'b1;
         coef_rd_addr = {mover, 2'(word)};
       end
-    end
-    if (coef_sensor_read) begin
-      coef_rd_en = 1'b1;
-      coef_rd_addr = {slot_mover[coef_sensor_slot], coef_sensor_word};
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (setup_at[3 + 3 * lane + word]) begin
+          coef_rd_en = 1'b1;
+          coef_rd_addr = {slot_mover[lane_slot[lane]], 2'(word)};
+        end
+      end
     end
   end
 
@@ -377,18 +373,102 @@ module olv_field_model
     end
   end
 
-  // sines of yaw, a pair a cycle on the two sine units
-  logic [15:0]        yaw_phase [5];
-  logic signed [15:0] sin_yaw [5];
-  logic signed [15:0] cos_yaw [5];
-  logic signed [15:0] sine_value [2];
+  // lane coefficients
+  logic        [15:0] frequency_lane [LANES];
+  logic signed [15:0] amplitude_lane [LANES][6];
+  logic        [15:0] phase_sum_lane [LANES];
+  logic        [15:0] phase_difference_lane [LANES];
 
-  assign yaw_phase[0] = 16'((pose_yaw + 24'd128) >> 8);
-  for (genvar i = 0; i < 4; i++) begin : g_yaw_phase
-    assign yaw_phase[i+1] = 16'((slot_pose[i][3] + 24'd128) >> 8);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_coef
+    localparam int FIRST = 5 + 3 * lane;
+
+    logic               lane_word0_clock;
+    logic               lane_word1_clock;
+    logic               lane_word2_clock;
+    logic        [15:0] frequency;
+    logic signed [15:0] first [3];
+    logic signed [15:0] third [3];
+    logic        [15:0] phase_sum;
+    logic        [15:0] phase_difference;
+
+    olv_clock_gate u_lane_word0_gate (
+      .clk_i(clk),
+      .enable_i(setup_at[FIRST]),
+      .test_enable_i(test_enable),
+      .gclk_o(lane_word0_clock)
+    );
+
+    olv_clock_gate u_lane_word1_gate (
+      .clk_i(clk),
+      .enable_i(setup_at[FIRST + 1]),
+      .test_enable_i(test_enable),
+      .gclk_o(lane_word1_clock)
+    );
+
+    olv_clock_gate u_lane_word2_gate (
+      .clk_i(clk),
+      .enable_i(setup_at[FIRST + 2]),
+      .test_enable_i(test_enable),
+      .gclk_o(lane_word2_clock)
+    );
+
+    always_ff @(posedge lane_word0_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        frequency <= '0;
+        for (int i = 0; i < 3; i++) begin
+          first[i] <= '0;
+        end
+      end else begin
+        frequency <= coef_data[63:48];
+        for (int axis = 0; axis < 3; axis++) begin
+          first[axis] <= coef_data[16*axis +: 16];
+        end
+      end
+    end
+
+    always_ff @(posedge lane_word1_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < 3; i++) begin
+          third[i] <= '0;
+        end
+      end else begin
+        for (int axis = 0; axis < 3; axis++) begin
+          third[axis] <= coef_data[16*axis +: 16];
+        end
+      end
+    end
+
+    always_ff @(posedge lane_word2_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_sum <= '0;
+        phase_difference <= '0;
+      end else begin
+        phase_sum <= coef_data[15:0] + coef_data[31:16];
+        phase_difference <= coef_data[15:0] - coef_data[31:16];
+      end
+    end
+
+    assign frequency_lane[lane] = frequency;
+    assign phase_sum_lane[lane] = phase_sum;
+    assign phase_difference_lane[lane] = phase_difference;
+    for (genvar axis = 0; axis < 3; axis++) begin : g_amplitude
+      assign amplitude_lane[lane][axis] = first[axis];
+      assign amplitude_lane[lane][3 + axis] = third[axis];
+    end
   end
 
-  for (genvar i = 0; i < 5; i++) begin : g_yaw
+  // sines of yaw, the primary's and then each lane's, a pair a cycle on the first two sine units
+  logic [15:0]        yaw_phase [LANES+1];
+  logic signed [15:0] sin_yaw [LANES+1];
+  logic signed [15:0] cos_yaw [LANES+1];
+  logic signed [15:0] sine_value [SINE_UNITS];
+
+  assign yaw_phase[0] = 16'((pose_yaw + 24'd128) >> 8);
+  for (genvar i = 0; i < LANES; i++) begin : g_yaw_phase
+    assign yaw_phase[i+1] = 16'((slot_pose[lane_slot[i]][3] + 24'd128) >> 8);
+  end
+
+  for (genvar i = 0; i < LANES + 1; i++) begin : g_yaw
     logic               yaw_clock;
     logic signed [15:0] sin_held;
     logic signed [15:0] cos_held;
@@ -430,11 +510,18 @@ module olv_field_model
     assign constant[S_AMPLITUDE_P3 + axis] = 24'(third_primary[axis]);
   end
 
-  // the other mover's constants are picked per operand, see the ports
-  assign constant[S_COS_O] = '0;
-  assign constant[S_SIN_O] = '0;
-  assign constant[S_ROLL_O] = '0;
-  assign constant[S_PITCH_O] = '0;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_source
+    localparam int BASE = lane * LANE_CONSTANTS;
+
+    assign constant[S_COS_O0 + BASE] = 24'(cos_yaw[lane + 1]);
+    assign constant[S_SIN_O0 + BASE] = 24'(sin_yaw[lane + 1]);
+    assign constant[S_FREQUENCY_O0 + BASE] = {8'd0, frequency_lane[lane]};
+    assign constant[S_ROLL_O0 + BASE] = 24'(roll_lane[lane]);
+    assign constant[S_PITCH_O0 + BASE] = 24'(pitch_lane[lane]);
+    for (genvar i = 0; i < 6; i++) begin : g_amplitude
+      assign constant[S_AMPLITUDE0_O0 + BASE + i] = 24'(amplitude_lane[lane][i]);
+    end
+  end
 
   // value store, each copy loaded one period after the one before
   for (genvar v = 0; v < VALUES; v++) begin : g_value
@@ -472,26 +559,8 @@ module olv_field_model
     localparam int SOURCE = port_source(PERIOD, p);
     localparam logic [127:0] CYCLES = port_cycles(PERIOD, p);
 
-    localparam int SLOT_SOURCE = port_derived_slot(PERIOD, p);
-
-    logic [1:0] slot_index;
-
     assign port_hit[p] = |(at & CYCLES[SPAN-1:0]);
-    if (SOURCE < S_COS_O || SOURCE >= FIXED_SOURCES) begin : g_slot_none
-      assign slot_index = '0;
-    end else begin : g_slot_held
-      assign slot_index = stored[SLOT_SOURCE - STORE][1:0];
-    end
-
-    if (SOURCE == S_COS_O) begin : g_cos
-      assign port_operand[p] = 20'(cos_yaw[slot_index + 1]);
-    end else if (SOURCE == S_SIN_O) begin : g_sin
-      assign port_operand[p] = 20'(sin_yaw[slot_index + 1]);
-    end else if (SOURCE == S_ROLL_O) begin : g_roll
-      assign port_operand[p] = 20'(roll_slot[slot_index]);
-    end else if (SOURCE == S_PITCH_O) begin : g_pitch
-      assign port_operand[p] = 20'(pitch_slot[slot_index]);
-    end else if (SOURCE < STORE) begin : g_constant
+    if (SOURCE < STORE) begin : g_constant
       assign port_operand[p] = constant[SOURCE][19:0];
     end else begin : g_stored
       assign port_operand[p] = stored[SOURCE - STORE][19:0];
@@ -726,9 +795,9 @@ module olv_field_model
   end
 
   // -------------------------------------------------------------------------
-  // Sine units, sum phases on the first and difference phases on the second
+  // Sine units in pairs, sum phases on the first of a pair and difference phases on the second
 
-  for (genvar unit = 0; unit < 2; unit++) begin : g_sine
+  for (genvar unit = 0; unit < SINE_UNITS; unit++) begin : g_sine
     logic [15:0] sine_term [SINE_OPS];
     logic [15:0] pick;
     logic [15:0] hold;
@@ -755,8 +824,8 @@ module olv_field_model
       for (int op = 0; op < SINE_OPS; op++) begin
         pick = pick | sine_term[op];
       end
-      for (int i = 0; i < 5; i++) begin
-        if (setup_at[i]) begin
+      for (int i = 0; i < LANES + 1; i++) begin
+        if (unit < 2 && setup_at[i]) begin
           pick = unit == 0 ? yaw_phase[i] : yaw_phase[i] + 16'h4000;
         end
       end
@@ -835,97 +904,65 @@ module olv_field_model
   assign combined[V_MEAS0] = 24'(meas[0]);
   assign combined[V_MEAS1] = 24'(meas[1]);
   assign combined[V_MEAS2] = 24'(meas[2]);
-  assign combined[V_OTHER_DX] = 24'(other_dx);
-  assign combined[V_OTHER_DY] = 24'(other_dy);
   assign combined[V_ZERO] = {23'd0, zero};
-  assign combined[V_OTHER_VALID] = {23'd0, other_valid};
-  assign combined[V_OTHER_SLOT] = {22'd0, other_slot};
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_input
+    localparam int BASE = lane * LANE_INPUTS;
 
-  // other mover's coefficient words
-  assign combined[V_PHASE_SUM_O] = 24'(coef_data[15:0] + coef_data[31:16]);
-  assign combined[V_PHASE_DIFFERENCE_O] = 24'(coef_data[15:0] - coef_data[31:16]);
-  assign combined[V_FREQUENCY_O] = {8'd0, coef_data[63:48]};
-  for (genvar axis = 0; axis < 3; axis++) begin : g_amplitude_o
-    assign combined[V_AMPLITUDE_O0 + axis] = 24'($signed(coef_data[16*axis +: 16]));
-    assign combined[V_AMPLITUDE_O3 + axis] = 24'($signed(coef_data[16*axis +: 16]));
+    assign combined[V_DX_O0 + BASE] = 24'(other_dx[lane]);
+    assign combined[V_DY_O0 + BASE] = 24'(other_dy[lane]);
+    assign combined[V_VALID_O0 + BASE] = {23'd0, other_valid[lane]};
   end
 
-  // frames
+  // primary frame, height and phases, Q.18 pitch heights as table index and fraction
   assign combined[V_U] = 24'(sum18(product[FRAME_COS_DX], product[FRAME_SIN_DY]));
   assign combined[V_V] = 24'(difference18(product[FRAME_COS_DY], product[FRAME_SIN_DX]));
-  assign combined[V_U_O] = 24'(sum18(product[FRAME_COS_DX_O], product[FRAME_SIN_DY_O]));
-  assign combined[V_V_O] = 24'(difference18(product[FRAME_COS_DY_O], product[FRAME_SIN_DX_O]));
-
-  // heights below the magnets, Q.18 pitch, as table index and fraction
-  logic signed [23:0] z_other;
-
-  assign combined[V_Z_O] = z_slot[stored[held(V_OTHER_SLOT, V_Z_O)][1:0]];
-  assign z_other = stored[held(V_Z_O, V_HEIGHT_O)];
   assign combined[V_HEIGHT_P] = {11'd0, clamp_height(28'($signed({z_primary, 2'b00})) - 28'(product[PHASE_ROLL_V])
                                                      + 28'(product[PHASE_PITCH_U]))};
-  assign combined[V_HEIGHT_O] = {11'd0, clamp_height(28'($signed({z_other, 2'b00})) - 28'(product[PHASE_ROLL_V_O])
-                                                     + 28'(product[PHASE_PITCH_U_O]))};
-
-  // sum and difference phases of the first harmonic, 2^18 a turn
-  logic [15:0] phase_sum_o;
-  logic [15:0] phase_difference_o;
-
-  assign phase_sum_o = stored[held(V_PHASE_SUM_O, V_SUM_O)][15:0];
-  assign phase_difference_o = stored[held(V_PHASE_DIFFERENCE_O, V_SUM_O)][15:0];
   assign combined[V_SUM_P] = 24'(18'(product[PHASE_FREQUENCY_U] + product[PHASE_FREQUENCY_V])
                                  + {phase_u_primary + phase_v_primary, 2'b00});
   assign combined[V_DIFFERENCE_P] = 24'(18'(product[PHASE_FREQUENCY_U] - product[PHASE_FREQUENCY_V])
                                         + {phase_u_primary - phase_v_primary, 2'b00});
-  assign combined[V_SUM_O] = 24'(18'(product[PHASE_FREQUENCY_U_O] + product[PHASE_FREQUENCY_V_O])
-                                 + {phase_sum_o, 2'b00});
-  assign combined[V_DIFFERENCE_O] = 24'(18'(product[PHASE_FREQUENCY_U_O] - product[PHASE_FREQUENCY_V_O])
-                                        + {phase_difference_o, 2'b00});
 
   // decay values and slopes times eight
   assign combined[V_DECAY_P1] = 24'(decay_value);
   assign combined[V_DECAY_P3] = 24'(decay_value);
-  assign combined[V_DECAY_O1] = 24'(decay_value);
-  assign combined[V_DECAY_O3] = 24'(decay_value);
   assign combined[V_DECAY_SLOPE_P1] = 24'({decay_slope, 3'b000});
   assign combined[V_DECAY_SLOPE_P3] = 24'({decay_slope, 3'b000});
 
-  // products of sines from the sum and difference phases, Q1.15
-  logic signed [16:0] sine_plus;
-  logic signed [16:0] sine_minus;
-  logic signed [16:0] sine_reverse;
+  // products of sines from the sum and difference phases of a pair, Q1.15
+  logic signed [16:0] sine_plus [SINE_UNITS/2];
+  logic signed [16:0] sine_minus [SINE_UNITS/2];
+  logic signed [16:0] sine_reverse [SINE_UNITS/2];
 
-  assign sine_plus = 17'(sine_value[0]) + 17'(sine_value[1]);
-  assign sine_minus = 17'(sine_value[0]) - 17'(sine_value[1]);
-  assign sine_reverse = 17'(sine_value[1]) - 17'(sine_value[0]);
-  assign combined[V_SC_P1] = 24'(sine_plus);
-  assign combined[V_CS_P1] = 24'(sine_minus);
-  assign combined[V_CC_P1] = 24'(sine_plus);
-  assign combined[V_SS_P1] = 24'(sine_reverse);
-  assign combined[V_SC_P3] = 24'(sine_plus);
-  assign combined[V_CS_P3] = 24'(sine_minus);
-  assign combined[V_CC_P3] = 24'(sine_plus);
-  assign combined[V_SS_P3] = 24'(sine_reverse);
-  assign combined[V_SC_O1] = 24'(sine_plus);
-  assign combined[V_CS_O1] = 24'(sine_minus);
-  assign combined[V_CC_O1] = 24'(sine_plus);
-  assign combined[V_SC_O3] = 24'(sine_plus);
-  assign combined[V_CS_O3] = 24'(sine_minus);
-  assign combined[V_CC_O3] = 24'(sine_plus);
+  for (genvar pair = 0; pair < SINE_UNITS / 2; pair++) begin : g_sine_pair
+    assign sine_plus[pair] = 17'(sine_value[2*pair]) + 17'(sine_value[2*pair+1]);
+    assign sine_minus[pair] = 17'(sine_value[2*pair]) - 17'(sine_value[2*pair+1]);
+    assign sine_reverse[pair] = 17'(sine_value[2*pair+1]) - 17'(sine_value[2*pair]);
+  end
+
+  function automatic int pair_of(input int op);
+    return sine_unit(PERIOD, op) / 2;
+  endfunction
+
+  assign combined[V_SC_P1] = 24'(sine_plus[pair_of(SIN_SUM_P1)]);
+  assign combined[V_CS_P1] = 24'(sine_minus[pair_of(SIN_SUM_P1)]);
+  assign combined[V_CC_P1] = 24'(sine_plus[pair_of(COS_SUM_P1)]);
+  assign combined[V_SS_P1] = 24'(sine_reverse[pair_of(COS_SUM_P1)]);
+  assign combined[V_SC_P3] = 24'(sine_plus[pair_of(SIN_SUM_P3)]);
+  assign combined[V_CS_P3] = 24'(sine_minus[pair_of(SIN_SUM_P3)]);
+  assign combined[V_CC_P3] = 24'(sine_plus[pair_of(COS_SUM_P3)]);
+  assign combined[V_SS_P3] = 24'(sine_reverse[pair_of(COS_SUM_P3)]);
 
   // amplitudes times decay
   for (genvar i = 0; i < 6; i++) begin : g_amplitude
-    assign combined[V_AMPLITUDE_P0 + 3 * i] = product[AMPLITUDE_P0 + 3 * i];
-    assign combined[V_SLOPE_P0 + 3 * i] = product[SLOPE_P0 + 3 * i];
-    assign combined[V_SCALED_O0 + 3 * i] = product[AMPLITUDE_O0 + 3 * i];
+    assign combined[V_AMPLITUDE_P0 + 2 * i] = product[AMPLITUDE_P0 + 2 * i];
+    assign combined[V_SLOPE_P0 + 2 * i] = product[SLOPE_P0 + 2 * i];
   end
 
   // harmonic sums, third harmonic slopes weighted by 3
   assign combined[V_B0] = 24'(sum20(product[TERM_B0_1], product[TERM_B0_3]));
   assign combined[V_B1] = 24'(sum20(product[TERM_B1_1], product[TERM_B1_3]));
   assign combined[V_FIELD_Z_P] = 24'(sum20(product[TERM_B2_1], product[TERM_B2_3]));
-  assign combined[V_B_O0] = 24'(sum20(product[TERM_O0_1], product[TERM_O0_3]));
-  assign combined[V_B_O1] = 24'(sum20(product[TERM_O1_1], product[TERM_O1_3]));
-  assign combined[V_FIELD_Z_O] = 24'(sum20(product[TERM_O2_1], product[TERM_O2_3]));
   assign combined[V_HEIGHT_SLOPE0] = 24'(sum20(product[TERM_HEIGHT0_1], product[TERM_HEIGHT0_3]));
   assign combined[V_HEIGHT_SLOPE1] = 24'(sum20(product[TERM_HEIGHT1_1], product[TERM_HEIGHT1_3]));
   assign combined[V_HEIGHT_SLOPE2] = 24'(sum20(product[TERM_HEIGHT2_1], product[TERM_HEIGHT2_3]));
@@ -946,13 +983,11 @@ module olv_field_model
     end
   end
 
-  // fields of both movers and the height column turned by yaw
+  // field and height column turned by yaw
   logic signed [19:0] column_w [2];
 
   assign combined[V_FIELD_X_P] = 24'(difference20(product[FIELD_X_P_0], product[FIELD_X_P_1]));
   assign combined[V_FIELD_Y_P] = 24'(sum20(product[FIELD_Y_P_0], product[FIELD_Y_P_1]));
-  assign combined[V_FIELD_X_O] = 24'(difference20(product[FIELD_X_O_0], product[FIELD_X_O_1]));
-  assign combined[V_FIELD_Y_O] = 24'(sum20(product[FIELD_Y_O_0], product[FIELD_Y_O_1]));
   assign column_w[0] = difference20(product[COLUMN_W0_0], product[COLUMN_W0_1]);
   assign column_w[1] = sum20(product[COLUMN_W1_0], product[COLUMN_W1_1]);
   assign combined[V_COLUMN_W0] = 24'(column_w[0]);
@@ -960,24 +995,71 @@ module olv_field_model
   assign combined[V_JACOBIAN_Z0] = 24'(column16(21'(column_w[0])));
   assign combined[V_JACOBIAN_Z1] = 24'(column16(21'(column_w[1])));
 
-  // The residual is one sum over eight times meas, which equals
-  // meas - floor((B + B_other + 4) / 8) with one adder less on the path.
+  // Lanes: the field of each other slot at its own pass constants
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int MUL = lane * LANE_MUL_OPS;
+    localparam int SINE = lane * LANE_SINE_OPS;
+    localparam int V = lane * LANE_VALUES;
+
+    assign combined[V_U_O0 + V] = 24'(sum18(product[FRAME_COS_DX_O0 + MUL], product[FRAME_SIN_DY_O0 + MUL]));
+    assign combined[V_V_O0 + V] = 24'(difference18(product[FRAME_COS_DY_O0 + MUL], product[FRAME_SIN_DX_O0 + MUL]));
+    assign combined[V_HEIGHT_O0 + V] = {11'd0, clamp_height(28'($signed({z_lane[lane], 2'b00}))
+                                                            - 28'(product[PHASE_ROLL_V_O0 + MUL])
+                                                            + 28'(product[PHASE_PITCH_U_O0 + MUL]))};
+    assign combined[V_SUM_O0 + V] = 24'(18'(product[PHASE_FREQUENCY_U_O0 + MUL] + product[PHASE_FREQUENCY_V_O0 + MUL])
+                                        + {phase_sum_lane[lane], 2'b00});
+    assign combined[V_DIFFERENCE_O0 + V] = 24'(18'(product[PHASE_FREQUENCY_U_O0 + MUL]
+                                                   - product[PHASE_FREQUENCY_V_O0 + MUL])
+                                               + {phase_difference_lane[lane], 2'b00});
+
+    assign combined[V_DECAY1_O0 + V] = 24'(decay_value);
+    assign combined[V_DECAY3_O0 + V] = 24'(decay_value);
+
+    assign combined[V_SC1_O0 + V] = 24'(sine_plus[pair_of(SIN_SUM1_O0 + SINE)]);
+    assign combined[V_CS1_O0 + V] = 24'(sine_minus[pair_of(SIN_SUM1_O0 + SINE)]);
+    assign combined[V_CC1_O0 + V] = 24'(sine_plus[pair_of(COS_SUM1_O0 + SINE)]);
+    assign combined[V_SC3_O0 + V] = 24'(sine_plus[pair_of(SIN_SUM3_O0 + SINE)]);
+    assign combined[V_CS3_O0 + V] = 24'(sine_minus[pair_of(SIN_SUM3_O0 + SINE)]);
+    assign combined[V_CC3_O0 + V] = 24'(sine_plus[pair_of(COS_SUM3_O0 + SINE)]);
+
+    for (genvar i = 0; i < 6; i++) begin : g_scaled
+      assign combined[V_SCALED0_O0 + V + i] = product[AMPLITUDE0_O0 + MUL + i];
+    end
+
+    assign combined[V_B0_O0 + V] = 24'(sum20(product[TERM0_1_O0 + MUL], product[TERM0_3_O0 + MUL]));
+    assign combined[V_B1_O0 + V] = 24'(sum20(product[TERM1_1_O0 + MUL], product[TERM1_3_O0 + MUL]));
+    assign combined[V_FIELD_Z_O0 + V] = 24'(sum20(product[TERM2_1_O0 + MUL], product[TERM2_3_O0 + MUL]));
+    assign combined[V_FIELD_X_O0 + V] = 24'(difference20(product[FIELD_X_O0_0 + MUL], product[FIELD_X_O0_1 + MUL]));
+    assign combined[V_FIELD_Y_O0 + V] = 24'(sum20(product[FIELD_Y_O0_0 + MUL], product[FIELD_Y_O0_1 + MUL]));
+  end
+
+  // The residual is one sum over eight times meas, which equals meas - floor((B + sum of B_other + 4) / 8)
+  // with one adder less on the path. Four 20-bit fields and meas in 24 bits never overflow.
   for (genvar axis = 0; axis < 3; axis++) begin : g_residual
     localparam int RESIDUAL = V_RESIDUAL0 + axis;
     localparam int FIELD_P = axis == 0 ? V_FIELD_X_P : axis == 1 ? V_FIELD_Y_P : V_FIELD_Z_P;
-    localparam int FIELD_O = axis == 0 ? V_FIELD_X_O : axis == 1 ? V_FIELD_Y_O : V_FIELD_Z_O;
+    localparam int FIELD_O = axis == 0 ? V_FIELD_X_O0 : axis == 1 ? V_FIELD_Y_O0 : V_FIELD_Z_O0;
 
     logic signed [19:0] field_p;
-    logic signed [19:0] field_o;
     logic signed [15:0] measured;
-    logic               other;
+    logic signed [23:0] others [LANES];
+    logic signed [23:0] total;
 
     assign field_p = stored[held(FIELD_P, RESIDUAL)][19:0];
-    assign field_o = stored[held(FIELD_O, RESIDUAL)][19:0];
     assign measured = stored[held(V_MEAS0 + axis, RESIDUAL)][15:0];
-    assign other = stored[held(V_OTHER_VALID, RESIDUAL)][0];
-    assign combined[RESIDUAL] = 24'(sat16(28'(((23'(measured) <<< 3) - 23'(field_p) - (other ? 23'(field_o) : 23'sd0)
-                                               + 23'sd3) >>> 3)));
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_other
+      localparam int FIELD = FIELD_O + lane * LANE_VALUES;
+      localparam int VALID = V_VALID_O0 + lane * LANE_INPUTS;
+
+      assign others[lane] = stored[held(VALID, RESIDUAL)][0] ? 24'($signed(stored[held(FIELD, RESIDUAL)][19:0])) : '0;
+    end
+    always_comb begin
+      total = (24'(measured) <<< 3) - 24'(field_p) + 24'sd3;
+      for (int lane = 0; lane < LANES; lane++) begin
+        total = total - others[lane];
+      end
+    end
+    assign combined[RESIDUAL] = 24'(sat16(28'(total >>> 3)));
   end
 
   // tilt terms, roll and pitch columns

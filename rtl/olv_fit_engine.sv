@@ -53,8 +53,8 @@ module olv_fit_engine
   // The engine testbench compares all three on every run.
   function automatic int field_latency(input int columns);
     case (columns)
-      5: return 45;
-      6: return 42;
+      5: return 46;
+      6: return 44;
       7: return 51;
       8: return 51;
       default: return 44;
@@ -82,10 +82,9 @@ module olv_fit_engine
   logic signed [15:0] sensor_dy;
   logic signed [15:0] sensor_meas [3];
   logic               sensor_zero;
-  logic               other_valid;
-  logic        [1:0]  other_slot;
-  logic signed [15:0] other_dx;
-  logic signed [15:0] other_dy;
+  logic               other_valid [SLOTS-1];
+  logic signed [15:0] other_dx [SLOTS-1];
+  logic signed [15:0] other_dy [SLOTS-1];
   logic               sensor_spacing;
   logic               sensor_tie;
 
@@ -180,7 +179,6 @@ module olv_fit_engine
     .meas(sensor_meas),
     .zero(sensor_zero),
     .other_valid(other_valid),
-    .other_slot(other_slot),
     .other_dx(other_dx),
     .other_dy(other_dy),
     .spacing(sensor_spacing),
@@ -195,6 +193,7 @@ module olv_fit_engine
     .soft_clear(soft_clear),
     .test_enable(test_enable),
     .pass_start(pass_start),
+    .pass_slot(pass_slot),
     .mover(slot_mover[pass_slot]),
     .pose_z(slot_pose[pass_slot][P_Z]),
     .pose_yaw(slot_pose[pass_slot][P_YAW]),
@@ -208,7 +207,6 @@ module olv_fit_engine
     .meas(sensor_meas),
     .zero(sensor_zero),
     .other_valid(other_valid),
-    .other_slot(other_slot),
     .other_dx(other_dx),
     .other_dy(other_dy),
     .coef_rd_en(coef_rd_en),

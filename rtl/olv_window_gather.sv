@@ -1,7 +1,7 @@
 // Window gatherer: walks the 6 x 6 sensor positions nearest a slot's predicted position, one sensor every
 // SENSOR_PERIOD cycles, and hands each one to the field model corrected and placed. Off-tile positions are not
-// read and go out as zero sensors. For every sensor one squarer runs through the four slots to find the nearest
-// other mover in reach, while one multiplier applies the three gains.
+// read and go out as zero sensors. For every sensor one squarer runs through the four slots and gives each other
+// slot in reach, in a lane of its own, while one multiplier applies the three gains.
 module olv_window_gather
   import olv_pkg::*;
 #(
@@ -36,10 +36,9 @@ module olv_window_gather
   output logic signed [15:0] dy,
   output logic signed [15:0] meas [3],
   output logic               zero,
-  output logic               other_valid,
-  output logic        [1:0]  other_slot,
-  output logic signed [15:0] other_dx,
-  output logic signed [15:0] other_dy,
+  output logic               other_valid [SLOTS-1],
+  output logic signed [15:0] other_dx [SLOTS-1],
+  output logic signed [15:0] other_dy [SLOTS-1],
   output logic               spacing,
   output logic               tie
 );
@@ -510,9 +509,6 @@ module olv_window_gather
   logic        best_clock;
   logic        have_best;
   logic        have_second;
-  logic [1:0]  best_slot;
-  logic signed [15:0] best_dx;
-  logic signed [15:0] best_dy;
   logic        take_best;
   logic        take_second;
 
@@ -536,9 +532,6 @@ module olv_window_gather
     if (take_best) begin
       have_best <= 1'b1;
       best_distance <= distance;
-      best_slot <= candidate_slot;
-      best_dx <= separation_x;
-      best_dy <= separation_b;
       have_second <= had_best;
       second_distance <= best_distance;
     end else if (take_second) begin
@@ -549,6 +542,49 @@ module olv_window_gather
       have_best <= had_best;
       have_second <= had_second;
     end
+  end
+
+  // Each lane is loaded at its slot's y stage and holds for a sensor period, which covers the cycle in
+  // which the field model takes the sensor. A zero sensor's stage bit is found among stages 6 to 13,
+  // where the sensor period leaves room for one sensor only.
+  logic zero_b;
+
+  assign zero_b = |(stage[13:6] & stage_zero[13:6]);
+
+  for (genvar lane = 0; lane < SLOTS - 1; lane++) begin : g_lane
+    logic [1:0] slot;
+    logic       lane_clock;
+    logic       in_reach;
+
+    assign slot = 2'(lane) >= primary ? 2'(lane + 1) : 2'(lane);
+    assign in_reach = candidate && !zero_b;
+
+    olv_clock_gate u_lane_gate (
+      .clk_i(clk),
+      .enable_i(valid_b && operation_b[0] && candidate_slot == slot),
+      .test_enable_i(test_enable),
+      .gclk_o(lane_clock)
+    );
+
+    logic               valid_held;
+    logic signed [15:0] dx_held;
+    logic signed [15:0] dy_held;
+
+    always_ff @(posedge lane_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_held <= 1'b0;
+        dx_held <= '0;
+        dy_held <= '0;
+      end else begin
+        valid_held <= in_reach;
+        dx_held <= in_reach ? separation_x : 16'sd0;
+        dy_held <= in_reach ? separation_b : 16'sd0;
+      end
+    end
+
+    assign other_valid[lane] = valid_held;
+    assign other_dx[lane] = dx_held;
+    assign other_dy[lane] = dy_held;
   end
 
   // sensor out
@@ -572,10 +608,6 @@ module olv_window_gather
       meas[1] <= '0;
       meas[2] <= '0;
       zero <= 1'b0;
-      other_valid <= 1'b0;
-      other_slot <= '0;
-      other_dx <= '0;
-      other_dy <= '0;
       spacing <= 1'b0;
       tie <= 1'b0;
     end else if (stage_zero[DEPTH-1]) begin
@@ -585,10 +617,6 @@ module olv_window_gather
       meas[1] <= '0;
       meas[2] <= '0;
       zero <= 1'b1;
-      other_valid <= 1'b0;
-      other_slot <= '0;
-      other_dx <= '0;
-      other_dy <= '0;
       spacing <= 1'b0;
       tie <= 1'b0;
     end else begin
@@ -598,10 +626,6 @@ module olv_window_gather
       meas[1] <= meas_pipe[1];
       meas[2] <= meas_pipe[2];
       zero <= 1'b0;
-      other_valid <= have_best;
-      other_slot <= have_best ? best_slot : 2'd0;
-      other_dx <= have_best ? best_dx : 16'sd0;
-      other_dy <= have_best ? best_dy : 16'sd0;
       spacing <= have_second;
       tie <= have_second && second_distance == best_distance;
     end

@@ -43,6 +43,7 @@ CASES = {
     "singular": ([None, (30.0, -20.0), None, None], False, 0, 0xFFFF),
     "none": ([None, None, None, None], False, 0, 0x10),
     "cleared": ([(4.5, 6.5), (9.0, 3.0), None, None], False, 900, 0x10),
+    "crowded": ([(4.5, 4.5), (7.5, 4.5), (4.5, 7.5), (7.5, 7.5)], False, 0, 0x10),
 }
 
 
@@ -191,12 +192,12 @@ def check_case(case, name, columns):
     period = engine.sensor_period(columns)
     for item in passes:
         for index, sensor in enumerate(item["sensors"]):
-            other = sensor["other"]
+            lanes = []
+            for other in sensor["others"]:
+                lanes += [1, other["dx"], other["dy"]] if other else [0, 0, 0]
             sensors.append([item["start"] + engine.PASS_SETUP + index * period, sensor["dx"], sensor["dy"]]
-                           + sensor["meas"] + [int(sensor["zero"]), int(other is not None),
-                                               other["slot"] if other else 0, other["dx"] if other else 0,
-                                               other["dy"] if other else 0])
-    observed = [s[:11] for s in trace.get("S", [])]
+                           + sensor["meas"] + [int(sensor["zero"])] + lanes)
+    observed = [s[:16] for s in trace.get("S", [])]
     compare("sensors", sensors, observed, errors)
 
     queue = [[cycle, byte, 0] for cycle, byte in zip(result["queue_cycles"], result["records"])]

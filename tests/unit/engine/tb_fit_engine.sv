@@ -202,9 +202,11 @@ module tb_fit_engine
       $fwrite(trace, "C %0d %0d %0d\n", cycle, dut.u_seq.solve_slot, dut.singular);
     end
     if (dut.sensor_valid) begin
-      $fwrite(trace, "S %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, dut.sensor_dx, dut.sensor_dy,
-              dut.sensor_meas[0], dut.sensor_meas[1], dut.sensor_meas[2], dut.sensor_zero, dut.other_valid,
-              dut.other_slot, dut.other_dx, dut.other_dy, dut.sensor_spacing, dut.sensor_tie);
+      $fwrite(trace, "S %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle,
+              dut.sensor_dx, dut.sensor_dy, dut.sensor_meas[0], dut.sensor_meas[1], dut.sensor_meas[2], dut.sensor_zero,
+              dut.other_valid[0], dut.other_dx[0], dut.other_dy[0], dut.other_valid[1], dut.other_dx[1],
+              dut.other_dy[1], dut.other_valid[2], dut.other_dx[2], dut.other_dy[2], dut.sensor_spacing,
+              dut.sensor_tie);
     end
     if (rec_valid && rec_ready) begin
       $fwrite(trace, "Q %0d %0d %0d\n", cycle, rec_byte, rec_last);

@@ -60,7 +60,7 @@ def run(count, seed):
         dx = rng.randint(-3 * 4096, 3 * 4096)
         dy = rng.randint(-3 * 4096, 3 * 4096)
         sensor = dict(dx=dx, dy=dy, meas=[0, 0, 0], zero=False)
-        rows = fm.field_rows(dict(coef=coef, pose=pose), sensor, None, table)
+        rows = fm.field_rows(dict(coef=coef, pose=pose), sensor, [None] * 3, table)
         pose_float = list(fm.pose_to_float(pose))
         sx = pose_float[0] + dx / 4096
         sy = pose_float[1] + dy / 4096

@@ -9,6 +9,7 @@ import random
 import sys
 
 from model import field as fm
+from model.engine import LANES, lane_slot
 from model.gen_decay_table import table as default_decay
 
 MOVERS = 64
@@ -83,11 +84,12 @@ class Run:
 
     def run_pass(self, extreme, clear_at=None):
         rng = self.rng
+        primary_slot = rng.randrange(4)
         mover = rng.randrange(MOVERS)
         pose = random_pose(rng, extreme)
         slot_movers = [rng.randrange(MOVERS) for _ in range(4)]
         slot_poses = [random_pose(rng, extreme and rng.random() < 0.5) for _ in range(4)]
-        fields = [mover, pose[2], pose[3], pose[4], pose[5]] + slot_movers
+        fields = [primary_slot, mover, pose[2], pose[3], pose[4], pose[5]] + slot_movers
         for slot_pose in slot_poses:
             fields += slot_pose
         self.lines.append(f"P {self.cycle} " + " ".join(str(value) for value in fields))
@@ -101,16 +103,18 @@ class Run:
             dy = random_offset(rng, extreme)
             meas = [signed16(rng) if extreme else rng.randint(-3000, 3000) for _ in range(3)]
             zero = rng.random() < 0.08
-            other_valid = rng.random() < 0.5
-            other_slot = rng.randrange(4)
-            other_dx = random_offset(rng, extreme)
-            other_dy = random_offset(rng, extreme)
             sensor = dict(dx=dx, dy=dy, meas=meas, zero=zero)
-            other = None
-            if other_valid:
-                other = dict(coef=self.coef[slot_movers[other_slot]], pose=slot_poses[other_slot], dx=other_dx, dy=other_dy)
-            rows = fm.field_rows(primary, sensor, other, self.decay)
-            values = [dx, dy] + meas + [int(zero), int(other_valid), other_slot, other_dx, other_dy]
+            values = [dx, dy] + meas + [int(zero)]
+            others = []
+            for lane in range(LANES):
+                other_valid = rng.random() < 0.5
+                other_dx = random_offset(rng, extreme)
+                other_dy = random_offset(rng, extreme)
+                values += [int(other_valid), other_dx, other_dy]
+                slot = lane_slot(lane, primary_slot)
+                others.append(dict(coef=self.coef[slot_movers[slot]], pose=slot_poses[slot], dx=other_dx, dy=other_dy)
+                              if other_valid else None)
+            rows = fm.field_rows(primary, sensor, others, self.decay)
             self.lines.append(f"S {cycle} " + " ".join(str(value) for value in values))
             first = cycle + self.timing["latency"]
             for axis, (jacobian, residual) in enumerate(rows):

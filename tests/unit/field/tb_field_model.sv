@@ -10,6 +10,7 @@ module tb_field_model;
   logic soft_clear = 1'b0;
 
   logic               pass_start = 1'b0;
+  logic        [1:0]  pass_slot = '0;
   logic        [5:0]  mover = '0;
   logic        [23:0] pose_z = '0;
   logic        [23:0] pose_yaw = '0;
@@ -23,10 +24,9 @@ module tb_field_model;
   logic signed [15:0] dy;
   logic signed [15:0] meas [3];
   logic               zero;
-  logic               other_valid;
-  logic        [1:0]  other_slot;
-  logic signed [15:0] other_dx;
-  logic signed [15:0] other_dy;
+  logic               other_valid [3];
+  logic signed [15:0] other_dx [3];
+  logic signed [15:0] other_dy [3];
 
   logic               coef_rd_en;
   logic        [7:0]  coef_rd_addr;
@@ -47,6 +47,7 @@ module tb_field_model;
     .soft_clear(soft_clear),
     .test_enable(1'b0),
     .pass_start(pass_start),
+    .pass_slot(pass_slot),
     .mover(mover),
     .pose_z(pose_z),
     .pose_yaw(pose_yaw),
@@ -60,7 +61,6 @@ module tb_field_model;
     .meas(meas),
     .zero(zero),
     .other_valid(other_valid),
-    .other_slot(other_slot),
     .other_dx(other_dx),
     .other_dy(other_dy),
     .coef_rd_en(coef_rd_en),
@@ -103,10 +103,11 @@ module tb_field_model;
       meas[i] = 16'($urandom);
     end
     zero = 1'($urandom);
-    other_valid = 1'($urandom);
-    other_slot = 2'($urandom);
-    other_dx = 16'($urandom);
-    other_dy = 16'($urandom);
+    for (int lane = 0; lane < 3; lane++) begin
+      other_valid[lane] = 1'($urandom);
+      other_dx[lane] = 16'($urandom);
+      other_dy[lane] = 16'($urandom);
+    end
   endtask
 
   // stimulus
@@ -122,7 +123,7 @@ module tb_field_model;
     int    when;
     int    address;
     longint unsigned word;
-    int    values [10];
+    int    values [15];
     int    pose [5];
 
     if (!$value$plusargs("vectors=%s", vector_path)) begin
@@ -164,7 +165,8 @@ module tb_field_model;
         scramble_sensor();
       end
       if (kind == "P") begin
-        void'($fscanf(file, "%d %d %d %d %d", values[0], pose[0], pose[1], pose[2], pose[3]));
+        void'($fscanf(file, "%d %d %d %d %d %d", values[1], values[0], pose[0], pose[1], pose[2], pose[3]));
+        pass_slot = 2'(values[1]);
         mover = 6'(values[0]);
         pose_z = 24'(pose[0]);
         pose_yaw = 24'(pose[1]);
@@ -182,7 +184,7 @@ module tb_field_model;
         end
         pass_start = 1'b1;
       end else if (kind == "S") begin
-        for (int i = 0; i < 10; i++) begin
+        for (int i = 0; i < 15; i++) begin
           void'($fscanf(file, "%d", values[i]));
         end
         dx = 16'(values[0]);
@@ -191,10 +193,11 @@ module tb_field_model;
         meas[1] = 16'(values[3]);
         meas[2] = 16'(values[4]);
         zero = values[5][0];
-        other_valid = values[6][0];
-        other_slot = 2'(values[7]);
-        other_dx = 16'(values[8]);
-        other_dy = 16'(values[9]);
+        for (int lane = 0; lane < 3; lane++) begin
+          other_valid[lane] = values[6 + 3 * lane][0];
+          other_dx[lane] = 16'(values[7 + 3 * lane]);
+          other_dy[lane] = 16'(values[8 + 3 * lane]);
+        end
         sensor_valid = 1'b1;
       end else if (kind == "X") begin
         soft_clear = 1'b1;
