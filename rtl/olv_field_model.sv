@@ -798,32 +798,45 @@ module olv_field_model
   // Sine units in pairs, sum phases on the first of a pair and difference phases on the second
 
   for (genvar unit = 0; unit < SINE_UNITS; unit++) begin : g_sine
-    logic [15:0] sine_term [SINE_OPS];
+    logic [17:0] phase_term [SINE_OPS];
+    logic        third_term [SINE_OPS];
+    logic        cosine_term [SINE_OPS];
+    logic [17:0] phase;
+    logic        third;
+    logic        cosine;
+    logic [15:0] turned;
     logic [15:0] pick;
     logic [15:0] hold;
 
+    // The phase is picked first, so that each unit has one harmonic multiply and one rounding
+    // rather than one for every phase it takes.
     for (genvar op = 0; op < SINE_OPS; op++) begin : g_op
-      localparam int HARMONIC = sine_harmonic_of(op);
-      localparam bit COSINE = sine_cosine_of(op) != 0;
-
-      logic [17:0] phase;
-      logic [15:0] turned;
-
-      assign phase = stored[sine_source(PERIOD, op) - STORE][17:0];
-      assign turned = phase16(HARMONIC == 3 ? 18'(phase * 3) : phase) + (COSINE ? 16'h4000 : 16'h0000);
-
       if (sine_unit(PERIOD, op) == unit) begin : g_mine
-        assign sine_term[op] = at[sine_issue(PERIOD, op)] ? turned : '0;
+        assign phase_term[op] = at[sine_issue(PERIOD, op)] ? stored[sine_source(PERIOD, op) - STORE][17:0] : '0;
+        assign third_term[op] = at[sine_issue(PERIOD, op)] && sine_harmonic_of(op) == 3;
+        assign cosine_term[op] = at[sine_issue(PERIOD, op)] && sine_cosine_of(op) != 0;
       end else begin : g_other
-        assign sine_term[op] = '0;
+        assign phase_term[op] = '0;
+        assign third_term[op] = 1'b0;
+        assign cosine_term[op] = 1'b0;
       end
     end
 
     always_comb begin
-      pick = '0;
+      phase = '0;
+      third = 1'b0;
+      cosine = 1'b0;
       for (int op = 0; op < SINE_OPS; op++) begin
-        pick = pick | sine_term[op];
+        phase = phase | phase_term[op];
+        third = third | third_term[op];
+        cosine = cosine | cosine_term[op];
       end
+    end
+
+    assign turned = phase16(third ? 18'(phase * 3) : phase) + (cosine ? 16'h4000 : 16'h0000);
+
+    always_comb begin
+      pick = turned;
       for (int i = 0; i < LANES + 1; i++) begin
         if (unit < 2 && setup_at[i]) begin
           pick = unit == 0 ? yaw_phase[i] : yaw_phase[i] + 16'h4000;
