@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
 }
 # The outline is fixed at RTL freeze. It was sized for 53% utilization of the frozen
 # netlist (cells after scan replacement and macros, over the core less the keep-out),
-# rounded up to the shared grid below, and the stage fails if the netlist outgrows it.
+# rounded up to the shared grid below, and the stage fails if the netlist needs a
+# larger core at the utilization that the outline is now held to.
 set grid 30.24
 set core_side $frozen_core_side
 set sized_side [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_size * $keepout_size)}]

@@ -25,7 +25,7 @@ def main():
     block = db.getChip().getBlock()
     settings = read_settings(arguments.settings)
 
-    # The outline is sized at the settings' utilization, and placement, the clock tree
+    # The outline is held at the settings' utilization, and placement, the clock tree
     # and repair may add up to the floorplan check's allowance above it.
     limit = settings["utilization"] + UTILIZATION_BAND[1]
     cell_area, macro_area, free_area = areas(block, keepout_box(block, settings))
@@ -35,7 +35,7 @@ def main():
     print(f"cells {cell_area / square_micron:,.0f} um2, macros {macro_area / square_micron:,.0f} um2, "
           f"core less keep-out {free_area / square_micron:,.0f} um2")
     print(f"utilization {100 * utilization:.1f}%, limit {100 * limit:.0f}%, "
-          f"outline sized at {100 * settings['utilization']:.0f}%")
+          f"outline held at {100 * settings['utilization']:.0f}%")
     if utilization > limit:
         print(f"UTILIZATION CHECK FAILED: {100 * utilization:.1f}% is above {100 * limit:.0f}%")
         sys.exit(1)
