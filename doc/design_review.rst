@@ -62,8 +62,8 @@ first full pass, and rows from F6 on from a second reading of that floorplan.
        in reach of one sensor, with no tie rule.
      - medium
      - The reach radius is at most half the minimum mover spacing; if the
-       host breaks the spacing the nearest mover is used, the lower slot on a
-       tie, and the slot status records it.
+       host breaks the spacing, every other mover in reach is subtracted and
+       the slot status records it.
      - bench run test=workload, mover case (movers at and below the minimum
        spacing, with the status bits and the tie rule checked)
    * - R6
@@ -97,22 +97,23 @@ first full pass, and rows from F6 on from a second reading of that floorplan.
        slot. Two movers 5 or 6 pitches apart were biased by up to 0.045 pitch
        and 0.039 rad. With the reach at 4 pitches, three movers on a triangle
        with 6-pitch sides put two other movers in reach of one sensor, and only
-       the nearer is subtracted.
+       the nearer was subtracted.
      - medium
-     - Partly fixed, and open. The reset value of ``FIT_REACH`` is 0x4000
+     - Fixed. The reset value of ``FIT_REACH`` is 0x4000
        (4 pitches), where the modelled field is negligible, and two movers at
        the minimum spacing are now within 0.032 pitch and 0.037 rad over
        4,800 model frames of placements, tables and noise, with a median of
        0.0043 pitch against 0.031 at a reach of 3 pitches (plan, "Fit
-       accuracy"). Where
-       two other movers are in reach, the nearer is subtracted, the lower slot
-       wins a tie and the spacing bit is set. The remaining bias is up to
-       0.021 pitch and 0.018 rad on the 6-pitch triangle. Removing it needs a
-       second neighbour evaluation per sensor in the field model.
+       accuracy"). The field model has a lane for each of the three other
+       slots and subtracts the field of every one in reach. The 6-pitch
+       triangle is then fitted to within 0.023 pitch and 0.021 rad in the
+       model, where what remains comes from the edge of each mover's own
+       field, and to within 0.0003 at the pins after two frames.
      - ``python3 -m model.reference`` (three-mover row) and ``--spacing``;
        bench run test=movers and test=workload on cases regenerated at the new
-       reset value; ``FIT_REACH`` reset value checked in test=spi and
-       test=reset_sweep; listed open in the plan
+       reset value, with the workload run's triangle case checked against the
+       true poses; ``FIT_REACH`` reset value checked in test=spi and
+       test=reset_sweep
    * - C2
      - A slot rewrite over SPI takes about 10 us, so a swap could copy a new
        x with an old y, and the fitted pose could overwrite a complete write.

@@ -253,10 +253,9 @@ A fitted pose is the next frame's prediction, so the host writes a slot only
 when a mover enters or leaves the tile, or when its status shows a lost fit
 (the singular bit, or a pose that the controller rejects). A mover leaves by a
 ``SLOT_CTRL`` write with the enable at 0 and ``LOAD`` = 1. The spacing bit
-means that a sensor of the slot's window was in reach of two other movers,
-so the poses of that frame carry the field of the one that was not
-subtracted. Three movers at the minimum spacing can set it, and movers closer
-than the minimum spacing set it more often.
+means that a sensor of the slot's window was in reach of two or more other
+movers, whose fields were all subtracted. Three movers at the minimum spacing
+can set it, and movers closer than the minimum spacing set it more often.
 
 A table word can be rewritten while frames run. The access waits for the
 fit engine's idle time at the end of each frame (``STATUS.MEM_BUSY`` shows it),
@@ -353,15 +352,14 @@ Known limits
   yet run in a full flow.
 * Simultaneous switching of the outputs and the pad supply current are not
   analysed (see "Olivinex-PE pad ring").
-* Row C1 of "Olivinex-PE design review" is open. At the default reach of 4
-  pitches a sensor can be in reach of two other movers while the spacing is
-  kept, and the field of the one not subtracted biases the poses by up to
-  0.021 pitch and 0.018 rad (three movers on a 6-pitch triangle). Two movers
-  at the minimum spacing keep up to 0.032 pitch and 0.037 rad, the worst of
-  4,800 model frames over placements, tables and noise ("Olivinex-PE plan",
-  section "Fit accuracy").
-* If the host breaks the spacing rule, a sensor can be in reach of two other
-  movers. Only the nearer one is subtracted (the lower slot on a tie), and the
-  slot's spacing bit marks the frame.
+* Every other mover in reach of a sensor is subtracted. Two movers at the
+  minimum spacing still keep up to 0.032 pitch and 0.037 rad, the worst of
+  4,800 model frames over placements, tables and noise, and three movers on
+  a 6-pitch triangle up to 0.023 pitch and 0.021 rad in the model, from the
+  edge of each mover's own field ("Olivinex-PE plan", section "Fit
+  accuracy").
+* If the host breaks the spacing rule, a sensor can be in reach of two or
+  three other movers. All of them are subtracted, and the slot's spacing bit
+  marks the frame.
 * The views leave out the process monitor. Density, DRC and LVS must be run
   again on the GDS that holds it.

@@ -373,7 +373,8 @@ Addresses 0x30 to 0x7F read 0 and ignore writes.
      - R
      - 0
      - bit 0 singular (an update was refused), bit 1 spacing (a sensor was
-       in reach of two other movers), bit 2 tie (the two at equal distance), bit 3 clipped (the window left the tile); bits 23:16 frame
+       in reach of two or more other movers, all subtracted), bit 2 tie (the
+       two nearest in reach at equal distance), bit 3 clipped (the window left the tile); bits 23:16 frame
        number. Bits 3:0 clear at each swap and collect the running fit's
        bits. Bits 23:16 take the frame number when the fit ends, for enabled
        slots only. Read the register while ``FIT_BUSY`` is 0.

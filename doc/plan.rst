@@ -54,7 +54,7 @@ record joins the output queue, and the end record follows the last one.
      - pass order, shadow registers, slot table, pose records
    * - Window gatherer
      - ``olv_window_gather``
-     - sensor walk, calibration, relative positions, other mover in reach
+     - sensor walk, calibration, relative positions, other movers in reach
    * - Field model
      - ``olv_field_model``, ``olv_field_layer``, ``olv_sincos``,
        ``olv_sine_table``, ``olv_decay_interp``
@@ -209,8 +209,10 @@ slot's position. A pass uses each slot's pose as committed at the pass start,
 its own for the window and the model, and each other slot's for the reach test
 and the subtracted field. Each separation is clamped to 16 bits of magnitude
 and squared, and a slot is in reach when dx^2 + dy^2 < r^2, with r the reach
-radius (``FIT_REACH``). The field model then subtracts the field of the
-nearest slot in reach.
+radius (``FIT_REACH``). The field model then subtracts the field of every
+slot in reach. The gatherer hands the three slots other than the primary to
+it in three lanes, in slot order, each with its in-reach flag and its
+separation.
 
 The reach radius is the distance beyond which a mover's field is taken as
 negligible. The spacing study in "Fit accuracy" puts it at 4 pitches. With
@@ -225,14 +227,16 @@ error.
 The minimum mover spacing s is 6 pitches, the width of a window, so that
 neighbouring windows can touch but a mover's centre never lies inside another
 mover's window. Since the reach radius is more than s / 2, a sensor can be in
-reach of two other movers even when the mover table keeps the spacing. The
-field model subtracts one of them: the nearer one is subtracted, the lower
-slot wins a tie, and the primary slot's spacing status bit is set (with the
-tie bit on an exact tie). The other mover's field stays in the residuals. The
-worst legal case is three movers on a triangle with 6-pitch sides, where
-sensor (6, 6) of the lower mover's window is 3.72 pitches from both upper
-movers. The model fits it with a residual bias of up to 0.021 pitch and
-0.018 rad (the three-mover row of the accuracy table). Whether a slot gets
+reach of two other movers even when the mover table keeps the spacing, and
+both fields are subtracted. The spacing bit of the primary slot's status
+marks a pass in which a sensor was in reach of two or more other slots, and
+the tie bit one in which the two nearest of them were exactly equally far.
+Neither bit changes what is subtracted. The worst legal case is three movers
+on a triangle with 6-pitch sides, where sensor (6, 6) of the lower mover's
+window is 3.72 pitches from both upper movers. The model fits it to within
+0.023 pitch and 0.021 rad (the three-mover row of the accuracy table), and
+what remains comes from the edge of each mover's own field, not from the
+neighbours (see "Fit accuracy"). Whether a slot gets
 the spacing bit follows the rule above and so depends on the exact placement.
 At this placement all three get it, but with every mover moved by
 (+0.024, +0.032) pitch the third mover's window holds no sensor in reach of
@@ -241,8 +245,10 @@ both others, and its status is clipped only.
 A table that breaks the spacing is handled by the same rule. For example,
 take slot 0 at (3, 5), slot 1 at (7, 5), which are only 4 pitches apart, and
 slot 2 at (5, 7). Sensor (row 5, column 5) lies in slot 2's window and, with
-zero trims, 2 pitches from both other slots. Slot 0's field is subtracted, and
-slot 2 gets the spacing and tie bits.
+zero trims, 2 pitches from both other slots. Both fields are subtracted, and
+slot 2 gets the spacing and tie bits. Where the spacing is broken, a sensor
+can also be in reach of all three other slots, and each lane subtracts its
+own.
 
 Field model
 -----------
@@ -319,18 +325,19 @@ turns, which gives the slope terms, and the field vector turns with the
 mover, which gives (-By, Bx, 0).
 
 The residual of each axis is the measurement less the modelled field of the
-primary mover and, when one is in reach, of the other mover at its pose as
-committed at the pass start.
-Only the field of the other mover is evaluated, not its derivatives, since its
-pose is held fixed in this pass.
+primary mover and of every other mover in reach, each at its pose as
+committed at the pass start. Only the fields of the other movers are
+evaluated, not their derivatives, since their poses are held fixed in this
+pass.
 
 Fixed-point datapath
 ~~~~~~~~~~~~~~~~~~~~
 
-Per pass the evaluator reads the primary mover's coefficients and takes the
-sine and cosine of every slot's yaw (ten sines). The yaw phase is the 24-bit
-yaw rounded to 16 bits, ``((yaw + 128) >> 8) mod 2^16``. Per sensor it then
-runs 120 multiplies and 16 sines, those of the other mover included, and four
+Per pass the evaluator reads the coefficient words of the primary mover and
+then of the three other slots, three words each, and takes the sine and
+cosine of every slot's yaw. The yaw phase is the 24-bit yaw rounded to 16
+bits, ``((yaw + 128) >> 8) mod 2^16``. Per sensor it then runs 168
+multiplies and 32 sines, 72 and 24 of them for the three lanes, and eight
 decay reads. Every multiply is ``sat(a * b >> shift)`` at one of the widths
 below.
 
@@ -386,7 +393,10 @@ Jacobian entry is the 20-bit column value shifted right by 4 and saturated to
 16 bits, which gives sensor LSB per 1/16 of the pose unit. The residual drops
 the field's three extra fraction bits with rounding::
 
-    r = sat16(meas - ((B_primary + B_other + 4) >> 3))
+    r = sat16(meas - ((B_primary + B_1 + B_2 + B_3 + 4) >> 3))
+
+where B_k is the field of lane k when its slot is in reach and 0 otherwise.
+The sum needs 22 bits and is not saturated.
 
 As an example, take yaw = 0.30 rad (yaw word 801053). The yaw phase is 3129,
 whose sine and cosine come out as 4842 and 15652 (0.2955 and 0.9553). A
@@ -399,10 +409,12 @@ convergence a little, because the residual, not the Jacobian, sets the point
 that the iterations converge to.
 
 The operations of one sensor are placed on shared units at fixed cycles after
-the sensor arrives: 18 x 20 multipliers, two sine units, the decay table port
-and the coefficient port. The number of multipliers follows the sensor period,
-with 8 at the 18-cycle period of five columns, 9 at 15 cycles, 10 at 12 cycles
-and 14 at 9 cycles. Every intermediate value sits in its own register for as
+the sensor arrives: 18 x 20 multipliers, sine units and the decay table port.
+The numbers of multipliers and sine units follow the sensor period, with 10
+multipliers and 2 sine units at the 18-cycle period of five columns, 12 and 4
+at 15 cycles, 14 and 4 at 12 cycles, and 19 and 4 at 9 cycles. The
+coefficient words are read in the pass setup only, so the coefficient port
+has no place in the sensor schedule. Every intermediate value sits in its own register for as
 long as it is needed. A multiplier takes its operands only from these
 registers, one cycle after the value is formed at the earliest, because an
 operand select fed straight from the combining adder was the unit's longest
@@ -412,7 +424,7 @@ computed by ``model/gen_field_layer.py``, which writes it into the
 ``olv_field_layer`` package. Because the schedule is
 static, the sensors of a pass must arrive exactly one period apart, and the RTL
 asserts this. The latency from a sensor to its first row, ``FM_LATENCY``, is
-45, 42, 51, 51 and 44 cycles at 5 to 9 columns.
+46, 44, 51, 51 and 44 cycles at 5 to 9 columns.
 
 Sine interpolation
 ~~~~~~~~~~~~~~~~~~
@@ -594,7 +606,7 @@ array. Its last row leaves the field model
 where R = ceil(27/C) and P = 3 R is the sensor period. ``PASS_SETUP`` (17) is
 the gatherer's lead from the pass start to its first sensor, and
 ``FM_LATENCY`` is the field model's latency from a sensor to its first row.
-At five columns this is 17 + 630 + 45 + 12 = 704 cycles.
+At five columns this is 17 + 630 + 46 + 12 = 705 cycles.
 
 The accumulators are final ``R + 3`` cycles after the last row. The hand-off
 then reads the 27 accumulators into the solver in 28 cycles, and the solve
@@ -607,7 +619,7 @@ solve's pose:
 * A hand-off waits until the solver is free.
 
 The next pass's MAC clear comes ``PASS_SETUP + FM_LATENCY - 1`` cycles after
-its start (61 at five columns), which is later than the hand-off's last read
+its start (62 at five columns), which is later than the hand-off's last read
 (R + 3 + 27 = 36 cycles after the previous pass's last row at five columns).
 So a pass may start right after the previous pass's last row, before its
 hand-off, as long as the solver is free to take that hand-off in time. With
@@ -617,7 +629,7 @@ nine columns only by 9 cycles. Passes then follow each other at the pass length 
 the cycle in which the held update is committed.
 
 With fewer slots a slot's next pass has to wait for its own solve. With one
-slot every iteration takes the pass, hand-off and solve in sequence, 1,082
+slot every iteration takes the pass, hand-off and solve in sequence, 1,083
 cycles at five columns.
 
 Cycle budget
@@ -648,12 +660,12 @@ receiver row.
      - 1
      - 1
    * - Eleven passes, L + 10 (L + 1)
-     - 7,765
-     - 6,555
+     - 7,776
+     - 6,577
      - 4,223
    * - Last pass to its last row, L - 1
-     - 704
-     - 594
+     - 705
+     - 596
      - 382
    * - Accumulators final, R + 3
      - 9
@@ -673,26 +685,27 @@ receiver row.
      - 98
      - 98
    * - Total
-     - 8,958
-     - 7,637
+     - 8,970
+     - 7,661
      - 5,091
    * - Margin against 9,800
-     - 842
-     - 2,163
+     - 830
+     - 2,139
      - 4,709
 
-The field model latency used here is 45, 42 and 44 cycles at 5, 6 and 9
-columns, which gives pass lengths L of 705, 595 and 383 cycles. The receiver
+The field model latency used here is 46, 44 and 44 cycles at 5, 6 and 9
+columns, which gives pass lengths L of 706, 597 and 383 cycles. The receiver
 row is the worst latency that the top-level testbench measures at five
-columns, 8,958 cycles in the shadow case, less the model's 8,945. The workload
-frames measure 8,954 to 8,957 cycles, depending on the sensor clock's phase, and
-sign-off reports their worst as ``bench_latency_cycles`` (8,957). The workload
+columns less the model's 8,957. The workload frames measure 8,966 to 8,970
+cycles, depending on the sensor clock's phase, and sign-off reports their
+worst as ``bench_latency_cycles`` (8,970, in the bench run of the commit that
+added the lanes). The workload
 run goes on with the shadow case after a chip reset, but prints its figures
 before that.
 
 Every cycle of ``PASS_SETUP`` or ``FM_LATENCY`` counts twelve times, once per
 pass, while the solve counts once. All three column counts meet the target,
-and at five columns the margin is 842 cycles (8.6%).
+and at five columns the margin is 830 cycles (8.5%).
 
 The testbench checks the start of every pose record against the model's
 schedule. The first record of a run sets the distance from the last sensor
@@ -706,10 +719,10 @@ One frame arrives every 14,000 core cycles (``FRAME_PERIOD`` = 5000 sensor
 clocks of 20 ns). Its reception takes 144 x 12 = 1,728 sensor clocks, about
 4,840 core cycles, and goes into the idle buffer while the previous frame is
 still being fitted. At five columns the fit engine is idle from the cycle
-after it has queued the end record, 8,872 cycles after the swap in the
+after it has queued the end record, 8,884 cycles after the swap in the
 model's schedule, so about 5,100 cycles of every frame are left for SPI memory
 accesses. The workload run of the testbench measures one end record every
-13,999 cycles (``bench_frame_cycles``).
+13,998 cycles (``bench_frame_cycles``).
 
 Column count
 ~~~~~~~~~~~~
@@ -717,15 +730,17 @@ Column count
 ``MAC_COLUMNS`` is 5, the smallest legal count, since it gives the smallest
 netlist. The planned size is about 86,000 standard cells, from trial synthesis
 at five columns, in place of the first estimate of 32,000 for the same
-function. The field model's multipliers set it: each sensor needs 120
-products, and eight multipliers are needed to form them within the 18-cycle
+function. The field model's multipliers set it: each sensor needs 168
+products, and ten multipliers are needed to form them within the 18-cycle
 sensor period at which the MAC array takes its rows. The field model alone is
-about 37,000 cells. A yosys run (``synth -booth``, then abc mapped to the
+about 44,000 cells, of which each of the three lanes takes about 5,300. With
+the lanes the netlist has 102,625 logic cells by the sign-off size check,
+above the 96,000 that the check allows (see "Open items and weaknesses"). A yosys run (``synth -booth``, then abc mapped to the
 slow-corner Liberty) gives 95,872 cells for ``olv_core`` at five columns
 against 98,977 at six. Both are estimates before placement, made on the RTL
 before the field model took every multiplier operand from a register. The
 cost is 1,321 cycles of latency, which shrinks the margin from 2,163 cycles at
-six columns to 842 at five. That margin still allows 70 more cycles of ``PASS_SETUP`` or
+six columns to 830 at five. That margin still allows 69 more cycles of ``PASS_SETUP`` or
 ``FM_LATENCY``, since each of them counts twelve times.
 
 Fit accuracy
@@ -848,21 +863,21 @@ columns.
      - 0
    * - three movers, 6-pitch triangle
      - 0
-     - 0.01183
-     - 0.00352
-     - 0.02060
-     - 0.00848
-     - 0.00994
-     - 0.01846
+     - 0.00587
+     - 0.01456
+     - 0.02272
+     - 0.00603
+     - 0.01656
+     - 0.02050
      - spacing on all three at this placement, third clipped
    * - three movers, 6-pitch triangle
      - 4
-     - 0.01183
-     - 0.00340
-     - 0.02050
-     - 0.00844
-     - 0.01000
-     - 0.01832
+     - 0.00551
+     - 0.01482
+     - 0.02278
+     - 0.00620
+     - 0.01665
+     - 0.02033
      - spacing on all three at this placement, third clipped
 
 The synthetic frames cut each
@@ -870,9 +885,14 @@ mover's field at 4 pitches from its centre whenever more than one mover is
 present, the distance of the default reach, while the field model describes an
 unbounded array. Four movers at the minimum spacing are then fitted to
 within about 0.002 pitch and 0.0012 rad. The three movers on a 6-pitch
-triangle put two other movers in reach of one sensor, and the field of the one
-that is not subtracted biases the poses by up to 0.021 pitch and 0.018 rad,
-with and without noise.
+triangle put two other movers in reach of one sensor, and both fields are
+subtracted there. The poses are still off by up to 0.023 pitch and 0.021 rad,
+with and without noise, because the frames cut each mover's own field at 4
+pitches while a corner of each window lies 4.1 to 4.2 pitches from its mover,
+where the model's field goes on. At the pins the bench's triangle, with the
+lower mover at (6.06, 3.30) so that its window stays within 4 pitches, is
+fitted to within 0.0042 pitch or rad after its first frame and 0.0003 after
+its second.
 
 The next table gives bounds over many frames, with the median and the worst
 of each set, where a frame's error is the
@@ -2125,8 +2145,9 @@ Changes after RTL freeze
 ------------------------
 
 The RTL was frozen at the first full pass. Each change since then has a
-reason from a check or a run. Only the new reset value of ``FIT_REACH``
-changes what the chip computes.
+reason from a check, a run or a failing test. Only the new reset value of
+``FIT_REACH`` and the field-model lanes change the poses that the chip
+computes.
 
 .. list-table::
    :header-rows: 1
@@ -2173,6 +2194,17 @@ changes what the chip computes.
      - the same run; both modules are proved equal to the frozen RTL with
        yosys ``equiv_induct``
 
+   * - The window gatherer gives the field model a lane for each other slot
+       in reach, and the field model subtracts every lane's field
+       (``olv_window_gather``, ``olv_field_model``, schedule in
+       ``olv_field_layer``)
+     - Requirements, function: a sensor within reach of a second mover
+       subtracts that mover's field, and every other mover in reach is such
+       a mover. Only the nearest was subtracted, so on the 6-pitch triangle
+       the poses at the pins were off by up to 0.0224 pitch and 0.0209 rad
+     - the bench's triangle case against the true poses; the engine bench's
+       case with all three lanes in reach; the field unit bench at 5 to 9
+       columns
    * - A ``MEM_CMD`` = 2 that comes while ``MEM_BUSY`` is 1 sets
        ``STATUS.MEM_ERROR`` in ``olv_regfile``, as a refused AUTO write does
      - "Olivinex-PE interface", section "Table loading": a write while
@@ -2205,14 +2237,14 @@ Open items and weaknesses
 
    * - Item
      - State
-   * - Neighbour's field beyond the reach radius
-     - Open (design review C1). At the default reach of 4 pitches a sensor
-       can be in reach of two other movers while the spacing is kept, and the
-       field of the one not subtracted biases the poses by up to 0.021 pitch
-       and 0.018 rad (three movers on a 6-pitch triangle). Two movers at the
-       minimum spacing keep up to 0.032 pitch and 0.037 rad, the worst of
-       4,800 model frames over placements, tables and noise ("Fit
-       accuracy").
+   * - Neighbour's field at the reach radius
+     - Every other mover in reach is subtracted (design review C1). Two
+       movers at the minimum spacing keep up to 0.032 pitch and 0.037 rad,
+       the worst of 4,800 model frames over placements, tables and noise,
+       because a sensor near 4 pitches from the neighbour is subtracted or
+       not depending on the neighbour's estimation error ("Fit accuracy").
+       Three movers on a 6-pitch triangle keep up to 0.023 pitch and
+       0.021 rad in the model.
    * - Mover field edge inside the window
      - The unbounded magnet model biases z by about 0.11 pitch when the
        real field ends 3 pitches from the centre.
@@ -2223,9 +2255,11 @@ Open items and weaknesses
      - The decay stops at entry 127, so a mover lifted beyond 2 pitches is
        modelled as if it were at 2 pitches.
    * - Cell count
-     - The five-column netlist has 86,100 logic cells by the sign-off size
-       check (1.52 mm^2 with scan flops), close to the planned 86,000. The
-       field model is about 37,000 of them.
+     - The five-column netlist with a field-model lane for each other mover
+       has 102,625 logic cells by the sign-off size check, above the 96,000
+       that it allows (86,100 before the lanes, close to the planned
+       86,000). The field model is about 44,000 of them, and each lane takes
+       about 5,300.
    * - Singularity rule
      - Cannot trip at the reset values of damping and threshold, except
        through rounding.
