@@ -734,7 +734,7 @@ function. The field model's multipliers set it: each sensor needs 168
 products, and ten multipliers are needed to form them within the 18-cycle
 sensor period at which the MAC array takes its rows. The field model alone is
 about 44,000 cells, of which each of the three lanes takes about 5,300. With
-the lanes the netlist has 102,625 logic cells by the sign-off size check,
+the lanes the netlist has 101,920 logic cells by the sign-off size check (run r14),
 above the 96,000 that the check allows (see "Open items and weaknesses"). A yosys run (``synth -booth``, then abc mapped to the
 slow-corner Liberty) gives 95,872 cells for ``olv_core`` at five columns
 against 98,977 at six. Both are estimates before placement, made on the RTL
@@ -2256,7 +2256,7 @@ Open items and weaknesses
        modelled as if it were at 2 pitches.
    * - Cell count
      - The five-column netlist with a field-model lane for each other mover
-       has 102,625 logic cells by the sign-off size check, above the 96,000
+       has 101,920 logic cells by the sign-off size check (run r14), above the 96,000
        that it allows (86,100 before the lanes, close to the planned
        86,000). The field model is about 44,000 of them, and each lane takes
        about 5,300.
