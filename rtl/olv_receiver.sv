@@ -202,10 +202,18 @@ module olv_receiver (
 
   // The value taken must be steady from the sensor clock before the capture to
   // two core cycles after it, so that the capture flop sees no edge.
-  period_steady_before: assert property (@(posedge sensor_clk) disable iff (!sensor_rst_n)
-    period_take |-> $stable(period_source));
-  period_steady_after: assert property (@(posedge clk) disable iff (!rst_n)
-    $changed(period_source) |-> !$past(period_take) && !$past(period_take, 2));
+  property period_steady_before;
+    @(posedge sensor_clk) disable iff (!sensor_rst_n)
+      period_take |-> $stable(period_source);
+  endproperty
+
+  property period_steady_after;
+    @(posedge clk) disable iff (!rst_n)
+      !$stable(period_source) |-> !$past(period_take) && !$past(period_take, 2);
+  endproperty
+
+  assert property (period_steady_before);
+  assert property (period_steady_after);
 
   // The timer takes the period only at its start, so a new period applies
   // from the next start.
