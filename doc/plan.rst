@@ -1423,14 +1423,18 @@ The outline is now fixed at these figures (RTL freeze): a die of 2,721.60 x
 2,721.60 um (7,406,907 um^2) and a core of 1,995.84 x 1,995.84 um
 (3,983,377 um^2, 3,860,877 um^2 less the keep-out). The frozen netlist fills
 51.7% of the core less the keep-out at synthesis, since the next step of the
-grid down, 1,965.60 um, would give 53.4%. The floorplan stage fails if a later
-netlist needs a larger core at 53%.
+grid down, 1,965.60 um, would give 53.4%. The field model's lanes for the
+other movers came after freeze, and with them the netlist fills 55.7% of the
+same core at synthesis (1,676,865 um^2 of cells with scan flops, mapped by
+``&nf``, run record "Cell mapping in synthesis"). The outline is therefore
+held at 56% since then, and the floorplan stage fails if a later netlist
+needs a larger core at 56%.
 
 Placement, the clock trees and repair add cells to the synthesized netlist.
-The floorplan check holds every placed database between 51% and 59%, and the
+The floorplan check holds every placed database between 54% and 62%, and the
 utilization check (``make -f flow/Makefile utilization``) holds the routed
-one to the same 59%, so the outline keeps room for the detailed placer and the
-router. On run ``fifth_pass`` the additions came to 9 points after routing
+one to the same 62%, so the outline keeps room for the detailed placer and the
+router. Before the lanes these bands were 51% to 59%. On run ``fifth_pass`` the additions came to 9 points after routing
 (60.8%), more than the band allows. Their largest parts were the tie cells
 (6,803 of them, one for each flop without a reset and each tied macro pin,
 49,400 um^2), the clock trees (57,000 um^2), the fanout buffers of the
