@@ -733,9 +733,11 @@ at five columns, in place of the first estimate of 32,000 for the same
 function. The field model's multipliers set it: each sensor needs 168
 products, and ten multipliers are needed to form them within the 18-cycle
 sensor period at which the MAC array takes its rows. The field model alone is
-about 44,000 cells, of which each of the three lanes takes about 5,300. With
-the lanes the netlist has 101,920 logic cells by the sign-off size check (run r14),
-above the 96,000 that the check allows (see "Open items and weaknesses"). A yosys run (``synth -booth``, then abc mapped to the
+about 44,000 cells before the final mapping, of which each of the three
+lanes takes about 5,300. With the lanes the netlist had 101,920 logic cells
+by the sign-off size check (run r14), above the 96,000 that the check
+allows, and the final mapping by ``&nf`` takes it to 78,439 (run r15, run
+record "Cell mapping in synthesis"). A yosys run (``synth -booth``, then abc mapped to the
 slow-corner Liberty) gives 95,872 cells for ``olv_core`` at five columns
 against 98,977 at six. Both are estimates before placement, made on the RTL
 before the field model took every multiplier operand from a register. The
@@ -2260,10 +2262,9 @@ Open items and weaknesses
        modelled as if it were at 2 pitches.
    * - Cell count
      - The five-column netlist with a field-model lane for each other mover
-       has 101,920 logic cells by the sign-off size check (run r14), above the 96,000
-       that it allows (86,100 before the lanes, close to the planned
-       86,000). The field model is about 44,000 of them, and each lane takes
-       about 5,300.
+       has 78,439 logic cells by the sign-off size check on run r15, mapped
+       by ``&nf``, within the 96,000 that it allows. Mapped as before, it had
+       101,920 (run r14), and 86,100 before the lanes.
    * - Singularity rule
      - Cannot trip at the reset values of damping and threshold, except
        through rounding.
