@@ -736,7 +736,7 @@ sensor period at which the MAC array takes its rows. The field model alone is
 about 44,000 cells before the final mapping, of which each of the three
 lanes takes about 5,300. With the lanes the netlist had 101,920 logic cells
 by the sign-off size check (run r14), above the 96,000 that the check
-allows, and the final mapping by ``&nf`` takes it to 78,439 (run r15, run
+allows, and the final mapping by ``&nf`` takes it to 78,514 (run r16, run
 record "Cell mapping in synthesis"). A yosys run (``synth -booth``, then abc mapped to the
 slow-corner Liberty) gives 95,872 cells for ``olv_core`` at five columns
 against 98,977 at six. Both are estimates before placement, made on the RTL
@@ -1426,9 +1426,9 @@ The outline is now fixed at these figures (RTL freeze): a die of 2,721.60 x
 (3,983,377 um^2, 3,860,877 um^2 less the keep-out). The frozen netlist fills
 51.7% of the core less the keep-out at synthesis, since the next step of the
 grid down, 1,965.60 um, would give 53.4%. The field model's lanes for the
-other movers came after freeze, and with them the netlist fills 55.7% of the
-same core at synthesis (1,676,865 um^2 of cells with scan flops, mapped by
-``&nf``, run record "Cell mapping in synthesis"). The outline is therefore
+other movers came after freeze, and with them the netlist fills 56.0% of the
+same core at synthesis (1,685,583 um^2 of cells with scan flops on run r16,
+mapped by ``&nf``, run record "Cell mapping in synthesis"). The outline is therefore
 held at 56% since then, and the floorplan stage fails if a later netlist
 needs a larger core at 56%.
 
@@ -2211,6 +2211,13 @@ computes.
      - the bench's triangle case against the true poses; the engine bench's
        case with all three lanes in reach; the field unit bench at 5 to 9
        columns
+   * - A lane's field is taken as zero out of reach where it is combined,
+       and the Jacobian's x and y entries are scaled and saturated straight
+       from the sum of their two products (``olv_field_model``)
+     - Setup after placement on run r14 (-0.69 ns, in the field model's
+       combines) and the synthesis trials of run record "Cell mapping in
+       synthesis" (-0.21 ns at the same stage). Both give the same rows
+     - the field unit bench at 5, 6 and 9 columns and the top bench
    * - A ``MEM_CMD`` = 2 that comes while ``MEM_BUSY`` is 1 sets
        ``STATUS.MEM_ERROR`` in ``olv_regfile``, as a refused AUTO write does
      - "Olivinex-PE interface", section "Table loading": a write while
@@ -2262,7 +2269,7 @@ Open items and weaknesses
        modelled as if it were at 2 pitches.
    * - Cell count
      - The five-column netlist with a field-model lane for each other mover
-       has 78,439 logic cells by the sign-off size check on run r15, mapped
+       has 78,514 logic cells by the sign-off size check on run r16, mapped
        by ``&nf``, within the 96,000 that it allows. Mapped as before, it had
        101,920 (run r14), and 86,100 before the lanes.
    * - Singularity rule
