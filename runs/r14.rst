@@ -36,7 +36,9 @@ The same RTL had 89,165 logic cells before the lanes. Each lane costs about
 sensor period, for 168 products a sensor), their operand selects and the
 value store. Run record "Cell mapping in synthesis" gives the change that
 followed: the final mapping by ABC's ``&nf`` takes the same RTL to 78,439
-cells, which run r15 uses.
+cells. Run r15 (that mapping alone, 50c2b54) was stopped in global placement
+once two changes to the field model's combines were ready, and run r16 (from
+5111747) took its place with 78,514 cells and 56.0% at synthesis.
 
 Timing
 ------
