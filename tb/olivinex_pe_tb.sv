@@ -2297,15 +2297,23 @@ module olivinex_pe_tb;
   localparam real PERIOD_WRITE_LEAD_CYCLES = 4.0;
   localparam real TRANSFER_LAST_EDGE_NS = 47.0 * 2.0 * SPI_HALF + SPI_HALF;
 
+  // late writes
+  localparam int LATE_WRITE_STEPS = 10;
+  localparam real LATE_WRITE_FIRST_NS = 100.0;
+  localparam real LATE_WRITE_STEP_NS = 2.0;
+
   task automatic test_bist_period();
     realtime bist_edge;
     realtime bist_capture;
     realtime start;
     realtime target;
     longint first_rise;
+    realtime lead;
+    realtime taken;
     int written;
     int rises;
     int frames_before;
+    frame_job_t job;
     if (ctrl_value[2]) begin
       stop_timer();
     end
@@ -2369,6 +2377,49 @@ module olivinex_pe_tb;
     $display("timer restarted by BIST with a period of %0d", conv_rise_cycle - first_rise);
     wait_frames(frames_before + 2, 300.0);
     clear_irq();
+
+    // A FRAME_PERIOD write may take 100 ns to reach the timer, so one whose register update comes 100 ns or
+    // more before the capture must give the new period. A handover that waits behind another one in flight
+    // misses by a margin that depends on the phase of that one, which the pins do not show, so the updates
+    // step from 100 ns over one sensor clock in 2 ns steps. Each step sets BIST_PERIOD_NEW early in the BIST
+    // and MIN_FRAME_PERIOD late. The first conversion start, one period after the capture, tells the two apart
+    // with a margin of two sensor clocks for the capture estimate. Its frame is empty, so none is accepted.
+    spi_fixed_gap = 1'b1;
+    ctrl_write(ctrl_value | CTRL_TIMER_EN);
+    for (int step = 0; step < LATE_WRITE_STEPS; step++) begin
+      start = bist_edge + sensor_period *
+              $ceil(($realtime + TRANSFER_LAST_EDGE_NS + 10.0 - bist_edge) / sensor_period);
+      wait_until(start - TRANSFER_LAST_EDGE_NS);
+      reg_write(REG_BIST_CTRL, 32'h1);
+      rises = conv_rises;
+      job = random_frame(1'b0);
+      job.words = 0;
+      job_queue.push_back(job);
+      reg_write(REG_FRAME_PERIOD, BIST_PERIOD_NEW);
+
+      lead = LATE_WRITE_FIRST_NS + step * LATE_WRITE_STEP_NS;
+      target = start + bist_capture - PERIOD_WRITE_LEAD_CYCLES * core_period - lead;
+      wait_until(target - TRANSFER_LAST_EDGE_NS);
+      reg_write(REG_FRAME_PERIOD, MIN_FRAME_PERIOD);
+      if (spi_last_edge > target + 1.0) begin
+        fail("bench timing: late FRAME_PERIOD write after its target");
+      end
+      note($sformatf("FRAME_PERIOD %0d written %0.2f ns before the estimated capture", MIN_FRAME_PERIOD,
+                     start + bist_capture - spi_last_edge - PERIOD_WRITE_LEAD_CYCLES * core_period));
+
+      while (conv_rises == rises) begin
+        @(progress);
+      end
+      taken = (conv_rise_time - start - bist_capture) / sensor_period + 1.0;
+      if (taken < MIN_FRAME_PERIOD - 2 || taken > MIN_FRAME_PERIOD + 2) begin
+        fail($sformatf("BIST restart took a period of about %0.0f, FRAME_PERIOD %0d written %0.0f ns before the capture",
+                       taken, MIN_FRAME_PERIOD, lead));
+      end
+    end
+    stop_timer();
+    spi_fixed_gap = 1'b0;
+    frame_period_value = MIN_FRAME_PERIOD;
+    clear_status(RX_ERROR);
     reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after the BISTs");
     check_status("STATUS after the BISTs");
     clear_status(BIST_DONE);
