@@ -51,6 +51,43 @@ with ``clk_i`` stopped for the whole reset, and the interface allows
 neither. The random-start runs of ``make bench-starts`` cover the same
 registers from random values, and pass.
 
+Field-model lanes and the frame period handover
+-----------------------------------------------
+
+The RTL with a field-model lane for each other mover and the frame period's
+handshake changes the draw. Its check in ``make ci-sources`` on 7261681
+(three threads, 1,458 s) caught 27 of 30 and 18 of 20, with two new
+survivors besides the three registers above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - ``frame_period != period_source`` stuck at 1 in ``period_load`` of
+       ``olv_receiver``
+     - The handshake then sends the same period again and again, and a new
+       write can wait for a handover in flight, so it reaches the timer up to
+       about 150 ns after the write instead of within 100 ns. The value is
+       still a whole written one, which is all the bench checked. The bench
+       now writes ``FRAME_PERIOD`` 100 to 118 ns before the capture of ten
+       BIST restarts and requires the new period at the pins ("Olivinex-PE
+       interface", section "Sensor port"). The check on 7a9af10 (1,007 s)
+       catches it in ``test=spi,seed=8``, 28 of 30 and 18 of 20 in all. A
+       hand-made copy of the mutant fails that run and 15 of 17 seeds of
+       ``test=bist_period``, since whether the mutant is late depends on the
+       phase of the handover in flight.
+   * - ``test_enable_i`` of a field-model clock gate stuck at 0 at the SCE
+       pin of ``g_load[14]``
+     - Survives. ``test_enable_i`` is ``scan_en_i``, which only opens the
+       gates for scan shift. The RTL has no chains, and the interface allows
+       ``scan_en_i`` only in test mode, where no fit runs, so no port can
+       see a gate that fails to open. A gate that does not open in shift is
+       what the netlist's scan shift simulation (``make -f flow/Makefile
+       scan-sim``) finds, since the chain through its flops would then not
+       shift; that simulation was not run with this mutant.
+
 Saturation of the pose update
 -----------------------------
 
