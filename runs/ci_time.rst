@@ -455,3 +455,7 @@ CI system, after the split
 The CI system's run of the landing that ended at aa5950c, the first with the
 checks after placement side by side and the sources stream's larger share,
 passed in 911 s by its own figure, within the 20 minutes that CI aims at.
+
+Its run of the landing that ended at d355798 passed in 1,251 s, over the
+20 minutes. We have only that figure, not the time of each stream, so the
+340 s of difference are not explained.
