@@ -885,8 +885,9 @@ columns.
 The synthetic frames cut each
 mover's field at 4 pitches from its centre whenever more than one mover is
 present, the distance of the default reach, while the field model describes an
-unbounded array. Four movers at the minimum spacing are then fitted to
-within about 0.002 pitch and 0.0012 rad. The three movers on a 6-pitch
+unbounded array. The four movers of this frame, at the minimum spacing, are
+then fitted to within 0.0011 pitch and 0.0006 rad, a figure of this one frame
+and not a bound. The three movers on a 6-pitch
 triangle put two other movers in reach of one sensor, and both fields are
 subtracted there. The poses are still off by up to 0.023 pitch and 0.021 rad,
 with and without noise, because the frames cut each mover's own field at 4
