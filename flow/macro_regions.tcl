@@ -92,7 +92,10 @@ dict for {name macros} $readers {
   set ys [lmap point [dict get $points $name] {lindex $point 1}]
   set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
   set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
-  [$block findInst $name] setLocation $x $y
+  # The check holds the register's centre to its band, so the centre goes on the point.
+  set register [$block findInst $name]
+  set master [$register getMaster]
+  $register setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   incr moved
 }
 puts "read registers moved to their bands: $moved"
