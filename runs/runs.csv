@@ -40,3 +40,5 @@ synthesis_mapping,3389e2e,7_repair,-0.82,-35.28,0.03,,,2369208
 r14,97c82cd,7_repair,-0.692,-5.6,0.031,,,2441387
 r14,97c82cd,8_cts,-0.809,-18.2,0.050,,,2536084
 synthesis_mapping,acf7da1,7_repair,-0.21,-1.81,0.03,,,2363094
+r16,5111747,7_repair,-0.21,-1.81,0.03,,,2363094
+r16,5111747,8_cts,-0.432,-19.3,0.050,,,2456916
