@@ -49,7 +49,7 @@ final: $(BUILD_DIR)/final.odb
 # Synthesis
 # ORFS runs in a clean environment, so our own exports don't leak into its variables.
 $(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth_keep.tcl \
-  $(FLOW_DIR)/synth_adders.tcl $(FLOW_DIR)/abc_generic.script
+  $(FLOW_DIR)/synth_adders.tcl $(FLOW_DIR)/abc_generic.script $(FLOW_DIR)/abc_map.script
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(BUILD_DIR)
 	env -i PATH="$(PATH)" HOME="$(HOME)" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \

@@ -39,7 +39,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 
-# Generic ABC pass without dc2, which turned the carry trees into ripple chains
+# Generic ABC pass without dc2, which turned the carry trees into ripple chains, and a
+# final mapping with &nf, whatever script ABC_AREA picks
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth_adders.tcl
 
 # ABC takes input pads for buffers unless they are barred
