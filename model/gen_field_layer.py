@@ -298,7 +298,8 @@ def build_graph():
     for lane in range(LANES):
         lane_graph(lane)
 
-    # residual of the primary less every lane in reach
+    # Residual of the primary less every lane in reach. The RTL zeroes a lane's fields out of reach
+    # as they are combined, but the reach flags stay listed here, which holds them until the residual.
     fields = ("field_x", "field_y", "field_z")
     for axis in axes:
         reads = [f"meas{axis}", f"{fields[axis]}_p"]

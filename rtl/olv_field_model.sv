@@ -153,6 +153,10 @@ module olv_field_model
     return slot(PERIOD, v, cycle);
   endfunction
 
+  function automatic bit holds_at(input int v, input int cycle);
+    return cycle > value_write(PERIOD, v) && cycle <= value_write(PERIOD, v) + value_copies(PERIOD, v) * PERIOD;
+  endfunction
+
   function automatic bit loads_at(input int cycle);
     for (int v = 0; v < VALUES; v++) begin
       for (int k = 0; k < value_copies(PERIOD, v); k++) begin
@@ -1041,9 +1045,28 @@ module olv_field_model
 
     assign combined[V_B0_O0 + V] = 24'(sum20(product[TERM0_1_O0 + MUL], product[TERM0_3_O0 + MUL]));
     assign combined[V_B1_O0 + V] = 24'(sum20(product[TERM1_1_O0 + MUL], product[TERM1_3_O0 + MUL]));
-    assign combined[V_FIELD_Z_O0 + V] = 24'(sum20(product[TERM2_1_O0 + MUL], product[TERM2_3_O0 + MUL]));
-    assign combined[V_FIELD_X_O0 + V] = 24'(difference20(product[FIELD_X_O0_0 + MUL], product[FIELD_X_O0_1 + MUL]));
-    assign combined[V_FIELD_Y_O0 + V] = 24'(sum20(product[FIELD_Y_O0_0 + MUL], product[FIELD_Y_O0_1 + MUL]));
+
+    // A lane out of reach stores a zero field, so that the residual sums its fields without
+    // gating them. The reach flag is held until the residual, which is later than these combines.
+    localparam int VALID = V_VALID_O0 + lane * LANE_INPUTS;
+
+    logic reach_x;
+    logic reach_y;
+    logic reach_z;
+
+    initial begin
+      assert (holds_at(VALID, value_write(PERIOD, V_FIELD_X_O0 + V)));
+      assert (holds_at(VALID, value_write(PERIOD, V_FIELD_Y_O0 + V)));
+      assert (holds_at(VALID, value_write(PERIOD, V_FIELD_Z_O0 + V)));
+    end
+
+    assign reach_x = stored[held(VALID, V_FIELD_X_O0 + V)][0];
+    assign reach_y = stored[held(VALID, V_FIELD_Y_O0 + V)][0];
+    assign reach_z = stored[held(VALID, V_FIELD_Z_O0 + V)][0];
+    assign combined[V_FIELD_Z_O0 + V] = reach_z ? 24'(sum20(product[TERM2_1_O0 + MUL], product[TERM2_3_O0 + MUL])) : '0;
+    assign combined[V_FIELD_X_O0 + V] = reach_x ? 24'(difference20(product[FIELD_X_O0_0 + MUL], product[FIELD_X_O0_1 + MUL]))
+                                                : '0;
+    assign combined[V_FIELD_Y_O0 + V] = reach_y ? 24'(sum20(product[FIELD_Y_O0_0 + MUL], product[FIELD_Y_O0_1 + MUL])) : '0;
   end
 
   // The residual is one sum over eight times meas, which equals meas - floor((B + sum of B_other + 4) / 8)
@@ -1062,9 +1085,8 @@ module olv_field_model
     assign measured = stored[held(V_MEAS0 + axis, RESIDUAL)][15:0];
     for (genvar lane = 0; lane < LANES; lane++) begin : g_other
       localparam int FIELD = FIELD_O + lane * LANE_VALUES;
-      localparam int VALID = V_VALID_O0 + lane * LANE_INPUTS;
 
-      assign others[lane] = stored[held(VALID, RESIDUAL)][0] ? 24'($signed(stored[held(FIELD, RESIDUAL)][19:0])) : '0;
+      assign others[lane] = 24'($signed(stored[held(FIELD, RESIDUAL)][19:0]));
     end
     always_comb begin
       total = (24'(measured) <<< 3) - 24'(field_p) + 24'sd3;
