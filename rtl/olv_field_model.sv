@@ -117,6 +117,25 @@ module olv_field_model
     return scaled[16] == scaled[15] ? scaled[15:0] : {scaled[16], {15{!scaled[16]}}};
   endfunction
 
+  // Jacobian entry from the sum or difference of two 20-bit products, negated or not. It equals
+  // column16 of the saturated sum or difference, because column16 saturates anyway, and it saves
+  // the 20-bit saturation and the negation that came between them on the path.
+  function automatic logic signed [15:0] column16_of(input logic signed [21:0] value);
+    logic signed [17:0] scaled;
+    scaled = 18'(value >>> 4);
+    if (scaled > 18'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (scaled < -18'sd32768) begin
+      return -16'sh8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  function automatic logic signed [21:0] wide(input logic signed [23:0] product);
+    return 22'($signed(product[19:0]));
+  endfunction
+
   function automatic logic [37:0] compress_sum(input logic [37:0] x, input logic [37:0] y, input logic [37:0] z);
     return x ^ y ^ z;
   endfunction
@@ -1119,8 +1138,8 @@ module olv_field_model
   assign half_y2 = sum20(product[HALF_Y2_0], product[HALF_Y2_1]);
   assign combined[V_HALF_X2] = 24'(half_x2);
   assign combined[V_HALF_Y2] = 24'(half_y2);
-  assign combined[V_JACOBIAN_X2] = 24'(column16(-21'(half_x2)));
-  assign combined[V_JACOBIAN_Y2] = 24'(column16(-21'(half_y2)));
+  assign combined[V_JACOBIAN_X2] = 24'(column16_of(wide(product[HALF_X2_1]) - wide(product[HALF_X2_0])));
+  assign combined[V_JACOBIAN_Y2] = 24'(column16_of(-wide(product[HALF_Y2_0]) - wide(product[HALF_Y2_1])));
 
   // rotation into the sensor frame
   logic signed [19:0] gradient_x [2];
@@ -1134,10 +1153,10 @@ module olv_field_model
   assign combined[V_GRADIENT_X1] = 24'(gradient_x[1]);
   assign combined[V_GRADIENT_Y0] = 24'(gradient_y[0]);
   assign combined[V_GRADIENT_Y1] = 24'(gradient_y[1]);
-  assign combined[V_JACOBIAN_X0] = 24'(column16(-21'(gradient_x[0])));
-  assign combined[V_JACOBIAN_X1] = 24'(column16(-21'(gradient_x[1])));
-  assign combined[V_JACOBIAN_Y0] = 24'(column16(-21'(gradient_y[0])));
-  assign combined[V_JACOBIAN_Y1] = 24'(column16(-21'(gradient_y[1])));
+  assign combined[V_JACOBIAN_X0] = 24'(column16_of(wide(product[GRADIENT_X0_1]) - wide(product[GRADIENT_X0_0])));
+  assign combined[V_JACOBIAN_X1] = 24'(column16_of(-wide(product[GRADIENT_X1_0]) - wide(product[GRADIENT_X1_1])));
+  assign combined[V_JACOBIAN_Y0] = 24'(column16_of(wide(product[GRADIENT_Y0_1]) - wide(product[GRADIENT_Y0_0])));
+  assign combined[V_JACOBIAN_Y1] = 24'(column16_of(-wide(product[GRADIENT_Y1_0]) - wide(product[GRADIENT_Y1_1])));
 
   // The field turns with the mover, so (-By, Bx, 0) joins the yaw column.
   logic signed [21:0] turn [3];

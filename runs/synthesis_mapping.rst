@@ -185,6 +185,70 @@ and many of the cells that ``&nf`` takes (MUX4, A221OI, XNOR2) come in one
 size only, which leaves it less room. The clock tree
 stage's repair has not run on the trial.
 
+Field model sums
+----------------
+
+Two groups of the field model's held values lead its failing pins at zero
+wire load in the new netlist, and both sums carried a step that the result
+does not need.
+
+The residuals gated each lane's field with the lane's reach flag inside their
+sum, so the sum started at three flag flops of 110 loads each. The
+RTL now zeroes a lane's field as it is combined, from the flag's copy held at
+that cycle, and the residual adds the stored fields as they are. The flags
+stay in the schedule until the residual, so the generated package is
+unchanged, and an assertion checks that each flag is still held when the
+lane's fields are combined.
+
+The Jacobian columns of x and y (``jacobian_x*``, ``jacobian_y*``) were the
+saturated 20-bit sum or difference of two products, negated and then scaled
+and saturated to 16 bits. Because the last saturation covers the first, the
+entry is now scaled and saturated straight from the 22-bit sum of the two
+products, negated or not, which takes the saturation and the negation's carry
+chain off the path. The
+identity was checked in Python over every boundary value and 300,000 random
+pairs.
+
+Both changes were synthesized with ``&nf`` and timed as in the chip table
+above. Global placement ran with the same setup as the trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``&nf``
+     - reach flags moved
+     - and Jacobian sums
+   * - size check, logic cells
+     - 78,439
+     - 78,674
+     - 78,514
+   * - failing D pins in the field model
+     - 352
+     - 308
+     - 220
+   * - residual pins failing, worst (ns)
+     - 47, -1.335
+     - 15, -0.139
+     - 30, -0.932
+   * - Jacobian x and y pins failing, worst (ns)
+     - 84, -0.594
+     - 76, -0.437
+     - 0
+   * - worst D slack, failing D pins (chip)
+     - -8.943, 2,060
+     - -8.945, 2,032
+     - -9.539, 1,937
+   * - timing-driven worst slack in global placement (ns)
+     - -0.449
+     - not run
+     - -0.298
+
+The residual's RTL is the same in the last two netlists, so its figure moves
+with the mapping alone. In the last one ABC left two buffers after most cells
+of that path, and those buffers come out at the floorplan. The chip's worst pin is a
+solver operand register driven through an unbuffered select net, as before.
+
 Not done
 --------
 
