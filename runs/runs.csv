@@ -37,3 +37,4 @@ r12,1508c6e,9_global_route,-0.13,-1.51,0.02,0,,2298467
 r13,1fb313e,9_global_route,-0.18,-4.18,0.03,0,,2294335
 r12,1508c6e,9_route,-0.510,,0.038,0,0,
 synthesis_mapping,3389e2e,7_repair,-0.82,-35.28,0.03,,,2369208
+synthesis_mapping,acf7da1,7_repair,-0.21,-1.81,0.03,,,2363094

@@ -3,9 +3,10 @@ Cell mapping in synthesis
 
 The field model's lanes for the other movers took the size check to 101,922
 logic cells on a88014b, against its limit of 96,000. Most of the netlist was
-two-input cells and inverters: about 10,500 inverters, 18,800 NAND2 and 10,500
-NOR2, but only 259 MUX2 and no MUX4, although the field model alone selects
-259 multiplier operands through binary multiplexer trees. The final mapping of
+two-input cells and inverters (10,499 inverters, 18,392 NAND2 and 10,313 NOR2
+beside 14,859 flops), with only 246 MUX2 and no MUX4, although the field model
+alone feeds its multipliers through binary multiplexer trees of 259 inputs in
+all. The final mapping of
 ORFS's area script (``strash; dch; map -B 0.9``, then sizing) chooses cells by
 area and delay from a structure of AND nodes and inverters, and it kept the
 inverters as cells of their own.
@@ -29,7 +30,8 @@ RTL are unchanged.
 ``&nf`` matches cells with their inverted inputs (NAND2B, NOR2B) and takes
 MUX4 and MUX2 for the operand trees, so inverters fell from 5,929 to 840 in
 the field model alone, and 1,169 MUX4 and 495 MUX2 replaced most of its
-A22OI and NAND2 trees.
+A22OI and NAND2 trees. In the chip the final netlist has 1,608 inverters,
+2,241 MUX4 and 1,765 MUX2.
 
 Module on its own
 -----------------
@@ -182,8 +184,8 @@ endpoint of both is a held value of the field model, ``jacobian_x0`` in the
 trial and ``half_x0`` in r14, whose sums start at the multiplier results. The
 repair inserted no buffers in either run but sized cells and swapped pins,
 and many of the cells that ``&nf`` takes (MUX4, A221OI, XNOR2) come in one
-size only, which leaves it less room. The clock tree
-stage's repair has not run on the trial.
+size only, which leaves it less room. The field model changes below take
+those paths back. The clock tree stage's repair has not run on the trial.
 
 Field model sums
 ----------------
@@ -243,15 +245,40 @@ above. Global placement ran with the same setup as the trial.
      - -0.449
      - not run
      - -0.298
+   * - setup after the placement stage (ns)
+     - -1.44 (TNS -356.97)
+     - not run
+     - -1.38 (TNS -299.96)
+   * - setup after the repair stage (ns)
+     - -0.82 (TNS -35.28), 139 endpoints
+     - not run
+     - -0.21 (TNS -1.81), 57 endpoints
+   * - design area after the repair stage (um^2)
+     - 2,369,208 (59%)
+     - not run
+     - 2,363,094 (59%)
 
 The residual's RTL is the same in the last two netlists, so its figure moves
 with the mapping alone. In the last one ABC left two buffers after most cells
 of that path, and those buffers come out at the floorplan. The chip's worst pin is a
 solver operand register driven through an unbuffered select net, as before.
 
+With both changes the repair stage ends at -0.21 ns (TNS -1.81 ns) against
+-0.69 ns (TNS -5.59 ns) in r14, on 57 endpoints against 43, with hold at
++0.03 ns in both. Its worst endpoint is now in the window gatherer
+(``u_gather.raw_word``), and no field model path leads any more.
+
 Not done
 --------
 
 The netlists were not proven equal. ABC maps one AIG into cells in both
 scripts, so the logic is only as safe as ABC's own mapping, and the gate-level
-bench of the sign-off has not run on the new netlist. Nothing was routed.
+bench of the sign-off has not run on the new netlist. Nothing went beyond the
+repair stage.
+
+The field model benches pass at 5, 6 and 9 columns, and so does the engine's
+bench. ``make check-cases`` fails on four files (``full_tables``,
+``limits_writes``, ``triangle_expect``, ``triangle_times``), and the top bench
+fails in its workload run at frame 9 of the triangle case. Both fail in the
+same way on a88014b, and every top bench run prints the same lines there as
+with these changes.
