@@ -228,10 +228,10 @@ The minimum mover spacing s is 6 pitches, the width of a window, so that
 neighbouring windows can touch but a mover's centre never lies inside another
 mover's window. Since the reach radius is more than s / 2, a sensor can be in
 reach of two other movers even when the mover table keeps the spacing, and
-both fields are subtracted. The spacing bit of the primary slot's status
-marks a pass in which a sensor was in reach of two or more other slots, and
-the tie bit one in which the two nearest of them were exactly equally far.
-Neither bit changes what is subtracted. The worst legal case is three movers
+both fields are subtracted. The primary slot's spacing status bit is set
+when a sensor of its window was in reach of two or more other slots, and its
+tie bit when the two nearest of them were exactly equally far. Neither bit
+changes what is subtracted. The worst legal case is three movers
 on a triangle with 6-pitch sides, where sensor (6, 6) of the lower mover's
 window is 3.72 pitches from both upper movers. The model fits it to within
 0.023 pitch and 0.021 rad (the three-mover row of the accuracy table), and
