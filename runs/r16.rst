@@ -59,8 +59,21 @@ centre on the read point (flow/macro_regions.tcl after 5111747). On its
 1.4 um past the end of its band (``u_mbist.fb1_word[47]`` of ``u_fb1``), and
 on its ``7_repair.odb`` none of 376.
 
+Global routing
+--------------
+
+Global routing ended with no overflow (30.6% of the resources used, Metal2
+47.5%, Metal3 44.2%). Its timing repair then started from::
+
+    0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -1.020 | -123.1 | -193.2 | 804 | u_core.u_fit_engine.u_field.g_value\[17\].g_copy\[0\].held_value\[2\]$_DFF_PN0_/D
+
+after 713 buffers and 591 resized cells for slew (1,053 slew, 24 load and
+one fanout violations). It had printed no further iteration after 50 minutes
+when this record was written.
+
 Not yet run
 -----------
 
-Global routing, detailed routing, the ECO stage, the GDS, the sign-off and
-our own checks had not run when this record was written.
+The end of global routing's repair, detailed routing, the ECO stage, the
+GDS, the sign-off and our own checks had not run when this record was
+written.
