@@ -4,7 +4,7 @@
 # Both sides and the origin are whole multiples of the site width (0.48) and the row
 # height (3.78), so rows, tracks and macros share one grid. The outline was fixed at
 # RTL freeze for 53% of the frozen netlist. The netlist with a field-model lane for
-# each other mover fills 55.7% of the same core at synthesis, so the outline is held
+# each other mover fills 56.0% of the same core at synthesis, so the outline is held
 # at 56% from then on.
 set utilization 0.56
 set frozen_core_side 1995.84
