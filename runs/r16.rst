@@ -68,8 +68,12 @@ Global routing ended with no overflow (30.6% of the resources used, Metal2
     0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -1.020 | -123.1 | -193.2 | 804 | u_core.u_fit_engine.u_field.g_value\[17\].g_copy\[0\].held_value\[2\]$_DFF_PN0_/D
 
 after 713 buffers and 591 resized cells for slew (1,053 slew, 24 load and
-one fanout violations). It had printed no further iteration after 50 minutes
-when this record was written.
+one fanout violations). After 75 minutes on one thread it ended at -0.724 ns
+(TNS -57.8 ns, 587 endpoints) with 602 buffers inserted. Taking out the 134
+cells of rebuffer chains of four or more then left -1.813 ns (TNS -79.7 ns,
+586 endpoints), and the repair by sizing alone that follows was still
+running when this record was written. Runs r12 and r13 ended this stage at
+-0.13 and -0.18 ns.
 
 Not yet run
 -----------
