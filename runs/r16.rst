@@ -71,13 +71,25 @@ after 713 buffers and 591 resized cells for slew (1,053 slew, 24 load and
 one fanout violations). After 75 minutes on one thread it ended at -0.724 ns
 (TNS -57.8 ns, 587 endpoints) with 602 buffers inserted. Taking out the 134
 cells of rebuffer chains of four or more then left -1.813 ns (TNS -79.7 ns,
-586 endpoints), and the repair by sizing alone that follows was still
-running when this record was written. Runs r12 and r13 ended this stage at
--0.13 and -0.18 ns.
+586 endpoints), and the repair by sizing alone that follows ended at
+-1.550 ns (TNS -52.5 ns, 317 endpoints). After hold repair, legalization and
+a second global routing (still no overflow) the stage reports::
+
+    worst slack max -0.59
+    worst slack min 0.02
+    tns max -52.55
+    Design area 2476280 um^2 62% utilization.
+
+Runs r12 and r13 ended this stage at -0.13 and -0.18 ns. The worst paths are
+the field model's held values, as after the tree, and the step that takes
+out rebuffer chains of four or more cost 0.83 ns by estimate here, where it
+was written for chains that cost 1.1 ns once routed on ``second_pass``.
+
+We stopped the run once the stage was recorded, before detailed routing:
+at -0.59 ns its timing is not near enough to closure to spend three hours
+of routing on, and the next step is to read these paths.
 
 Not yet run
 -----------
 
-The end of global routing's repair, detailed routing, the ECO stage, the
-GDS, the sign-off and our own checks had not run when this record was
-written.
+Detailed routing, the ECO stage, the GDS, the sign-off and our own checks.

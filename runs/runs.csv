@@ -43,3 +43,4 @@ synthesis_mapping,acf7da1,7_repair,-0.21,-1.81,0.03,,,2363094
 r16,5111747,7_repair,-0.21,-1.81,0.03,,,2363094
 r16,5111747,8_cts,-0.432,-19.3,0.050,,,2456916
 r16,5111747,9_global_route (before repair),-1.020,-193.2,,0,,
+r16,5111747,9_global_route,-0.59,-52.55,0.02,0,,2476280
