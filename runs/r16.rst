@@ -89,6 +89,13 @@ We stopped the run once the stage was recorded, before detailed routing:
 at -0.59 ns its timing is not near enough to closure to spend three hours
 of routing on, and the next step is to read these paths.
 
+Its global-routed database, flops coloured by unit (``flow/layout_image.tcl``):
+
+.. image:: r16_placed.png
+   :width: 480
+   :alt: Run r16 after global routing: macros on three core edges, the field
+         model's flops spread over the middle and south of the core
+
 Not yet run
 -----------
 
