@@ -375,6 +375,8 @@ if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict siz
   # early arrivals, so the bound is the latest sink's early arrival.
   source $::env(FLOW_DIR)/useful_skew.tcl
   proc load_parasitics {} {}
+  # The resizer's edits leave no arrivals at the clock pins until timing is updated.
+  sta::worst_slack_cmd max
   set skew_latest [skew_clock_latency [get_pins [lindex $sinks end 1]] min]
   if {$skew_latest eq ""} {
     error "no early core clock arrival at [lindex $sinks end 1]"

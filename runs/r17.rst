@@ -78,7 +78,8 @@ Its global-routed database, flops coloured by unit (``flow/layout_image.tcl``):
 Detailed routing
 ----------------
 
-Detailed routing took 2 h 45 min on 12 threads, 55,441 violations after its
+Detailed routing took 2 h 45 min with the router on eight threads (the
+flow's routing setting, whatever ``NUM_CORES`` is), 55,441 violations after its
 0th iteration, then 12,748, 11,484, 991, 285, 145 and down to none after
 its 13th. Total wire
 length 7,431,638 um, 878,141 vias. On the routing's own extraction the ECO
