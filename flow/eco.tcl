@@ -146,9 +146,33 @@ if {$mend_hold || $mend_setup || $mend_design || [llength $shift_nets] > 0} {
   # r11: the first move stopped with GRT-0703, no routed segment at the pin position.
   # Captures clocked early against their launches are delayed at their leaves first
   # (flow/useful_skew.tcl). The resizer keeps the parasitics of its own edits.
+  # The delays count from early arrivals, so they are bound by the latest core clock
+  # sink's early arrival. Bound by the latest launch's late arrival, run r17's ECO put
+  # captures 0.33 ns after the latest sink (skew 0.891 ns on its routed wires).
   if {$mend_setup} {
     source $::env(FLOW_DIR)/useful_skew.tcl
     proc load_parasitics {} {}
+    sta::worst_slack_cmd max
+    set latest_sink ""
+    set latest_arrival ""
+    foreach cell [all_registers -edge_triggered -cells] {
+      if {[string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ *CLK"] {
+        set arrival [skew_clock_latency $pin max]
+        if {$arrival ne "" && ($latest_arrival eq "" || $arrival > $latest_arrival)} {
+          set latest_arrival $arrival
+          set latest_sink $pin
+        }
+      }
+    }
+    if {$latest_sink eq ""} {
+      error "ECO: no core clock arrival at any register"
+    }
+    set skew_latest [skew_clock_latency $latest_sink min]
+    puts [format "ECO: latest core clock sink %s at %.3f ns late, %.3f ns early" \
+      [get_full_name $latest_sink] $latest_arrival $skew_latest]
     useful_skew ECO
     repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal
   }
