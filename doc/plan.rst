@@ -2067,8 +2067,15 @@ in five OpenROAD sessions (``flow/eco_extract.tcl``, ``flow/eco_shift.tcl``,
   operation session's limits. It places its cells and lists the nets that
   it changed, and routes nothing.
 * The operation session repairs slew and load (``repair_design``), setup by
-  sizing alone at up to 1,000 endpoints, and then hold up to 0.3 ns at up to
-  200 endpoints. Its repairs, like the shift session's, estimate the nets
+  delay cells at early leaves and then by sizing alone at up to 1,000
+  endpoints, and then hold up to 0.3 ns at up to 200 endpoints. A leaf
+  buffer that drives only flops gets a delay cell at its input when those
+  flops capture setup misses from an earlier launch clock
+  (``flow/useful_skew.tcl``, trial record "Trial useful_skew").
+  The delay counts from the capture's early arrival, so it may take that
+  arrival no later than the latest core clock sink's early arrival, which
+  keeps the skew that our clock report measures. The closing session uses
+  the same step and bound. Its repairs, like the shift session's, estimate the nets
   that they change from the placement, with the extracted SPEF read over
   the rest; with no estimate the resizer used wire load models, which this
   kit lacks, and sized the new buffers of ``fifth_pass``'s ECO on no wire.

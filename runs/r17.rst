@@ -107,8 +107,8 @@ The routed database (``flow/routed_image.tcl``):
 ECO stage
 ---------
 
-With the delay cells, the ECO stage's repairs read, by the placement
-estimate over the routed parasitics:
+With the delay cells of 8671091, the ECO stage's repairs read, by the
+placement estimate over the routed parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -133,11 +133,68 @@ The worst endpoint left is ``combined[218]``, the multiplier result stage of
 the global routing stage. Hold repair then added 40 buffers (+0.021 ns), and
 the stage routes every net anew.
 
+ECO routing and the closing session
+-----------------------------------
+
+The ECO stage routed every net anew with no marker in 1 h 55 min (wire
+7,412,075 um, 871,915 vias). On its extracted wires the closing session read::
+
+    close routed: setup -0.270 ns, hold 0.020 ns, 204 slew and 18 capacitance misses
+    close: core clock 2.479 to 3.370 ns, skew 0.891 ns at 14413 sinks
+    close: 3223 flops ahead of 2.820 ns get a delay cell, 45 clock buffers behind 3.029 ns are sized up
+
+Setup had improved by 0.67 ns, but the core clock now spread 0.891 ns,
+against the 0.6 ns that the requirements allow, where the first routing had
+read 2.459 to 3.038 ns (0.579 ns). The ECO stage's delay cells had pushed
+captures past the latest sink. Their bound was the latest launch's late
+arrival, while each delay is counted from the capture's early arrival, which
+at the slow corner with 5% OCV lies about 0.34 ns below the late one. The
+latest sink, ``u_field.g_unit[8].high_sum[2]``, reads 3.038 ns late and
+2.697 ns early.
+
+The closing session's skew step then gave 3,223 flops a delay cell at their
+clock pin, which moved no late sink and left 0.873 ns by estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the closing session
+     - Setup (ns), by estimate
+     - Endpoints failing
+   * - after the skew step and the delay cells at early leaves
+     - -1.079
+     - 271
+   * - after sizing
+     - -0.261
+     - 31
+   * - after buffering (264 buffers)
+     - -0.090
+     - 18
+
+We stopped it in its routing (3,846 cells changed, 4,723 nets) since the
+result could not meet the skew requirement. The ECO stage now takes the
+latest sink's early arrival as the bound (73cda8d), as the closing session
+already did, and the ECO stage runs again from its extraction.
+
+A trial of the closing session on the first routing's database, made to test
+that session before its turn, stopped with ``no early core clock arrival``:
+the resizer's edits leave no arrivals at the clock pins until timing is
+updated, and the session now updates it first (6f16a64). With that fix the
+trial reached its routing, which we did not run. By its estimate the delay
+cells took setup from -0.944 to -0.759 ns, sizing to -0.350 ns and
+buffering (670 buffers) to -0.219 ns at 67 endpoints, with the core clock at
+2.459 to 3.041 ns (0.582 ns).
+
 Not yet run
 -----------
 
-The ECO stage's routing of every net was in its 0th iteration when this
-record was written, 30 minutes after it started. The closing session (with
-the delay cells' bound of 8671091), the GDS, the sign-off and our own checks
-follow. make runs them at 8671091, whose inputs to the stages up to
-detailed routing are those of 7e034c5.
+The second ECO stage (73cda8d) ran from the extraction of the first
+routing, which is unchanged, and found the latest sink as above::
+
+    ECO: latest core clock sink u_core.u_fit_engine.u_field.g_unit[8].high_sum[2]$_DFF_PN0_/CLK at 3.038 ns late, 2.697 ns early
+    useful skew, ECO, round 1: 141 leaves wanted a later clock, 64 delayed, setup -0.759 ns, hold 0.028 ns
+
+Its delay cells (79) and sizing then left -0.350 ns at 117 endpoints by
+estimate (TNS -16.8 ns), against -0.242 ns at 82 with the loose bound. Its
+routing of every net was running when this record was written. The closing
+session, the GDS, the sign-off and our own checks follow it.

@@ -46,9 +46,12 @@ The worst misses left are SRAM reads into the gatherer's ``raw_word``
 (5.59 ns of clock-to-output at the slow corner) and field-model held values
 whose leaves had no more room.
 
-The script runs in the ECO stage before sizing and in the closing session
-before sizing, there no later than the latest core clock sink so that our
-clock report's bounds hold. It is not in the global routing stage: after a
+The script runs in the ECO stage and in the closing session before
+sizing. In both, a delayed leaf's early arrival may reach the latest core
+clock sink's early arrival and no more, so that our clock report's bounds
+hold. Run r17's first ECO stage bounded it by the latest launch's late
+arrival instead, about 0.34 ns later, and its routed core clock spread over
+0.891 ns (run record "Run r17"). It is not in the global routing stage: after a
 full ``global_route`` in the same session, ``insert_buffer -location``
 stopped with a segmentation fault in ``dpl::Opendp::pointOffMacro``, while
 in the ECO's order (``global_route -start_incremental``, edits, hold repair,
