@@ -1402,6 +1402,9 @@ module olivinex_pe_tb;
     check_status("STATUS after clearing RX_OVERRUN");
     clear_irq();
 
+    // the overrun again, under a receiver reset
+    overrun_reset_sweep(case_steps - 2);
+
     // saturated field terms and small pivots, on the same tables
     done = frames_completed;
     load_case("limits", "full");
@@ -1414,6 +1417,92 @@ module olivinex_pe_tb;
       clear_irq();
     end
     check_status("STATUS after the limit cases");
+  endtask
+
+  // The overrun of the movers case again in each step, with a receiver reset of one write whose request rises one
+  // core cycle later in each step, from the cycle that pops word 143 of the second frame to the one after the
+  // frame is dropped. The reset cuts a frame that still waits for the busy fit engine, which sets RX_ERROR alone.
+  // A frame already dropped sets RX_OVERRUN alone. Neither is counted or sends an end record, and the fitted
+  // frame before it sends its records as the model gives them.
+  localparam int OVERRUN_SWEEP_STEPS = 3;
+
+  task automatic overrun_reset_sweep(input int case_step);
+    frame_job_t job;
+    realtime written;
+    realtime target;
+    logic [31:0] value;
+    logic [7:0] dropped;
+    int frames_before;
+    int first_overrun;
+    bit overrun;
+    first_overrun = -1;
+    for (int step = 0; step < OVERRUN_SWEEP_STEPS; step++) begin
+      job = good_frame(case_step);
+      job.gap = 1;
+      job.start_delay = 100;
+      job_queue.push_back(job);
+      job_queue.push_back(random_frame(1'b0));
+      frames_before = frames_completed;
+      start_timer(MIN_FRAME_PERIOD);
+      reload_slots(case_step);
+      wait_jobs_started();
+      stop_timer();
+      wait_board_words(SWAP_SWEEP_WORD);
+
+      // Placed as in the swap sweep, with the drop in the cycle in which the swap would come.
+      written = board_launch_time + ((144 - board_words) * 12 + 3) * sensor_period;
+      target = core_rise_after(written) + (step - 2.5) * core_period;
+      if (target - (47.0 * 2.0 * SPI_HALF + SPI_HALF) < $realtime) begin
+        fail("bench timing: receiver reset over an overrun planned too late");
+      end
+      wait_until(target - (47.0 * 2.0 * SPI_HALF + SPI_HALF));
+      spi_fixed_gap = 1'b1;
+      ctrl_write(ctrl_value | CTRL_RX_RESET);
+      if (spi_last_edge < target - 0.01 || spi_last_edge > target + 0.01) begin
+        fail($sformatf("bench timing: receiver reset over an overrun %0.3f ns off its target",
+                       spi_last_edge - target));
+      end
+      ctrl_write(ctrl_value & ~CTRL_RX_RESET);
+      spi_fixed_gap = 1'b0;
+      if (frames_completed != frames_before) begin
+        fail("bench timing: the fit was over before the receiver reset over an overrun");
+      end
+      wait_frames(frames_before + 1, 200.0);
+
+      // A frame is dropped once, for one reason.
+      reg_read(REG_STATUS, value);
+      overrun = value[1];
+      dropped = overrun ? RX_OVERRUN : RX_ERROR;
+      if (value[15:0] !== {8'(frame_number), status_sticky | dropped}) begin
+        fail($sformatf("receiver reset over an overrun, step %0d, frame %s: STATUS reads 0x%08h, expected 0x%08h",
+                       step, overrun ? "dropped as an overrun" : "cut", value,
+                       {16'h0, 8'(frame_number), status_sticky | dropped}));
+      end
+      if (overrun && first_overrun < 0) begin
+        first_overrun = step;
+      end else if (!overrun && first_overrun >= 0) begin
+        fail($sformatf("receiver reset over an overrun, step %0d: frame cut after an overrun at step %0d",
+                       step, first_overrun));
+      end
+      clear_status(RX_ERROR | RX_OVERRUN);
+      clear_irq();
+    end
+    if (first_overrun < 1) begin
+      fail($sformatf("bench timing: the receiver reset sweep misses the overrun (first overrun at step %0d)",
+                     first_overrun));
+    end
+    $display("receiver reset over an overrun: overruns from step %0d of %0d", first_overrun, OVERRUN_SWEEP_STEPS);
+  endtask
+
+  // Loads of a step again, on the poses that its writes staged.
+  task automatic reload_slots(input int step);
+    logic [6:0] address;
+    for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
+      address = step_writes[index][38:32];
+      if (address >= REG_SLOT_CTRL && address[2:0] == 3'd0 && step_writes[index][16]) begin
+        reg_write(address, step_writes[index][31:0]);
+      end
+    end
   endtask
 
   // Frame alignment: receiver resets, short and long frames, stray strobes. The resets follow on the same tables.
