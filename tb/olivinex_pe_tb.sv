@@ -178,6 +178,11 @@ module olivinex_pe_tb;
     return half * core_period / 2.0;
   endfunction
 
+  // Rising edge of sensor_clk_i at which the monitor's sensor_cycle becomes cycle.
+  function automatic realtime sensor_rise_time(input longint cycle);
+    return sensor_phase + (2 * cycle - 1) * sensor_period / 2.0;
+  endfunction
+
   function automatic realtime nearest_core_edge(input realtime moment);
     longint half;
     half = longint'(moment / (core_period / 2.0));
@@ -869,7 +874,7 @@ module olivinex_pe_tb;
     pose_quiet_end = $realtime;
   endtask
 
-  // conversion start
+  // Conversion start. A receiver reset clears the frame timer and so ends a pulse in progress.
   longint conv_rise_cycle = 0;
   realtime conv_rise_time = 0.0;
   int conv_rises = 0;
@@ -902,7 +907,7 @@ module olivinex_pe_tb;
       conv_high = 1;
     end else if (sensor_conv_o === 1'b1) begin
       conv_high++;
-    end else if (conv_last === 1'b1 && rst_n_i === 1'b1 && conv_high != 4) begin
+    end else if (conv_last === 1'b1 && rst_n_i === 1'b1 && conv_high != 4 && !(ctrl_value[0] && conv_high < 4)) begin
       fail($sformatf("sensor_conv_o high for %0d sensor clocks", conv_high));
     end
     if (sensor_conv_o !== 1'b0 && sensor_conv_o !== 1'b1 && rst_n_i === 1'b1) begin
@@ -2064,6 +2069,7 @@ module olivinex_pe_tb;
   // Resets at their minimum length, alone and together, swept across clock crossings.
   task automatic test_reset_sweep();
     frame_job_t job;
+    int swap_step;
     power_up();
 
     // chip reset swept over seven core cycles around the crossing of an SPI write
@@ -2187,8 +2193,9 @@ module olivinex_pe_tb;
     reg_expect(REG_FIT_DAMPING, 32'h0000_0100, 32'hFFFF_FFFF, "FIT_DAMPING after a chip reset in a transfer");
     spi_fixed_gap = 1'b0;
 
-    // receiver reset over the swap of a whole frame
-    swap_reset_sweep();
+    // receiver reset over the swap of a whole frame, then over the start of one
+    swap_reset_sweep(swap_step);
+    start_reset_sweep(swap_step);
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID at the end");
   endtask
 
@@ -2241,12 +2248,11 @@ module olivinex_pe_tb;
   localparam int SWAP_SWEEP_STEPS = 4;
   localparam int SWAP_SWEEP_WORD = 120;
 
-  task automatic swap_reset_sweep();
+  task automatic swap_reset_sweep(output int first_counted);
     realtime written;
     realtime target;
     logic [31:0] value;
     int frames_before;
-    int first_counted;
     bit counted;
     first_counted = -1;
     for (int step = 0; step < SWAP_SWEEP_STEPS; step++) begin
@@ -2306,6 +2312,79 @@ module olivinex_pe_tb;
                      first_counted));
     end
     $display("receiver reset over the swap: frames counted from step %0d of %0d", first_counted, SWAP_SWEEP_STEPS);
+  endtask
+
+  // A receiver reset of one write after a conversion start, with its request rising in the cycle that pops the
+  // start from the FIFO and in the two cycles after. The frame is open by then, so the reset cuts it. It sends
+  // nothing, leaves the frame number and sets RX_ERROR. A whole frame before each step fixes the time of the next
+  // start, one period on. A request that rises earlier, while the start is still in the FIFO, loses the frame
+  // without RX_ERROR, a weakness that is known and left as it is.
+  localparam int START_SWEEP_STEPS = 3;
+
+  task automatic start_reset_sweep(input int swap_step);
+    realtime written;
+    realtime target;
+    logic [31:0] value;
+    int rises;
+    int jobs_before;
+    int unseen_starts;
+    bit seen;
+    unseen_starts = 0;
+    job_queue.push_back(random_frame(1'b1));
+    rises = conv_rises;
+    start_timer(MIN_FRAME_PERIOD);
+    for (int step = 0; step < START_SWEEP_STEPS; step++) begin
+      job_queue.push_back(random_frame(1'b0));
+      jobs_before = board_jobs_done;
+      while (conv_rises == rises) begin
+        @(progress);
+      end
+
+      // The start enters the FIFO at the sensor clock that raises sensor_conv_o, one before the monitor sees it
+      // high, and crosses it as word 143 does. The swap sweep found the swap at swap_step core clock rises after
+      // the first rise that follows the FIFO write of word 143, and word 143 is popped one cycle before the swap.
+      written = sensor_rise_time(conv_rise_cycle - 1 + timer_period);
+      target = core_rise_after(written) + (swap_step - 1 + step - 3.5) * core_period;
+      wait_until(target - (47.0 * 2.0 * SPI_HALF + SPI_HALF));
+      spi_fixed_gap = 1'b1;
+      ctrl_write(ctrl_value | CTRL_RX_RESET);
+      if (spi_last_edge < target - 0.01 || spi_last_edge > target + 0.01) begin
+        fail($sformatf("bench timing: receiver reset over a start %0.3f ns off its target", spi_last_edge - target));
+      end
+      ctrl_write(ctrl_value & ~CTRL_RX_RESET);
+      spi_fixed_gap = 1'b0;
+      timer_start_cycle = spi_last_edge_sensor;
+
+      // The reset ends the conversion pulse two or three core cycles after it rose, often before the next
+      // sensor clock, and the board then sends nothing. The timer starts again with the reset's end, and the
+      // next step's whole frame is planned before then.
+      seen = job_queue.size() == 0;
+      if (!seen) begin
+        job_queue.delete();
+        unseen_starts++;
+      end
+      rises = conv_rises;
+      if (step == START_SWEEP_STEPS - 1) begin
+        stop_timer();
+      end else begin
+        job_queue.push_back(random_frame(1'b1));
+      end
+
+      // The cut frame would have swapped shortly after the board's last word.
+      if (seen) begin
+        wait_board_done(jobs_before + 2);
+      end
+      wait_until(written + (144 * 12 + 4) * sensor_period + 1000.0);
+      status_sticky |= RX_ERROR;
+      reg_read(REG_STATUS, value);
+      if (value[15:0] !== {8'(frame_number), status_sticky}) begin
+        fail($sformatf("receiver reset over a start, step %0d, frame cut: STATUS reads 0x%08h, expected 0x%08h",
+                       step, value, {16'h0, 8'(frame_number), status_sticky}));
+      end
+      clear_status(RX_ERROR);
+    end
+    $display("receiver reset over a start: %0d steps from the pop, %0d of the cut starts not seen by the board",
+             START_SWEEP_STEPS, unseen_starts);
   endtask
 
   // Register access and indirect memory access over SPI.
