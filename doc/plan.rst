@@ -2242,9 +2242,9 @@ computes.
        ``CTRL.RX_RESET`` is dropped with ``RX_ERROR``. A waiting frame that
        swapped in that very cycle was counted, sent its end record and
        still set ``RX_ERROR``
-     - the bench's receiver reset swept over a frame's swap, one core cycle
-       a step. The two other cases of the same cycle, a waiting frame dropped
-       as an overrun and a start popped, have no bench test
+     - the bench's receiver reset swept one core cycle a step over a
+       frame's swap, over a waiting frame dropped as an overrun and over a
+       start from the cycle that pops it
 
 The two ``rtl`` causes leave the function unchanged, since no input reaches
 ``leading`` codes above 38 and the memory held the same values as the
