@@ -178,6 +178,11 @@ module olivinex_pe_tb;
     return half * core_period / 2.0;
   endfunction
 
+  // Rising edge of sensor_clk_i at which the monitor's sensor_cycle becomes cycle.
+  function automatic realtime sensor_rise_time(input longint cycle);
+    return sensor_phase + (2 * cycle - 1) * sensor_period / 2.0;
+  endfunction
+
   function automatic realtime nearest_core_edge(input realtime moment);
     longint half;
     half = longint'(moment / (core_period / 2.0));
@@ -869,7 +874,7 @@ module olivinex_pe_tb;
     pose_quiet_end = $realtime;
   endtask
 
-  // conversion start
+  // Conversion start. A receiver reset clears the frame timer and so ends a pulse in progress.
   longint conv_rise_cycle = 0;
   realtime conv_rise_time = 0.0;
   int conv_rises = 0;
@@ -902,7 +907,7 @@ module olivinex_pe_tb;
       conv_high = 1;
     end else if (sensor_conv_o === 1'b1) begin
       conv_high++;
-    end else if (conv_last === 1'b1 && rst_n_i === 1'b1 && conv_high != 4) begin
+    end else if (conv_last === 1'b1 && rst_n_i === 1'b1 && conv_high != 4 && !(ctrl_value[0] && conv_high < 4)) begin
       fail($sformatf("sensor_conv_o high for %0d sensor clocks", conv_high));
     end
     if (sensor_conv_o !== 1'b0 && sensor_conv_o !== 1'b1 && rst_n_i === 1'b1) begin
@@ -1402,6 +1407,9 @@ module olivinex_pe_tb;
     check_status("STATUS after clearing RX_OVERRUN");
     clear_irq();
 
+    // the overrun again, under a receiver reset
+    overrun_reset_sweep(case_steps - 2);
+
     // saturated field terms and small pivots, on the same tables
     done = frames_completed;
     load_case("limits", "full");
@@ -1414,6 +1422,92 @@ module olivinex_pe_tb;
       clear_irq();
     end
     check_status("STATUS after the limit cases");
+  endtask
+
+  // The overrun of the movers case again in each step, with a receiver reset of one write whose request rises one
+  // core cycle later in each step, from the cycle that pops word 143 of the second frame to the one after the
+  // frame is dropped. The reset cuts a frame that still waits for the busy fit engine, which sets RX_ERROR alone.
+  // A frame already dropped sets RX_OVERRUN alone. Neither is counted or sends an end record, and the fitted
+  // frame before it sends its records as the model gives them.
+  localparam int OVERRUN_SWEEP_STEPS = 3;
+
+  task automatic overrun_reset_sweep(input int case_step);
+    frame_job_t job;
+    realtime written;
+    realtime target;
+    logic [31:0] value;
+    logic [7:0] dropped;
+    int frames_before;
+    int first_overrun;
+    bit overrun;
+    first_overrun = -1;
+    for (int step = 0; step < OVERRUN_SWEEP_STEPS; step++) begin
+      job = good_frame(case_step);
+      job.gap = 1;
+      job.start_delay = 100;
+      job_queue.push_back(job);
+      job_queue.push_back(random_frame(1'b0));
+      frames_before = frames_completed;
+      start_timer(MIN_FRAME_PERIOD);
+      reload_slots(case_step);
+      wait_jobs_started();
+      stop_timer();
+      wait_board_words(SWAP_SWEEP_WORD);
+
+      // Placed as in the swap sweep, with the drop in the cycle in which the swap would come.
+      written = board_launch_time + ((144 - board_words) * 12 + 3) * sensor_period;
+      target = core_rise_after(written) + (step - 2.5) * core_period;
+      if (target - (47.0 * 2.0 * SPI_HALF + SPI_HALF) < $realtime) begin
+        fail("bench timing: receiver reset over an overrun planned too late");
+      end
+      wait_until(target - (47.0 * 2.0 * SPI_HALF + SPI_HALF));
+      spi_fixed_gap = 1'b1;
+      ctrl_write(ctrl_value | CTRL_RX_RESET);
+      if (spi_last_edge < target - 0.01 || spi_last_edge > target + 0.01) begin
+        fail($sformatf("bench timing: receiver reset over an overrun %0.3f ns off its target",
+                       spi_last_edge - target));
+      end
+      ctrl_write(ctrl_value & ~CTRL_RX_RESET);
+      spi_fixed_gap = 1'b0;
+      if (frames_completed != frames_before) begin
+        fail("bench timing: the fit was over before the receiver reset over an overrun");
+      end
+      wait_frames(frames_before + 1, 200.0);
+
+      // A frame is dropped once, for one reason.
+      reg_read(REG_STATUS, value);
+      overrun = value[1];
+      dropped = overrun ? RX_OVERRUN : RX_ERROR;
+      if (value[15:0] !== {8'(frame_number), status_sticky | dropped}) begin
+        fail($sformatf("receiver reset over an overrun, step %0d, frame %s: STATUS reads 0x%08h, expected 0x%08h",
+                       step, overrun ? "dropped as an overrun" : "cut", value,
+                       {16'h0, 8'(frame_number), status_sticky | dropped}));
+      end
+      if (overrun && first_overrun < 0) begin
+        first_overrun = step;
+      end else if (!overrun && first_overrun >= 0) begin
+        fail($sformatf("receiver reset over an overrun, step %0d: frame cut after an overrun at step %0d",
+                       step, first_overrun));
+      end
+      clear_status(RX_ERROR | RX_OVERRUN);
+      clear_irq();
+    end
+    if (first_overrun < 1) begin
+      fail($sformatf("bench timing: the receiver reset sweep misses the overrun (first overrun at step %0d)",
+                     first_overrun));
+    end
+    $display("receiver reset over an overrun: overruns from step %0d of %0d", first_overrun, OVERRUN_SWEEP_STEPS);
+  endtask
+
+  // Loads of a step again, on the poses that its writes staged.
+  task automatic reload_slots(input int step);
+    logic [6:0] address;
+    for (int index = step_write_start[step]; step_writes[index][39:32] < 8'hFE; index++) begin
+      address = step_writes[index][38:32];
+      if (address >= REG_SLOT_CTRL && address[2:0] == 3'd0 && step_writes[index][16]) begin
+        reg_write(address, step_writes[index][31:0]);
+      end
+    end
   endtask
 
   // Frame alignment: receiver resets, short and long frames, stray strobes. The resets follow on the same tables.
@@ -1975,6 +2069,7 @@ module olivinex_pe_tb;
   // Resets at their minimum length, alone and together, swept across clock crossings.
   task automatic test_reset_sweep();
     frame_job_t job;
+    int swap_step;
     power_up();
 
     // chip reset swept over seven core cycles around the crossing of an SPI write
@@ -2098,8 +2193,9 @@ module olivinex_pe_tb;
     reg_expect(REG_FIT_DAMPING, 32'h0000_0100, 32'hFFFF_FFFF, "FIT_DAMPING after a chip reset in a transfer");
     spi_fixed_gap = 1'b0;
 
-    // receiver reset over the swap of a whole frame
-    swap_reset_sweep();
+    // receiver reset over the swap of a whole frame, then over the start of one
+    swap_reset_sweep(swap_step);
+    start_reset_sweep(swap_step);
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID at the end");
   endtask
 
@@ -2152,12 +2248,11 @@ module olivinex_pe_tb;
   localparam int SWAP_SWEEP_STEPS = 4;
   localparam int SWAP_SWEEP_WORD = 120;
 
-  task automatic swap_reset_sweep();
+  task automatic swap_reset_sweep(output int first_counted);
     realtime written;
     realtime target;
     logic [31:0] value;
     int frames_before;
-    int first_counted;
     bit counted;
     first_counted = -1;
     for (int step = 0; step < SWAP_SWEEP_STEPS; step++) begin
@@ -2217,6 +2312,79 @@ module olivinex_pe_tb;
                      first_counted));
     end
     $display("receiver reset over the swap: frames counted from step %0d of %0d", first_counted, SWAP_SWEEP_STEPS);
+  endtask
+
+  // A receiver reset of one write after a conversion start, with its request rising in the cycle that pops the
+  // start from the FIFO and in the two cycles after. The frame is open by then, so the reset cuts it. It sends
+  // nothing, leaves the frame number and sets RX_ERROR. A whole frame before each step fixes the time of the next
+  // start, one period on. A request that rises earlier, while the start is still in the FIFO, loses the frame
+  // without RX_ERROR, a weakness that is known and left as it is.
+  localparam int START_SWEEP_STEPS = 3;
+
+  task automatic start_reset_sweep(input int swap_step);
+    realtime written;
+    realtime target;
+    logic [31:0] value;
+    int rises;
+    int jobs_before;
+    int unseen_starts;
+    bit seen;
+    unseen_starts = 0;
+    job_queue.push_back(random_frame(1'b1));
+    rises = conv_rises;
+    start_timer(MIN_FRAME_PERIOD);
+    for (int step = 0; step < START_SWEEP_STEPS; step++) begin
+      job_queue.push_back(random_frame(1'b0));
+      jobs_before = board_jobs_done;
+      while (conv_rises == rises) begin
+        @(progress);
+      end
+
+      // The start enters the FIFO at the sensor clock that raises sensor_conv_o, one before the monitor sees it
+      // high, and crosses it as word 143 does. The swap sweep found the swap at swap_step core clock rises after
+      // the first rise that follows the FIFO write of word 143, and word 143 is popped one cycle before the swap.
+      written = sensor_rise_time(conv_rise_cycle - 1 + timer_period);
+      target = core_rise_after(written) + (swap_step - 1 + step - 3.5) * core_period;
+      wait_until(target - (47.0 * 2.0 * SPI_HALF + SPI_HALF));
+      spi_fixed_gap = 1'b1;
+      ctrl_write(ctrl_value | CTRL_RX_RESET);
+      if (spi_last_edge < target - 0.01 || spi_last_edge > target + 0.01) begin
+        fail($sformatf("bench timing: receiver reset over a start %0.3f ns off its target", spi_last_edge - target));
+      end
+      ctrl_write(ctrl_value & ~CTRL_RX_RESET);
+      spi_fixed_gap = 1'b0;
+      timer_start_cycle = spi_last_edge_sensor;
+
+      // The reset ends the conversion pulse two or three core cycles after it rose, often before the next
+      // sensor clock, and the board then sends nothing. The timer starts again with the reset's end, and the
+      // next step's whole frame is planned before then.
+      seen = job_queue.size() == 0;
+      if (!seen) begin
+        job_queue.delete();
+        unseen_starts++;
+      end
+      rises = conv_rises;
+      if (step == START_SWEEP_STEPS - 1) begin
+        stop_timer();
+      end else begin
+        job_queue.push_back(random_frame(1'b1));
+      end
+
+      // The cut frame would have swapped shortly after the board's last word.
+      if (seen) begin
+        wait_board_done(jobs_before + 2);
+      end
+      wait_until(written + (144 * 12 + 4) * sensor_period + 1000.0);
+      status_sticky |= RX_ERROR;
+      reg_read(REG_STATUS, value);
+      if (value[15:0] !== {8'(frame_number), status_sticky}) begin
+        fail($sformatf("receiver reset over a start, step %0d, frame cut: STATUS reads 0x%08h, expected 0x%08h",
+                       step, value, {16'h0, 8'(frame_number), status_sticky}));
+      end
+      clear_status(RX_ERROR);
+    end
+    $display("receiver reset over a start: %0d steps from the pop, %0d of the cut starts not seen by the board",
+             START_SWEEP_STEPS, unseen_starts);
   endtask
 
   // Register access and indirect memory access over SPI.
