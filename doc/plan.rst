@@ -2273,8 +2273,20 @@ Open items and weaknesses
    * - Receiver reset just after a conversion start
      - A conversion start crosses the receiver's FIFO in about two core
        cycles. A reset request that rises while the start is still in the
-       FIFO clears it, so that frame is dropped without ``RX_ERROR``. This
-       follows from the RTL and has not been simulated.
+       FIFO clears it, so that frame is dropped without ``RX_ERROR``. Scratch
+       runs of the bench's start sweep with the request one and two cycles
+       before the pop read STATUS 0x00000300 where 0x00000301 is due, and
+       three cycles before no conversion started. The bench's sweep starts
+       at the pop.
+   * - Conversion pulse cut by a receiver reset
+     - The reset clears the frame timer, which ends a pulse on
+       ``sensor_conv_o`` on a core clock edge, out of step with the sensor
+       clock. The bench saw 15.8 ns with the request in the pop's cycle and
+       1.5 ns two cycles earlier, where the pulse is four sensor clocks
+       otherwise, and its board model took no conversion from either. The
+       interface says nothing of the pulse under a receiver reset. The
+       bench's conversion monitor accepts a shorter pulse only while
+       ``CTRL.RX_RESET`` is set in the bench's copy of ``CTRL``.
    * - Neighbour's field at the reach radius
      - Every other mover in reach is subtracted (design review C1). Two
        movers at the minimum spacing keep up to 0.032 pitch and 0.037 rad,
