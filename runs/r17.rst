@@ -185,8 +185,8 @@ cells took setup from -0.944 to -0.759 ns, sizing to -0.350 ns and
 buffering (670 buffers) to -0.219 ns at 67 endpoints, with the core clock at
 2.459 to 3.041 ns (0.582 ns).
 
-Not yet run
------------
+Second ECO stage
+----------------
 
 The second ECO stage (73cda8d) ran from the extraction of the first
 routing, which is unchanged, and found the latest sink as above::
@@ -195,6 +195,19 @@ routing, which is unchanged, and found the latest sink as above::
     useful skew, ECO, round 1: 141 leaves wanted a later clock, 64 delayed, setup -0.759 ns, hold 0.028 ns
 
 Its delay cells (79) and sizing then left -0.350 ns at 117 endpoints by
-estimate (TNS -16.8 ns), against -0.242 ns at 82 with the loose bound. Its
-routing of every net was running when this record was written. The closing
-session, the GDS, the sign-off and our own checks follow it.
+estimate (TNS -16.8 ns), against -0.242 ns at 82 with the loose bound. It
+routed every net anew with no marker. The closing session then read, on
+that routing's extraction::
+
+    close routed: setup -0.415 ns, hold 0.032 ns, 231 slew and 20 capacitance misses
+    close: core clock 2.488 to 3.071 ns, skew 0.583 ns at 14413 sinks
+
+Its delay cells (24), sizing and buffering (461 buffers) left -0.183 ns at
+31 endpoints by estimate, with the core clock at 2.488 to 3.083 ns
+(0.595 ns), and it changed 679 cells and 1,032 nets.
+
+Not yet run
+-----------
+
+The closing session's routing was in its first iterations when this record
+was written. The GDS, the sign-off and our own checks follow it.

@@ -50,3 +50,4 @@ r17,7e034c5,9_global_route (before repair),-1.31,-439.94,-0.16,0,,
 r17,7e034c5,9_global_route,-0.84,-228.30,-0.01,0,,2473121
 r17,7e034c5,9_route (extracted),-0.944,-109.82,0.060,0,0,
 r17,8671091,10_eco (extracted),-0.270,,0.020,,0,
+r17,73cda8d,10_eco (extracted),-0.415,,0.032,,0,
