@@ -83,7 +83,9 @@ set port_delay_estimate {slow 0.55 fast 0.25}
 # Routing
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_threads 8
+# The router's threads, fixed so that a routing repeats exactly whatever NUM_CORES is.
+# Twelve leave three of the fifteen cores to the bench while a run routes.
+set route_threads 12
 set route_congestion_iterations 30
 set antenna_rounds 3
 # The router stops as soon as no violation is left, so the bound costs time only on a

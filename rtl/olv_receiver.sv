@@ -103,6 +103,9 @@ module olv_receiver (
   logic        swap_pending_next;
   logic        swap;
   logic        wr_data_clk;
+  logic        start_toggle;
+  logic        start_toggle_synced;
+  logic        start_toggle_taken;
 
   // receiver reset
   assign reset_request = rx_soft_reset | bist_busy;
@@ -256,6 +259,24 @@ module olv_receiver (
     end
   end
 
+  // Each conversion start toggles start_toggle, which only the chip reset
+  // clears, so the start reaches the core also when a receiver reset clears
+  // the FIFO before the start's entry is popped.
+  always_ff @(posedge sensor_clk or negedge sensor_rst_n) begin
+    if (!sensor_rst_n) begin
+      start_toggle <= 1'b0;
+    end else if (conv_start) begin
+      start_toggle <= ~start_toggle;
+    end
+  end
+
+  olv_sync start_toggle_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .data_i(start_toggle),
+    .data_o(start_toggle_synced)
+  );
+
   // deserializer
   always_ff @(posedge sensor_clk) begin
     shift <= {shift[43:0], data_q};
@@ -402,6 +423,23 @@ module olv_receiver (
     end
   end
 
+  // start_toggle_taken follows the popped start entries and, while the
+  // receiver is in reset, the synchronized start toggle. The two differ from a
+  // conversion start until its entry is popped, apart from a cycle in which
+  // the pop comes first and the frame is open. A start that a reset clears
+  // from the FIFO arrives while the reset lasts (it is written before the
+  // reset and crosses in three core cycles, and the reset lasts at least one
+  // SPI write), so it sets RX_ERROR then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_toggle_taken <= 1'b0;
+    end else if (reset_request_q) begin
+      start_toggle_taken <= start_toggle_synced;
+    end else if (pop_start) begin
+      start_toggle_taken <= ~start_toggle_taken;
+    end
+  end
+
   // A frame is open or waits for its swap after this cycle. A reset request
   // that rises now cuts these frames and no other: a waiting frame that this
   // cycle swaps or drops as an overrun is not cut, a start popped now is.
@@ -437,7 +475,8 @@ module olv_receiver (
         rx_status <= status;
       end
       rx_error_set <= (pop && (entry_kind == KIND_START_DROP || entry_kind == KIND_ERROR || entry_kind == KIND_ERROR_DROP))
-                      || (reset_request && !reset_request_q && (frame_open_next || swap_pending_next));
+                      || (reset_request && !reset_request_q && (frame_open_next || swap_pending_next))
+                      || (reset_request_q && start_toggle_synced != start_toggle_taken);
       rx_overrun_set <= swap_pending & ~engine_idle & ~reset_request_q;
     end
   end

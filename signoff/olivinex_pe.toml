@@ -108,6 +108,12 @@ scheme = "qualified"
 from = ["u_core.u_receiver.word_fifo.gen_row[*].row_data"]
 reason = "FIFO rows are written in the sensor domain and read in the core only behind the synchronized write pointer, so a row is steady when it is read."
 
+# sensor to core: conversion starts
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_receiver.start_toggle"]
+reason = "The conversion start toggle changes once a conversion start, at most once in FRAME_PERIOD sensor clocks, and reaches the core through a two-flop synchronizer reset with the chip."
+
 # core to sensor: frame timer
 [[crossing]]
 scheme = "synchroniser"
