@@ -435,7 +435,8 @@ Access rules
      - staged; takes effect at the next swap only if ``LOAD`` was written.
    * - ``BIST_CTRL`` start during traffic
      - the receiver and the fit engine are held in reset for the whole test,
-       the frame in progress is dropped and the pose queue is emptied.
+       the frame in progress is dropped and the pose queue is emptied, as
+       under ``CTRL.RX_RESET`` and ``CTRL.FIT_RESET``.
        ``MEM_CMD`` is ignored while ``BIST_BUSY`` is 1. A write
        (``MEM_CMD`` = 2 or an AUTO write) is not carried out and sets
        ``STATUS.MEM_ERROR``.
@@ -459,8 +460,10 @@ Resets
    * - ``CTRL.RX_RESET`` = 1
      - the receiver's sensor-domain logic, its FIFO and frame control. The frame
        in progress is dropped with ``RX_ERROR``, also when its conversion
-       start has come and no word yet. The frame timer restarts its
-       period when the reset ends.
+       start has come and no word yet. A conversion pulse in progress ends
+       with the reset, at most 50 ns after the 48th rising SCK edge of the
+       write, so it can be shorter than 4 sensor clocks. The frame timer
+       restarts its period when the reset ends.
      - one SPI write (4.8 us at 10 MHz)
    * - ``CTRL.FIT_RESET`` = 1
      - sequencer, gatherer, field model, MAC array, solver and the pose

@@ -2252,6 +2252,16 @@ computes.
      - the bench's receiver reset swept one core cycle a step over a
        frame's swap, over a waiting frame dropped as an overrun and over a
        start from the cycle that pops it
+   * - Every conversion start toggles a flop that only the chip reset
+       clears, and the core counts a start that a receiver reset clears from
+       the FIFO before its pop as a cut frame (``olv_receiver``)
+     - "Olivinex-PE interface", section "Resets": the frame in progress is
+       dropped with ``RX_ERROR`` also when its conversion start has come and
+       no word yet. A start still crossing the FIFO, one or two core cycles
+       before its pop, was cleared without ``RX_ERROR``
+     - the bench's receiver reset swept one core cycle a step from before
+       the rise of ``sensor_conv_o`` to after the start's pop, with the
+       conversion monitor holding a cut pulse to the interface's bound
 
 The two ``rtl`` causes leave the function unchanged, since no input reaches
 ``leading`` codes above 38 and the memory held the same values as the
@@ -2270,23 +2280,6 @@ Open items and weaknesses
 
    * - Item
      - State
-   * - Receiver reset just after a conversion start
-     - A conversion start crosses the receiver's FIFO in about two core
-       cycles. A reset request that rises while the start is still in the
-       FIFO clears it, so that frame is dropped without ``RX_ERROR``. Scratch
-       runs of the bench's start sweep with the request one and two cycles
-       before the pop read STATUS 0x00000300 where 0x00000301 is due, and
-       three cycles before no conversion started. The bench's sweep starts
-       at the pop.
-   * - Conversion pulse cut by a receiver reset
-     - The reset clears the frame timer, which ends a pulse on
-       ``sensor_conv_o`` on a core clock edge, out of step with the sensor
-       clock. The bench saw 15.8 ns with the request in the pop's cycle and
-       1.5 ns two cycles earlier, where the pulse is four sensor clocks
-       otherwise, and its board model took no conversion from either. The
-       interface says nothing of the pulse under a receiver reset. The
-       bench's conversion monitor accepts a shorter pulse only while
-       ``CTRL.RX_RESET`` is set in the bench's copy of ``CTRL``.
    * - Neighbour's field at the reach radius
      - Every other mover in reach is subtracted (design review C1). Two
        movers at the minimum spacing keep up to 0.032 pitch and 0.037 rad,
