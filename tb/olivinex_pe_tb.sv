@@ -195,6 +195,8 @@ module olivinex_pe_tb;
 
   // SPI master, mode 0
   realtime spi_last_edge = 0.0;
+  // 48th SCK edge of the last write that resets the receiver (CTRL.RX_RESET set or a BIST start)
+  realtime rx_reset_edge = -1.0;
   longint spi_last_edge_sensor = 0;
   longint spi_last_edge_core = 0;
   bit spi_busy = 1'b0;
@@ -272,6 +274,10 @@ module olivinex_pe_tb;
       spi_last_edge = $realtime;
       spi_last_edge_sensor = sensor_cycle;
       spi_last_edge_core = core_cycle;
+      if (write && position == 0 &&
+          ((address == REG_CTRL && data_in[0]) || (address == REG_BIST_CTRL && data_in == 32'h1))) begin
+        rx_reset_edge = $realtime;
+      end
       if (spi_watchers > 0) begin
         -> progress;
       end
@@ -874,11 +880,10 @@ module olivinex_pe_tb;
     pose_quiet_end = $realtime;
   endtask
 
-  // Conversion start. A receiver reset clears the frame timer and so ends a pulse in progress.
+  // Conversion starts as the board sees them, at rising edges of sensor_clk_i
   longint conv_rise_cycle = 0;
   realtime conv_rise_time = 0.0;
   int conv_rises = 0;
-  int conv_high = 0;
   logic conv_last = 1'b0;
   int timer_period = 0;
   bit timer_steady = 1'b0;
@@ -904,17 +909,53 @@ module olivinex_pe_tb;
       conv_rises++;
       -> progress;
       note($sformatf("conversion start %0d", conv_rises));
-      conv_high = 1;
-    end else if (sensor_conv_o === 1'b1) begin
-      conv_high++;
-    end else if (conv_last === 1'b1 && rst_n_i === 1'b1 && conv_high != 4 && !(ctrl_value[0] && conv_high < 4)) begin
-      fail($sformatf("sensor_conv_o high for %0d sensor clocks", conv_high));
     end
     if (sensor_conv_o !== 1'b0 && sensor_conv_o !== 1'b1 && rst_n_i === 1'b1) begin
       fail("sensor_conv_o is unknown");
     end
     conv_last = sensor_conv_o;
   end
+
+  // Conversion pulses at the pin
+  // The pulses are timed from the pin's own edges, because a receiver reset can cut one to a nanosecond or two,
+  // between two sensor clock edges. A pulse lasts 4 sensor clocks unless a receiver reset ends it, and that must
+  // happen within CONV_CUT_NS of the 48th SCK edge of the write that asks for the reset.
+  localparam real CONV_CUT_NS = 50.0;
+  localparam real CONV_EDGE_SLACK_NS = 0.1;
+  int conv_pin_rises = 0;
+  realtime conv_pin_rise_time = -1.0;
+  realtime conv_pin_width = -1.0;
+  logic conv_pin_last = 1'b0;
+
+  always @(sensor_conv_o) begin
+    if (!chip_ready || rst_n_i !== 1'b1) begin
+      conv_pin_rise_time = -1.0;
+    end else if (sensor_conv_o === 1'b1 && conv_pin_last !== 1'b1) begin
+      conv_pin_rises++;
+      conv_pin_rise_time = $realtime;
+      conv_pin_width = -1.0;
+    end else if (sensor_conv_o !== 1'b1 && conv_pin_last === 1'b1 && conv_pin_rise_time >= 0.0) begin
+      judge_conv_pulse();
+    end
+    conv_pin_last = sensor_conv_o;
+  end
+
+  task automatic judge_conv_pulse();
+    realtime full;
+    realtime cut_end;
+    full = 4.0 * sensor_period;
+    cut_end = rx_reset_edge + CONV_CUT_NS;
+    conv_pin_width = $realtime - conv_pin_rise_time;
+    if (rx_reset_edge >= 0.0 && conv_pin_rise_time < cut_end && $realtime > cut_end) begin
+      fail($sformatf("sensor_conv_o fell %0.3f ns after the 48th SCK edge of a receiver reset, high for %0.3f ns",
+                     $realtime - rx_reset_edge, conv_pin_width));
+    end else if (conv_pin_width > full + CONV_EDGE_SLACK_NS) begin
+      fail($sformatf("sensor_conv_o high for %0.3f ns, 4 sensor clocks are %0.3f ns", conv_pin_width, full));
+    end else if (conv_pin_width < full - CONV_EDGE_SLACK_NS && (rx_reset_edge < 0.0 || $realtime > cut_end)) begin
+      fail($sformatf("sensor_conv_o high for %0.3f ns, cut with no receiver reset in the %0.0f ns before",
+                     conv_pin_width, CONV_CUT_NS));
+    end
+  endtask
 
   // sensor board
   typedef struct {
