@@ -2355,60 +2355,83 @@ module olivinex_pe_tb;
     $display("receiver reset over the swap: frames counted from step %0d of %0d", first_counted, SWAP_SWEEP_STEPS);
   endtask
 
-  // A receiver reset of one write after a conversion start, with its request rising in the cycle that pops the
-  // start from the FIFO and in the two cycles after. The frame is open by then, so the reset cuts it. It sends
-  // nothing, leaves the frame number and sets RX_ERROR. A whole frame before each step fixes the time of the next
-  // start, one period on. A request that rises earlier, while the start is still in the FIFO, loses the frame
-  // without RX_ERROR, a weakness that is known and left as it is.
-  localparam int START_SWEEP_STEPS = 3;
+  // A receiver reset of one write over a conversion start, its request one core cycle later in each step, from
+  // five cycles before the cycle that pops the start from the FIFO to two cycles after. The early steps come before
+  // the rise of sensor_conv_o and must leave RX_ERROR at 0. A start that rose on the pin before the reset, however
+  // briefly, is cut: it sets RX_ERROR and leaves the frame number. A whole frame before each step fixes the time of
+  // the next start, one period on.
+  localparam int START_SWEEP_FIRST = -5;
+  localparam int START_SWEEP_LAST = 2;
 
   task automatic start_reset_sweep(input int swap_step);
     realtime written;
     realtime target;
     logic [31:0] value;
     int rises;
+    int pin_rises;
     int jobs_before;
-    int unseen_starts;
+    int quiet_steps;
+    int cut_steps;
     bit seen;
-    unseen_starts = 0;
+    bit rose;
+    string pulses;
+    quiet_steps = 0;
+    cut_steps = 0;
+    pulses = "";
     job_queue.push_back(random_frame(1'b1));
     rises = conv_rises;
     start_timer(MIN_FRAME_PERIOD);
-    for (int step = 0; step < START_SWEEP_STEPS; step++) begin
+    for (int offset = START_SWEEP_FIRST; offset <= START_SWEEP_LAST; offset++) begin
       job_queue.push_back(random_frame(1'b0));
       jobs_before = board_jobs_done;
       while (conv_rises == rises) begin
         @(progress);
       end
+      pin_rises = conv_pin_rises;
 
       // The start enters the FIFO at the sensor clock that raises sensor_conv_o, one before the monitor sees it
       // high, and crosses it as word 143 does. The swap sweep found the swap at swap_step core clock rises after
       // the first rise that follows the FIFO write of word 143, and word 143 is popped one cycle before the swap.
       written = sensor_rise_time(conv_rise_cycle - 1 + timer_period);
-      target = core_rise_after(written) + (swap_step - 1 + step - 3.5) * core_period;
+      target = core_rise_after(written) + (swap_step - 1 + offset - 3.5) * core_period;
       wait_until(target - (47.0 * 2.0 * SPI_HALF + SPI_HALF));
       spi_fixed_gap = 1'b1;
       ctrl_write(ctrl_value | CTRL_RX_RESET);
       if (spi_last_edge < target - 0.01 || spi_last_edge > target + 0.01) begin
         fail($sformatf("bench timing: receiver reset over a start %0.3f ns off its target", spi_last_edge - target));
       end
+      rose = conv_pin_rises != pin_rises;
       ctrl_write(ctrl_value & ~CTRL_RX_RESET);
       spi_fixed_gap = 1'b0;
       timer_start_cycle = spi_last_edge_sensor;
 
-      // The reset ends the conversion pulse two or three core cycles after it rose, often before the next
-      // sensor clock, and the board then sends nothing. The timer starts again with the reset's end, and the
-      // next step's whole frame is planned before then.
+      // The board takes a start only from a pulse that is still high at a sensor clock edge, so the cut frame's
+      // job of a shorter pulse is taken back. The timer starts again with the reset's end, and the next step's
+      // whole frame is planned before then.
       seen = job_queue.size() == 0;
       if (!seen) begin
         job_queue.delete();
-        unseen_starts++;
       end
       rises = conv_rises;
-      if (step == START_SWEEP_STEPS - 1) begin
+      if (offset == START_SWEEP_LAST) begin
         stop_timer();
       end else begin
         job_queue.push_back(random_frame(1'b1));
+      end
+
+      if (rose) begin
+        status_sticky |= RX_ERROR;
+        if (conv_pin_width >= 0.0 && conv_pin_width < 4.0 * sensor_period) begin
+          cut_steps++;
+        end
+        pulses = {pulses, $sformatf(" %0.1f", conv_pin_width)};
+      end else begin
+        quiet_steps++;
+        pulses = {pulses, " -"};
+        if (cut_steps > 0) begin
+          fail($sformatf("receiver reset %0d cycles from a start's pop: no pulse, where an earlier reset cut one",
+                         offset));
+        end
       end
 
       // The cut frame would have swapped shortly after the board's last word.
@@ -2416,16 +2439,20 @@ module olivinex_pe_tb;
         wait_board_done(jobs_before + 2);
       end
       wait_until(written + (144 * 12 + 4) * sensor_period + 1000.0);
-      status_sticky |= RX_ERROR;
       reg_read(REG_STATUS, value);
       if (value[15:0] !== {8'(frame_number), status_sticky}) begin
-        fail($sformatf("receiver reset over a start, step %0d, frame cut: STATUS reads 0x%08h, expected 0x%08h",
-                       step, value, {16'h0, 8'(frame_number), status_sticky}));
+        fail($sformatf("receiver reset %0d cycles from a start's pop, %s: STATUS reads 0x%08h, expected 0x%08h",
+                       offset, rose ? $sformatf("pulse of %0.3f ns", conv_pin_width) : "no pulse", value,
+                       {16'h0, 8'(frame_number), status_sticky}));
       end
       clear_status(RX_ERROR);
     end
-    $display("receiver reset over a start: %0d steps from the pop, %0d of the cut starts not seen by the board",
-             START_SWEEP_STEPS, unseen_starts);
+    if (quiet_steps == 0 || cut_steps == 0) begin
+      fail($sformatf("bench timing: the sweep misses the start, %0d steps without a pulse and %0d with a cut one",
+                     quiet_steps, cut_steps));
+    end
+    $display("receiver reset over a start, %0d to %0d cycles from its pop, pulses in ns:%s", START_SWEEP_FIRST,
+             START_SWEEP_LAST, pulses);
   endtask
 
   // Register access and indirect memory access over SPI.
