@@ -2251,7 +2251,7 @@ computes.
        still set ``RX_ERROR``
      - the bench's receiver reset swept one core cycle a step over a
        frame's swap, over a waiting frame dropped as an overrun and over a
-       start from the cycle that pops it
+       conversion start (next row)
    * - Every conversion start toggles a flop that only the chip reset
        clears, and the core counts a start that a receiver reset clears from
        the FIFO before its pop as a cut frame (``olv_receiver``)
@@ -2259,9 +2259,10 @@ computes.
        dropped with ``RX_ERROR`` also when its conversion start has come and
        no word yet. A start still crossing the FIFO, one or two core cycles
        before its pop, was cleared without ``RX_ERROR``
-     - the bench's receiver reset swept one core cycle a step from before
-       the rise of ``sensor_conv_o`` to after the start's pop, with the
-       conversion monitor holding a cut pulse to the interface's bound
+     - the bench's receiver reset swept one core cycle a step from five
+       cycles before the start's pop to two after, across the rise of
+       ``sensor_conv_o``. The bench times every conversion pulse from the
+       pin's edges and holds a cut one to the interface's bound
 
 The two ``rtl`` causes leave the function unchanged, since no input reaches
 ``leading`` codes above 38 and the memory held the same values as the
