@@ -2281,6 +2281,13 @@ Open items and weaknesses
 
    * - Item
      - State
+   * - Conversion pulses cut by a BIST start or rising in reset
+     - The bench's conversion monitor holds a pulse that a BIST start cuts
+       to the same 50 ns as one that ``CTRL.RX_RESET`` cuts, but no bench
+       run starts a BIST during a pulse, so that case is not simulated. The
+       monitor does not fail a pulse that rises while the receiver is held
+       in reset. Only the check of the first start's distance from the
+       timer's start would see one.
    * - Neighbour's field at the reach radius
      - Every other mover in reach is subtracted (design review C1). Two
        movers at the minimum spacing keep up to 0.032 pitch and 0.037 rad,

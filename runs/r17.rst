@@ -206,8 +206,10 @@ Its delay cells (24), sizing and buffering (461 buffers) left -0.183 ns at
 31 endpoints by estimate, with the core clock at 2.488 to 3.083 ns
 (0.595 ns), and it changed 679 cells and 1,032 nets.
 
-Not yet run
------------
+Not run
+-------
 
-The closing session's routing was in its first iterations when this record
-was written. The GDS, the sign-off and our own checks follow it.
+The build folder was lost while the closing session routed. The closing session's routing, the GDS, the sign-off
+and our own checks were never run on r17, so none of its sign-off items was
+judged. Run r18 is a new run of the whole RTL, with the receiver's last mend,
+in its place (run record "Run r18").

@@ -51,3 +51,7 @@ r17,7e034c5,9_global_route,-0.84,-228.30,-0.01,0,,2473121
 r17,7e034c5,9_route (extracted),-0.944,-109.82,0.060,0,0,
 r17,8671091,10_eco (extracted),-0.270,,0.020,,0,
 r17,73cda8d,10_eco (extracted),-0.415,,0.032,,0,
+r18,9ce36e3,7_repair,-0.25,-2.53,0.03,,,2365226
+r18,9ce36e3,8_cts,-0.64,-22.75,0.05,,,2456635
+r18,9ce36e3,9_global_route (before repair),-1.24,-205.49,-0.20,0,,
+r18,9ce36e3,9_global_route,-0.69,-109.86,0.02,0,,2469909
