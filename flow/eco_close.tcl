@@ -50,6 +50,10 @@ report_state routed
 set skew_limit 0.6
 set skew_margin 0.05
 set skew_delay_cell sg13g2_dlygate4sd1_1
+# An SRAM clock pin ahead of the bound gets a small buffer of its own instead, about
+# 0.15 ns at the slow corner. On run r18 the SRAMs came at 2.677 to 2.776 ns and led
+# their earliest read registers by 0.218 to 0.307 ns, so they still lead them after it.
+set sram_skew_cell sg13g2_buf_1
 proc clock_arrival_ns {pin clock} {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
@@ -97,6 +101,7 @@ set skew [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
 puts [format "close: core clock %.3f to %.3f ns, skew %.3f ns at %d sinks" [lindex $sinks 0 0] \
   [lindex $sinks end 0] $skew [llength $sinks]]
 set delayed_pins {}
+set delayed_macros [dict create]
 set upsized {}
 if {$skew > $skew_limit - $skew_margin} {
   set bound [expr {[lindex $sinks end 0] - ($skew_limit - $skew_margin)}]
@@ -105,6 +110,8 @@ if {$skew > $skew_limit - $skew_margin} {
     lassign $sink ns name kind
     if {$ns < $bound && $kind eq "flop"} {
       lappend delayed_pins $name
+    } elseif {$ns < $bound && $kind eq "macro"} {
+      dict lappend delayed_macros [get_full_name [get_nets -of_objects [get_pins $name]]] $name
     } elseif {$rest_early eq ""} {
       set rest_early $ns
     }
@@ -123,6 +130,7 @@ if {$skew > $skew_limit - $skew_margin} {
   }
   puts [format "close: %d flops ahead of %.3f ns get a delay cell, %d clock buffers behind %.3f ns are sized up" \
     [llength $delayed_pins] $bound [dict size $upsized] $late_bound]
+  puts "close: [dict size $delayed_macros] SRAM clock nets ahead of the bound get a buffer"
 }
 
 # Antennas of the routing, on its own wires
@@ -345,6 +353,7 @@ puts "close: [llength $macro_overloads] SRAM outputs over their load limit"
 set slew_failing [sta::max_slew_violation_count]
 set cap_failing [sta::max_capacitance_violation_count]
 if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict size $upsized] > 0
+    || [dict size $delayed_macros] > 0
     || [sta::worst_slack_cmd max] < 0} {
   set before {}
   foreach inst [$block getInsts] {
@@ -356,6 +365,11 @@ if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict siz
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     insert_buffer -buffer_cell $skew_delay_cell -load_pins [list $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_skew_
+  }
+  dict for {net pins} $delayed_macros {
+    lassign [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getAvgXY] found x y
+    insert_buffer -buffer_cell $sram_skew_cell -load_pins [get_pins $pins] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock_skew_
   }
   dict for {name master} $upsized {
     replace_cell [get_cells $name] $master
@@ -388,6 +402,64 @@ if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict siz
   # so what sizing leaves may be buffered.
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+  }
+
+  # Rebuffer chains
+  # On run r18 this buffering strung up to 47 sg13g2_buf_1 rebuffer cells in a row on the
+  # field model's held values, which its estimate here put at -0.037 ns and the sign-off
+  # at -2.673 ns. As in the global routing stage, chains of four or more are taken out
+  # and sizing repairs what they held.
+  set next_rebuffer [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+          dict set next_rebuffer [$inst getName] [[[lindex $loads 0] getInst] getName]
+          dict set has_previous [[[lindex $loads 0] getInst] getName] 1
+        }
+      }
+    }
+  }
+  set chained {}
+  set longest 0
+  dict for {head next} $next_rebuffer {
+    if {[dict exists $has_previous $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next_rebuffer [lindex $chain end]]} {
+      lappend chain [dict get $next_rebuffer [lindex $chain end]]
+    }
+    set longest [expr {max($longest, [llength $chain])}]
+    if {[llength $chain] >= 4} {
+      lappend chained {*}$chain
+    }
+  }
+  puts "close: [llength $chained] cells of rebuffer chains removed, longest chain $longest"
+  # The net that joins a chain's driver to its loads again is routed anew.
+  set rejoined {}
+  foreach name $chained {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && ![string match rebuffer* [[$driver getInst] getName]]} {
+            lappend rejoined [[$driver getInst] getName]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    routed_parasitics
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 0.02
   # Buffers left driving nothing stop the router (DRT-0222), as in the ECO.
@@ -444,6 +516,17 @@ if {$slew_failing + $cap_failing > 0 || [llength $delayed_pins] > 0 || [dict siz
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $rejoined {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] [$iterm getNet]
       }
     }
   }
