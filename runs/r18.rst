@@ -150,4 +150,114 @@ and filled the die in 150 s, with the seal ring. The final database
 
 The sign-off run started at 04:18 from a checkout of 8d3cd06, whose
 commits after 9ce36e3 change only the bench, the documents and the records,
-so that the bench of the receiver reset's start sweep runs in it.
+so that the bench of the receiver reset's start sweep runs in it. It ended
+at 05:58, DRC (97 minutes) last.
+
+Sign-off
+--------
+
+``signoff run`` (1.6d) on the final database, from 04:18. DRC passed (863
+rules and density) and LVS 24 of 24 items, and every group but four passed: lock, placement, size,
+structure, antenna, design, equiv, bench (9 of 9), grid, coverage,
+parasitics, crossings (22 of 22, the conversion start's synchronizer
+included), corners, macros, constrained, exceptions, sdc, gatesim (8 of 8),
+routing, mutants, power (133.3 mW on the workload), rtl, ir (0.73% on each
+rail) and goals. The verdict was SIGNOFF FAIL, with slack, clocks,
+electrical and record failed. The misses::
+
+    FAIL  slack        55 of 58 items passed
+        fail setup/func/slow_1p08V_125C: -2.6733 ns (at least 0), u_core.u_fit_engine.u_field.combined[193]$_DFF_PN0_/Q to u_core.u_fit_engine.u_field.g_value[114].g_copy[0].held_value[2]$_DFF_PN0_/D; 157 of 30686 endpoints miss, by 29.12 ns in all
+        fail setup/mbist/slow_1p08V_125C: the same
+    FAIL  electrical   25 of 29 items passed
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_mem_system.u_coef.macro/A_ADDR[0] 0.643 ns (at most 0.5952), u_core.u_mem_system.u_coef.macro/A_DIN[40] 0.6245 ns (at most 0.5952)
+        (shift and mbist: the same two pins)
+
+The record's figures moved with the new netlist and layout (setup, power
+133.3 mW against 121.0, cell area, wire length and cell counts) and were
+renewed by ``--record``. The other failing items of slack, electrical and
+clocks are pending rows with nothing left to fail under them: hold in ``shift`` at the fast corner,
+the SRAM output's load and the clock slew all pass on r18, so their rows
+leave the pending list.
+
+Hold is met in every mode at every corner. The worst setup path runs from
+the multiplier's result register through 47 ``sg13g2_buf_1`` rebuffer cells
+in a row, which the closing session's buffering strung on the held-value
+logic (``rebuffer42460`` to ``rebuffer42568``, none of them in the ECO
+stage's database). Its estimate put the worst path at -0.037 ns, the
+sign-off reads 7.0 ns of buffers on it. The next four paths carry 33, 23
+and 16 rebuffer cells and none (-0.983, -0.981, -0.657 and -0.630 ns). The
+flow's own extraction of the final database in ``flow/eco_extract.tcl``
+reads the same, setup -2.673 ns and 158 failing endpoints.
+
+Our own checks
+--------------
+
+Run by hand on the final database while the sign-off ran, with the same
+targets that ``make signoff`` runs after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset simulation (``make reset-x``)
+     - passes; its damaged copy fails
+   * - scan shift through every chain (``scan-sim``)
+     - passes; its two damaged copies fail
+   * - clock report, with the sign-off's slow SPEF
+     - fails: core clock insertion 3.397 ns (limit 3.5), skew among flops
+       and SRAM clock pins 0.720 ns (limit 0.6). The flops alone spread
+       over 2.840 to 3.397 ns. The SRAM clock pins come at 2.677 to
+       2.776 ns and lead their earliest read registers by 0.218 to
+       0.307 ns. The sensor capture tree is 0.787 ns after its mux
+       (limit 1.5)
+   * - utilization
+     - fails: 64.5% against 62%
+   * - pad paths, every mode at both corners
+     - pass
+   * - GDS keep-out and density, wells
+     - pass
+   * - power estimate and IR drop
+     - 213 mW, worst drop 1.97% (VDD) and 1.93% (VSS) against 2.5%, and
+       the current density of every supply layer within its limit
+
+Closing session, trial of its fix
+---------------------------------
+
+The chains came from the closing session's buffering step, whose estimate
+times each new net on its placement while the nets around it keep their
+extracted wires. The closing session (``flow/eco_close.tcl``) now takes out
+rebuffer chains of four or more cells after that step and repairs by
+sizing alone what they held, as the global routing stage already does, and
+routes the net that joins each chain's driver to its loads anew. It also
+gives each SRAM clock net ahead of its skew bound an ``sg13g2_buf_1``, so
+that the SRAMs, which led their earliest read registers by 0.218 to
+0.307 ns, come within 0.6 ns of the latest flop.
+
+A trial of that session on r18's ECO database, in a build folder of its
+own with the router on four threads, read by estimate::
+
+    close: 2 flops ahead of 2.830 ns get a delay cell, 0 clock buffers behind 3.392 ns are sized up
+    close: 7 SRAM clock nets ahead of the bound get a buffer
+    close: 129 cells of rebuffer chains removed, longest chain 46
+    close: core clock 2.807 to 3.380 ns after the repairs, by estimate, skew 0.573 ns
+
+With the chains taken out, sizing left -1.272 ns at 114 endpoints by
+estimate, against -0.078 ns with them, so the estimate had counted the
+chains as a gain where the extraction read a loss of up to 7 ns. The
+trial routed 753 nets again with no marker, and its antenna round left no
+net over the ratio. On its own extraction (``flow/eco_extract.tcl``) and
+with our clock report on that SPEF::
+
+    extracted: setup -0.368 ns, hold 0.025 ns, 83 failing endpoints
+    flops and macros                  2.778 to  3.375 ns, 14416 sinks
+    insertion 3.375 ns (limit 3.5), skew among flops and macros 0.597 ns (limit 0.6)
+    CLOCK REPORT PASSED
+
+against -2.673 ns and 0.720 ns on r18's final database. The SRAMs now lead
+their earliest read registers by 0.103 ns (``u_gain``) or more. The trial's
+database is not r18's: its router ran on four threads, and the run's
+closing session, GDS and sign-off are to be made again from r18's ECO
+database with ``make signoff``, which redoes the closing session since its
+script changed. Setup will still miss there, by about 0.37 ns, on the field
+model's combines into the held values.

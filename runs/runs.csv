@@ -55,3 +55,7 @@ r18,9ce36e3,7_repair,-0.25,-2.53,0.03,,,2365226
 r18,9ce36e3,8_cts,-0.64,-22.75,0.05,,,2456635
 r18,9ce36e3,9_global_route (before repair),-1.24,-205.49,-0.20,0,,
 r18,9ce36e3,9_global_route,-0.69,-109.86,0.02,0,,2469909
+r18,9ce36e3,9_route (extracted),-1.155,-103.56,0.042,0,0,
+r18,9ce36e3,10_eco (extracted),-0.782,,0.008,,0,
+r18,9ce36e3,final (sign-off),-2.673,-29.12,0.020,,0,
+r18 close trial,618edde,final (extracted),-0.368,,0.025,,0,
