@@ -193,7 +193,10 @@ Our own checks
 --------------
 
 Run by hand on the final database while the sign-off ran, with the same
-targets that ``make signoff`` runs after it:
+targets that ``make signoff`` runs after it. We stopped make's own run of
+them after the sign-off, since its worktree had been moved to the changed
+closing session and make would have redone that session in r18's build
+folder:
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +264,15 @@ closing session, GDS and sign-off are to be made again from r18's ECO
 database with ``make signoff``, which redoes the closing session since its
 script changed. Setup will still miss there, by about 0.37 ns, on the field
 model's combines into the held values.
+
+Closing session again
+---------------------
+
+With the pending list of d3f72a5, ``signoff run --only
+slack,electrical,clocks,record`` on r18's final database reads OPEN for
+slack and electrical, and clocks and record pass: every miss is a pending
+row. The closing session of
+618edde then started at 06:29 from a copy of r18's build folder, at
+d3f72a5 with ``make signoff NUM_CORES=12``, which redoes only that session
+before the GDS and the sign-off. It had not finished when this record was
+written.
